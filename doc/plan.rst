@@ -409,7 +409,10 @@ Every partition forwards a word after the same fixed hop latency, whatever
 the kind, so a word's passage is a fixed 5 hops on the upper chain and 3 on
 the lower. The top issues a word every other cycle and sends each lower word
 15 cycles after its upper twin, so that the two returns arrive within a few
-cycles of each other and are added. At 24 lanes, pulling the first 42 passes
+cycles of each other and are added. The upper words leave the top region
+through one repeater register beside antenna 0, since that run crosses most
+of the die, so the chain master issues each lower word 16 cycles after its
+upper twin and the partitions still see 15. At 24 lanes, pulling the first 42 passes
 of a search (1,008 lags) thus takes about 2,000 cycles spread over the
 passes, and the service of each pass ends about 180 cycles after its ready
 flag, before the next pass's drain begins. Nothing overlaps the last pass,
@@ -1304,9 +1307,22 @@ from runs: every assertion waits for a reset, because gate-level runs from a
 random start fired one at time 0, and the partitions' core resets pass a
 register stage of their own, because run top-5 missed setup on that net by
 up to 165 ps after the clock tree. From here an RTL change needs a reason
-from a report, a review finding or a failing test. The next one that the
-runs call for is a register stage in the upper report chain ahead of
-antenna 0 (run top-6).
+from a report, a review finding or a failing test.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - The upper report chain passes a head repeater register, placed at
+       antenna 0's report inputs, and the chain master issues lower words 16
+       cycles after their upper twins instead of 15, so both chains reach
+       their partitions as before and the returns pair as before.
+     - Run top-6: the chain head in the top region reached ``u_rx0/rpt_in_data``
+       166.5 ps late after the top's clock tree, a run of most of the die's
+       width against the partition's input budget.
 
 Own checks
 ==========

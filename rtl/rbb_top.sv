@@ -567,6 +567,28 @@ module rbb_top (
     .return_lower     (return_lower)
   );
 
+  // Upper chain head repeater
+  // The chain master sits in the top region at the east end of the lower band, so
+  // its upper words cross the die to antenna 0. They pass one register stage on the
+  // way, and the master issues lower words a cycle later to keep the pairing.
+  logic        upper_rpt_valid;
+  logic [1:0]  upper_rpt_kind;
+  logic [11:0] upper_rpt_tag;
+  logic [35:0] upper_rpt_data;
+
+  always_ff @(posedge core_clk) begin
+    if (!part_core_rst_n)
+      upper_rpt_valid <= 1'b0;
+    else
+      upper_rpt_valid <= upper_head_valid;
+  end
+
+  always_ff @(posedge core_clk) begin
+    upper_rpt_kind <= upper_head_kind;
+    upper_rpt_tag  <= upper_head_tag;
+    upper_rpt_data <= upper_head_data;
+  end
+
   // Partitions, scan outputs are connected when the chains are stitched
   /* verilator lint_off UNUSEDSIGNAL */
   logic [6:0] partition_scan_out [0:7];
@@ -587,10 +609,10 @@ module rbb_top (
     .bnd_index          (upper_bnd_index),
     .sts_valid          (upper_sts_valid),
     .sts_chip           (upper_sts_chip),
-    .rpt_in_valid       (upper_head_valid),
-    .rpt_in_kind        (upper_head_kind),
-    .rpt_in_tag         (upper_head_tag),
-    .rpt_in_data        (upper_head_data),
+    .rpt_in_valid       (upper_rpt_valid),
+    .rpt_in_kind        (upper_rpt_kind),
+    .rpt_in_tag         (upper_rpt_tag),
+    .rpt_in_data        (upper_rpt_data),
     .rpt_out_valid      (rpt_valid[0]),
     .rpt_out_kind       (rpt_kind[0]),
     .rpt_out_tag        (rpt_tag[0]),

@@ -1,7 +1,7 @@
 // Report chain master. A burst sends one word every other cycle into the upper
-// chain (antennas 0 to 4) and the same words 15 cycles later into the lower
-// chain (antennas 7 to 5). The upper chain is 16 to 18 cycles longer, so each
-// lower word returns first and waits in a four-entry FIFO for its partner.
+// chain (a head repeater, then antennas 0 to 4) and the same words 16 cycles later
+// into the lower chain (antennas 7 to 5). The upper chain is 17 to 19 cycles longer,
+// so each lower word returns first and waits in a four-entry FIFO for its partner.
 // A guarded burst instead repeats its words back to back, a POLL and four idle
 // cycles, until the engine stops it.
 module rbb_top_chain (
@@ -44,7 +44,7 @@ module rbb_top_chain (
 
   localparam logic [1:0] KIND_SLOT   = 2'd2;
   localparam logic [1:0] KIND_POLL   = 2'd3;
-  localparam int         LOWER_DELAY = 15;
+  localparam int         LOWER_DELAY = 16;
 
   // Upper issue
   logic [1:0]  kind;
