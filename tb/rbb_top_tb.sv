@@ -3,7 +3,7 @@ module rbb_top_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int ADC_DEPTH = 1 << 19;
+  localparam int ADC_DEPTH = 1 << 16;
   localparam int EVENT_DEPTH = 1 << 12;
   localparam int CFG_DEPTH = 1 << 14;
   localparam int STS_DEPTH = 1 << 14;
