@@ -410,9 +410,9 @@ the kind, so a word's passage is a fixed 5 hops on the upper chain and 3 on
 the lower. The top issues a word every other cycle and sends each lower word
 15 cycles after its upper twin, so that the two returns arrive within a few
 cycles of each other and are added. The upper words leave the top region
-through one repeater register beside antenna 0, since that run crosses most
-of the die, so the chain master issues each lower word 16 cycles after its
-upper twin and the partitions still see 15. At 24 lanes, pulling the first 42 passes
+through two repeater registers, halfway along the central channel and beside
+antenna 0, since that run crosses most of the die, so the chain master issues
+each lower word 17 cycles after its upper twin and the partitions still see 15. At 24 lanes, pulling the first 42 passes
 of a search (1,008 lags) thus takes about 2,000 cycles spread over the
 passes, and the service of each pass ends about 180 cycles after its ready
 flag, before the next pass's drain begins. Nothing overlaps the last pass,
@@ -1316,13 +1316,16 @@ Changes after the freeze:
 
    * - Change
      - Reason
-   * - The upper report chain passes a head repeater register, placed at
-       antenna 0's report inputs, and the chain master issues lower words 16
-       cycles after their upper twins instead of 15, so both chains reach
-       their partitions as before and the returns pair as before.
+   * - The upper report chain passes two head repeater registers, one halfway
+       along the central channel and one at antenna 0's report inputs, and
+       the chain master issues lower words 17 cycles after their upper twins
+       instead of 15, so both chains reach their partitions as before and the
+       returns pair as before.
      - Run top-6: the chain head in the top region reached ``u_rx0/rpt_in_data``
        166.5 ps late after the top's clock tree, a run of most of the die's
-       width against the partition's input budget.
+       width against the partition's input budget. With one repeater at
+       antenna 0 the run from the region still took 957 ps at placement
+       (run top-7), more than a cycle.
 
 Own checks
 ==========

@@ -567,26 +567,37 @@ module rbb_top (
     .return_lower     (return_lower)
   );
 
-  // Upper chain head repeater
+  // Upper chain head repeaters
   // The chain master sits in the top region at the east end of the lower band, so
-  // its upper words cross the die to antenna 0. They pass one register stage on the
-  // way, and the master issues lower words a cycle later to keep the pairing.
+  // its upper words cross the die to antenna 0. They pass two register stages on the
+  // way, one halfway along the central channel and one at antenna 0, and the master
+  // issues lower words two cycles later to keep the pairing.
+  logic        upper_rpt_mid_valid;
+  logic [1:0]  upper_rpt_mid_kind;
+  logic [11:0] upper_rpt_mid_tag;
+  logic [35:0] upper_rpt_mid_data;
   logic        upper_rpt_valid;
   logic [1:0]  upper_rpt_kind;
   logic [11:0] upper_rpt_tag;
   logic [35:0] upper_rpt_data;
 
   always_ff @(posedge core_clk) begin
-    if (!part_core_rst_n)
-      upper_rpt_valid <= 1'b0;
-    else
-      upper_rpt_valid <= upper_head_valid;
+    if (!part_core_rst_n) begin
+      upper_rpt_mid_valid <= 1'b0;
+      upper_rpt_valid     <= 1'b0;
+    end else begin
+      upper_rpt_mid_valid <= upper_head_valid;
+      upper_rpt_valid     <= upper_rpt_mid_valid;
+    end
   end
 
   always_ff @(posedge core_clk) begin
-    upper_rpt_kind <= upper_head_kind;
-    upper_rpt_tag  <= upper_head_tag;
-    upper_rpt_data <= upper_head_data;
+    upper_rpt_mid_kind <= upper_head_kind;
+    upper_rpt_mid_tag  <= upper_head_tag;
+    upper_rpt_mid_data <= upper_head_data;
+    upper_rpt_kind     <= upper_rpt_mid_kind;
+    upper_rpt_tag      <= upper_rpt_mid_tag;
+    upper_rpt_data     <= upper_rpt_mid_data;
   end
 
   // Partitions, scan outputs are connected when the chains are stitched

@@ -1,7 +1,8 @@
 // Report chain master. A burst sends one word every other cycle into the upper
-// chain (a head repeater, then antennas 0 to 4) and the same words 16 cycles later
-// into the lower chain (antennas 7 to 5). The upper chain is 17 to 19 cycles longer,
-// so each lower word returns first and waits in a four-entry FIFO for its partner.
+// chain (two head repeaters, then antennas 0 to 4) and the same words 17 cycles
+// later into the lower chain (antennas 7 to 5). The upper chain is 18 to 20 cycles
+// longer, so each lower word returns first and waits in a four-entry FIFO for its
+// partner.
 // A guarded burst instead repeats its words back to back, a POLL and four idle
 // cycles, until the engine stops it.
 module rbb_top_chain (
@@ -44,7 +45,7 @@ module rbb_top_chain (
 
   localparam logic [1:0] KIND_SLOT   = 2'd2;
   localparam logic [1:0] KIND_POLL   = 2'd3;
-  localparam int         LOWER_DELAY = 16;
+  localparam int         LOWER_DELAY = 17;
 
   // Upper issue
   logic [1:0]  kind;
@@ -122,7 +123,7 @@ module rbb_top_chain (
   assign upper_head_data = {36{upper_poll}};
 
   // Lower issue, delayed; a stopped guarded burst ends after as many words as the upper
-  logic [3:0] lower_delay;
+  logic [4:0] lower_delay;
   logic       lower_waiting;
   logic       lower_active;
   logic [7:0] lower_issued;
@@ -145,11 +146,11 @@ module rbb_top_chain (
       lower_slot    <= '0;
     end else if (burst_start) begin
       lower_waiting <= 1'b1;
-      lower_delay   <= 4'(LOWER_DELAY - 1);
+      lower_delay   <= 5'(LOWER_DELAY - 1);
       lower_active  <= 1'b0;
     end else if (lower_waiting) begin
-      lower_delay <= lower_delay - 4'd1;
-      if (lower_delay == 4'd0) begin
+      lower_delay <= lower_delay - 5'd1;
+      if (lower_delay == 5'd0) begin
         lower_waiting <= 1'b0;
         lower_active  <= 1'b1;
         lower_issued  <= '0;

@@ -85,6 +85,12 @@ module rbb_top_tb;
 
   rbb_array_checks u_array_checks (.*);
 
+  // Scan inputs change every core cycle in every run. With scan_en low no register
+  // may take them, which the functional constraints rely on when they leave the scan
+  // ports untimed, and the runs on the routed netlist show it.
+  always @(posedge core_clk)
+    scan_in <= 60'({$urandom(), $urandom()});
+
   // Case files. Every word carries a marker bit above the file's width that $readmemh
   // clears, so a missing or short file shows as unloaded lines.
   logic [195:0] adc_lines [ADC_DEPTH];
