@@ -119,6 +119,20 @@ if {$rbb_mode eq "shift"} {
   set_output_delay {*}$adc_outside -min 0 [get_ports $adc_scan_out]
 }
 
+# Scan ports outside shift
+# With scan_en at 0 no scan flop takes its SI input, so a scan input reaches no register,
+# and a scan output repeats the last flop of its chain, which nothing reads in functional
+# operation. The partitions' timing views keep their scan arcs because they are written
+# without case analysis, so the top would otherwise time a port-to-port path through the
+# partition against both port budgets. The flow keeps the hold checks for the shift paths.
+if {$rbb_mode eq "func"} {
+  set_false_path -from [get_ports scan_in*]
+  set_false_path -to [get_ports scan_out*]
+} elseif {$rbb_mode eq "flow"} {
+  set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -setup -to [get_ports scan_out*]
+}
+
 # Test controls, timed only in the flow so that shift paths get hold repair
 # They settle between shift and capture at the test clock, so no outside budget is taken
 # from the period, and their trees to every scan flop and clock gate still get repaired.
@@ -126,6 +140,10 @@ if {$rbb_mode eq "flow"} {
   set test_inputs [get_ports {scan_en test_mode}]
   set_input_delay {*}$core_outside -max 0 $test_inputs
   set_input_delay {*}$core_outside -min 0 $test_inputs
+  # Both sign-off modes hold them constant, so their setup at the core period is never a
+  # sign-off path. Each partition's view asks for them 438 ps before its clock, and the
+  # setup repair spent its time on those paths (run top-5).
+  set_false_path -setup -from $test_inputs
 }
 
 # Asynchronous resets
@@ -144,10 +162,7 @@ set_max_delay -ignore_clock_latency 890 -from [get_clocks adc_clk] -to [get_cloc
 set_false_path -hold -from [get_clocks adc_clk] -to [get_clocks core_clk]
 
 # In the flow the test controls are timed against core_clk and also reach the
-# adc_clk scan flops and clock gates.
+# adc_clk scan flops and clock gates, with no hold relation to that asynchronous clock
 if {$rbb_mode eq "flow"} {
-  # Bounded like a crossing, since the two clocks are asynchronous
-  set_max_delay -ignore_clock_latency 890 -from [get_ports {scan_en test_mode}] -to [get_clocks adc_clk]
-  # The same paths have no hold relation to adc_clk
   set_false_path -hold -from [get_ports {scan_en test_mode}] -to [get_clocks adc_clk]
 }

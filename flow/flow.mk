@@ -11,6 +11,12 @@ OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
 # DFFHQx4 has no scan twin, so synthesis maps every flop to DFFHQN
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
+# Content stamps: a stage depends on the content of its scripts and sources, not on
+# their dates, so a fresh checkout beside a kept build folder redoes nothing, and an
+# edit redoes the stages from the one that reads the edited file
+STAMP_DIR := $(RBB_ROOT)/build/stamps
+content = $(shell $(RBB_ROOT)/scripts/content_stamp.sh $(STAMP_DIR)/$(1) $(2))$(STAMP_DIR)/$(1)
+
 # Run one stage script from the project root, keeping its log
 # $(1) level, $(2) stage
 define run_stage
@@ -31,7 +37,7 @@ RX_RTL := rbb_rx.sv rbb_rx_control.sv rbb_rx_ingress.sv rbb_ingress_fifo.sv rbb_
 .PHONY: rx-synth rx-floorplan rx-place rx-cts rx-route rx-route-eco rx-final rx-gds rx-spef rx-image rx-check rx-views rx-handoff
 rx-synth: $(RX_BUILD)/synth.v
 
-$(RX_BUILD)/synth.v: $(addprefix $(RBB_ROOT)/rtl/,$(RX_RTL)) $(RBB_ROOT)/flow/rbb_rx/config.mk $(RBB_ROOT)/constraints/rbb_rx.sdc
+$(RX_BUILD)/synth.v: $(call content,rbb_rx_synth_v,$(addprefix $(RBB_ROOT)/rtl/,$(RX_RTL)) $(RBB_ROOT)/flow/rbb_rx/config.mk $(RBB_ROOT)/constraints/rbb_rx.sdc)
 	@mkdir -p $(RX_BUILD)/logs
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(RBB_ROOT)/flow/rbb_rx/config.mk \
 	  WORK_HOME=$(RX_BUILD)/orfs RBB_ROOT=$(RBB_ROOT) RX_RTL="$(RX_RTL)" \
@@ -44,43 +50,43 @@ $(RX_BUILD)/synth.v: $(addprefix $(RBB_ROOT)/rtl/,$(RX_RTL)) $(RBB_ROOT)/flow/rb
 # rbb_rx: floorplan, one database per stage
 rx-floorplan: $(RX_BUILD)/pdn.odb
 
-$(RX_BUILD)/floorplan.odb: $(RX_BUILD)/synth.v $(RBB_ROOT)/constraints/rbb_rx.sdc $(RBB_ROOT)/flow/rbb_rx/floorplan.tcl $(RBB_ROOT)/flow/common/setup.tcl
+$(RX_BUILD)/floorplan.odb: $(RX_BUILD)/synth.v $(call content,rbb_rx_floorplan_odb,$(RBB_ROOT)/constraints/rbb_rx.sdc $(RBB_ROOT)/flow/rbb_rx/floorplan.tcl $(RBB_ROOT)/flow/common/setup.tcl)
 	$(call run_stage,rbb_rx,floorplan)
-$(RX_BUILD)/macros.odb: $(RX_BUILD)/floorplan.odb $(RBB_ROOT)/flow/rbb_rx/macros.tcl
+$(RX_BUILD)/macros.odb: $(RX_BUILD)/floorplan.odb $(call content,rbb_rx_macros_odb,$(RBB_ROOT)/flow/rbb_rx/macros.tcl)
 	$(call run_stage,rbb_rx,macros)
-$(RX_BUILD)/pins.odb: $(RX_BUILD)/macros.odb $(RBB_ROOT)/flow/rbb_rx/pins.tcl
+$(RX_BUILD)/pins.odb: $(RX_BUILD)/macros.odb $(call content,rbb_rx_pins_odb,$(RBB_ROOT)/flow/rbb_rx/pins.tcl)
 	$(call run_stage,rbb_rx,pins)
-$(RX_BUILD)/scan.odb: $(RX_BUILD)/pins.odb $(RBB_ROOT)/flow/rbb_rx/scan.tcl $(RBB_ROOT)/flow/common/scan_swap.tcl
+$(RX_BUILD)/scan.odb: $(RX_BUILD)/pins.odb $(call content,rbb_rx_scan_odb,$(RBB_ROOT)/flow/rbb_rx/scan.tcl $(RBB_ROOT)/flow/common/scan_swap.tcl)
 	$(call run_stage,rbb_rx,scan)
-$(RX_BUILD)/taps.odb: $(RX_BUILD)/scan.odb $(RBB_ROOT)/flow/rbb_rx/taps.tcl
+$(RX_BUILD)/taps.odb: $(RX_BUILD)/scan.odb $(call content,rbb_rx_taps_odb,$(RBB_ROOT)/flow/rbb_rx/taps.tcl)
 	$(call run_stage,rbb_rx,taps)
-$(RX_BUILD)/pdn.odb: $(RX_BUILD)/taps.odb $(RBB_ROOT)/flow/rbb_rx/pdn.tcl
+$(RX_BUILD)/pdn.odb: $(RX_BUILD)/taps.odb $(call content,rbb_rx_pdn_odb,$(RBB_ROOT)/flow/rbb_rx/pdn.tcl)
 	$(call run_stage,rbb_rx,pdn)
 
 # rbb_rx: placement
 rx-place: $(RX_BUILD)/place.odb
 
-$(RX_BUILD)/global_place.odb: $(RX_BUILD)/pdn.odb $(RBB_ROOT)/flow/rbb_rx/global_place.tcl
+$(RX_BUILD)/global_place.odb: $(RX_BUILD)/pdn.odb $(call content,rbb_rx_global_place_odb,$(RBB_ROOT)/flow/rbb_rx/global_place.tcl)
 	$(call run_stage,rbb_rx,global_place)
-$(RX_BUILD)/stitch.odb: $(RX_BUILD)/global_place.odb $(RBB_ROOT)/flow/rbb_rx/stitch.tcl $(RBB_ROOT)/flow/common/scan_stitch.tcl
+$(RX_BUILD)/stitch.odb: $(RX_BUILD)/global_place.odb $(call content,rbb_rx_stitch_odb,$(RBB_ROOT)/flow/rbb_rx/stitch.tcl $(RBB_ROOT)/flow/common/scan_stitch.tcl)
 	$(call run_stage,rbb_rx,stitch)
-$(RX_BUILD)/place.odb: $(RX_BUILD)/stitch.odb $(RBB_ROOT)/flow/rbb_rx/place.tcl
+$(RX_BUILD)/place.odb: $(RX_BUILD)/stitch.odb $(call content,rbb_rx_place_odb,$(RBB_ROOT)/flow/rbb_rx/place.tcl $(RBB_ROOT)/flow/common/fanout.tcl)
 	$(call run_stage,rbb_rx,place)
 
 # rbb_rx: clock trees, then repair against them
 rx-cts: $(RX_BUILD)/post_cts.odb
 
-$(RX_BUILD)/cts.odb: $(RX_BUILD)/place.odb $(RBB_ROOT)/flow/rbb_rx/cts.tcl $(RBB_ROOT)/flow/common/reports.tcl
+$(RX_BUILD)/cts.odb: $(RX_BUILD)/place.odb $(call content,rbb_rx_cts_odb,$(RBB_ROOT)/flow/rbb_rx/cts.tcl $(RBB_ROOT)/flow/common/reports.tcl)
 	$(call run_stage,rbb_rx,cts)
-$(RX_BUILD)/post_cts.odb: $(RX_BUILD)/cts.odb $(RBB_ROOT)/flow/rbb_rx/post_cts.tcl
+$(RX_BUILD)/post_cts.odb: $(RX_BUILD)/cts.odb $(call content,rbb_rx_post_cts_odb,$(RBB_ROOT)/flow/rbb_rx/post_cts.tcl)
 	$(call run_stage,rbb_rx,post_cts)
 
 # rbb_rx: global and detailed route
 rx-route: $(RX_BUILD)/route.odb
 
-$(RX_BUILD)/global_route.odb: $(RX_BUILD)/post_cts.odb $(RBB_ROOT)/flow/rbb_rx/global_route.tcl
+$(RX_BUILD)/global_route.odb: $(RX_BUILD)/post_cts.odb $(call content,rbb_rx_global_route_odb,$(RBB_ROOT)/flow/rbb_rx/global_route.tcl)
 	$(call run_stage,rbb_rx,global_route)
-$(RX_BUILD)/route.odb: $(RX_BUILD)/global_route.odb $(RBB_ROOT)/flow/rbb_rx/route.tcl
+$(RX_BUILD)/route.odb: $(RX_BUILD)/global_route.odb $(call content,rbb_rx_route_odb,$(RBB_ROOT)/flow/rbb_rx/route.tcl)
 	$(call run_stage,rbb_rx,route)
 
 # rbb_rx: slew repair against the routed wires, extracted in a session of their own
@@ -88,15 +94,15 @@ $(RX_BUILD)/route.odb: $(RX_BUILD)/global_route.odb $(RBB_ROOT)/flow/rbb_rx/rout
 rx-route-eco: $(RX_BUILD)/route_eco.odb
 
 $(RX_BUILD)/route.spef: export RBB_SPEF_STAGE := route
-$(RX_BUILD)/route.spef: $(RX_BUILD)/route.odb $(RBB_ROOT)/flow/rbb_rx/spef.tcl
+$(RX_BUILD)/route.spef: $(RX_BUILD)/route.odb $(call content,rbb_rx_route_spef,$(RBB_ROOT)/flow/rbb_rx/spef.tcl)
 	$(call run_stage,rbb_rx,spef)
-$(RX_BUILD)/route_eco.odb: $(RX_BUILD)/route.spef $(RBB_ROOT)/flow/rbb_rx/route_eco.tcl
+$(RX_BUILD)/route_eco.odb: $(RX_BUILD)/route.spef $(call content,rbb_rx_route_eco_odb,$(RBB_ROOT)/flow/rbb_rx/route_eco.tcl)
 	$(call run_stage,rbb_rx,route_eco)
 
 # rbb_rx: fill, final database, DEF and netlist
 rx-final: $(RX_BUILD)/final.odb
 
-$(RX_BUILD)/final.odb: $(RX_BUILD)/route.odb $(RBB_ROOT)/flow/rbb_rx/final.tcl
+$(RX_BUILD)/final.odb: $(RX_BUILD)/route.odb $(call content,rbb_rx_final_odb,$(RBB_ROOT)/flow/rbb_rx/final.tcl)
 	$(call run_stage,rbb_rx,final)
 $(RX_BUILD)/final.def $(RX_BUILD)/final.v: $(RX_BUILD)/final.odb
 
@@ -125,7 +131,7 @@ RX_SPEF := $(foreach corner,ss tt ff,$(RX_BUILD)/rbb_rx_$(corner).spef)
 
 rx-spef: $(RX_SPEF)
 
-$(RX_BUILD)/rbb_rx_ss.spef: $(RX_BUILD)/final.odb $(RBB_ROOT)/flow/rbb_rx/spef.tcl
+$(RX_BUILD)/rbb_rx_ss.spef: $(RX_BUILD)/final.odb $(call content,rbb_rx_rbb_rx_ss_spef,$(RBB_ROOT)/flow/rbb_rx/spef.tcl)
 	$(call run_stage,rbb_rx,spef)
 $(RX_BUILD)/rbb_rx_tt.spef $(RX_BUILD)/rbb_rx_ff.spef: $(RX_BUILD)/rbb_rx_ss.spef
 
@@ -144,7 +150,7 @@ rx-check: $(RX_BUILD)/place.odb
 # previous set in one step, so the top never reads a half-written set.
 rx-views: $(RX_BUILD)/views/rbb_rx_slow.lib
 
-$(RX_BUILD)/views/rbb_rx_slow.lib: $(RX_BUILD)/final.odb $(RX_SPEF) $(RBB_ROOT)/flow/rbb_rx/views.tcl
+$(RX_BUILD)/views/rbb_rx_slow.lib: $(RX_BUILD)/final.odb $(RX_SPEF) $(call content,rbb_rx_views_rbb_rx_slow_lib,$(RBB_ROOT)/flow/rbb_rx/views.tcl)
 	@mkdir -p $(RX_BUILD)/logs
 	rm -rf $(RX_BUILD)/views_final
 	for corner in ss tt ff; do \
@@ -177,8 +183,7 @@ TOP_RTL := rbb_top.sv rbb_top_timebase.sv rbb_top_config.sv rbb_top_engine.sv rb
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-gds top-spef top-handoff top-image top-check
 top-synth: $(TOP_BUILD)/synth.v
 
-$(TOP_BUILD)/synth.v: $(addprefix $(RBB_ROOT)/rtl/,$(TOP_RTL)) $(RBB_ROOT)/flow/rbb_top/config.mk \
-    $(RBB_ROOT)/constraints/rbb_top.sdc $(RX_BUILD)/views/rbb_rx_slow.lib
+$(TOP_BUILD)/synth.v: $(call content,rbb_top_synth_v,$(addprefix $(RBB_ROOT)/rtl/,$(TOP_RTL)) $(RBB_ROOT)/flow/rbb_top/config.mk $(RBB_ROOT)/constraints/rbb_top.sdc $(RX_BUILD)/views/rbb_rx_slow.lib) | $(RX_BUILD)/views/rbb_rx_slow.lib
 	@mkdir -p $(TOP_BUILD)/logs
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(RBB_ROOT)/flow/rbb_top/config.mk \
 	  WORK_HOME=$(TOP_BUILD)/orfs RBB_ROOT=$(RBB_ROOT) TOP_RTL="$(TOP_RTL)" \
@@ -191,33 +196,33 @@ $(TOP_BUILD)/synth.v: $(addprefix $(RBB_ROOT)/rtl/,$(TOP_RTL)) $(RBB_ROOT)/flow/
 top-floorplan: $(TOP_BUILD)/pdn.odb
 top-place: $(TOP_BUILD)/place.odb
 
-$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.v $(RBB_ROOT)/constraints/rbb_top.sdc $(RX_BUILD)/views/rbb_rx.lef $(RBB_ROOT)/flow/rbb_top/floorplan.tcl $(RBB_ROOT)/flow/common/setup.tcl
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.v $(call content,rbb_top_floorplan_odb,$(RBB_ROOT)/constraints/rbb_top.sdc $(RX_BUILD)/views/rbb_rx.lef $(RBB_ROOT)/flow/rbb_top/floorplan.tcl $(RBB_ROOT)/flow/common/setup.tcl) | $(RX_BUILD)/views/rbb_rx.lef
 	$(call run_stage,rbb_top,floorplan)
-$(TOP_BUILD)/macros.odb: $(TOP_BUILD)/floorplan.odb $(RBB_ROOT)/flow/rbb_top/macros.tcl
+$(TOP_BUILD)/macros.odb: $(TOP_BUILD)/floorplan.odb $(call content,rbb_top_macros_odb,$(RBB_ROOT)/flow/rbb_top/macros.tcl)
 	$(call run_stage,rbb_top,macros)
-$(TOP_BUILD)/pins.odb: $(TOP_BUILD)/macros.odb $(RBB_ROOT)/flow/rbb_top/pins.tcl
+$(TOP_BUILD)/pins.odb: $(TOP_BUILD)/macros.odb $(call content,rbb_top_pins_odb,$(RBB_ROOT)/flow/rbb_top/pins.tcl)
 	$(call run_stage,rbb_top,pins)
-$(TOP_BUILD)/scan.odb: $(TOP_BUILD)/pins.odb $(RBB_ROOT)/flow/rbb_top/scan.tcl $(RBB_ROOT)/flow/common/scan_swap.tcl
+$(TOP_BUILD)/scan.odb: $(TOP_BUILD)/pins.odb $(call content,rbb_top_scan_odb,$(RBB_ROOT)/flow/rbb_top/scan.tcl $(RBB_ROOT)/flow/common/scan_swap.tcl)
 	$(call run_stage,rbb_top,scan)
-$(TOP_BUILD)/taps.odb: $(TOP_BUILD)/scan.odb $(RBB_ROOT)/flow/rbb_top/taps.tcl
+$(TOP_BUILD)/taps.odb: $(TOP_BUILD)/scan.odb $(call content,rbb_top_taps_odb,$(RBB_ROOT)/flow/rbb_top/taps.tcl)
 	$(call run_stage,rbb_top,taps)
-$(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/taps.odb $(RBB_ROOT)/flow/rbb_top/pdn.tcl
+$(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/taps.odb $(call content,rbb_top_pdn_odb,$(RBB_ROOT)/flow/rbb_top/pdn.tcl)
 	$(call run_stage,rbb_top,pdn)
-$(TOP_BUILD)/region.odb: $(TOP_BUILD)/pdn.odb $(RBB_ROOT)/flow/rbb_top/region.tcl
+$(TOP_BUILD)/region.odb: $(TOP_BUILD)/pdn.odb $(call content,rbb_top_region_odb,$(RBB_ROOT)/flow/rbb_top/region.tcl)
 	$(call run_stage,rbb_top,region)
-$(TOP_BUILD)/global_place.odb: $(TOP_BUILD)/region.odb $(RBB_ROOT)/flow/rbb_top/global_place.tcl
+$(TOP_BUILD)/global_place.odb: $(TOP_BUILD)/region.odb $(call content,rbb_top_global_place_odb,$(RBB_ROOT)/flow/rbb_top/global_place.tcl)
 	$(call run_stage,rbb_top,global_place)
-$(TOP_BUILD)/stitch.odb: $(TOP_BUILD)/global_place.odb $(RBB_ROOT)/flow/rbb_top/stitch.tcl $(RBB_ROOT)/flow/common/scan_stitch.tcl
+$(TOP_BUILD)/stitch.odb: $(TOP_BUILD)/global_place.odb $(call content,rbb_top_stitch_odb,$(RBB_ROOT)/flow/rbb_top/stitch.tcl $(RBB_ROOT)/flow/common/scan_stitch.tcl)
 	$(call run_stage,rbb_top,stitch)
-$(TOP_BUILD)/place.odb: $(TOP_BUILD)/stitch.odb $(RBB_ROOT)/flow/rbb_top/place.tcl $(RBB_ROOT)/flow/rbb_top/fence.tcl
+$(TOP_BUILD)/place.odb: $(TOP_BUILD)/stitch.odb $(call content,rbb_top_place_odb,$(RBB_ROOT)/flow/rbb_top/place.tcl $(RBB_ROOT)/flow/rbb_top/fence.tcl $(RBB_ROOT)/flow/common/fanout.tcl)
 	$(call run_stage,rbb_top,place)
 
 # rbb_top: clock trees against the partitions' insertion delay, then repair against them
 top-cts: $(TOP_BUILD)/post_cts.odb
 
-$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb $(RBB_ROOT)/flow/rbb_top/cts.tcl $(RBB_ROOT)/flow/common/reports.tcl
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb $(call content,rbb_top_cts_odb,$(RBB_ROOT)/flow/rbb_top/cts.tcl $(RBB_ROOT)/flow/common/reports.tcl)
 	$(call run_stage,rbb_top,cts)
-$(TOP_BUILD)/post_cts.odb: $(TOP_BUILD)/cts.odb $(RBB_ROOT)/flow/rbb_top/post_cts.tcl
+$(TOP_BUILD)/post_cts.odb: $(TOP_BUILD)/cts.odb $(call content,rbb_top_post_cts_odb,$(RBB_ROOT)/flow/rbb_top/post_cts.tcl)
 	$(call run_stage,rbb_top,post_cts)
 
 # rbb_top: global and detailed route; the global route stage draws the congestion map
@@ -225,15 +230,15 @@ top-route: $(TOP_BUILD)/route.odb
 
 $(TOP_BUILD)/global_route.odb: export QT_QPA_PLATFORM := offscreen
 $(TOP_BUILD)/global_route.odb: export RBB_IMAGE := $(TOP_BUILD)/congestion.png
-$(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/post_cts.odb $(RBB_ROOT)/flow/rbb_top/global_route.tcl
+$(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/post_cts.odb $(call content,rbb_top_global_route_odb,$(RBB_ROOT)/flow/rbb_top/global_route.tcl)
 	$(call run_stage,rbb_top,global_route)
-$(TOP_BUILD)/route.odb: $(TOP_BUILD)/global_route.odb $(RBB_ROOT)/flow/rbb_top/route.tcl
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/global_route.odb $(call content,rbb_top_route_odb,$(RBB_ROOT)/flow/rbb_top/route.tcl)
 	$(call run_stage,rbb_top,route)
 
 # rbb_top: fill, final database, DEF and netlist
 top-final: $(TOP_BUILD)/final.odb
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.odb $(RBB_ROOT)/flow/rbb_top/final.tcl
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.odb $(call content,rbb_top_final_odb,$(RBB_ROOT)/flow/rbb_top/final.tcl)
 	$(call run_stage,rbb_top,final)
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb
 
@@ -262,7 +267,7 @@ TOP_SPEF := $(foreach corner,ss tt ff,$(TOP_BUILD)/rbb_top_$(corner).spef)
 
 top-spef: $(TOP_SPEF)
 
-$(TOP_BUILD)/rbb_top_ss.spef: $(TOP_BUILD)/final.odb $(RBB_ROOT)/flow/rbb_top/spef.tcl
+$(TOP_BUILD)/rbb_top_ss.spef: $(TOP_BUILD)/final.odb $(call content,rbb_top_rbb_top_ss_spef,$(RBB_ROOT)/flow/rbb_top/spef.tcl)
 	$(call run_stage,rbb_top,spef)
 $(TOP_BUILD)/rbb_top_tt.spef $(TOP_BUILD)/rbb_top_ff.spef: $(TOP_BUILD)/rbb_top_ss.spef
 

@@ -89,55 +89,21 @@ if {$rbb_level eq "rbb_top" && $copies != 8} {
   error "ir_split: $copies partition copies in $db_file"
 }
 
-# Sources at the top: points on M9 at a 50 um pitch for each rail, VSS offset from VDD by
-# half a pitch both ways, each moved onto the middle of the nearest M9 strap of its rail.
-# The straps of one rail are 25 um apart, so no point moves more than 12.5 um.
-proc source_points {net_name offset file} {
-  global block supply
-  set straps {}
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
-        lappend straps [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]] \
-          [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
-      }
-    }
-  }
-  if {![llength $straps]} {
-    error "ir_split: $net_name has no M9 straps"
-  }
-  set width [ord::dbu_to_microns [[$block getDieArea] xMax]]
-  set height [ord::dbu_to_microns [[$block getDieArea] yMax]]
-  set stream [open $file w]
-  set count 0
-  for {set x $offset} {$x < $width} {set x [expr {$x + 50.0}]} {
-    for {set y $offset} {$y < $height} {set y [expr {$y + 50.0}]} {
-      set best {}
-      foreach strap $straps {
-        lassign $strap x0 x1 y0 y1
-        if {$y < $y0 || $y > $y1} continue
-        set distance [expr {abs(($x0 + $x1) / 2 - $x)}]
-        if {$best eq {} || $distance < [lindex $best 0]} {
-          set best [list $distance [expr {($x0 + $x1) / 2}] [expr {$x1 - $x0}]]
-        }
-      }
-      # A point with no strap of its rail within half their pitch lies outside the outline
-      if {$best eq {} || [lindex $best 0] > 12.5} continue
-      puts $stream [format "%.3f,%.3f,%.3f,%.3f" [lindex $best 1] $y [lindex $best 2] \
-        [expr {$net_name eq "VDD" ? $supply : 0.0}]]
-      incr count
-    }
-  }
-  close $stream
-  return $count
-}
+source scripts/bump_points.tcl
 
 # Drop of each rail, and at the top the drop at each copy's pins
 set drops {}
-foreach {net offset} {VDD 25.0 VSS 50.0} {
+foreach {net offset} $bump_offsets {
   set voltages $work/$rbb_level.$net.csv
   if {$rbb_level eq "rbb_top"} {
-    set points [source_points $net $offset $work/rbb_top.$net.vsrc]
+    set stream [open $work/rbb_top.$net.vsrc w]
+    set points 0
+    foreach point [bump_points $block $net $offset] {
+      lassign $point x y size
+      puts $stream [format "%.3f,%.3f,%.3f,%.3f" $x $y $size [expr {$net eq "VDD" ? $supply : 0.0}]]
+      incr points
+    }
+    close $stream
     puts "$net: $points source points on M9"
     tee -variable report -quiet [list analyze_power_grid -net $net -vsrc $work/rbb_top.$net.vsrc -voltage_file $voltages]
   } else {

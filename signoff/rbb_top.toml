@@ -1,4 +1,4 @@
-include = "signoff/rbb_top.limits.toml"
+include = ["signoff/rbb_top.limits.toml", "signoff/rbb_top.sources.toml"]
 design = "design.json"
 patience = 4
 

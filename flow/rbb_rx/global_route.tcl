@@ -20,7 +20,9 @@ report_slacks $rbb_corners
 check_antennas
 
 # Slew and timing on the routed estimates, rerouting only the nets that moved
-repair_design
+# Detailed routing loaded long repeater nets up to 40% beyond this estimate (run rx-5,
+# 146 pins over 120 ps), so slew is repaired here to 84 ps.
+repair_design -slew_margin 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_design.rpt

@@ -1,8 +1,10 @@
 # rbb_rx port buffers, electrical and setup repair, detailed placement
 set rbb_level rbb_rx
 source flow/common/setup.tcl
+source flow/common/fanout.tcl
 open_stage stitch
 
+split_large_nets 1000 6 8 BUFx4_ASAP7_75t_R
 estimate_parasitics -placement
 buffer_ports
 repair_design

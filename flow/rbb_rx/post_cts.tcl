@@ -9,7 +9,7 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # Slew and capacitance on the data nets that the tree and its buffers moved
-repair_design
+repair_design -slew_margin 20
 
 # Setup, then hold at both corners
 # The hold margin covers flat timing of the hierarchy, which reads hold inside the block

@@ -71,6 +71,28 @@ initialize_floorplan -site asap7sc7p5t -die_area $outline -core_area $core
 source $platform_dir/openRoad/make_tracks.tcl
 prepare_design
 
+# Synthesis leaves one tie cell for each constant, so a constant such as a partition's
+# bnd_index[2:0] would be one net across the die. Each load gets its own tie cell.
+set tie_ports {}
+foreach inst [$block getInsts] {
+  if {[regexp {^TIE(LO|HI)x1_ASAP7_75t_S?[LR]$} [[$inst getMaster] getName] -> kind]} {
+    set port "[[$inst getMaster] getName]/[dict get {LO L HI H} $kind]"
+    if {$port ni $tie_ports} {
+      lappend tie_ports $port
+    }
+  }
+}
+foreach port $tie_ports {
+  repair_tie_fanout -separation 0 $port
+}
+
+# The partitions are not placed yet, so the new tie cells stand on nothing: the placer places them
+foreach inst [$block getInsts] {
+  if {[regexp {^TIE(LO|HI)x1_ASAP7_75t_S?[LR]$} [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus NONE
+  }
+}
+
 puts [format "floorplan: partition %.3f x %.3f um, top cells %.1f um2, scan growth %.1f um2, SRAM %.1f um2" \
   $partition_width $partition_height $top_cells $scan_growth $top_srams]
 puts [format "floorplan: widths needed: upper band %.1f, lower band %.1f, height %.1f, notch %.1f um" \

@@ -2,12 +2,14 @@
 set rbb_level rbb_top
 source flow/common/setup.tcl
 source flow/rbb_top/fence.tcl
+source flow/common/fanout.tcl
 open_stage stitch
 
 # Global placement leaves some members across the fence edge: legalise them into the
 # region before any repair sees their wires
 detailed_placement
 
+split_large_nets 1000 8 4 BUFx4_ASAP7_75t_R
 estimate_parasitics -placement
 buffer_ports
 repair_design
