@@ -1325,7 +1325,9 @@ Changes after the freeze:
        166.5 ps late after the top's clock tree, a run of most of the die's
        width against the partition's input budget. With one repeater at
        antenna 0 the run from the region still took 957 ps at placement
-       (run top-7), more than a cycle.
+       (run top-7), more than a cycle. The stage at antenna 0 has no reset of
+       its own and clears from the halfway stage a cycle into reset, because
+       the reset net from the top region took 915 ps to reach it (run top-7).
 
 Own checks
 ==========

@@ -582,13 +582,16 @@ module rbb_top (
   logic [35:0] upper_rpt_data;
 
   always_ff @(posedge core_clk) begin
-    if (!part_core_rst_n) begin
+    if (!part_core_rst_n)
       upper_rpt_mid_valid <= 1'b0;
-      upper_rpt_valid     <= 1'b0;
-    end else begin
+    else
       upper_rpt_mid_valid <= upper_head_valid;
-      upper_rpt_valid     <= upper_rpt_mid_valid;
-    end
+  end
+
+  // The stage at antenna 0 clears from the halfway stage a cycle into reset, since a
+  // reset net from the top region would not reach it within the cycle
+  always_ff @(posedge core_clk) begin
+    upper_rpt_valid <= upper_rpt_mid_valid;
   end
 
   always_ff @(posedge core_clk) begin
