@@ -645,7 +645,20 @@ Every crossing between the two clocks ends in a two-flop synchronizer or in
 FIFO data qualified by a synchronized Gray pointer. Each such path is
 bounded to one core period without clock latency and has no hold check.
 These are the only timing exceptions besides the asynchronous reset pins,
-which enter only their synchronizers and get the same bound.
+which enter only their synchronizers and get the same bound, and the scan
+ports of the top outside shift.
+
+In ``func`` the top's scan ports are not timed. With ``scan_en`` at 0 no
+scan flop takes its SI input, so a scan input reaches no register, and a
+scan output only repeats the last flop of its chain. The partition's timing
+view is written without case analysis and keeps its scan arcs, so without
+the exception the top would time a port-to-port path through a partition
+against both 445 ps budgets (run top-6 read -315 ps at ``u_rx1/scan_in[3]``).
+The testbench drives random scan inputs in every run, so the runs on the
+routed netlist show that no register takes them. The flow keeps the hold
+checks of these ports for the shift paths and drops their setup, and it drops
+the setup of ``scan_en`` and ``test_mode`` as well, since both sign-off modes
+hold them constant.
 
 ``core_rst_n`` and ``adc_rst_n`` are asynchronous, active low, at the top
 pins. The top synchronizes each into its own domain and into the other one
@@ -1183,6 +1196,16 @@ pins through M7. In the channels the top's cells take their supply from M1
 and M2 rails joined to the M7 straps by via stacks, so no strap runs along
 the channel on M4 or M6. The chip feeds the block from its bump array,
 modeled as source points on M9 at a 50 um pitch for each rail.
+
+M7 carries the top's vertical signals over the partitions, so its straps are
+0.544 um wide in pairs every 10.8 um. M8 and M9 carry no signals, and their
+straps are 1.6 um wide in pairs every 5.2 um, nearly a third of each layer for
+each rail. With pairs every 25 um the top dropped 17.6% from one M9 point a
+bump (run top-5). ``scripts/bump_sources.tcl`` writes the feed points of the
+sign-off configuration from the top's database: bumps 50 um apart for each
+rail, the VSS bumps half a pitch off the VDD bumps in both directions, each
+on the middle of the nearest M9 strap of its rail (85 VDD and 86 VSS points
+inside the outline).
 
 The static IR-drop limit is 3% per rail in total, and the drops of the two
 levels add. We give 1% to the inside of a partition and 2% to the top, which
