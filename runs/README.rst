@@ -159,3 +159,27 @@ level.
      - 26,453 in the region at the start
      -
      - `top-6 <top-6.rst>`_
+   * - rx-6
+     - rbb_rx
+     - e9b23b7
+     - detailed route, third pass when the machine stopped
+     - 0.00 at global route (-0.34 after the tree)
+     - 0
+     - +9.88 (FF, global route)
+     - 0
+     - about 1,187 in the third pass
+     -
+     -
+     - `rx-6 <rx-6.rst>`_
+   * - top-7
+     - rbb_top
+     - e9b23b7
+     - global route, repair not finished when the machine stopped
+     - -1.19 placed; -65.36 after the tree; -236 at global route before repair
+     - -42,654 at global route
+     - -125 (FF, global route before repair)
+     - 0
+     -
+     - 27,333 (synthesis)
+     - 39.81% region utilization at the start
+     - `top-7 <top-7.rst>`_

@@ -2,9 +2,13 @@ include = ["signoff/rbb_top.limits.toml", "signoff/rbb_top.sources.toml"]
 design = "design.json"
 patience = 4
 
+# A stage other than final (-D stage=place) serves the logic checks while the top is routed
+[vars]
+stage = "final"
+
 [files]
 synth = "build/rbb_top/synth.v"
-odb = "build/rbb_top/final.odb"
+odb = "build/rbb_top/$stage.odb"
 gds = "build/rbb_top/final.gds"
 
 [[mode]]

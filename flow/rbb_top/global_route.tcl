@@ -36,6 +36,9 @@ check_antennas
 # Slew and timing on the routed estimates, rerouting only the nets that moved
 # Slew is repaired to 84 ps, because detailed routing loads long nets beyond this estimate
 # (run rx-5: up to 40% on the partition's repeater nets).
+# The repair reads placement estimates here: on the global-route estimates it rerouted each
+# net as it changed, which at the top's wire lengths took over 30 minutes (run top-7).
+estimate_parasitics -placement
 repair_design -slew_margin 30
 global_route -start_incremental
 detailed_placement

@@ -9,7 +9,9 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # Slew and capacitance on the data nets that the tree and its buffers moved
-repair_design
+# Repaired to 20 ps inside the limit here, on placement estimates, so that the repair against
+# the global route (run top-7: over 30 minutes, each net rerouted as it changed) has less left.
+repair_design -slew_margin 20
 
 # Setup, then hold at both corners
 # The hold margin covers flat timing of the hierarchy, which reads hold at a boundary a few
