@@ -775,6 +775,13 @@ that write it. Port budgets count from the mean arrival at the top's
 registers, and the port registers, nearly all in the top region, sit close
 to that mean.
 
+Sink clustering does not know which registers face a port, and in run top-7
+it left the core port registers from 64 ps before to 57 ps after the mean.
+After the build, each port register more than 15 ps from the mean at SS is
+therefore moved to the leaf net within 50 um whose registers arrive nearest
+the mean. Only leaves under the same clock gate or root qualify, so gating
+is unchanged, and no cell moves.
+
 .. list-table:: Top clock arrival at SS (run top-5, estimated wires)
    :header-rows: 1
 

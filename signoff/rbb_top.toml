@@ -38,3 +38,29 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after placement"
+
+# Pin resets, each through rbb_sync_2ff into both clock domains
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_sync_core_rst_adc.sync_ff1", "u_sync_core_rst_core.sync_ff1"]
+reason = "core_rst_n is asynchronous at the pin and enters each domain through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["adc_rst_n"]
+to = ["u_sync_adc_rst_adc.sync_ff1", "u_sync_adc_rst_core.sync_ff1"]
+reason = "adc_rst_n is asynchronous at the pin and enters each domain through its own two-flop synchronizer"
+
+# Top sample time: ADC word count into core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_timebase.word_gray"]
+reason = "Gray-coded ADC word count, one rbb_sync_2ff per bit; one bit changes per ADC word"
+
+# Scan inputs in the functional mode
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["scan_in"]
+reason = "scan_en is 0 by case analysis in the functional mode, so no register takes a scan input; the gate-level runs drive random scan inputs every core cycle and match word for word"

@@ -15,6 +15,16 @@ filler_placement $fill_masters
 global_connect
 check_placement -verbose
 
+# Instances named as a net
+# The tile buffers of the largest nets share their names with their output nets, which a
+# Verilog reader refuses, so those instances take a suffix.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[$block findNet [$inst getName]] ne "NULL"} {
+    $inst rename "[$inst getName]_buffer"
+  }
+}
+
 save_stage final
 write_def $build_dir/final.def
 write_verilog -remove_cells [concat $fill_masters TAPCELL_ASAP7_75t_L] $build_dir/final.v

@@ -103,8 +103,85 @@ foreach pin $sram_clock_pins {
 }
 detailed_placement
 
-# Port budgets follow the tree, so the constraints are read again with it built
+
+# Port registers about the mean
+# Sink clustering left port registers from 64 ps before to 57 ps after the mean (run top-7),
+# and the port budgets count from the mean. Each port register more than 15 ps off it moves
+# to the leaf net within 50 um, under the same gate or root, whose registers arrive nearest
+# the mean at SS.
+proc clock_root {net} {
+  while {1} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc balance_port_registers {corner limit reach} {
+  set ports [port_registers]
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set times {}
+    set leaves {}
+    dict for {pin corners} $pins {
+      set time [expr {[dict get $corners $corner] * 1e12}]
+      lappend times $time
+      dict lappend leaves [[sta::sta_to_db_pin $pin] getNet] $time
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+
+    set candidates {}
+    dict for {net values} $leaves {
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+          lassign [[$term getInst] getLocation] x y
+          lappend candidates [list $net [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] $x $y \
+            [clock_root $net]]
+        }
+      }
+    }
+
+    dict for {pin corners} $pins {
+      set name [get_full_name [$pin instance]]
+      if {![dict exists $ports $name]} continue
+      set off [expr {[dict get $corners $corner] * 1e12 - $mean}]
+      if {abs($off) <= $limit} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      set root [clock_root [$iterm getNet]]
+      lassign [[$iterm getInst] getLocation] x y
+      set best ""
+      set best_off $off
+      foreach candidate $candidates {
+        lassign $candidate net time leaf_x leaf_y leaf_root
+        if {$leaf_root ne $root} continue
+        if {abs($leaf_x - $x) + abs($leaf_y - $y) > [ord::microns_to_dbu $reach]} continue
+        if {abs($time - $mean) < abs($best_off)} {
+          set best $net
+          set best_off [expr {$time - $mean}]
+        }
+      }
+      if {$best eq ""} {
+        puts [format "clock: port register %s stays at %+.1f ps, no nearer leaf within %.0f um" $name $off $reach]
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $best
+      puts [format "clock: port register %s from %+.1f to about %+.1f ps on %s" $name $off $best_off [$best getName]]
+    }
+  }
+}
+
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+balance_port_registers ss 15.0 50.0
+
+# Port budgets follow the tree, so the constraints are read again with it built
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/rbb_top_flow.sdc

@@ -45,7 +45,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -skip_last_gasp -max_passes 5
+repair_timing -setup -skip_last_gasp -skip_buffer_removal -max_passes 5
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement

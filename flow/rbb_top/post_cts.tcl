@@ -16,8 +16,10 @@ repair_design -slew_margin 20
 # Setup, then hold at both corners
 # The hold margin covers flat timing of the hierarchy, which reads hold at a boundary a few
 # picoseconds worse than the views do.
+# Buffer removal is left out: it took the repeaters off the configuration nets to the
+# partitions, which then had 1.5 ns transitions and missed setup by 290 ps (run top-8)
 estimate_parasitics -placement
-repair_timing -setup -skip_last_gasp -max_passes 5
+repair_timing -setup -skip_last_gasp -skip_buffer_removal -max_passes 5
 repair_timing -hold -hold_margin 10
 detailed_placement
 optimize_mirroring
