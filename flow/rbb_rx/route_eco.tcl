@@ -31,8 +31,10 @@ proc net_pins {} {
 set before [net_pins]
 
 # Margin on the limit, since the rerouted nets are extracted again at sign-off
+# Hold is repaired too: the sign-off run of rx-7 read -1.9 ps at FF from scan_in[0].
 global_route -start_incremental
 repair_design -slew_margin 20
+repair_timing -hold -hold_margin 5
 detailed_placement
 set changed 0
 dict for {name terms} [net_pins] {

@@ -29,6 +29,8 @@ if {[info exists ::env(RBB_IMAGE)]} {
 set_wire_rc -clock -layer M5
 estimate_parasitics -global_routing
 report_slacks $rbb_corners
+report_checks -path_delay max -path_group core_clk -format full_clock_expanded -scenes ss
+report_checks -path_delay min -format full_clock_expanded -scenes ff
 
 # ASAP7 has no antenna rules, so this finds nothing and no diode is placed
 check_antennas
@@ -38,16 +40,20 @@ check_antennas
 # (run rx-5: up to 40% on the partition's repeater nets).
 # The repair reads placement estimates here: on the global-route estimates it rerouted each
 # net as it changed, which at the top's wire lengths took over 30 minutes (run top-7).
+# The incremental route starts first, so that it knows the nets of the new buffers.
 estimate_parasitics -placement
-repair_design -slew_margin 30
 global_route -start_incremental
+repair_design -slew_margin 30
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_design.rpt
 
+# Hold is repaired on placement estimates: on the global-route estimates 2,411 endpoints had
+# not been repaired after an hour (run top-8), each buffer rerouting its nets
 estimate_parasitics -global_routing
 repair_timing -setup -skip_last_gasp -skip_buffer_removal -max_passes 5
-repair_timing -hold -hold_margin 10
+estimate_parasitics -placement
 global_route -start_incremental
+repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_timing.rpt
 check_placement -verbose
