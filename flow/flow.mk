@@ -89,8 +89,7 @@ $(RX_BUILD)/global_route.odb: $(RX_BUILD)/post_cts.odb $(call content,rbb_rx_glo
 $(RX_BUILD)/route.odb: $(RX_BUILD)/global_route.odb $(call content,rbb_rx_route_odb,$(RBB_ROOT)/flow/rbb_rx/route.tcl)
 	$(call run_stage,rbb_rx,route)
 
-# rbb_rx: slew repair against the routed wires, extracted in a session of their own
-# Kept out of the chain to the final database until its routing is seen to finish clean.
+# rbb_rx: slew and hold repair against the routed wires, extracted in a session of their own
 rx-route-eco: $(RX_BUILD)/route_eco.odb
 
 $(RX_BUILD)/route.spef: export RBB_SPEF_STAGE := route
@@ -102,7 +101,7 @@ $(RX_BUILD)/route_eco.odb: $(RX_BUILD)/route.spef $(call content,rbb_rx_route_ec
 # rbb_rx: fill, final database, DEF and netlist
 rx-final: $(RX_BUILD)/final.odb
 
-$(RX_BUILD)/final.odb: $(RX_BUILD)/route.odb $(call content,rbb_rx_final_odb,$(RBB_ROOT)/flow/rbb_rx/final.tcl)
+$(RX_BUILD)/final.odb: $(RX_BUILD)/route_eco.odb $(call content,rbb_rx_final_odb,$(RBB_ROOT)/flow/rbb_rx/final.tcl)
 	$(call run_stage,rbb_rx,final)
 $(RX_BUILD)/final.def $(RX_BUILD)/final.v: $(RX_BUILD)/final.odb
 
@@ -235,10 +234,17 @@ $(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/post_cts.odb $(call content,rbb_top_
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/global_route.odb $(call content,rbb_top_route_odb,$(RBB_ROOT)/flow/rbb_top/route.tcl)
 	$(call run_stage,rbb_top,route)
 
+# rbb_top: slew and hold repair against the routed wires, extracted in a session of their own
+$(TOP_BUILD)/route.spef: export RBB_SPEF_STAGE := route
+$(TOP_BUILD)/route.spef: $(TOP_BUILD)/route.odb $(call content,rbb_top_route_spef,$(RBB_ROOT)/flow/rbb_top/spef.tcl)
+	$(call run_stage,rbb_top,spef)
+$(TOP_BUILD)/route_eco.odb: $(TOP_BUILD)/route.spef $(call content,rbb_top_route_eco_odb,$(RBB_ROOT)/flow/rbb_top/route_eco.tcl)
+	$(call run_stage,rbb_top,route_eco)
+
 # rbb_top: fill, final database, DEF and netlist
 top-final: $(TOP_BUILD)/final.odb
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.odb $(call content,rbb_top_final_odb,$(RBB_ROOT)/flow/rbb_top/final.tcl)
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/route_eco.odb $(call content,rbb_top_final_odb,$(RBB_ROOT)/flow/rbb_top/final.tcl)
 	$(call run_stage,rbb_top,final)
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb
 
