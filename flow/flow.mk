@@ -235,6 +235,10 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/global_route.odb $(call content,rbb_top_rou
 	$(call run_stage,rbb_top,route)
 
 # rbb_top: slew and hold repair against the routed wires, extracted in a session of their own
+# Not yet in the chain to the final database: run top-8 went to sign-off without it.
+.PHONY: top-route-eco
+top-route-eco: $(TOP_BUILD)/route_eco.odb
+
 $(TOP_BUILD)/route.spef: export RBB_SPEF_STAGE := route
 $(TOP_BUILD)/route.spef: $(TOP_BUILD)/route.odb $(call content,rbb_top_route_spef,$(RBB_ROOT)/flow/rbb_top/spef.tcl)
 	$(call run_stage,rbb_top,spef)
@@ -244,7 +248,7 @@ $(TOP_BUILD)/route_eco.odb: $(TOP_BUILD)/route.spef $(call content,rbb_top_route
 # rbb_top: fill, final database, DEF and netlist
 top-final: $(TOP_BUILD)/final.odb
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/route_eco.odb $(call content,rbb_top_final_odb,$(RBB_ROOT)/flow/rbb_top/final.tcl)
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.odb $(call content,rbb_top_final_odb,$(RBB_ROOT)/flow/rbb_top/final.tcl)
 	$(call run_stage,rbb_top,final)
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb
 

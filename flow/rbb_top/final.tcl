@@ -3,7 +3,7 @@ set rbb_level rbb_top
 set ::clock_tree_built 1
 source flow/common/setup.tcl
 source flow/common/reports.tcl
-open_stage route_eco
+open_stage route
 
 # ASAP7 has no antenna rules, so this finds nothing and no diode is placed
 check_antennas

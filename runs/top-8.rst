@@ -1,0 +1,93 @@
+=============================================================
+top-8: the top through detailed route on the frozen chain RTL
+=============================================================
+
+``rbb_top`` from the RTL of commit e9b23b7 and the flow of commits d5d8a3f to
+81674e9, on views of run rx-7: placement on views of the placed partition,
+the clock tree and everything after it on views written from rx-7's global
+route. Stages up to global route ran on 4 threads, global and detailed
+route on 8.
+
+Floorplan and placement are those of top-7, and repeat it exactly: 27,342
+instances at synthesis, the region 63.70 x 160.92 um at 39.8%, placement
+WNS -1.19 ps at ``sts_ready``.
+
+Port registers
+--------------
+
+The new step after the tree moved each core port register more than 15 ps
+from the mean onto the nearest leaf within 50 um that arrives near the mean
+(``flow/rbb_top/cts.tcl``). The ADC pin registers along the notch found no
+such leaf and stayed.
+
+.. code-block:: text
+
+   before: core_clk 109 port registers from -64.4 to +56.9 ps (top-7)
+   after:  core_clk 109 port registers from  -6.2 to +36.4 ps about the mean (SS)
+           adc_clk  196 port registers from -35.5 to +60.1 ps about the mean (SS)
+
+Repair after the tree
+---------------------
+
+The first try of the post-tree stage lost 290 ps. Setup repair removed 90
+repeaters from the configuration nets to the partitions (``ctl_arg``,
+``ctl_op``), whose transitions then reached 1.5 ns:
+
+.. code-block:: text
+
+   Iter | Removed Buffers | Resized |   WNS    | Worst
+      0 |               0 |       0 |  -80.597 | u_chip_feed.beat$_SDFF_PN0_/D
+    386 |              90 |      95 | -349.646 | u_rx0/ctl_arg[14]
+
+With ``-skip_buffer_removal`` the same repair ended at -17.2 ps, and after
+4,125 hold buffers and legalization the stage read -44.40 ps at SS and
++7.03 ps hold at FF. The worst path runs from ``res_tready`` into
+``u_result.skid_data``: the input budget counts from a launch clock of
+878.7 ps (late) against a capture clock of 802.5 ps (early), so 5% OCV on
+the top's long tree takes 76 ps of the cycle.
+
+Global route
+------------
+
+No overflow on any layer (8.94% of all tracks, 550,226 um). Two tool
+problems were met and fixed in ``flow/rbb_top/global_route.tcl``:
+
+* ``repair_design`` on placement estimates ahead of
+  ``global_route -start_incremental`` left its new nets unknown to the
+  router, and ``detailed_placement`` then crashed in
+  ``GlobalRouter::addDirtyNet``. The incremental route now starts first.
+* Hold repair on global-route estimates had not ended after 56 minutes on
+  2,411 endpoints, each change rerouting its nets. Hold is now repaired on
+  placement estimates, and setup on the global-route ones.
+
+The global-route estimates show a much slower clock tree than placement
+estimates did. The top's registers move from a mean of 829 to 1,020 ps at
+SS, single tree stages driving long wires take up to 184 ps (``wire4708``)
+and 194 ps (``clkbuf_2_3_0_adc_clk_regs``), and hold at FF reads -110 ps on
+scan links between branches. The tree was built against M5's resistance,
+while the router puts these wires on layers that the estimate makes several
+times slower.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - SS setup WNS
+     - SS TNS
+     - FF hold
+   * - after the tree
+     - -44.40 ps
+     - -543.7 ps
+     - +7.03 ps
+   * - global route, before repair
+     - -277.05 ps
+     - -34,253.9 ps
+     - -104.80 ps
+   * - global route, after repair
+     - -250.04 ps
+     - -7,260.6 ps
+     - -110.04 ps
+
+The worst setup path after repair is ``sts_chips[6]`` into
+``u_chip_feed.beat_word``, an input that crosses the die through six
+repeaters (one stage of 289 ps at the global-route estimate).
