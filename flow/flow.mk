@@ -90,6 +90,8 @@ $(RX_BUILD)/route.odb: $(RX_BUILD)/global_route.odb $(call content,rbb_rx_route_
 	$(call run_stage,rbb_rx,route)
 
 # rbb_rx: slew and hold repair against the routed wires, extracted in a session of their own
+# Not yet in the chain to the final database: its first routing pass over the die took over
+# 28 minutes in runs rx-5 and rx-7, and neither run finished it.
 rx-route-eco: $(RX_BUILD)/route_eco.odb
 
 $(RX_BUILD)/route.spef: export RBB_SPEF_STAGE := route
@@ -101,7 +103,7 @@ $(RX_BUILD)/route_eco.odb: $(RX_BUILD)/route.spef $(call content,rbb_rx_route_ec
 # rbb_rx: fill, final database, DEF and netlist
 rx-final: $(RX_BUILD)/final.odb
 
-$(RX_BUILD)/final.odb: $(RX_BUILD)/route_eco.odb $(call content,rbb_rx_final_odb,$(RBB_ROOT)/flow/rbb_rx/final.tcl)
+$(RX_BUILD)/final.odb: $(RX_BUILD)/route.odb $(call content,rbb_rx_final_odb,$(RBB_ROOT)/flow/rbb_rx/final.tcl)
 	$(call run_stage,rbb_rx,final)
 $(RX_BUILD)/final.def $(RX_BUILD)/final.v: $(RX_BUILD)/final.odb
 

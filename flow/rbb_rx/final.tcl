@@ -3,7 +3,7 @@ set rbb_level rbb_rx
 set ::clock_tree_built 1
 source flow/common/setup.tcl
 source flow/common/reports.tcl
-open_stage route_eco
+open_stage route
 
 # Fill every row gap, taps kept
 # The filler takes the threshold flavour of its neighbours, so each flavour needs its own
