@@ -127,7 +127,14 @@ if {$rbb_mode eq "shift"} {
 # partition against both port budgets. The flow keeps the hold checks for the shift paths.
 if {$rbb_mode eq "func"} {
   set_false_path -from [get_ports scan_in*]
-  set_false_path -to [get_ports scan_out*]
+  # Before the chains are stitched the scan outputs are tied low and have no path
+  set scan_out_cells [get_fanin -to [get_ports scan_out*] -flat -only_cells]
+  foreach cell $scan_out_cells {
+    if {[regexp {^(SDFH|DFF|rbb_rx$)} [get_property $cell ref_name]]} {
+      set_false_path -to [get_ports scan_out*]
+      break
+    }
+  }
 } elseif {$rbb_mode eq "flow"} {
   set_false_path -setup -from [get_ports scan_in*]
   set_false_path -setup -to [get_ports scan_out*]

@@ -1228,10 +1228,31 @@ activity for it.
 Timing status
 =============
 
-The routed partition (run rx-5) meets setup by 9.41 ps at SS and hold by
-6.21 ps at FF with extracted parasitics. At the top, after its clock tree,
-the paths from the top region to antenna 0 are the worst (runs top-5 and
-top-6). The table below keeps the placement figures of the first runs, at
+The routed partition (run rx-7) meets setup at SS with extracted
+parasitics and misses hold at FF by 1.9 ps on one path, from ``scan_in[0]``
+to the first register of its chain. After detailed routing, 75 pins exceed
+the 120 ps transition limit at SS (worst 234 ps on short nets that the
+router stretched beside the SRAM row).
+
+At the top, the worst paths after the clock tree start at input ports
+(run top-8, -44.4 ps at SS). The input budgets count from the mean clock
+arrival of about 830 ps, and 5% OCV on both sides of such a long tree takes
+about 76 ps of the cycle. On global-route estimates the top's tree is about
+190 ps slower than on the placement estimates it was built against. Single
+stages drive long wires in 184 to 194 ps, setup reads -250 ps and hold at
+FF -110 ps. The tree therefore needs buffers placed for the routed wires, or
+a trunk on M6 and M7, before the top can close.
+
+Slew is repaired with a margin, because detailed routing loads long nets
+beyond their estimate: to 96 ps after the tree and to 84 ps at global route
+(20% and 30% inside the limit), at both levels.
+Hold is repaired to 10 ps at SS and FF. A repair stage on the routed
+database (``route_eco`` of each level) reads the extracted wires, repairs
+slew and hold there and routes the changed nets again. It is not yet in
+the chain to the final databases, because its detailed route starts with a
+pass over the whole die that took over 28 minutes in runs rx-5 and rx-7.
+
+The table below keeps the placement figures of the first runs, at
 SS with 5% OCV, the specification's uncertainty and ideal clocks, with hold
 also taken at SS. The SRAM models are typical only, derated by 10%, so
 paths through an SRAM are estimates.
@@ -1318,9 +1339,7 @@ so its clock pin carries 1,928 fF and a 1,433 ps clock path, and timing
 across the partition boundary is not meaningful. Register to register inside
 the top the worst is -129 ps at the chain master, because the top's own
 logic spread over a die that is 5% used. It needs a placement region beside
-the window SRAM. Placed timing of the present RTL at either level, hold
-after repair, and all clock tree, routed and flat-hierarchy timing are not
-yet measured.
+the window SRAM, which every later run has.
 
 A trial mapping of the ingress outside the project flow failed in RVT on the
 DC removal loop (a 16-way shift select and a 22-bit three-operand add in one

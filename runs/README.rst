@@ -183,3 +183,27 @@ level.
      - 27,333 (synthesis)
      - 39.81% region utilization at the start
      - `top-7 <top-7.rst>`_
+   * - rx-7
+     - rbb_rx
+     - e9b23b7
+     - routed, GDS, views, complete sign-off run (FAIL on slew and 1.9 ps of hold)
+     - +9.5 (extracted, sign-off)
+     - 0
+     - -1.87 (FF, sign-off, ``scan_in[0]``)
+     - 0
+     - 0 (router)
+     - 60,348
+     - 8,646 cells and taps, 53.85%
+     - `rx-7 <rx-7.rst>`_
+   * - top-8
+     - rbb_top
+     - e9b23b7
+     - @@TOP8STAGE@@
+     - -44.40 after the tree; -250.04 at global route after repair
+     - -7,260.6 at global route
+     - -110.04 (FF, global route)
+     - 0
+     - @@TOP8DRC@@
+     - 38,997 at global route (14,046 buffers)
+     - 5,932 cells and taps
+     - `top-8 <top-8.rst>`_
