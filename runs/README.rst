@@ -186,8 +186,8 @@ level.
    * - rx-7
      - rbb_rx
      - e9b23b7
-     - routed, GDS, views, complete sign-off run (FAIL on slew and 1.9 ps of hold)
-     - +9.5 (extracted, sign-off)
+     - routed, GDS, views, complete sign-off run (FAIL on 1.9 ps of hold; slew open)
+     - +8.1 (extracted, sign-off)
      - 0
      - -1.87 (FF, sign-off, ``scan_in[0]``)
      - 0

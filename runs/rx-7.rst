@@ -52,3 +52,25 @@ wires and changed 74 nets, but its detailed route reprocesses the whole die:
 after 14 minutes on 4 threads its first pass stood at 20%, and it was stopped
 so that the sign-off runs could finish in the session. The sign-off run of
 this record is on the database without it.
+
+Sign-off run
+------------
+
+``signoff run signoff/rbb_rx.toml -j 4 --record`` on the final database of
+this run took 75 minutes. Every check passes but two:
+
+.. code-block:: text
+
+   OPEN  electrical   13 of 19 items passed (slew, 75 pins over at SS, 14 at TT, 4 at FF)
+   FAIL  slack        34 of 36 items passed (hold/func/FF and hold/shift/FF: -0.001874 ns)
+   figures: setup_slack_ns=0.008095 hold_slack_ns=-0.001874 power_mw=70.365
+            ir_drop_pct=0.55 clock_latency_ns=0.252 clock_skew_ns=0.062 port_skew_ns=0.0216
+            clock_slew_ps=25.6 mutants_percent=96.7 control_mutants_percent=80.0
+   SIGNOFF FAIL rbb_rx (not signed off): 26 passed; failed: slack; open: electrical
+
+The hold row was added to the pending list after this run. The DRC deck ran
+on 45 of the die's 221 windows, as the command draws them, and passed.
+``scripts/scan_shift_check.py`` flushed all 7 chains (9,418 flops) of the
+final netlist, ``scripts/floorplan_check.tcl`` found no miss (46.06% at the
+start, 53.85% routed, SLVT 16.2%), and ``scripts/ir_split.tcl`` read 1.38%
+(VDD) and 1.31% (VSS) at its default activity (107 mW), over the 1% share.
