@@ -91,3 +91,10 @@ times slower.
 The worst setup path after repair is ``sts_chips[6]`` into
 ``u_chip_feed.beat_word``, an input that crosses the die through six
 repeaters (one stage of 289 ps at the global-route estimate).
+
+Detailed route
+--------------
+
+Detailed route on 8 threads, beside the partition's sign-off run: 10,755
+violations after the first pass (53 minutes) and 1,640 after the second (48
+minutes). @@DRTAIL@@

@@ -22,8 +22,10 @@ and no flat timing on final netlists yet. Its clock tree, built against
 placement estimates, is about 190 ps slower on the global-route estimates,
 which leaves -250 ps of setup and -110 ps of hold there.
 
-Figures come from the runs named beside them. Runs rx-7 and top-8 were made
-from commit 81674e9 (RTL of e9b23b7); their records are in [runs/](runs/).
+Figures come from the runs named beside them. Runs rx-7 and top-8 ran the
+stage scripts as they stand at commit 81674e9, on the RTL of e9b23b7; their
+records are in [runs/](runs/), and `runs/signoff.csv` holds the figures of
+rx-7's sign-off run.
 
 ## Targets against measured results
 
