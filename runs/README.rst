@@ -198,12 +198,12 @@ level.
    * - top-8
      - rbb_top
      - e9b23b7
-     - @@TOP8STAGE@@
+     - detailed route (0 violations), final database; no sign-off run yet
      - -44.40 after the tree; -250.04 at global route after repair
      - -7,260.6 at global route
      - -110.04 (FF, global route)
      - 0
-     - @@TOP8DRC@@
+     - 0 (router)
      - 38,997 at global route (14,046 buffers)
      - 5,932 cells and taps
      - `top-8 <top-8.rst>`_

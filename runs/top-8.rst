@@ -95,6 +95,7 @@ repeaters (one stage of 289 ps at the global-route estimate).
 Detailed route
 --------------
 
-Detailed route on 8 threads, beside the partition's sign-off run: 10,755
-violations after the first pass (53 minutes) and 1,640 after the second (48
-minutes). @@DRTAIL@@
+Detailed route on 8 threads, beside the partition's sign-off run, ended
+with no violation after 114 minutes (peak 17.9 GB). The passes left 10,755,
+1,640, 1,236, 39, 11, 11 and 0 violations; the first two took 53 and 48
+minutes.

@@ -9,7 +9,12 @@ open_stage route
 check_antennas
 
 # Fill every row gap, taps kept
-set fill_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The filler takes the threshold flavour of its neighbours, so each flavour needs its own
+# (repair at global route swapped cells to RVT and SLVT in run top-8)
+set fill_masters {}
+foreach vt {L R SL} {
+  lappend fill_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 filler_placement $fill_masters
 global_connect
 check_placement -verbose
