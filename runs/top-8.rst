@@ -99,3 +99,33 @@ Detailed route on 8 threads, beside the partition's sign-off run, ended
 with no violation after 114 minutes (peak 17.9 GB). The passes left 10,755,
 1,640, 1,236, 39, 11, 11 and 0 violations; the first two took 53 and 48
 minutes.
+
+Final database and flat timing
+------------------------------
+
+The first final stage stopped on ``DPL-0050`` (no RVT filler): repair had
+swapped cells to RVT and SLVT, and the top's fill list held only LVT fillers.
+With the partition's list of every flavour it ran: 38,997 cells (14,046
+buffers), SLVT 13.2%, the region at 41.94% at the start and 45.95% routed,
+and ``scripts/floorplan_check.tcl`` found no miss.
+
+``scripts/flat_timing.tcl`` on the final netlists and SPEF of this run and
+rx-7, in the functional mode:
+
+.. code-block:: text
+
+   setup worst slack, func ss    -87.66 ps   (part_ingress_rst_n to u_engine.alu_b[17])
+   setup total negative, func ss -5889.75 ps
+   hold worst slack, func ss     -98.12 ps   (u_engine.queue_apply[0][63] to [0][31])
+   setup worst slack, func ff    46.87 ps
+   hold worst slack, func ff     -138.86 ps
+   hold total negative, func ff  -78522.87 ps
+
+``scripts/clock_check.tcl`` at SS found 11 partition ports whose two sides
+are clocked more than 44.5 ps apart, from -122.7 ps (inputs of antenna 3) to
++88.3 ps (outputs of antenna 2). Setup came out better than the global-route
+estimate (-250 ps), while hold stayed as bad, which points at the clock tree
+rather than the data paths. A sign-off run restricted to the layout and
+timing checks was started on the final database: size, structure and grid
+passed before the session ended. The shift mode, TT, GDS and the complete
+sign-off run were not reached.

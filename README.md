@@ -15,12 +15,12 @@ complete `signoff` run on its routed database (run rx-7): every layout, DRC,
 LVS, grid, IR, power, timing-setup, clock, crossing, equivalence, gate-level,
 coverage and mutant check passes, and two design misses stand, slew on 75
 pins after detailed routing and 1.9 ps of hold on one scan input. The top
-has been through placement, its clock tree and global route without
-overflow on the frozen chain RTL (run top-8), and its detailed route was
-still running at this commit, so the top has no GDS, no complete sign-off run
-and no flat timing on final netlists yet. Its clock tree, built against
-placement estimates, is about 190 ps slower on the global-route estimates,
-which leaves -250 ps of setup and -110 ps of hold there.
+has been through placement, its clock tree, global route without overflow
+and detailed route with no violation on the frozen chain RTL (run top-8),
+and has a final database and extracted parasitics, but no GDS and no
+complete sign-off run yet. Its clock tree, built against placement
+estimates, is about 190 ps slower on routed wires, and flat timing of both
+final netlists reads -87.7 ps of setup at SS and -138.9 ps of hold at FF.
 
 Figures come from the runs named beside them. Runs rx-7 and top-8 ran the
 stage scripts as they stand at commit 81674e9, on the RTL of e9b23b7; their
@@ -33,17 +33,17 @@ rx-7's sign-off run.
 |---|---|---|---|
 | core clock, setup at SS 0.63 V 100 C | 1.1232 GHz (0.8903 ns), 5% OCV, 25 ps uncertainty | `rbb_rx` routed and extracted: worst +8.1 ps (func, SS). `rbb_top`: -44.4 ps after its tree (input `res_tready` into the result skid register), -250.0 ps on global-route estimates after repair (`sts_chips` input across the die) | rx-7 sign-off; top-8 |
 | hold at SS and FF | 8 ps uncertainty | `rbb_rx`: -1.9 ps at FF on one path (`scan_in[0]` to the first register of its chain), +21 ps at SS. `rbb_top`: +7.0 ps at FF after its tree, -110.0 ps on global-route estimates | rx-7 sign-off; top-8 |
-| flat timing of the hierarchy | setup and hold met across the boundary | not yet measured on final netlists: the top has no final database | open |
+| flat timing of the hierarchy | setup and hold met across the boundary | final netlists and SPEF of both levels, func mode: setup -87.66 ps at SS (TNS -5,890 ps) and +46.87 ps at FF; hold -98.12 ps at SS and -138.86 ps at FF (TNS -78,523 ps), worst paths inside the top; shift mode and TT not run | `scripts/flat_timing.tcl` on rx-7 and top-8 |
 | ADC clock, asynchronous | 499.2 MHz, 60 ps setup uncertainty | `rbb_rx`: met in every corner; top: not yet measured routed | rx-7 sign-off |
-| port-register skew and insertion | port registers at the mean arrival | `rbb_rx`: port skew 21.6 ps, clock skew 62.3 ps, insertion 252 ps and clock-pin slew 25.6 ps at sign-off (`clocks` passes). Top after its tree: core -6.2 to +36.4 ps, `adc_clk` -35.5 to +60.1 ps (placement estimates); -39.6 to +68.9 and -63.9 to +128.8 ps on global-route estimates | rx-7 sign-off and post-tree log; top-8 |
+| port-register skew and insertion | port registers at the mean arrival | `rbb_rx`: port skew 21.6 ps, clock skew 62.3 ps, insertion 252 ps and clock-pin slew 25.6 ps at sign-off (`clocks` passes). Top after its tree: core -6.2 to +36.4 ps, `adc_clk` -35.5 to +60.1 ps (placement estimates). Flat, routed: the core registers on the two sides of a partition port are -122.7 to +88.3 ps apart at SS, 11 misses against 44.5 ps; `adc_clk` within its 100.2 ps | rx-7 sign-off; top-8; `scripts/clock_check.tcl` at SS |
 | scan shift | 100 MHz, every chain flushes | `rbb_rx` final netlist: 7 chains, 9,418 flops, every bit out (`scripts/scan_shift_check.py`); shift mode met at sign-off except the 1.9 ps hold above. Top: 60 chains, not yet flushed on a final netlist | rx-7 |
 | modes | functional and scan shift, full scan, clock gating | `rbb_rx`: 9,418 scan flops in 6 core chains and one ADC chain, 108 clock gates on `scan_en` | rx-7 |
 | top outline | 2:1 less a lower-left notch of W/3 by W/4 | 732.24 x 366.12 um less 244.08 x 183.06 um | top-8 |
 | channels, central channel cut demand | at most 12 um; demand under 60% of M4 and M6 tracks | channels 12.00 um; cut demand from the top-5 global route 79.2% (antennas 1-2), 72.3% (2-3), 66.1% (7-6): missed, not rerun since | `scripts/channel_cuts.tcl` on top-5 |
 | partition utilization | 46% at the start on the standard-cell basis | 46.06% at the start, 53.85% routed | rx-7 (`scripts/floorplan_check.tcl` on the final database) |
-| top region utilization | the top's own logic in its region | 63.70 x 160.92 um at the east end of the lower band, 39.8% at the start | top-8 |
+| top region utilization | the top's own logic in its region | 63.70 x 160.92 um at the east end of the lower band, 41.94% at the start and 45.95% routed | top-8 (`scripts/floorplan_check.tcl` on the final database) |
 | layers | partition M2-M6, top M2-M7 | as required (`routing` check passes on `rbb_rx`) | rx-7 |
-| SLVT share | at most 35% of cells | 16.2% in the routed `rbb_rx`; 13.2% of the top's cells at global route | rx-7; top-8 |
+| SLVT share | at most 35% of cells | 16.2% in the routed `rbb_rx`; 13.2% of the top's 38,997 cells, routed | rx-7; top-8 |
 | static IR drop | 3% per rail: 1% partition, 2% top | `rbb_rx`: 0.55% (3.9 mV) at 70.4 mW of workload activity in the sign-off `ir` check; `scripts/ir_split.tcl` at default activity (107 mW) reads 1.38% VDD and 1.31% VSS, over the 1% share. Top: not yet measured routed (5.2% at its bumps on an interim database, top-7) | rx-7 |
 | partition cells | about 24,000 (`LANES` 24..48) | `LANES` = 24; 49,233 at synthesis, 60,348 placed and routed: about 2.1 times the estimate at synthesis | rx-7 |
 | top cells | about 15,000 | 27,333 of the top's own at synthesis (1.8 times), 38,997 at global route | top-8 |
@@ -52,7 +52,7 @@ rx-7's sign-off run.
 | testbench | at most twelve runs, under 40 s together | twelve runs pass word for word at both levels; they take 86 s (top) and 95 s (in the rx-7 run) | `signoff` bench check on e9b23b7 |
 | coverage | 90% of lines and branches | `rbb_rx` by the top testbench alone 97.8% of lines and 95.9% of branches (coverage check passes) | rx-7 sign-off |
 | mutants | 26 of 30 and 14 of 20 caught | `rbb_top` 26/30 and 15/20 on e9b23b7; `rbb_rx`: 29/30 and 16/20 with the partition testbench as an extra bench (23/30 and 12/20 by the top testbench alone) | `signoff --only mutants` at the top on e9b23b7; rx-7 sign-off |
-| sign-off at every level | SIGNOFF PASS | `rbb_rx`: complete run, SIGNOFF FAIL on one hold path (-1.9 ps at FF, now a pending row) with slew open (75 pins); 26 checks pass. `rbb_top`: no complete run yet (crossings pass on the placed top; bench and mutants pass) | rx-7; top-8 |
+| sign-off at every level | SIGNOFF PASS | `rbb_rx`: complete run, SIGNOFF FAIL on one hold path (-1.9 ps at FF, now a pending row) with slew open (75 pins); 26 checks pass. `rbb_top`: no complete run yet; on the routed top the size, structure and grid checks pass, crossings pass on the placed top, and bench and mutants pass on the RTL | rx-7; top-8 |
 | late changes | saturation ECO, first-path threshold ECO | not started; the write stage and the status bit are reserved | open |
 
 ## RTL freeze
@@ -80,13 +80,13 @@ Closed, on this commit:
 - The specification (`doc/plan.rst`), the interface specification, the design review table with DR-01 to DR-12 and four more cases, each shown by a test, and the integration notes.
 - Full-size RTL of both levels, the reference model and its twelve test cases, the self-checking testbench (twelve runs, word for word at both levels), a partition testbench for what the top never sends, the four-state check, coverage and mutant draws at both levels.
 - `rbb_rx` through clock tree, global route without overflow, detailed route with no violation, fill, GDS, extraction and views written from the routed database one corner a session (run rx-7), and a complete `signoff` run on it, in which every check but `electrical` (slew) and `slack` (one hold path) passes.
-- The top placed on its designed floorplan with its own logic fenced, two head repeaters on the upper report chain held in place, tie cells for each constant partition pin, a clock tree balanced against the partition's insertion delay with its port registers moved to leaves at the mean, and a global route without overflow (run top-8). The top's clock-domain crossings are listed and pass `signoff`'s `crossings` check on the placed top.
+- The top placed on its designed floorplan with its own logic fenced, two head repeaters on the upper report chain held in place, tie cells for each constant partition pin, a clock tree balanced against the partition's insertion delay with its port registers moved to leaves at the mean, a global route without overflow and a detailed route with no violation (run top-8). Its floorplan check passes on the final database. The top's clock-domain crossings are listed and pass `signoff`'s `crossings` check on the placed top.
 - The project's own checks beyond `signoff`: floorplan and scan targets, SLVT share and region utilization (`scripts/floorplan_check.tcl`), flat timing (`scripts/flat_timing.tcl`), port-register arrival (`scripts/clock_check.tcl`), IR drop per level (`scripts/ir_split.tcl`), central channel cuts (`scripts/channel_cuts.tcl`), ADC depth per antenna (`scripts/adc_depth_check.py`) and the scan flush (`scripts/scan_shift_check.py`), each seen to fail on a bad input kept in `tests/cases/checks_bad/`. On rx-7 the floorplan check and the scan flush pass, and the IR split misses.
 
 Open (each stands in `signoff/pending` or below):
 
-- The top's detailed route, GDS, complete sign-off run, flat timing on final netlists, its scan flush and the rest of the own checks on its final files.
-- The top's clock tree: built against M5's wire resistance, it is about 190 ps slower on the global-route estimates (mean 1,020 ps against 829 ps at SS), with single stages of 184 and 194 ps on long wires. Its buffers need placing for the routed wires, or a trunk on upper layers, before the top can meet setup and hold.
+- The top's GDS, its complete sign-off run, flat timing in shift mode and at TT, its scan flush, IR split and channel cuts on its final files.
+- The top's clock tree: built against M5's wire resistance, it is about 190 ps slower on the global-route estimates (mean 1,020 ps against 829 ps at SS), with single stages of 184 and 194 ps on long wires. Its buffers need placing for the routed wires, or a trunk on upper layers, before the top can meet setup and hold (flat, routed: -87.7 ps setup at SS, -138.9 ps hold at FF, and 11 partition ports whose two sides are clocked up to 123 ps apart).
 - The top's input ports: their budgets count from a mean arrival of about 830 ps, and 5% OCV on both sides of that tree takes about 76 ps of the cycle (`res_tready` into the skid register, -44.4 ps after the tree).
 - `rbb_rx` slew (75 pins over 120 ps, worst 234 ps) and one hold path at FF (-1.9 ps). The repair stage on the routed database (`make rx-route-eco`) finds them on the extracted wires; its detailed route reprocesses the whole die and did not finish in the session, so it is not yet in the chain to the final database.
 - Static IR drop: the partition reads 1.38% at default activity by `scripts/ir_split.tcl` against its 1% share (the sign-off check, at workload activity, passes); the top is not yet measured on a routed database.
