@@ -50,7 +50,7 @@ The routed repair stage (``flow/rbb_rx/route_eco.tcl``, now with hold at a
 5 ps margin) found 38 slew nets and one hold endpoint on the extracted
 wires and changed 74 nets, but its detailed route reprocesses the whole die:
 after 14 minutes on 4 threads its first pass stood at 20%, and it was stopped
-so that the sign-off runs could finish in the session. The sign-off run of
+so that the sign-off runs could finish. The sign-off run of
 this record is on the database without it.
 
 Sign-off run

@@ -127,5 +127,5 @@ are clocked more than 44.5 ps apart, from -122.7 ps (inputs of antenna 3) to
 estimate (-250 ps), while hold stayed as bad, which points at the clock tree
 rather than the data paths. A sign-off run restricted to the layout and
 timing checks was started on the final database: size, structure and grid
-passed before the session ended. The shift mode, TT, GDS and the complete
+passed before it was stopped. The shift mode, TT, GDS and the complete
 sign-off run were not reached.

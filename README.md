@@ -88,7 +88,7 @@ Open (each stands in `signoff/pending` or below):
 - The top's GDS, its complete sign-off run, flat timing in shift mode and at TT, its scan flush, IR split and channel cuts on its final files.
 - The top's clock tree: built against M5's wire resistance, it is about 190 ps slower on the global-route estimates (mean 1,020 ps against 829 ps at SS), with single stages of 184 and 194 ps on long wires. Its buffers need placing for the routed wires, or a trunk on upper layers, before the top can meet setup and hold (flat, routed: -87.7 ps setup at SS, -138.9 ps hold at FF, and 11 partition ports whose two sides are clocked up to 123 ps apart).
 - The top's input ports: their budgets count from a mean arrival of about 830 ps, and 5% OCV on both sides of that tree takes about 76 ps of the cycle (`res_tready` into the skid register, -44.4 ps after the tree).
-- `rbb_rx` slew (75 pins over 120 ps, worst 234 ps) and one hold path at FF (-1.9 ps). The repair stage on the routed database (`make rx-route-eco`) finds them on the extracted wires; its detailed route reprocesses the whole die and did not finish in the session, so it is not yet in the chain to the final database.
+- `rbb_rx` slew (75 pins over 120 ps, worst 234 ps) and one hold path at FF (-1.9 ps). The repair stage on the routed database (`make rx-route-eco`) finds them on the extracted wires; its detailed route reprocesses the whole die and was stopped before its end in rx-7, so it is not yet in the chain to the final database.
 - Static IR drop: the partition reads 1.38% at default activity by `scripts/ir_split.tcl` against its 1% share (the sign-off check, at workload activity, passes); the top is not yet measured on a routed database.
 - The central channel's cut demand (79% at its worst against 60%, top-5).
 - The partition is about 2.1 times its cell estimate and the top about 1.8 times, with `LANES` at its smallest accepted value. This is reported, not padded or cut.
