@@ -759,58 +759,92 @@ partition's timing models carry these delays.
 Top clock tree
 --------------
 
-Each top clock gets two trees from its pin, one for the partitions' clock
-pins and one for the top's own registers, built from the same SLVT buffers
-as in the partition and estimated on M5. The tool counts each partition
-pin with the insertion delay of the partition's timing model (its clock tree
-path) and balances the register tree against it, which it does with a chain
-of delay buffers ahead of the register tree. The registers on both sides of
-a partition port then see the same edge to within the spread of the
-partition pins.
+The partitions take M2 to M6 and the top's grid takes M8 and M9, so no
+horizontal wire crosses a partition: a net with pins on the two sides of one
+detours through the channels. Run top-8 built one tree per clock over the
+whole die, as the tool does by default. Its root sat at the centre of the
+sinks, between the partitions of the lower band, and its trunk and branches
+crossed them. Routed, the long clock nets came out at twice their
+half-perimeter (300 um for 146 um), on M4 and M5 at the resistance that the
+tree had been estimated with, and the top's registers arrived about 190 ps
+later than the estimate that the tree was balanced on. Flat timing of that
+run read -139 ps of hold at FF, and partition ports had their two sides
+clocked up to 123 ps apart.
+
+Each clock is therefore distributed along the channels by a structure that
+``flow/rbb_top/cts.tcl`` places before the tool builds any tree:
+
+* A spine from the clock pin to the nearer end of the central channel and
+  along the channel to its far end, with a BUFx12 every 100 um at most.
+  ``core_clk`` enters at the east end of the south edge and ``adc_clk`` on
+  the notch's right edge, so the two spines run along the channel in
+  opposite directions.
+* A tap beside each partition clock pin: one buffer in the central channel
+  that drives the pin alone. All sixteen partition clock pins face the
+  central channel.
+* Three groups of the top's registers, each in one free area: the top region
+  and the margin east of both bands, the strips along the notch's edges, and
+  the central channel with the channels between partitions. Each group has a
+  buffer at its centre, fed from the nearest point of the spine on
+  repeaters, and a tree of its own from the tool. The tool moves a group
+  buffer to the centre of its sinks; where that lies outside the core (the
+  notch) or inside a partition, the buffer is put back where it was placed.
+
+The tool balances each group inside. The taps and groups are balanced
+against each other afterwards: a sink's latency is its clock pin's arrival,
+and at a partition pin that plus the partition's insertion delay from its
+timing model (the middle of its clock tree path arcs). Every tap and group
+is brought to the latest one's mean at SS by delay buffers (BUFx4 in RVT,
+LVT and SLVT) where it leaves the spine, each step taking the slowest cell
+that does not pass the target.
 
 The window SRAM is treated as in the partition. Its clock pin is off the
 tree while it is built and then gets a buffer of its own beside the nearest
-leaf buffer of the register tree, so the SRAM is clocked with the registers
-that write it. Port budgets count from the mean arrival at the top's
-registers, and the port registers, nearly all in the top region, sit close
-to that mean.
+leaf buffer, so the SRAM is clocked with the registers that write it. Port
+budgets count from the mean arrival at the top's registers, and each port
+register more than 15 ps from the mean at SS is then moved to the leaf net
+within 50 um, under the same root, whose registers arrive nearest the mean.
 
-Sink clustering does not know which registers face a port, and in run top-7
-it left the core port registers from 64 ps before to 57 ps after the mean.
-After the build, each port register more than 15 ps from the mean at SS is
-therefore moved to the leaf net within 50 um whose registers arrive nearest
-the mean. Only leaves under the same clock gate or root qualify, so gating
-is unchanged, and no cell moves.
-
-.. list-table:: Top clock arrival at SS (run top-5, estimated wires)
+.. list-table:: Top clock tree after the build (run top-9, placement estimates)
    :header-rows: 1
 
    * - Sinks
-     - ``core_clk``
-     - ``adc_clk``
-   * - top registers, mean (range)
-     - 765 ps (760 to 771)
-     - 407 ps (318 to 466)
-   * - port registers about the mean
-     - -2 to +5 ps
-     - -89 to +59 ps
-   * - partition clock pins
-     - 445 to 537 ps
-     - 261 to 345 ps
-   * - window SRAM
-     - 776 ps
+     - ``core_clk`` SS
+     - ``core_clk`` FF
+     - ``adc_clk`` SS
+     - ``adc_clk`` FF
+   * - taps and groups, balanced at SS
+     - -7.2 to +6.3 ps about 773.9 ps
      -
+     - -6.9 to +6.5 ps about 529.3 ps
+     -
+   * - top registers, mean (range)
+     - 792.0 ps (757.2 to 798.2)
+     - 453.8 ps (450.1 to 544.1)
+     - 532.3 ps (518.2 to 560.7)
+     - 340.9 ps (316.0 to 389.0)
+   * - port registers about the mean
+     - -18.8 to +5.9 ps
+     - -2.1 to +35.5 ps
+     - -14.2 to +28.4 ps
+     - -24.8 to +47.4 ps
+   * - partition clock pins
+     - 537.2 to 555.5 ps
+     - 331.3 to 409.8 ps
+     - 436.2 to 450.6 ps
+     - 262.1 to 314.4 ps
 
-With 255 ps of ``core_clk`` insertion inside a partition (mean, routed),
-its registers are clocked between 700 and 792 ps, so the top's registers at
-765 ps are within 65 ps of every partition's. The ``adc_clk`` port registers
-are the ADC pin registers along the notch edges. They spread over 148 ps
-because that tree is not balanced with delay buffers, which stays inside the
-100 ps that sign-off allows on either side of the mean (5% of the period).
-The price of balancing against the partitions is a long tree. The register
-tree of ``core_clk`` starts behind 26 delay buffers, and the 5% on-chip
-variation of 765 ps of clock costs the port paths about 40 ps more than at
-placement.
+On the global-route estimates of the same run the mean of the top's
+registers stayed where the build had put it (``core_clk`` 792.0 ps at SS,
+448.9 ps at FF; ``adc_clk`` 522.5 ps and 328.4 ps), where run top-8 had
+moved from 829 to 1,020 ps. Hold before repair read -4.4 ps there, against
+-105 ps in run top-8.
+
+The balance holds at SS only. Delay buffers shrink more than wire from SS to
+FF, so at FF the east group, behind 17 delay buffers, runs ahead of the
+partitions at the far end of the spine, whose latency is mostly wire: the
+``core_clk`` pins spread over 79 ps at FF against 18 ps at SS. Hold repair
+at FF covers the paths from the top into those partitions.
 
 
 Scan and clock gating

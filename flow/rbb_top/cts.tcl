@@ -29,16 +29,290 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
-# Tree
-# Each partition clock pin is a sink that carries the insertion delay of its view (the
-# clock tree path arcs), and the builder balances the top's registers against it, so the
-# registers on both sides of a partition port see one clock edge. The platform estimates
-# clock wires at 51 ohm/um, and M5 has 19.
+# Clock distribution
+# The partitions take M2 to M6 and the grid M8 and M9, so no horizontal wire crosses a
+# partition, and a net with pins on two sides of one detours through the channels. Built as
+# one tree per clock over the whole die, the root sat between the partitions of the lower band,
+# its trunk and branches crossed them, and routed they came out twice their length: the top's
+# registers arrived about 190 ps later than the estimate the tree was balanced on (run top-8).
+# Each clock is therefore distributed by a spine that follows the channels, placed here:
+#   spine    from the clock pin to the nearer end of the central channel and along it to the
+#            far end, a repeater every 100 um at most
+#   taps     one buffer beside each partition clock pin, fed from the spine
+#   groups   the top's registers in three groups that each lie in one free area (east: the top
+#            region and the margin east of both bands; notch: the strips along the notch's
+#            edges; channel: the central channel and the channels between partitions), each
+#            with a buffer at its centre, fed from the nearest point of the spine on repeaters,
+#            and a tree of its own from the tree builder
+# Each tap and group is then brought to one latency with delay buffers where it leaves the spine.
+set core_box [$block getCoreArea]
+set die_mid [expr {([$core_box yMin] + [$core_box yMax]) / 2}]
+set lower {}
+set upper {}
+set partition_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] in $macro_masters} continue
+  set box [$inst getBBox]
+  set corners [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+  lappend partition_boxes $corners
+  if {[$box yMin] < $die_mid} {
+    lappend lower $corners
+  } else {
+    lappend upper $corners
+  }
+}
+proc column {boxes index op} {
+  set values {}
+  foreach box $boxes {
+    lappend values [lindex $box $index]
+  }
+  return [tcl::mathfunc::$op {*}$values]
+}
+set lower_west [column $lower 0 min]
+set lower_top [column $lower 3 max]
+set lower_east [column $lower 2 max]
+set upper_bottom [column $upper 1 min]
+set upper_east [column $upper 2 max]
+set channel_y [expr {($lower_top + $upper_bottom) / 2}]
+# The notch: the lowest rows start at its right edge, and the lowest row that starts at the
+# core's west edge lies on its upper edge
+set lowest ""
+set notch_y ""
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {$lowest eq "" || [$box yMin] < [lindex $lowest 0] \
+      || ([$box yMin] == [lindex $lowest 0] && [$box xMin] < [lindex $lowest 1])} {
+    set lowest [list [$box yMin] [$box xMin]]
+  }
+  if {[$box xMin] <= [$core_box xMin] && ($notch_y eq "" || [$box yMin] < $notch_y)} {
+    set notch_y [$box yMin]
+  }
+}
+set notch_x [ord::dbu_to_microns [lindex $lowest 1]]
+set notch_y [ord::dbu_to_microns $notch_y]
+# The two ends of the central channel, in the free strips beside the lower band
+set channel_west [list [expr {$lower_west - 6.0}] $channel_y]
+set channel_east [list [expr {$lower_east + 6.0}] $channel_y]
+puts [format "clock: central channel at y %.2f um, ends at x %.2f and %.2f um; notch %.2f x %.2f um" \
+  $channel_y [lindex $channel_west 0] [lindex $channel_east 0] $notch_x $notch_y]
+
+proc sink_group {iterm} {
+  global lower_west lower_east upper_bottom upper_east
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    return [string map {\\ {}} [[$iterm getInst] getName]]
+  }
+  lassign [$iterm getAvgXY] found x y
+  set x [ord::dbu_to_microns $x]
+  set y [ord::dbu_to_microns $y]
+  if {($y < $upper_bottom && $x > $lower_east) || $x > $upper_east} {
+    return east
+  }
+  if {$y < $upper_bottom && $x < $lower_west} {
+    return notch
+  }
+  return channel
+}
+
+# A point moved out of the notch and out of any partition, to the nearest free edge
+proc free_point {point} {
+  global notch_x notch_y partition_boxes
+  lassign $point x y
+  set margin 2.0
+  if {$x < $notch_x && $y < $notch_y} {
+    if {$notch_x - $x < $notch_y - $y} {
+      set x [expr {$notch_x + $margin}]
+    } else {
+      set y [expr {$notch_y + $margin}]
+    }
+  }
+  foreach box $partition_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+    set moves [list [list [expr {$x - $x0}] [expr {$x0 - $margin}] $y] [list [expr {$x1 - $x}] [expr {$x1 + $margin}] $y] \
+      [list [expr {$y - $y0}] $x [expr {$y0 - $margin}]] [list [expr {$y1 - $y}] $x [expr {$y1 + $margin}]]]
+    lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+  }
+  return [list $x $y]
+}
+
+# Points every 100 um at most along a path, without its first point
+proc stops {points} {
+  set found {}
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    lassign [lindex $points [expr {$i - 1}]] x0 y0
+    lassign [lindex $points $i] x1 y1
+    set steps [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / 100.0)))}]
+    for {set step 1} {$step <= $steps} {incr step} {
+      lappend found [list [expr {$x0 + ($x1 - $x0) * double($step) / $steps}] \
+        [expr {$y0 + ($y1 - $y0) * double($step) / $steps}]]
+    }
+  }
+  return $found
+}
+
+# The nearest point of a path to a point, and its distance along the path from the start
+proc on_path {points point} {
+  lassign $point px py
+  set best ""
+  set walked 0.0
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    lassign [lindex $points [expr {$i - 1}]] x0 y0
+    lassign [lindex $points $i] x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    foreach fraction {0.0 0.05 0.1 0.15 0.2 0.25 0.3 0.35 0.4 0.45 0.5 0.55 0.6 0.65 0.7 0.75 0.8 0.85 0.9 0.95 1.0} {
+      set x [expr {$x0 + ($x1 - $x0) * $fraction}]
+      set y [expr {$y0 + ($y1 - $y0) * $fraction}]
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance [list $x $y] [expr {$walked + $length * $fraction}]]
+      }
+    }
+    set walked [expr {$walked + $length}]
+  }
+  return [lrange $best 1 2]
+}
+
+# insert_buffer numbers the names it is given; this returns the name it chose
+proc buffer {cell net loads at name} {
+  set inst [insert_buffer -buffer_cell $cell -net [get_nets $net] -load_pins [get_pins $loads] \
+    -location $at -buffer_name $name -net_name ${name}_net]
+  set name [get_full_name $inst]
+  dict set ::placed_buffers $name $at
+  return $name
+}
+
+proc driven_net {name} {
+  return [[[[[ord::get_db_block] findInst $name] findITerm Y] getNet] getName]
+}
+
+proc pin_name {iterm} {
+  return [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+}
+
+set placed_buffers {}
+set tree_nets {}
+set group_sinks {}
+set group_buffers {}
+set group_heads {}
+foreach clock {core_clk adc_clk} {
+  set bterm [$block findBTerm $clock]
+  set pin_box [$bterm getBBox]
+  set pin [list [ord::dbu_to_microns [$pin_box xMin]] [ord::dbu_to_microns [$pin_box yMin]]]
+  if {abs([lindex $pin 0] - [lindex $channel_west 0]) < abs([lindex $pin 0] - [lindex $channel_east 0])} {
+    set spine [list $pin $channel_west $channel_east]
+  } else {
+    set spine [list $pin $channel_east $channel_west]
+  }
+  set groups {}
+  foreach iterm [[$block findNet $clock] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    dict lappend groups [sink_group $iterm] $iterm
+  }
+
+  # Group and tap buffers, each with its repeaters back to the spine
+  set attached {}
+  dict for {group iterms} $groups {
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+      lappend pins [pin_name $iterm]
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + [ord::dbu_to_microns $x]}]
+      set sum_y [expr {$sum_y + [ord::dbu_to_microns $y]}]
+    }
+    set centre [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+    if {$group in {east notch channel}} {
+      set at [free_point $centre]
+      set cell BUFx12f_ASAP7_75t_SL
+    } else {
+      # A tap stands in the central channel beside its partition pin
+      set at [list [lindex $centre 0] $channel_y]
+      set cell BUFx6f_ASAP7_75t_SL
+    }
+    lassign [on_path $spine $at] from along
+    # The group buffer is of a master outside the tree builder's list, which skips a net that
+    # one of its own buffers drives (CTS-0105)
+    set name [buffer $cell $clock $pins $at clkgrp_${clock}_$group]
+    set head $name/A
+    set branch [lrange [stops [list $from $at]] 0 end-1]
+    set count 0
+    foreach stop [lreverse $branch] {
+      incr count
+      set head [buffer BUFx12_ASAP7_75t_SL $clock [list $head] $stop clkgrp_${clock}_${group}_r$count]/A
+    }
+    lappend attached [list $along $head]
+    dict set group_sinks $clock $group $pins
+    dict set group_buffers $clock $group $name
+    dict set group_heads $clock $group $head
+    if {$group in {east notch channel}} {
+      lappend tree_nets [driven_net $name]
+    }
+    puts [format "clock: %s %s, %d sinks about (%.1f, %.1f) um, buffer at (%.1f, %.1f) um, %.0f um along the spine, %d repeaters to it" \
+      $clock $group [llength $pins] {*}$centre {*}$at $along $count]
+  }
+
+  # The spine, built from its far end back to the pin: each repeater drives the next one and
+  # the heads that leave the spine between the two
+  set along_max [tcl::mathfunc::max {*}[lmap item $attached {lindex $item 0}]]
+  set spine_stops {}
+  foreach stop [stops $spine] {
+    lassign [on_path $spine $stop] point along
+    if {$along < $along_max} {
+      lappend spine_stops [list $along $stop]
+    }
+  }
+  set next ""
+  set next_along inf
+  set count [llength $spine_stops]
+  foreach item [lreverse $spine_stops] {
+    lassign $item along stop
+    set loads {}
+    foreach head $attached {
+      if {[lindex $head 0] >= $along && [lindex $head 0] < $next_along} {
+        lappend loads [lindex $head 1]
+      }
+    }
+    if {$next ne ""} {
+      lappend loads $next/A
+    }
+    set next [buffer BUFx12_ASAP7_75t_SL $clock $loads $stop clkspine_${clock}_$count]
+    set next_along $along
+    incr count -1
+  }
+  puts [format "clock: %s spine of %d repeaters over %.0f um" $clock [llength $spine_stops] $along_max]
+
+  # One strong buffer at the pin drives the spine and what leaves it before the first repeater
+  set loads {}
+  foreach iterm [[$block findNet $clock] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [pin_name $iterm]
+    }
+  }
+  buffer BUFx12_ASAP7_75t_SL $clock $loads $pin clkroot_$clock
+}
+detailed_placement
+
+# Trees
+# Each group's registers get a tree from the tree builder, estimated on M5 (19 ohm/um) where the
+# platform's estimate has 51 ohm/um. The spine, taps and repeaters stay as placed: the builder
+# had moved a group buffer to the centre of its sinks, so each is put back where it was placed.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL \
+clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx12_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable
+dict for {name at} $placed_buffers {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  if {abs([ord::dbu_to_microns $x] - [lindex $at 0]) + abs([ord::dbu_to_microns $y] - [lindex $at 1]) > 10.0} {
+    puts [format "clock: %s put back from (%.1f, %.1f) um" $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    $inst setLocation [ord::microns_to_dbu [lindex $at 0]] [ord::microns_to_dbu [lindex $at 1]]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
 
 # Leaf nets of the register tree: driven by a tree buffer and loading register clock pins
 proc register_leaves {root_net} {
@@ -94,6 +368,8 @@ foreach pin $sram_clock_pins {
   set leaf_buffer [driver $best]
   set parent [[$leaf_buffer findITerm A] getNet]
   $pin connect $parent
+  # The new connection leaves the parasitic estimate stale (EST-0104 in insert_buffer)
+  estimate_parasitics -placement
   set name [string map {\\ {}} [[$pin getInst] getName]]
   insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -net [get_nets [$parent getName]] \
     -load_pins [get_pins $name/clk] \
@@ -103,6 +379,135 @@ foreach pin $sram_clock_pins {
 }
 detailed_placement
 
+
+# Taps and groups balanced against each other
+# Each group's tree is balanced inside, not against the other groups and taps of its clock. A
+# sink's latency is its clock pin's arrival, and at a partition pin that plus the insertion
+# delay of the view (the middle of its clock tree path arcs). The taps and groups of a clock are
+# brought to the latest one's mean at SS by delay buffers where each leaves the spine.
+proc view_insertion {corner clock} {
+  global view_insertions
+  if {[info exists view_insertions($corner,$clock)]} {
+    return $view_insertions($corner,$clock)
+  }
+  set file build/rbb_rx/views/rbb_rx_[dict get {ss slow tt typical ff fast} $corner].lib
+  set channel [open $file]
+  set pin ""
+  set type ""
+  set values {}
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> name]} {
+      set pin $name
+      set type ""
+    } elseif {$pin eq $clock && [regexp {timing_type : (min|max)_clock_tree_path;} $line -> type]} {
+    } elseif {$pin eq $clock && $type ne "" && [regexp {values\("([0-9.]+)"\)} $line -> value]} {
+      dict set values $type $value
+      set type ""
+    }
+  }
+  close $channel
+  if {![dict exists $values min] || ![dict exists $values max]} {
+    error "view_insertion: no clock tree path arcs for $clock in $file"
+  }
+  set view_insertions($corner,$clock) [expr {([dict get $values min] + [dict get $values max]) / 2}]
+  return $view_insertions($corner,$clock)
+}
+
+proc group_mean {clock pins corner} {
+  # Arrivals are read from the timing graph, brought up to date first
+  sta::worst_slack_cmd max
+  set times {}
+  foreach name $pins {
+    set pin [get_pins $name]
+    set times_here [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $times_here $clock $corner]} {
+      error "group_mean: no $clock arrival at $name"
+    }
+    set time [expr {[dict get $times_here $clock $corner] * 1e12}]
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      set time [expr {$time + [view_insertion $corner $clock]}]
+    }
+    lappend times $time
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Takes one buffer out again, its loads back on its input net
+proc unbuffer {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# Arrival at one pin at SS, in ps
+proc pin_arrival {clock name} {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise]
+  return [expr {[dict get $times $clock ss] * 1e12}]
+}
+
+# A delay buffer shifts every sink of its group alike, so after the first full count each
+# step is measured at the group buffer's output. A step takes the slowest delay cell that
+# does not pass the target, or else the one that passes it least if that comes nearer.
+set delay_cells {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL}
+set_propagated_clock [all_clocks]
+dict for {clock groups} $group_sinks {
+  estimate_parasitics -placement
+  set means {}
+  dict for {group pins} $groups {
+    dict set means $group [group_mean $clock $pins ss]
+  }
+  set target [tcl::mathfunc::max {*}[dict values $means]]
+  dict for {group mean} $means {
+    set output [dict get $group_buffers $clock $group]/Y
+    set base [pin_arrival $clock $output]
+    set head [dict get $group_heads $clock $group]
+    lassign [[[ord::get_db_block] findInst [lindex [split $head /] 0]] getLocation] x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set added 0
+    while {$target - $mean > 3.0 && $added < 40} {
+      set passed {}
+      set kept 0
+      foreach cell $delay_cells {
+        set net [[[sta::sta_to_db_pin [get_pins $head]] getNet] getName]
+        # insert_buffer updates the estimate of the nets it touches
+        set delay [get_full_name [insert_buffer -buffer_cell $cell -net [get_nets $net] -load_pins [get_pins $head] \
+          -location $location -buffer_name clkdly_${clock}_$group -net_name clkdly_${clock}_${group}_net]]
+        set now [expr {[dict get $means $group] + [pin_arrival $clock $output] - $base}]
+        if {$now <= $target + 3.0} {
+          set mean $now
+          set head $delay/A
+          set kept 1
+          incr added
+          break
+        }
+        lappend passed [list [expr {$now - $target}] $cell]
+        unbuffer $delay
+        estimate_parasitics -placement
+      }
+      if {$kept} continue
+      lassign [lindex [lsort -real -index 0 $passed] 0] over cell
+      if {$over < $target - $mean} {
+        set net [[[sta::sta_to_db_pin [get_pins $head]] getNet] getName]
+        set delay [get_full_name [insert_buffer -buffer_cell $cell -net [get_nets $net] -load_pins [get_pins $head] \
+          -location $location -buffer_name clkdly_${clock}_$group -net_name clkdly_${clock}_${group}_net]]
+        set mean [expr {[dict get $means $group] + [pin_arrival $clock $output] - $base}]
+        incr added
+      }
+      break
+    }
+    puts [format "clock: %s %s, mean %.1f ps at SS against %.1f ps, %d delay buffers" \
+      $clock $group $mean $target $added]
+  }
+}
+detailed_placement
 
 # Port registers about the mean
 # Sink clustering left port registers from 64 ps before to 57 ps after the mean (run top-7),
