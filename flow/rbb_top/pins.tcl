@@ -98,7 +98,10 @@ proc partition_scan {antenna} {
   return [list [bits scan_in $low [expr {$low + 6}]] [bits scan_out $low [expr {$low + 6}]]]
 }
 
-# Upper band on the north edge. STS chips and configuration packets share antenna 4's span.
+# Upper band on the north edge. STS chips and configuration packets share antenna 4's span,
+# in its east 60 um beside the top region: no horizontal wire crosses a partition, and from
+# the span's west end the STS inputs took a 130 um detour round antenna 4 (run top-9, -194.7 ps
+# at global route).
 # The test controls stand in the middle of antenna 2's span, the middle of the die, because
 # scan_en reaches every scan flop and every partition, and a partition needs it 440 ps ahead
 # of its clock: from the die's west end the tree to the top region took more than a period.
@@ -107,7 +110,11 @@ foreach antenna {0 1 2 3 4} {
   lassign [partition_scan $antenna] scan_in scan_out
   switch $antenna {
     2 { set names [concat $scan_in {scan_en test_mode} $scan_out] }
-    4 { set names [concat [ports {sts_* cfg_t*}] $scan_in $scan_out] }
+    4 {
+      place_along [ports {sts_* cfg_t*}] north $height [expr {$x1 - 60.0}] $x1 -1
+      set x1 [expr {$x1 - 60.0}]
+      set names [concat $scan_in $scan_out]
+    }
     default { set names [concat $scan_in $scan_out] }
   }
   place_along $names north $height $x0 $x1 -1
