@@ -1269,22 +1269,26 @@ the 120 ps transition limit at SS (worst 234 ps on short nets that the
 router stretched beside the SRAM row).
 
 At the top, the worst paths after the clock tree start at input ports
-(run top-8, -44.4 ps at SS). The input budgets count from the mean clock
-arrival of about 830 ps, and 5% OCV on both sides of such a long tree takes
-about 76 ps of the cycle. On global-route estimates the top's tree is about
-190 ps slower than on the placement estimates it was built against. Single
-stages drive long wires in 184 to 194 ps, setup reads -250 ps and hold at
-FF -110 ps. The tree therefore needs buffers placed for the routed wires, or
-a trunk on M6 and M7, before the top can close.
+(run top-8, -44.4 ps at SS; run top-9, -28.9 ps). The input budgets count
+from the mean clock arrival of about 790 ps, and 5% OCV on both sides of
+such a long tree takes about 90 ps of the cycle. Run top-8's tree was about
+190 ps slower on global-route estimates than on the placement estimates it
+was built against, because its wires crossed partitions; run top-9's tree
+follows the channels and reads the same mean on both (see Top clock tree).
+What remains at global route in run top-9 is data taking the same detours:
+the STS inputs enter on the north edge above antenna 4's west half, and
+their repeaters stand on both sides of antenna 4 (-194.7 ps after repair).
 
 Slew is repaired with a margin, because detailed routing loads long nets
 beyond their estimate: to 96 ps after the tree and to 84 ps at global route
 (20% and 30% inside the limit), at both levels.
 Hold is repaired to 10 ps at SS and FF. A repair stage on the routed
 database (``route_eco`` of each level) reads the extracted wires, repairs
-slew and hold there and routes the changed nets again. It is not yet in
-the chain to the final databases, because its detailed route starts with a
-pass over the whole die that took over 28 minutes in runs rx-5 and rx-7.
+slew and hold there and routes the changed nets again. It is not in the
+chain to the final databases. On rx-7 (run rx-8) it changed 74 nets, but
+its detailed route reworked the whole die for 92 minutes and stopped with
+``DRT-1231`` on a flop of no changed net, so a routed repair at this size
+costs as much as a detailed route.
 
 The table below keeps the placement figures of the first runs, at
 SS with 5% OCV, the specification's uncertainty and ideal clocks, with hold

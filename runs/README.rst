@@ -207,3 +207,39 @@ level.
      - 38,997 at global route (14,046 buffers)
      - 5,932 cells and taps
      - `top-8 <top-8.rst>`_
+   * - top-8 sign-off
+     - rbb_top
+     - e9b23b7
+     - GDS and a complete sign-off run (SIGNOFF FAIL; open: slack, clocks, electrical, ir, lvs, drc, macros, levels)
+     - -145.6 (extracted, sign-off)
+     -
+     - -138.9 (FF, sign-off)
+     - 0
+     - 7 markers (sign-off deck, 548 of 2,738 windows); 4 shorts
+     - 38,997
+     - 5,485 cells
+     - `top-8 <top-8.rst>`_
+   * - rx-8
+     - rbb_rx
+     - e9b23b7
+     - routed repair of rx-7, stopped in detail route (DRT-1231) after 92 min
+     -
+     -
+     - +2.83 (FF, extracted, before repair)
+     -
+     - 874 after the second pass
+     - 60,371
+     -
+     - `rx-8 <rx-8.rst>`_
+   * - top-9
+     - rbb_top
+     - e9b23b7
+     - clock tree along the channels; global route; detailed route
+     - -28.89 after the tree; -194.71 at global route after repair
+     - -2,109.8 at global route
+     - +8.96 (FF, global route)
+     - 0
+     - see the record
+     - 35,749 at global route (10,773 buffers)
+     -
+     - `top-9 <top-9.rst>`_

@@ -129,3 +129,54 @@ rather than the data paths. A sign-off run restricted to the layout and
 timing checks was started on the final database: size, structure and grid
 passed before it was stopped. The shift mode, TT, GDS and the complete
 sign-off run were not reached.
+
+Complete sign-off run
+---------------------
+
+After the last commit of that session, the top's GDS was streamed from the
+final database (70 s) and ``signoff run signoff/rbb_top.toml -j 5
+--record`` ran to its end on it, in 4 h 20 min, most of it the DRC deck on
+548 of the die's 2,738 windows. Figures in ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   SIGNOFF FAIL rbb_top (not signed off): 13 passed; failed: gatesim, equiv, rtl,
+   placement, routing, antenna, power, corners, parasitics, record; open: macros,
+   ir, drc, lvs, slack, clocks, electrical, levels
+
+The ten failed checks failed only on pending rows under which nothing failed
+any longer; those rows are removed. The open ones:
+
+.. code-block:: text
+
+   slack       setup/func/SS -145.6 ps, sts_chips[10] to u_chip_feed.beat_word[10], 232 endpoints
+               hold/func/FF  -138.9 ps, u_engine.queue_apply[0][63] to [0][31], 2,016 endpoints
+   clocks      port_skew/func/SS/core_clk 98.3 ps (at most 44.5), 41 of 138 port registers
+               slew/func/TT 69.5 ps (at most 60), adc_pin[1][85] clock pin, 53 of 5,593 pins
+   electrical  slew/func/SS 63 pins over 120 ps, worst wire10066/A 590 ps
+   ir          drop/VDD 3.94 % (at most 2), 27.6 mV at (657.0, 95.9); drop/VSS 3.52 % at u_rx5
+   lvs         4 shorts: VDD to VSS to net10165 to net10167, three among signal and clock nets
+   drc         M4 and M5 bends, 7 markers at y 358.7 to 359.4 um along antenna 4's north edge
+   macros      lef/rbb_rx: 12 differences from the LEF that the layout was made with
+   levels      rbb_rx's run (rx-7) says FAIL
+
+The ``macros`` finding explains the other two layout misses. The top was
+placed on the partition's abstract written at placement, and the routed
+partition has wires between 0.175 and 2.137 um from its south edge, which
+the final abstract covers and the placement-stage one leaves open. In the
+upper band the partitions are mirrored, so that strip lies along their north
+edges, where the DRC markers are. The shorts are not yet located. A top built
+on the final abstract avoids the strip; the top is rebuilt so from
+synthesis (run top-10).
+
+The channel cut table of ``scripts/channel_cuts.tcl`` on this routed top has
+no miss: the busiest cuts, between antennas 1 and 2 and between 7 and 6,
+carry 255 nets against 437 tracks of M4 and M6 (58.4%). Flat timing in the
+shift mode and at TT (``scripts/flat_timing.tcl``):
+
+.. code-block:: text
+
+   func  tt  setup +4.88 ps    hold -120.67 ps
+   shift ss  setup +227.82 ps  hold -98.12 ps
+   shift tt  setup +303.94 ps  hold -120.67 ps
+   shift ff  setup +348.58 ps  hold -138.86 ps
