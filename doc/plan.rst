@@ -1276,8 +1276,14 @@ such a long tree takes about 90 ps of the cycle. Run top-8's tree was about
 was built against, because its wires crossed partitions; run top-9's tree
 follows the channels and reads the same mean on both (see Top clock tree).
 What remains at global route in run top-9 is data taking the same detours:
-the STS inputs enter on the north edge above antenna 4's west half, and
-their repeaters stand on both sides of antenna 4 (-194.7 ps after repair).
+the STS inputs entered on the north edge above antenna 4's west half, and
+their repeaters stood on both sides of antenna 4 (-194.7 ps after repair).
+Routed and extracted, flat timing of run top-9 meets hold at TT and FF in
+both modes; the STS inputs miss setup at every corner, and four partition
+ports have their two sides up to 83 ps apart at SS, because the spine came
+out faster than its M5 estimate. The STS and configuration pins now stand in
+the east 60 um of antenna 4's span (run top-10, which met setup at SS on
+placement estimates after the tree).
 
 Slew is repaired with a margin, because detailed routing loads long nets
 beyond their estimate: to 96 ps after the tree and to 84 ps at global route

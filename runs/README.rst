@@ -234,12 +234,24 @@ level.
    * - top-9
      - rbb_top
      - e9b23b7
-     - clock tree along the channels; global route; detailed route
-     - -28.89 after the tree; -194.71 at global route after repair
+     - clock tree along the channels; detailed route (0 violations), final database, flat timing
+     - -28.89 after the tree; -194.71 at global route after repair; flat, routed: -70.59 at TT (STS inputs)
      - -2,109.8 at global route
-     - +8.96 (FF, global route)
+     - +1.49 (FF, flat, routed); -27.99 (SS, shift)
      - 0
-     - see the record
-     - 35,749 at global route (10,773 buffers)
-     -
+     - 0 (router); no sign-off run
+     - 35,749 (10,773 buffers)
+     - 5,673 cells and taps
      - `top-9 <top-9.rst>`_
+   * - top-10
+     - rbb_top
+     - e9b23b7
+     - rebuilt from synthesis on the final partition abstract, STS pins beside the top region; tree and repair done, routing running at this commit
+     - +25.86 at placement; 0.00 after the tree and repair
+     -
+     - +9.45 (FF, after the tree)
+     -
+     -
+     - 34,960 after the tree (10,001 buffers)
+     - 5,568 cells and taps
+     - not yet written

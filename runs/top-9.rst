@@ -89,3 +89,62 @@ detour in data: the pins stand on the north edge above antenna 4's west half
 antenna 4 and the next one in the top region, 130 um east across the
 partition. One stage of that chain reads 259 ps on the global-route
 estimate against 96 ps on placement.
+
+Detailed route and final database
+---------------------------------
+
+Detailed route on 8 threads ended with no violation after 115 minutes (peak
+17.4 GB); the passes left 10,056, 1,496, 1,274, 38, 3, 1 and 0 violations.
+The final stage, extraction and GDS then ran outside ``make``, because the
+rebuild of run top-10 had already replaced the databases upstream of the
+route. Final database: 35,749 cells (10,773 buffers), SLVT 14.6%, the top
+region at 41.94% at the start and 44.34% routed; ``scripts/floorplan_check.tcl``
+has no miss.
+
+Like top-8, this top was routed on the partition's placement-stage abstract
+(its ``rbb_rx`` master comes from top-8's placed database), so the strip
+along each partition's edge that top-8's sign-off run found in its shorts
+and DRC markers is open to top wires here too. No sign-off run was made on
+top-9.
+
+Flat timing and the clock on routed wires
+-----------------------------------------
+
+``scripts/flat_timing.tcl`` on the final netlists and SPEF of rx-7 and this
+run:
+
+.. code-block:: text
+
+   func  ss  setup -108.99 ps          hold -23.10 ps (sof, TNS -37.7 ps)
+   func  tt  setup -70.59 ps           hold +8.42 ps
+   func  ff  setup -48.73 ps           hold +1.49 ps
+   shift ss  setup +145.96 ps          hold -27.99 ps (u_cordic.step_select[12] SI, TNS -83.9 ps)
+   shift tt  setup +226.82 ps          hold +8.16 ps
+   shift ff  setup +271.38 ps          hold +1.49 ps
+
+The setup misses at TT and FF are the STS inputs alone (``beat_word[6]``,
+``[7]`` and ``[9]``): their wire delay round antenna 4 does not shrink with
+the corner. Against top-8 (hold -98 to -139 ps at every corner, 2,016
+endpoints at FF) hold is met at TT and FF in both modes.
+
+``scripts/clock_check.tcl``: at FF every partition port has its two sides
+within 44.5 ps; at SS four ports miss, the inputs of antennas 0, 1 and 7 and
+the outputs of antenna 1, by up to -83.0 ps (top-8: 11 misses, up to
+-122.7 ps). Extracted, the spine is faster than the M5 estimate it was
+balanced on, and the more so the longer it runs: the partitions' registers
+at SS average 652 to 737 ps against the top's 765.7 ps, and antenna 0's
+``core_clk`` pin sits at 430.7 ps against 538.0 ps estimated after the tree,
+antenna 4's about 44 ps earlier than estimated. The groups behind delay
+buffers, whose latency is in cells, kept theirs.
+
+``scripts/channel_cuts.tcl`` on the final database: three cuts over 60% of
+the M4 and M6 tracks (antennas 1-2 73.7%, 2-3 70.3%, 7-6 67.0%), where top-8
+had none over 58.4%; the clock spines, taps and the channel groups' trees
+now run along the channel.
+
+.. figure:: ../doc/images/rbb_top_final.png
+
+   Run top-9 routed, without the supply grid (``flow/common/image.tcl`` with
+   ``RBB_STAGE=final``): the eight partitions, the central channel between
+   the bands, the top region at the east end of the lower band, and the STS
+   and configuration pins above antenna 4's west half.
