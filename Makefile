@@ -76,9 +76,9 @@ ci-rx-views: rx-place
 
 # The project's own checks beyond the sign-off command, on the final files of both levels
 OWN := build/own
-.PHONY: own-checks flat-timing clock-check ir-split channel-cuts adc-depth scan-flush final-checks
+.PHONY: own-checks flat-timing clock-check ir-split channel-cuts adc-depth scan-flush final-checks write-stage
 
-own-checks: flat-timing clock-check ir-split channel-cuts adc-depth scan-flush final-checks
+own-checks: flat-timing clock-check ir-split channel-cuts adc-depth scan-flush final-checks write-stage
 
 flat-timing:
 	@mkdir -p $(OWN)
@@ -116,6 +116,12 @@ scan-flush:
 	  --clocks core_clk adc_clk --set scan_en=1 --set test_mode=1 --work $(OWN)/scan_rbb_rx
 	$(PYTHON) scripts/scan_shift_check.py --netlist build/rbb_top/final.v --netlist build/rbb_rx/final.v --top rbb_top \
 	  --chains scan_in:scan_out --clocks core_clk adc_clk --set scan_en=1 --set test_mode=1 --work $(OWN)/scan_rbb_top
+
+# The partition's bank write stage against the 150 ps that the saturation change needs
+write-stage:
+	@mkdir -p $(OWN)
+	sta -no_init -threads 1 -exit scripts/write_stage_slack.tcl > $(OWN)/write_stage.log 2>&1 || { tail -n 3 $(OWN)/write_stage.log; exit 1; }
+	@tail -n 1 $(OWN)/write_stage.log
 
 # Floorplan, utilization and SLVT targets on the final databases
 final-checks:

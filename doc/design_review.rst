@@ -124,10 +124,12 @@ not covered yet, the later run that will cover it.
        formed beside the adder, so one mux level lands in the write stage,
        which keeps at least 150 ps of setup slack at SS after routing.
        Slip forwarding carries the clamped value.
-     - Not covered yet. At placement the write stage had +9.98 ps after
-       setup repair (run rx-2), far from 150 ps. The trial of the
-       saturation patch on the routed base partition at SS with 5% OCV,
-       before and after, will decide it, once the partition is routed.
+     - Measured, not met: ``scripts/write_stage_slack.tcl`` on the routed
+       and extracted partition of run rx-7 reads +8.09 ps at SS with 5%
+       OCV into the SRAM write-data pins (from ``u_lanes.result_stream``),
+       against the 150 ps that the change needs. At placement it had
+       +9.98 ps (run rx-2). The saturation change needs the reserve made
+       first, or a stage of its own.
    * - DR-09
      - The 46% starting utilization is meant on the standard-cell basis,
        but the sign-off command's figure counts the SRAMs and reads 58.7%

@@ -88,7 +88,7 @@ Closed, on this commit:
 - `rbb_rx` through clock tree, global route without overflow, detailed route with no violation, fill, GDS, extraction and views written from the routed database one corner a session (run rx-7), and a complete `signoff` run on it, in which every check but `electrical` (slew) and `slack` (one hold path) passes.
 - `rbb_top` through every stage to GDS on the frozen chain RTL (run top-8) and a complete `signoff` run on it, every miss listed in `signoff/pending`. Its scan chains flush: 60 chains and 80,937 scan flops of the top's final netlist with the partition's shift every bit through (`scripts/scan_shift_check.py`, 84 minutes in Icarus). The routed channel cuts stay under 60% (58.4% at worst).
 - The top's clock distributed along the channels (run top-9): a spine per clock with a tap at each partition pin and three register groups, balanced at SS. Its latency on global-route estimates equals the built estimate (792.0 ps), and flat timing of the routed hierarchy meets hold at TT and FF in both modes, where top-8 missed by up to 139 ps.
-- The project's own checks beyond `signoff`: floorplan and scan targets, SLVT share and region utilization (`scripts/floorplan_check.tcl`), flat timing (`scripts/flat_timing.tcl`), port-register arrival (`scripts/clock_check.tcl`), IR drop per level (`scripts/ir_split.tcl`), central channel cuts (`scripts/channel_cuts.tcl`), ADC depth per antenna (`scripts/adc_depth_check.py`) and the scan flush (`scripts/scan_shift_check.py`), each seen to fail on a bad input kept in `tests/cases/checks_bad/`.
+- The project's own checks beyond `signoff`: floorplan and scan targets, SLVT share and region utilization (`scripts/floorplan_check.tcl`), flat timing (`scripts/flat_timing.tcl`), port-register arrival (`scripts/clock_check.tcl`), IR drop per level (`scripts/ir_split.tcl`), central channel cuts (`scripts/channel_cuts.tcl`), ADC depth per antenna (`scripts/adc_depth_check.py`) and the scan flush (`scripts/scan_shift_check.py`), each seen to fail on a bad input kept in `tests/cases/checks_bad/`; and the bank write stage's slack (`scripts/write_stage_slack.tcl`), which fails on the routed partition itself.
 
 Open (each stands in `signoff/pending` or below):
 
@@ -102,7 +102,7 @@ Open (each stands in `signoff/pending` or below):
 - The testbench's twelve runs take 86 to 95 s, over the 40 s aim. About three quarters of the simulation time goes to the roughly 800 gated clocks of the lanes (four per lane in each of eight partitions), and each frame case spends about 22,000 cycles in acquisition, which the specification fixes.
 - The rbb_rx mutant figures reach the bar only with the partition testbench, which counts as an extra bench and not at a release.
 - A probe delaying every FIFO pointer change of one antenna by a core cycle fires the accumulator's write-queue assertion. A 9:4 clock ratio puts at most one pointer change in four near a read edge, and with that restriction every run passes.
-- Both late changes (saturation of the preamble accumulate, and the first-path threshold).
+- Both late changes (saturation of the preamble accumulate, and the first-path threshold). The bank write stage has +8.09 ps of setup slack at SS on the routed partition (`scripts/write_stage_slack.tcl` on rx-7), not the 150 ps that the saturation change needs (DR-08).
 - CI (`make check`) runs simulations and the `rbb_rx` flow through placement side by side and took 36 minutes at its last recorded run, not the 20 aimed at.
 
 ## Using the repository
