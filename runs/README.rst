@@ -246,11 +246,11 @@ level.
    * - top-10
      - rbb_top
      - e9b23b7
-     - rebuilt from synthesis on the final partition abstract, STS pins beside the top region; tree and repair done, routing running at this commit
-     - +25.86 at placement; 0.00 after the tree and repair
-     -
-     - +9.45 (FF, after the tree)
-     -
+     - rebuilt from synthesis on the final partition abstract, STS pins beside the top region; global route (0 overflow, 8.48%); detailed route not finished in the session
+     - +25.86 at placement; 0.00 after the tree and repair; -174.91 at global route after repair (the ADC reset's max-delay path; core_clk -51.98 at ``u_rx0/ctl_data``)
+     - -896.7 at global route
+     - +2.88 (FF, global route)
+     - 0
      -
      - 34,960 after the tree (10,001 buffers)
      - 5,568 cells and taps

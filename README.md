@@ -92,7 +92,7 @@ Closed, on this commit:
 
 Open (each stands in `signoff/pending` or below):
 
-- The top's layout misses of top-8's sign-off run (4 LVS shorts, among them VDD to VSS, and 7 DRC markers) trace to the partition abstract it was routed with: written at placement, it leaves open a strip along each partition's edge that the routed partition uses (`macros` check: 12 differences). Top-9 kept that abstract. Run top-10 rebuilds the top from synthesis on the final abstract, with the STS and configuration pins moved beside the top region: its tree and repair met setup at SS (0.00 ps) and hold (+9.5 ps at FF) on placement estimates, and it was in global and detailed route when this commit was made.
+- The top's layout misses of top-8's sign-off run (4 LVS shorts, among them VDD to VSS, and 7 DRC markers) trace to the partition abstract it was routed with: written at placement, it leaves open a strip along each partition's edge that the routed partition uses (`macros` check: 12 differences). Top-9 kept that abstract. Run top-10 rebuilds the top from synthesis on the final abstract, with the STS and configuration pins moved beside the top region: its tree and repair met setup at SS (0.00 ps) and hold (+9.5 ps at FF) on placement estimates; at global route (no overflow) the repair left -174.9 ps on the ADC reset's max-delay path and -52.0 ps on the configuration bus to antenna 0, with the STS inputs no longer among the worst, and hold +2.9 ps at FF. Its detailed route had not ended when this commit was made.
 - The top's timing on routed wires (top-9): the STS inputs miss setup at every corner (-70.6 ps at TT) on their detour round antenna 4, which top-10's pins remove; hold at SS misses by 23 ps (func) and 28 ps (shift, scan links); setup at SS reads -109.0 ps with a TNS of -1,799.5 ps; four partition ports have their two sides clocked up to 83 ps apart at SS, because the spine came out faster on routed wires than the M5 estimate it was balanced on (the partitions at 652 to 737 ps against the top's 766 ps). The balance also holds at SS only.
 - The top's IR drop: 3.94% VDD and 3.52% VSS at 591.9 mW in top-8's sign-off run, against its 2% share; the grid of M7 to M9 needs strengthening at the east end of the lower band. Clock slew 69.5 ps at TT on 53 ADC pin registers and slew on 63 pins (top-8).
 - The central channel's cut demand with the new clock distribution: 73.7% at its worst in top-9 against 60%.
