@@ -89,15 +89,11 @@ $(RX_BUILD)/global_route.odb: $(RX_BUILD)/post_cts.odb $(call content,rbb_rx_glo
 $(RX_BUILD)/route.odb: $(RX_BUILD)/global_route.odb $(call content,rbb_rx_route_odb,$(RBB_ROOT)/flow/rbb_rx/route.tcl)
 	$(call run_stage,rbb_rx,route)
 
-# rbb_rx: slew and hold repair against the routed wires, extracted in a session of their own
-# Not yet in the chain to the final database: its first routing pass over the die took over
-# 28 minutes in runs rx-5 and rx-7, and neither run finished it.
+# rbb_rx: slew and hold repair against the routed wires, extracted in the stage itself
+# Not in the chain to the final database: its detailed route finished in neither rx-8 nor rx-9.
 rx-route-eco: $(RX_BUILD)/route_eco.odb
 
-$(RX_BUILD)/route.spef: export RBB_SPEF_STAGE := route
-$(RX_BUILD)/route.spef: $(RX_BUILD)/route.odb $(call content,rbb_rx_route_spef,$(RBB_ROOT)/flow/rbb_rx/spef.tcl)
-	$(call run_stage,rbb_rx,spef)
-$(RX_BUILD)/route_eco.odb: $(RX_BUILD)/route.spef $(call content,rbb_rx_route_eco_odb,$(RBB_ROOT)/flow/rbb_rx/route_eco.tcl)
+$(RX_BUILD)/route_eco.odb: $(RX_BUILD)/route.odb $(call content,rbb_rx_route_eco_odb,$(RBB_ROOT)/flow/rbb_rx/route_eco.tcl)
 	$(call run_stage,rbb_rx,route_eco)
 
 # rbb_rx: fill, final database, DEF and netlist
@@ -215,15 +211,15 @@ $(TOP_BUILD)/global_place.odb: $(TOP_BUILD)/region.odb $(call content,rbb_top_gl
 	$(call run_stage,rbb_top,global_place)
 $(TOP_BUILD)/stitch.odb: $(TOP_BUILD)/global_place.odb $(call content,rbb_top_stitch_odb,$(RBB_ROOT)/flow/rbb_top/stitch.tcl $(RBB_ROOT)/flow/common/scan_stitch.tcl)
 	$(call run_stage,rbb_top,stitch)
-$(TOP_BUILD)/place.odb: $(TOP_BUILD)/stitch.odb $(call content,rbb_top_place_odb,$(RBB_ROOT)/flow/rbb_top/place.tcl $(RBB_ROOT)/flow/rbb_top/fence.tcl $(RBB_ROOT)/flow/common/fanout.tcl)
+$(TOP_BUILD)/place.odb: $(TOP_BUILD)/stitch.odb $(call content,rbb_top_place_odb,$(RBB_ROOT)/flow/rbb_top/place.tcl $(RBB_ROOT)/flow/rbb_top/fence.tcl $(RBB_ROOT)/flow/common/fanout.tcl $(RBB_ROOT)/flow/rbb_top/channels.tcl)
 	$(call run_stage,rbb_top,place)
 
 # rbb_top: clock trees against the partitions' insertion delay, then repair against them
 top-cts: $(TOP_BUILD)/post_cts.odb
 
-$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb $(call content,rbb_top_cts_odb,$(RBB_ROOT)/flow/rbb_top/cts.tcl $(RBB_ROOT)/flow/common/reports.tcl)
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb $(call content,rbb_top_cts_odb,$(RBB_ROOT)/flow/rbb_top/cts.tcl $(RBB_ROOT)/flow/common/reports.tcl $(RBB_ROOT)/flow/rbb_top/channels.tcl)
 	$(call run_stage,rbb_top,cts)
-$(TOP_BUILD)/post_cts.odb: $(TOP_BUILD)/cts.odb $(call content,rbb_top_post_cts_odb,$(RBB_ROOT)/flow/rbb_top/post_cts.tcl)
+$(TOP_BUILD)/post_cts.odb: $(TOP_BUILD)/cts.odb $(call content,rbb_top_post_cts_odb,$(RBB_ROOT)/flow/rbb_top/post_cts.tcl $(RBB_ROOT)/flow/rbb_top/channels.tcl)
 	$(call run_stage,rbb_top,post_cts)
 
 # rbb_top: global and detailed route; the global route stage draws the congestion map
@@ -231,7 +227,7 @@ top-route: $(TOP_BUILD)/route.odb
 
 $(TOP_BUILD)/global_route.odb: export QT_QPA_PLATFORM := offscreen
 $(TOP_BUILD)/global_route.odb: export RBB_IMAGE := $(TOP_BUILD)/congestion.png
-$(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/post_cts.odb $(call content,rbb_top_global_route_odb,$(RBB_ROOT)/flow/rbb_top/global_route.tcl)
+$(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/post_cts.odb $(call content,rbb_top_global_route_odb,$(RBB_ROOT)/flow/rbb_top/global_route.tcl $(RBB_ROOT)/flow/rbb_top/channels.tcl)
 	$(call run_stage,rbb_top,global_route)
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/global_route.odb $(call content,rbb_top_route_odb,$(RBB_ROOT)/flow/rbb_top/route.tcl)
 	$(call run_stage,rbb_top,route)
