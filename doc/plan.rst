@@ -1217,6 +1217,33 @@ carries at most 72 ADC nets, under 17% of its tracks. The cut table is
 checked against the routed demand of the top's global route, which has not
 been run yet.
 
+Long nets across a band
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A top net whose two ends lie on either side of a partition in the same band
+cannot run straight, because no horizontal top wire crosses a partition. It
+goes up or down to the central channel, along it, and back. The resizer does
+not know this. It buffers a long net on the straight line between its pins,
+and the legaliser moves each buffer that lands on a partition to its nearest
+free edge, so the net from that buffer crosses the partition again and the
+router takes it round through the channel at about twice its length. In run
+top-10 this left 13 buffer inputs at 495 to 737 ps of slew after global
+route, and the ADC reset reached its synchronizers 174.9 ps after its
+maximum delay, all on scan links between the notch and the top region, the
+scan inputs of the upper partitions and the ADC reset itself.
+
+``flow/rbb_top/channels.tcl`` therefore rebuilds every data net that has a
+load no one-bend route reaches. It takes off the resizer's buffer chain on
+that net and puts a BUFx12f at the driver, one at each bend outside a
+partition and one every 100 um along the channel route, with nothing over
+a partition, where the route runs on M7 for at most 183 um. The new nets are
+held (dont_touch), so later repair leaves them on their route. Placement, the
+repair after the clock tree and the repair after global route each call it
+after their buffering. On top-10's placed database it found 19 such nets,
+took off 64 resizer buffers and put 78 repeaters on 16 rerouted loads, after
+which no net crossed, and the ADC reset met its maximum delay with 286 ps to
+spare on placement estimates.
+
 Layers
 ------
 
@@ -1236,17 +1263,27 @@ M7, M8 and M9 straps over the whole outline, reaching the partitions' M6
 pins through M7. In the channels the top's cells take their supply from M1
 and M2 rails joined to the M7 straps by via stacks, so no strap runs along
 the channel on M4 or M6. The chip feeds the block from its bump array,
-modeled as source points on M9 at a 50 um pitch for each rail.
+modeled as bumps on M9 at a 50 um pitch for each rail.
 
-M7 carries the top's vertical signals over the partitions, so its straps are
-0.544 um wide in pairs every 10.8 um. M8 and M9 carry no signals, and their
+M7 carries the top's vertical signals over the partitions, and it also feeds
+every partition pin. Its straps are 1.088 um wide in pairs every 5.4 um, which
+takes 40% of the layer. With 0.544 um straps every 10.8 um, as far as run
+top-10, ``scripts/ir_split.tcl`` on top-9's database at default activity
+(914 mW at SS) read 5.27% on VDD and 5.1 to 6.7% at the partition pins, the
+partition's own 1.38% included. Pairs of 0.544 um every 5.4 um read 3.47%,
+and the present straps 3.16% and 2.8 to 4.5%. M8 and M9 carry no signals, and their
 straps are 1.6 um wide in pairs every 5.2 um, nearly a third of each layer for
 each rail. With pairs every 25 um the top dropped 17.6% from one M9 point a
 bump (run top-5). ``scripts/bump_sources.tcl`` writes the feed points of the
 sign-off configuration from the top's database: bumps 50 um apart for each
 rail, the VSS bumps half a pitch off the VDD bumps in both directions, each
-on the middle of the nearest M9 strap of its rail (85 VDD and 86 VSS points
-inside the outline).
+centred on the nearest M9 strap of its rail (85 VDD and 86 VSS bumps inside
+the outline). A bump lands on a pad 16 um square, which joins the three M9
+straps of its rail that run under it, so each bump is fed at points 2 um apart
+along those straps under the pad (27 points a bump, 2,295 for each rail).
+A single point on one strap would force a bump's whole current through one
+node of a 1.6 um strap and read that strap's spreading resistance as grid
+drop. The chip's bump map must give each bump at least that pad.
 
 The static IR-drop limit is 3% per rail in total, and the drops of the two
 levels add. We give 1% to the inside of a partition and 2% to the top, which

@@ -99,8 +99,8 @@ foreach {net offset} $bump_offsets {
     set stream [open $work/rbb_top.$net.vsrc w]
     set points 0
     foreach point [bump_points $block $net $offset] {
-      lassign $point x y size
-      puts $stream [format "%.3f,%.3f,%.3f,%.3f" $x $y $size [expr {$net eq "VDD" ? $supply : 0.0}]]
+      lassign $point x y
+      puts $stream [format "%.3f,%.3f,%.3f,%.3f" $x $y $pad_size [expr {$net eq "VDD" ? $supply : 0.0}]]
       incr points
     }
     close $stream

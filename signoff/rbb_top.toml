@@ -2,9 +2,12 @@ include = ["signoff/rbb_top.limits.toml", "signoff/rbb_top.sources.toml"]
 design = "design.json"
 patience = 4
 
-# A stage other than final (-D stage=place) serves the logic checks while the top is routed
+# A stage other than final (-D stage=place) serves the logic checks while the top is routed.
+# The partition's files come from its build folder; another folder (-D partition=...) holds
+# a copy of an earlier partition run that a top was built on.
 [vars]
 stage = "final"
+partition = "build/rbb_rx"
 
 [files]
 synth = "build/rbb_top/synth.v"
@@ -29,9 +32,9 @@ model = ["tb/macros/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "rbb_rx"
-lef = "build/rbb_rx/views/rbb_rx.lef"
-gds = "build/rbb_rx/final.gds"
-lib = { slow = "build/rbb_rx/views/rbb_rx_slow.lib", typical = "build/rbb_rx/views/rbb_rx_typical.lib", fast = "build/rbb_rx/views/rbb_rx_fast.lib" }
+lef = "$partition/views/rbb_rx.lef"
+gds = "$partition/final.gds"
+lib = { slow = "$partition/views/rbb_rx_slow.lib", typical = "$partition/views/rbb_rx_typical.lib", fast = "$partition/views/rbb_rx_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

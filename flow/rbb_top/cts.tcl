@@ -45,52 +45,8 @@ foreach inst [$block getInsts] {
 #            with a buffer at its centre, fed from the nearest point of the spine on repeaters,
 #            and a tree of its own from the tree builder
 # Each tap and group is then brought to one latency with delay buffers where it leaves the spine.
-set core_box [$block getCoreArea]
-set die_mid [expr {([$core_box yMin] + [$core_box yMax]) / 2}]
-set lower {}
-set upper {}
-set partition_boxes {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] in $macro_masters} continue
-  set box [$inst getBBox]
-  set corners [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
-    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
-  lappend partition_boxes $corners
-  if {[$box yMin] < $die_mid} {
-    lappend lower $corners
-  } else {
-    lappend upper $corners
-  }
-}
-proc column {boxes index op} {
-  set values {}
-  foreach box $boxes {
-    lappend values [lindex $box $index]
-  }
-  return [tcl::mathfunc::$op {*}$values]
-}
-set lower_west [column $lower 0 min]
-set lower_top [column $lower 3 max]
-set lower_east [column $lower 2 max]
-set upper_bottom [column $upper 1 min]
-set upper_east [column $upper 2 max]
-set channel_y [expr {($lower_top + $upper_bottom) / 2}]
-# The notch: the lowest rows start at its right edge, and the lowest row that starts at the
-# core's west edge lies on its upper edge
-set lowest ""
-set notch_y ""
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {$lowest eq "" || [$box yMin] < [lindex $lowest 0] \
-      || ([$box yMin] == [lindex $lowest 0] && [$box xMin] < [lindex $lowest 1])} {
-    set lowest [list [$box yMin] [$box xMin]]
-  }
-  if {[$box xMin] <= [$core_box xMin] && ($notch_y eq "" || [$box yMin] < $notch_y)} {
-    set notch_y [$box yMin]
-  }
-}
-set notch_x [ord::dbu_to_microns [lindex $lowest 1]]
-set notch_y [ord::dbu_to_microns $notch_y]
+source flow/rbb_top/channels.tcl
+
 # The two ends of the central channel, in the free strips beside the lower band
 set channel_west [list [expr {$lower_west - 6.0}] $channel_y]
 set channel_east [list [expr {$lower_east + 6.0}] $channel_y]
@@ -112,65 +68,6 @@ proc sink_group {iterm} {
     return notch
   }
   return channel
-}
-
-# A point moved out of the notch and out of any partition, to the nearest free edge
-proc free_point {point} {
-  global notch_x notch_y partition_boxes
-  lassign $point x y
-  set margin 2.0
-  if {$x < $notch_x && $y < $notch_y} {
-    if {$notch_x - $x < $notch_y - $y} {
-      set x [expr {$notch_x + $margin}]
-    } else {
-      set y [expr {$notch_y + $margin}]
-    }
-  }
-  foreach box $partition_boxes {
-    lassign $box x0 y0 x1 y1
-    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
-    set moves [list [list [expr {$x - $x0}] [expr {$x0 - $margin}] $y] [list [expr {$x1 - $x}] [expr {$x1 + $margin}] $y] \
-      [list [expr {$y - $y0}] $x [expr {$y0 - $margin}]] [list [expr {$y1 - $y}] $x [expr {$y1 + $margin}]]]
-    lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
-  }
-  return [list $x $y]
-}
-
-# Points every 100 um at most along a path, without its first point
-proc stops {points} {
-  set found {}
-  for {set i 1} {$i < [llength $points]} {incr i} {
-    lassign [lindex $points [expr {$i - 1}]] x0 y0
-    lassign [lindex $points $i] x1 y1
-    set steps [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / 100.0)))}]
-    for {set step 1} {$step <= $steps} {incr step} {
-      lappend found [list [expr {$x0 + ($x1 - $x0) * double($step) / $steps}] \
-        [expr {$y0 + ($y1 - $y0) * double($step) / $steps}]]
-    }
-  }
-  return $found
-}
-
-# The nearest point of a path to a point, and its distance along the path from the start
-proc on_path {points point} {
-  lassign $point px py
-  set best ""
-  set walked 0.0
-  for {set i 1} {$i < [llength $points]} {incr i} {
-    lassign [lindex $points [expr {$i - 1}]] x0 y0
-    lassign [lindex $points $i] x1 y1
-    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    foreach fraction {0.0 0.05 0.1 0.15 0.2 0.25 0.3 0.35 0.4 0.45 0.5 0.55 0.6 0.65 0.7 0.75 0.8 0.85 0.9 0.95 1.0} {
-      set x [expr {$x0 + ($x1 - $x0) * $fraction}]
-      set y [expr {$y0 + ($y1 - $y0) * $fraction}]
-      set distance [expr {abs($x - $px) + abs($y - $py)}]
-      if {$best eq "" || $distance < [lindex $best 0]} {
-        set best [list $distance [list $x $y] [expr {$walked + $length * $fraction}]]
-      }
-    }
-    set walked [expr {$walked + $length}]
-  }
-  return [lrange $best 1 2]
 }
 
 # insert_buffer numbers the names it is given; this returns the name it chose

@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 source flow/common/setup.tcl
 source flow/common/reports.tcl
 open_stage post_cts
+source flow/rbb_top/channels.tcl
 
 # The platform's derating of every routing layer, and more on M2 and M3, where the
 # detailed route of run top-5 left most of its 12,971 first-pass violations in the region
@@ -45,6 +46,8 @@ estimate_parasitics -placement
 global_route -start_incremental
 repair_design -slew_margin 30
 detailed_placement
+reroute_crossings global_route
+detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_design.rpt
 
 # Hold is repaired on placement estimates: on the global-route estimates 2,411 endpoints had
@@ -54,6 +57,8 @@ repair_timing -setup -skip_last_gasp -skip_buffer_removal -max_passes 5
 estimate_parasitics -placement
 global_route -start_incremental
 repair_timing -hold -hold_margin 10
+detailed_placement
+reroute_crossings global_route_timing
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_timing.rpt
 check_placement -verbose

@@ -15,7 +15,11 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width [dict get $m5_strap width] -spacing [dict get $m5_strap spacing] \
   -pitch [dict get $m5_strap pitch] -offset [dict get $m5_strap offset]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch 10.8 -offset 2.0
+# M7 feeds every partition pin, so its straps take 40% of the layer and leave the rest to the
+# top's vertical signals over the partitions. With 0.544 um straps every 10.8 um the drop at
+# the partition pins read 5.1 to 6.7% of the supply (scripts/ir_split.tcl on top-9's grid at
+# default activity, the partition's own 1.38% included), with these 2.8 to 4.5%.
+add_pdn_stripe -grid core -layer M7 -width 1.088 -spacing 0.5 -pitch 5.4 -offset 2.0
 # M8 and M9 carry no signals, so they are nearly a third metal for each rail. With straps
 # 25 um apart the top dropped 17.6% from one M9 point a bump (run top-5).
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 2.0

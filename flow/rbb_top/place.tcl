@@ -4,6 +4,7 @@ source flow/common/setup.tcl
 source flow/rbb_top/fence.tcl
 source flow/common/fanout.tcl
 open_stage stitch
+source flow/rbb_top/channels.tcl
 
 # Global placement leaves some members across the fence edge: legalise them into the
 # region before any repair sees their wires
@@ -14,10 +15,16 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 join_top_region
+detailed_placement
+reroute_crossings place
+join_top_region
 
 # Setup repair against the estimated wires, mostly by Vt swap and sizing
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp -max_passes 3
+join_top_region
+detailed_placement
+reroute_crossings place_setup
 join_top_region
 detailed_placement
 optimize_mirroring

@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 source flow/common/setup.tcl
 source flow/common/reports.tcl
 open_stage cts
+source flow/rbb_top/channels.tcl
 
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
@@ -12,6 +13,8 @@ estimate_parasitics -placement
 # Repaired to 20 ps inside the limit here, on placement estimates, so that the repair against
 # the global route (run top-7: over 30 minutes, each net rerouted as it changed) has less left.
 repair_design -slew_margin 20
+detailed_placement
+reroute_crossings post_cts
 
 # Setup, then hold at both corners
 # The hold margin covers flat timing of the hierarchy, which reads hold at a boundary a few
@@ -21,6 +24,8 @@ repair_design -slew_margin 20
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp -skip_buffer_removal -max_passes 5
 repair_timing -hold -hold_margin 10
+detailed_placement
+reroute_crossings post_cts_timing
 detailed_placement
 optimize_mirroring
 check_placement -verbose
