@@ -846,6 +846,19 @@ partitions at the far end of the spine, whose latency is mostly wire: the
 ``core_clk`` pins spread over 79 ps at FF against 18 ps at SS. Hold repair
 at FF covers the paths from the top into those partitions.
 
+Routed, the partitions far along the spine came out early (run top-10, flat
+timing at SS): antenna 4, 277 um along the spine, 26 ps before the top's
+registers, and antennas 0 and 1, 647 um along, 105 to 115 ps before. The
+spine, the taps and the delay buffers had been estimated as signal nets,
+because the tree builder marks only its own nets as clock nets, and the
+estimate gives a signal net the platform's 32 ohm/um where the clock
+estimate has M5's 19. The spine's routed wires run on M4 and M5. On top-10's
+final database the placement estimate puts antenna 0's clock pin at 449.1 ps
+with the clock estimate, 612.7 ps with the platform's clock wire, and
+422.8 ps on the extracted wires, while the tree had balanced it at about
+553 ps. The clock stage now marks every net it builds as a clock net when it
+makes it (from run top-11).
+
 
 Scan and clock gating
 =====================

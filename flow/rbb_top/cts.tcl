@@ -70,11 +70,21 @@ proc sink_group {iterm} {
   return channel
 }
 
+# Nets of the spine, taps, groups and delay buffers are marked as clock nets as they are made.
+# The tree builder marks only its own nets, and the estimate gives any other net the
+# platform's signal wire of 32 ohm/um, where the clock estimate has M5's 19. Left as signal
+# nets, the spine and taps were estimated slower than they routed, and the partitions far
+# along the spine, balanced on that estimate, came out up to 115 ps early at SS (run top-10).
+proc mark_clock_net {name} {
+  [[[[ord::get_db_block] findInst $name] findITerm Y] getNet] setSigType CLOCK
+}
+
 # insert_buffer numbers the names it is given; this returns the name it chose
 proc buffer {cell net loads at name} {
   set inst [insert_buffer -buffer_cell $cell -net [get_nets $net] -load_pins [get_pins $loads] \
     -location $at -buffer_name $name -net_name ${name}_net]
   set name [get_full_name $inst]
+  mark_clock_net $name
   dict set ::placed_buffers $name $at
   return $name
 }
@@ -188,6 +198,7 @@ foreach clock {core_clk adc_clk} {
     }
   }
   buffer BUFx12_ASAP7_75t_SL $clock $loads $pin clkroot_$clock
+  [$block findNet $clock] setSigType CLOCK
 }
 detailed_placement
 
@@ -268,10 +279,11 @@ foreach pin $sram_clock_pins {
   # The new connection leaves the parasitic estimate stale (EST-0104 in insert_buffer)
   estimate_parasitics -placement
   set name [string map {\\ {}} [[$pin getInst] getName]]
-  insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -net [get_nets [$parent getName]] \
+  set sram_buffer [insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -net [get_nets [$parent getName]] \
     -load_pins [get_pins $name/clk] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name clkbuf_sram -net_name clknet_sram
+    -buffer_name clkbuf_sram -net_name clknet_sram]
+  mark_clock_net [get_full_name $sram_buffer]
   puts [format "clock: %s/clk from %s beside %s" $name [$parent getName] [$leaf_buffer getName]]
 }
 detailed_placement
@@ -374,9 +386,11 @@ dict for {clock groups} $group_sinks {
       set kept 0
       foreach cell $delay_cells {
         set net [[[sta::sta_to_db_pin [get_pins $head]] getNet] getName]
-        # insert_buffer updates the estimate of the nets it touches
+        # insert_buffer estimates the nets it touches, the new one as a signal net until marked
         set delay [get_full_name [insert_buffer -buffer_cell $cell -net [get_nets $net] -load_pins [get_pins $head] \
           -location $location -buffer_name clkdly_${clock}_$group -net_name clkdly_${clock}_${group}_net]]
+        mark_clock_net $delay
+        estimate_parasitics -placement
         set now [expr {[dict get $means $group] + [pin_arrival $clock $output] - $base}]
         if {$now <= $target + 3.0} {
           set mean $now
@@ -395,6 +409,8 @@ dict for {clock groups} $group_sinks {
         set net [[[sta::sta_to_db_pin [get_pins $head]] getNet] getName]
         set delay [get_full_name [insert_buffer -buffer_cell $cell -net [get_nets $net] -load_pins [get_pins $head] \
           -location $location -buffer_name clkdly_${clock}_$group -net_name clkdly_${clock}_${group}_net]]
+        mark_clock_net $delay
+        estimate_parasitics -placement
         set mean [expr {[dict get $means $group] + [pin_arrival $clock $output] - $base}]
         incr added
       }
