@@ -231,6 +231,18 @@ level.
      - 60,371
      -
      - `rx-8 <rx-8.rst>`_
+   * - rx-9
+     - rbb_rx
+     - e9b23b7
+     - repair on rx-7's extracted wires; detailed route stopped in its first pass (over a million violations)
+     - met at SS (extracted, before repair)
+     -
+     - +2.83 (FF, extracted, before repair)
+     -
+     -
+     - 60,348 and 47 new or resized
+     -
+     - `rx-9 <rx-9.rst>`_
    * - top-9
      - rbb_top
      - e9b23b7
@@ -246,12 +258,24 @@ level.
    * - top-10
      - rbb_top
      - e9b23b7
-     - rebuilt from synthesis on the final partition abstract, STS pins beside the top region; global route (0 overflow, 8.48%); detailed route not finished in the session
-     - +25.86 at placement; 0.00 after the tree and repair; -174.91 at global route after repair (the ADC reset's max-delay path; core_clk -51.98 at ``u_rx0/ctl_data``)
-     - -896.7 at global route
-     - +2.88 (FF, global route)
+     - rebuilt from synthesis on the final partition abstract, STS pins beside the top region; detailed route (0 violations), final database, GDS, sign-off run without DRC
+     - +25.86 at placement; -174.91 at global route after repair; sign-off: -39.15 at SS (bus into antenna 0); flat, routed: -68.89 at SS, +135.02 at TT
+     - -557.6 at sign-off; -1,783.1 flat at SS
+     - met at every corner at sign-off; flat: +7.85 (FF), -22.18 (SS)
+     - 0
+     - 0 (router); LVS passes; DRC deck not run
+     - 35,739 (10,780 buffers)
+     - 5,660 cells and taps
+     - `top-10 <top-10.rst>`_
+   * - top-11
+     - rbb_top
+     - e9b23b7
+     - from top-10's scan stage with channel repeaters, clock nets marked, M7 straps doubled; global route (0 overflow, 8.83%); detailed route running at the record
+     - met at SS after repair at global route (+0.06 at ``u_rx0/ctl_op[3]``); -83.39 before it
+     - 0.0 at global route
+     - +3.13 (FF, global route), +14.99 (SS)
      - 0
      -
-     - 34,960 after the tree (10,001 buffers)
-     - 5,568 cells and taps
-     - not yet written
+     - 35,265 (10,306 buffers)
+     - 5,616 cells and taps
+     - `top-11 <top-11.rst>`_
