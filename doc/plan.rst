@@ -1257,6 +1257,15 @@ took off 64 resizer buffers and put 78 repeaters on 16 rerouted loads, after
 which no net crossed, and the ADC reset met its maximum delay with 286 ps to
 spare on placement estimates.
 
+A vertical leg over a partition counts as blocked too. M7 alone could carry
+it, but global route took five such legs of run top-11 round through the
+channels on M2 and M3, at up to 588 ps of slew on its estimate. A load that
+no one-bend route over free ground reaches therefore gets the shortest path
+over free ground on a 3 um grid, a bend costing as much as three steps, and
+its repeaters stand along that path. On the placement stage of top-11 run
+again with this, 20 nets were rebuilt with 89 repeaters and none of them
+was among the slew misses of the placement estimate.
+
 Layers
 ------
 

@@ -164,15 +164,113 @@ proc horizontal_free {y xa xb} {
   return 1
 }
 
+# A vertical leg may not cross a partition either: M7 alone could, and global route takes such
+# a leg round through the channels on M2 and M3 instead (run top-11, up to 588 ps of slew)
 proc vertical_free {x ya yb} {
-  global notch_edge_x notch_edge_y
-  return [expr {!($x < $notch_edge_x && min($ya, $yb) < $notch_edge_y)}]
+  global partition_boxes notch_edge_x notch_edge_y
+  set low [expr {min($ya, $yb)}]
+  set high [expr {max($ya, $yb)}]
+  if {$x < $notch_edge_x && $low < $notch_edge_y} {
+    return 0
+  }
+  foreach box $partition_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 + 1.5 && $x < $x1 - 1.5 && $high > $y0 + 1.5 && $low < $y1 - 1.5} {
+      return 0
+    }
+  }
+  return 1
 }
 
-# Corner points of a route from a to b: one bend where the channels allow it, else up or
-# down to the central channel, along it, and back
+# Free ground on a 3 um grid: cells whose centre lies on no partition and outside the notch
+set grid_step 3.0
+set grid_columns [expr {int(ceil($core_x1 / $grid_step))}]
+set grid_rows [expr {int(ceil($core_y1 / $grid_step))}]
+array set grid_blocked {}
+for {set column 0} {$column < $grid_columns} {incr column} {
+  for {set row 0} {$row < $grid_rows} {incr row} {
+    set x [expr {($column + 0.5) * $grid_step}]
+    set y [expr {($row + 0.5) * $grid_step}]
+    set grid_blocked($column,$row) [expr {[over_partition $x $y] || ($x < $notch_edge_x && $y < $notch_edge_y)}]
+  }
+}
+
+proc grid_cell {point} {
+  global grid_step grid_columns grid_rows
+  lassign $point x y
+  set column [expr {min(max(int($x / $grid_step), 0), $grid_columns - 1)}]
+  set row [expr {min(max(int($y / $grid_step), 0), $grid_rows - 1)}]
+  return [list $column $row]
+}
+
+# Shortest path over free ground, a bend costing as much as 3 steps, as corner points from
+# a to b. A pin on a partition's edge starts and ends in its own cell whatever that holds.
+proc free_path {a b} {
+  global grid_step grid_columns grid_rows grid_blocked
+  lassign [grid_cell $a] c0 r0
+  lassign [grid_cell $b] c1 r1
+  set moves {{1 0} {-1 0} {0 1} {0 -1}}
+  array set cost {}
+  array set from {}
+  set buckets [dict create 0 [list [list $c0 $r0 -1]]]
+  set cost($c0,$r0,-1) 0
+  set level 0
+  set found ""
+  set limit [expr {40 * ($grid_columns + $grid_rows)}]
+  while {$found eq "" && $level <= $limit} {
+    if {![dict exists $buckets $level]} {
+      incr level
+      continue
+    }
+    set states [dict get $buckets $level]
+    dict unset buckets $level
+    foreach state $states {
+      lassign $state c r d
+      if {$cost($c,$r,$d) < $level} continue
+      if {$c == $c1 && $r == $r1} {
+        set found $state
+        break
+      }
+      for {set m 0} {$m < 4} {incr m} {
+        lassign [lindex $moves $m] dc dr
+        set nc [expr {$c + $dc}]
+        set nr [expr {$r + $dr}]
+        if {$nc < 0 || $nr < 0 || $nc >= $grid_columns || $nr >= $grid_rows} continue
+        if {$grid_blocked($nc,$nr) && !($nc == $c1 && $nr == $r1)} continue
+        set step [expr {$d < 0 || $d == $m ? 1 : 4}]
+        set next [expr {$level + $step}]
+        if {![info exists cost($nc,$nr,$m)] || $next < $cost($nc,$nr,$m)} {
+          set cost($nc,$nr,$m) $next
+          set from($nc,$nr,$m) [list $c $r $d]
+          dict lappend buckets $next [list $nc $nr $m]
+        }
+      }
+    }
+    incr level
+  }
+  if {$found eq ""} {
+    error "free_path: no route over free ground from $a to $b"
+  }
+
+  # Corner points, walking back from b
+  set points [list $b]
+  set state $found
+  set last_d [lindex $state 2]
+  while {[lindex $state 2] >= 0} {
+    lassign $state c r d
+    if {$d != $last_d} {
+      lappend points [list [expr {($c + 0.5) * $grid_step}] [expr {($r + 0.5) * $grid_step}]]
+      set last_d $d
+    }
+    set state $from($c,$r,$d)
+  }
+  lappend points $a
+  return [lreverse $points]
+}
+
+# Corner points of a route from a to b: one bend where the ground is free, else the shortest
+# path over free ground
 proc channel_route {a b} {
-  global channel_y
   lassign $a xa ya
   lassign $b xb yb
   if {[vertical_free $xa $ya $yb] && [horizontal_free $yb $xa $xb]} {
@@ -181,7 +279,7 @@ proc channel_route {a b} {
   if {[horizontal_free $ya $xa $xb] && [vertical_free $xb $ya $yb]} {
     return [list $a [list $xb $ya] $b]
   }
-  return [list $a [list $xa $channel_y] [list $xb $channel_y] $b]
+  return [free_path $a $b]
 }
 
 proc crosses {a b} {
