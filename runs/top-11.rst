@@ -70,7 +70,10 @@ was meant to take M7. Global route takes them round through the channels
 on M2 and M3 instead (the net from ``channel_place4690`` at the central
 channel to ``channel_place4689`` at the south margin has 65 um of M2 and
 198 um of M3 in its guides), so their inputs read 247 to 588 ps of slew on
-the global-route estimate. A route that keeps to free ground, with
-repeaters along the vertical channels as well, would avoid this.
+the global-route estimate. Commit 602a8a1 counts a vertical leg over a
+partition as blocked and routes such a load over free ground on a 3 um grid.
+The placement stage of this run, repeated with it outside the flow, rebuilt
+20 nets with 89 repeaters, and none of them was among the slew misses of the
+placement estimate.
 
 The detailed route was running when this record was written.

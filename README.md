@@ -107,7 +107,7 @@ Open (each stands in `signoff/pending` or below):
 
 - The top's clock at SS (top-10, routed): the partitions arrive 26 to 115 ps before the top's registers, the more the farther they hang along the spine, which costs -39.2 ps of setup on the configuration bus into antenna 0 at sign-off (-68.9 ps flat) and three port-register checks in flat timing. The clock stage had estimated the spine, taps and delay buffers as signal nets (the platform's 32 ohm/um against M5's 19 for clock nets), since the tree builder marks only its own nets as clock nets. It now marks them as it builds them (run top-11, not yet routed). The balance also holds at SS only.
 - Hold at SS in flat timing (top-10): -22.2 ps on input ports into the top region and -29.3 ps on scan links in shift mode, while the sign-off run, which times the partitions by their views, meets hold.
-- Slew on 16 pins of the top (top-10 sign-off, worst 500.9 ps) on resizer repeater chains that cross a band: scan links between the notch and the top region, the ADC reset and the scan inputs of the upper partitions. `flow/rbb_top/channels.tcl` rebuilds those nets on channel routes from run top-11, where no net crossed afterwards. Five of its repeaters drive a leg over a partition that global route takes round through the channels on M2 and M3 instead of over it on M7, at up to 588 ps of slew on the estimate (top-11); routes that keep to free ground would avoid this. Clock slew at TT, 70.6 ps on 36 ADC pin registers at the leaves of the notch group's tree (top-10), is not yet addressed.
+- Slew on 16 pins of the top (top-10 sign-off, worst 500.9 ps) on resizer repeater chains that cross a band: scan links between the notch and the top region, the ADC reset and the scan inputs of the upper partitions. `flow/rbb_top/channels.tcl` rebuilds those nets on channel routes from run top-11, where no net crossed afterwards. Five of its repeaters drive a leg over a partition that global route takes round through the channels on M2 and M3 instead of over it on M7, at up to 588 ps of slew on the estimate (top-11). The channel step now keeps to free ground (commit 602a8a1): on top-11's placement stage run again it rebuilt 20 nets with 89 repeaters, none of them among the slew misses of the estimate; no full run has used it yet. Clock slew at TT, 70.6 ps on 36 ADC pin registers at the leaves of the notch group's tree (top-10), is not yet addressed.
 - The top's IR drop: 2.91% VDD and 2.59% VSS in top-10's sign-off run against its 2% share. The M7 straps are doubled from run top-11 (3.16% against 5.27% by `scripts/ir_split.tcl` at default activity, on top-9's database).
 - The top's DRC deck has not run on top-10 (on top-8 it took over four hours and covered 548 of 2,738 windows).
 - The central channel's cut demand: 75.3% at its worst in top-10 against 60%, with the clock spines and trees in the channel.
