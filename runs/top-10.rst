@@ -77,6 +77,9 @@ Flat timing of the routed hierarchy
      - +7.85
      - 0
 
+In shift mode setup is met at every corner (+144.7 ps at SS) and hold at TT
+(+8.0 ps) and FF (+7.9 ps); hold misses at SS by 29.3 ps.
+
 The STS inputs no longer miss (top-9: -109.0 ps at SS, -70.6 ps at TT), and
 the ADC reset meets its maximum delay on the routed wires (+144.7 ps),
 although global route read -174.9 ps. The setup misses at SS are all on the
@@ -93,8 +96,10 @@ The path itself takes 726 ps through 15 cells of the top and four of the partiti
 clocked 194 ps before the launch register.
 
 Hold at SS misses on input ports into the top region (``sof_strobe`` to
-``sof``, the configuration beat), whose registers are clocked later than the
-mean that their port budgets count from.
+``sof``, the configuration beat). The port budgets count from the register
+nearest the mean arrival of all registers of the clock, and in flat timing
+the partitions' 71,352 registers, early as the next section shows, pull that
+mean forward of the top's own registers.
 
 Clock arrival
 -------------

@@ -51,7 +51,7 @@ top-8).
 |---|---|---|---|
 | core clock, setup at SS 0.63 V 100 C | 1.1232 GHz (0.8903 ns), 5% OCV, 25 ps uncertainty | `rbb_rx` routed and extracted: worst +8.1 ps (func, SS). `rbb_top`: -39.2 ps at SS in the sign-off run of top-10, on the configuration bus into antenna 0 (30 endpoints; top-8: -145.6 ps on the STS inputs); flat, see below | rx-7 sign-off; top-10 sign-off |
 | hold at SS and FF | 8 ps uncertainty | `rbb_rx`: -1.9 ps at FF on one path (`scan_in[0]` to the first register of its chain), +21 ps at SS. `rbb_top`: met at SS, TT and FF in the sign-off run of top-10 (top-8: -138.9 ps at FF); flat, see below | rx-7 sign-off; top-10 sign-off |
-| flat timing of the hierarchy | setup and hold met across the boundary | top-10 and rx-7, final netlists and SPEF: setup +135.0 ps at TT and +169.6 ps at FF, -68.9 ps at SS (TNS -1,783.1 ps, the buses into antenna 0, which is clocked 115 ps before the top); hold +8.9 ps at TT and +7.9 ps at FF, -22.2 ps at SS in func (input ports into the top region) and -29.3 ps in shift (top-9: setup -70.6 ps at TT on the STS inputs) | `scripts/flat_timing.tcl` on rx-7 and top-10 |
+| flat timing of the hierarchy | setup and hold met across the boundary | top-10 and rx-7, final netlists and SPEF: setup +135.0 ps at TT and +169.6 ps at FF, -68.9 ps at SS (TNS -1,783.1 ps, the buses into antenna 0, which is clocked 115 ps before the top); hold +8.9 ps at TT and +7.9 ps at FF, -22.2 ps at SS in func (input ports into the top region); shift mode meets setup at every corner and hold at TT (+8.0 ps) and FF (+7.9 ps), and misses hold at SS by 29.3 ps (top-9: setup -70.6 ps at TT on the STS inputs) | `scripts/flat_timing.tcl` on rx-7 and top-10 |
 | ADC clock, asynchronous | 499.2 MHz, 60 ps setup uncertainty | `rbb_rx`: met in every corner; top: not read out separately | rx-7 sign-off |
 | port-register skew and insertion | port registers at the mean arrival | `rbb_rx`: port skew 21.6 ps, clock skew 62.3 ps, insertion 252 ps and clock-pin slew 25.6 ps at sign-off (`clocks` passes). Top-10 flat, routed: no miss at FF; at SS the partitions arrive 26 to 115 ps before the top's registers, the more the farther along the clock spine, and 3 port checks miss (antenna 0 inputs -87.8 ps); the clock stage had estimated its spine as signal nets (fixed for top-11). Top-10 sign-off: port skew passes; clock slew 70.6 ps at TT on 36 ADC pin registers against 60 ps | rx-7 sign-off; `scripts/clock_check.tcl` on top-10; top-10 sign-off |
 | scan shift | 100 MHz, every chain flushes | `rbb_rx` final netlist: 7 chains, 9,418 flops, every bit out; the top's final netlist with the partition's: 60 chains, 80,937 scan flops, every bit out (`scripts/scan_shift_check.py`, 84 minutes in Icarus); shift mode met at sign-off of rx-7 except the 1.9 ps hold above | rx-7; top-8 |
@@ -106,7 +106,7 @@ Closed, on this commit:
 Open (each stands in `signoff/pending` or below):
 
 - The top's clock at SS (top-10, routed): the partitions arrive 26 to 115 ps before the top's registers, the more the farther they hang along the spine, which costs -39.2 ps of setup on the configuration bus into antenna 0 at sign-off (-68.9 ps flat) and three port-register checks in flat timing. The clock stage had estimated the spine, taps and delay buffers as signal nets (the platform's 32 ohm/um against M5's 19 for clock nets), since the tree builder marks only its own nets as clock nets. It now marks them as it builds them (run top-11, not yet routed). The balance also holds at SS only.
-- Hold at SS in flat timing (top-10): -22.2 ps on input ports into the top region and -29.3 ps on scan links in shift mode, while the sign-off run, which times the partitions by their views, meets hold.
+- Hold at SS in flat timing (top-10): -22.2 ps on input ports into the top region and -29.3 ps on scan links in shift mode, while the sign-off run, which times the partitions by their views, meets hold. The port budgets count from the register nearest the mean arrival of all registers of the clock, and in flat timing the early partitions' 71,000 registers pull that mean forward, so the input misses follow from the same skew.
 - Slew on 16 pins of the top (top-10 sign-off, worst 500.9 ps) on resizer repeater chains that cross a band: scan links between the notch and the top region, the ADC reset and the scan inputs of the upper partitions. `flow/rbb_top/channels.tcl` rebuilds those nets on channel routes from run top-11, where no net crossed afterwards. Five of its repeaters drive a leg over a partition that global route takes round through the channels on M2 and M3 instead of over it on M7, at up to 588 ps of slew on the estimate (top-11). The channel step now keeps to free ground (commit 602a8a1): on top-11's placement stage run again it rebuilt 20 nets with 89 repeaters, none of them among the slew misses of the estimate; no full run has used it yet. Clock slew at TT, 70.6 ps on 36 ADC pin registers at the leaves of the notch group's tree (top-10), is not yet addressed.
 - The top's IR drop: 2.91% VDD and 2.59% VSS in top-10's sign-off run against its 2% share. The M7 straps are doubled from run top-11 (3.16% against 5.27% by `scripts/ir_split.tcl` at default activity, on top-9's database).
 - The top's DRC deck has not run on top-10 (on top-8 it took over four hours and covered 548 of 2,738 windows).
