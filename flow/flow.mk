@@ -89,11 +89,13 @@ $(RX_BUILD)/global_route.odb: $(RX_BUILD)/post_cts.odb $(call content,rbb_rx_glo
 $(RX_BUILD)/route.odb: $(RX_BUILD)/global_route.odb $(call content,rbb_rx_route_odb,$(RBB_ROOT)/flow/rbb_rx/route.tcl)
 	$(call run_stage,rbb_rx,route)
 
-# rbb_rx: slew and hold repair against the routed wires, extracted in the stage itself
+# rbb_rx: slew and hold repair against the routed wires, extracted in a session of its own
 # Not in the chain to the final database: its detailed route finished in neither rx-8 nor rx-9.
 rx-route-eco: $(RX_BUILD)/route_eco.odb
 
-$(RX_BUILD)/route_eco.odb: $(RX_BUILD)/route.odb $(call content,rbb_rx_route_eco_odb,$(RBB_ROOT)/flow/rbb_rx/route_eco.tcl)
+$(RX_BUILD)/route_eco_in.spef: $(RX_BUILD)/route.odb $(call content,rbb_rx_route_eco_in_spef,$(RBB_ROOT)/flow/rbb_rx/route_eco_extract.tcl)
+	$(call run_stage,rbb_rx,route_eco_extract)
+$(RX_BUILD)/route_eco.odb: $(RX_BUILD)/route_eco_in.spef $(call content,rbb_rx_route_eco_odb,$(RBB_ROOT)/flow/rbb_rx/route_eco.tcl)
 	$(call run_stage,rbb_rx,route_eco)
 
 # rbb_rx: fill, final database, DEF and netlist

@@ -3,7 +3,7 @@
 # Detours in detailed routing load some nets beyond what global routing estimated,
 # so their slews pass the 120 ps limit once extracted (run rx-7: 75 pins at SS, worst
 # 233.7 ps), and one scan input's hold at FF moved by a few ps (-1.87 ps). This stage
-# extracts the routed wires, repairs slew and hold on them, lets
+# reads the routed wires' parasitics, repairs slew and hold on them, lets
 # only the new and resized cells move, and routes again the nets whose pins changed.
 set rbb_level rbb_rx
 set ::clock_tree_built 1
@@ -23,10 +23,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Extracted parasitics of the routed database, one file for both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/route_eco_in.spef
+# Extracted parasitics of the routed database, one file for both corners, written by
+# route_eco_extract.tcl in a session of its own: extraction rewrites the wires it reads
 foreach corner $rbb_corners {
   read_spef -corner $corner $build_dir/route_eco_in.spef
 }
@@ -34,7 +32,10 @@ puts "eco: before repair, on the extracted wires"
 report_check_types -max_slew -max_capacitance -violators
 report_slacks $rbb_corners
 
-# Each instance's master and placement status, and each net's pins and their places
+# Each instance's master and placement status, and each net's pins, their masters and places.
+# A resized cell that keeps its place has its pins elsewhere in the new master, so the master
+# belongs to the signature: without it the nets of 40 resized drivers kept their old wires
+# (run rx-9).
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -45,7 +46,8 @@ proc net_pins {} {
     if {[$net isSpecial]} continue
     set terms {}
     foreach term [$net getITerms] {
-      lappend terms [[$term getInst] getName]/[[$term getMTerm] getName]@[[$term getInst] getLocation]
+      set inst [$term getInst]
+      lappend terms [$inst getName]/[[$term getMTerm] getName]:[[$inst getMaster] getName]@[$inst getLocation]:[$inst getOrient]
     }
     dict set pins [$net getName] [lsort $terms]
   }
@@ -56,7 +58,7 @@ set before [net_pins]
 # The resizer reads wire-load models on a routed database (EST-0027), so the repair here is
 # driven by the extracted wires through timing queries: a driver whose net has a pin over
 # 96 ps (20% inside the limit) takes the next drive strength of its cell, for up to three
-# rounds, and a net still over then gets a buffer at its far loads.
+# rounds, and a net still over then gets a buffer halfway to its far loads.
 proc pins_over {limit} {
   set_max_transition $limit [current_design]
   tee -variable report -quiet {report_check_types -max_slew -violators}
@@ -156,12 +158,21 @@ dict for {net pins} $by_net {
     set sum_x [expr {$sum_x + [ord::dbu_to_microns $x]}]
     set sum_y [expr {$sum_y + [ord::dbu_to_microns $y]}]
   }
+  # Halfway between the driver and the far loads: a buffer at the loads leaves the long
+  # wire on its own input, which then carries the slew (run rx-9: 216.7 ps at such an input)
+  # (a net driven from a port keeps the buffer at its loads)
   set at [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+  set driver [net_driver [lindex $pins 0]]
+  if {$driver ne ""} {
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found dx dy
+    set at [list [expr {([lindex $at 0] + [ord::dbu_to_microns $dx]) / 2}] \
+      [expr {([lindex $at 1] + [ord::dbu_to_microns $dy]) / 2}]]
+  }
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -of_objects [get_pins [lindex $pins 0]]] -load_pins [get_pins $pins] -location $at \
     -buffer_name eco_slew -net_name eco_slew_net
   incr buffered
 }
-puts "eco: slew, $resized drivers resized, $buffered nets buffered at their far loads"
+puts "eco: slew, $resized drivers resized, $buffered nets buffered halfway to their far loads"
 report_check_types -max_slew -violators
 
 # Hold to 8 ps at FF: flat timing of the hierarchy reads hold inside the block a few ps

@@ -206,11 +206,15 @@ detailed_placement
 # Each group's registers get a tree from the tree builder, estimated on M5 (19 ohm/um) where the
 # platform's estimate has 51 ohm/um. The spine, taps and repeaters stay as placed: the builder
 # had moved a group buffer to the centre of its sinks, so each is put back where it was placed.
+# Leaf clusters are kept within 25 um and 10 sinks: the builder's own choice of 50 um gave the
+# ADC pin registers, which stand in columns along the notch edge, leaf nets of up to 30
+# registers over 50 um, routed on M2 and M3 at 70.6 ps of clock slew at TT against 60 ps (run
+# top-10). A diameter alone lets the builder take about 30 sinks a cluster.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx12_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
-  -sink_clustering_enable
+  -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 25
 dict for {name at} $placed_buffers {
   set inst [$block findInst $name]
   lassign [$inst getLocation] x y
