@@ -90,7 +90,6 @@ $(RX_BUILD)/route.odb: $(RX_BUILD)/global_route.odb $(call content,rbb_rx_route_
 	$(call run_stage,rbb_rx,route)
 
 # rbb_rx: slew and hold repair against the routed wires, extracted in a session of its own
-# Not in the chain to the final database: its detailed route finished in neither rx-8 nor rx-9.
 rx-route-eco: $(RX_BUILD)/route_eco.odb
 
 $(RX_BUILD)/route_eco_in.spef: $(RX_BUILD)/route.odb $(call content,rbb_rx_route_eco_in_spef,$(RBB_ROOT)/flow/rbb_rx/route_eco_extract.tcl)
@@ -101,7 +100,10 @@ $(RX_BUILD)/route_eco.odb: $(RX_BUILD)/route_eco_in.spef $(call content,rbb_rx_r
 # rbb_rx: fill, final database, DEF and netlist
 rx-final: $(RX_BUILD)/final.odb
 
-$(RX_BUILD)/final.odb: $(RX_BUILD)/route.odb $(call content,rbb_rx_final_odb,$(RBB_ROOT)/flow/rbb_rx/final.tcl)
+# The routed database that the final stage takes: route_eco, or route without the repair
+RX_ROUTED ?= route_eco
+$(RX_BUILD)/final.odb: export RBB_ROUTED_STAGE := $(RX_ROUTED)
+$(RX_BUILD)/final.odb: $(RX_BUILD)/$(RX_ROUTED).odb $(call content,rbb_rx_final_odb,$(RBB_ROOT)/flow/rbb_rx/final.tcl)
 	$(call run_stage,rbb_rx,final)
 $(RX_BUILD)/final.def $(RX_BUILD)/final.v: $(RX_BUILD)/final.odb
 

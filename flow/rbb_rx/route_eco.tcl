@@ -227,6 +227,44 @@ dict for {name terms} [net_pins] {
 puts "eco: [llength $changed] nets changed and routed again"
 global_route -end_incremental
 
+# The cells beside a new or resized one can lose the access points of their pins, which
+# stops the router with DRT-1231 once it reaches them (run rx-10: after 80 minutes, in its
+# third pass). Their signal nets lose their wires too and keep their guides, so that the
+# router gives each of those pins a new access from the start.
+set near {}
+set margin [ord::microns_to_dbu 1.0]
+foreach cell $new_cells {
+  set box [$cell getBBox]
+  lappend near [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+set neighbours 0
+set freed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set beside 0
+  foreach area $near {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      set beside 1
+      break
+    }
+  }
+  if {!$beside} continue
+  incr neighbours
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr freed
+    }
+  }
+}
+puts "eco: $neighbours cells beside the new and resized ones, $freed more nets lose their wires"
+
 # A pin that has lost its access points stops the router (DRT-1231), also on a net that
 # the repair did not touch: that net loses its wires too, and the router runs again
 set attempts 0
