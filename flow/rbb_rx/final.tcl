@@ -1,12 +1,12 @@
 # rbb_rx fill, supply connections and the final database, DEF and netlist
 #
-# RBB_ROUTED_STAGE names the routed database: route_eco (the repair on the extracted
-# wires) unless the make variable RX_ROUTED says route.
+# RBB_ROUTED_STAGE names the routed database: route, or route_eco (the repair on the
+# extracted wires) when the make variable RX_ROUTED says so.
 set rbb_level rbb_rx
 set ::clock_tree_built 1
 source flow/common/setup.tcl
 source flow/common/reports.tcl
-open_stage [expr {[info exists ::env(RBB_ROUTED_STAGE)] ? $::env(RBB_ROUTED_STAGE) : "route_eco"}]
+open_stage [expr {[info exists ::env(RBB_ROUTED_STAGE)] ? $::env(RBB_ROUTED_STAGE) : "route"}]
 
 # Fill every row gap, taps kept
 # The filler takes the threshold flavour of its neighbours, so each flavour needs its own
