@@ -369,7 +369,11 @@ proc pin_arrival {clock name} {
 # A delay buffer shifts every sink of its group alike, so after the first full count each
 # step is measured at the group buffer's output. A step takes the slowest delay cell that
 # does not pass the target, or else the one that passes it least if that comes nearer.
-set delay_cells {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL}
+# The delay cells are of the partitions' clock flavour (SLVT), so that a balance struck at SS
+# holds at FF: with RVT delay cells (101 of 112 in run top-12) the top's registers came out
+# 26 ps after antenna 0 at SS and 69 ps before it at FF, since RVT gains more speed from SS
+# to FF than the partitions' SLVT trees.
+set delay_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 set_propagated_clock [all_clocks]
 dict for {clock groups} $group_sinks {
   estimate_parasitics -placement
@@ -385,7 +389,7 @@ dict for {clock groups} $group_sinks {
     lassign [[[ord::get_db_block] findInst [lindex [split $head /] 0]] getLocation] x y
     set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     set added 0
-    while {$target - $mean > 3.0 && $added < 40} {
+    while {$target - $mean > 3.0 && $added < 80} {
       set passed {}
       set kept 0
       foreach cell $delay_cells {
@@ -429,8 +433,10 @@ detailed_placement
 # Port registers about the mean
 # Sink clustering left port registers from 64 ps before to 57 ps after the mean (run top-7),
 # and the port budgets count from the mean. Each port register more than 15 ps off it moves
-# to the leaf net within 50 um, under the same gate or root, whose registers arrive nearest
-# the mean at SS.
+# to the leaf net within 15 um, under the same gate or root and with fewer than 12 sinks,
+# whose registers arrive nearest the mean at SS. With a reach of 50 um and no cap, the ADC
+# pin registers piled onto a few leaves (one of 23 sinks over 50 um), whose clock slew at
+# TT read 72.1 ps against 60 ps after routing (run top-12).
 proc clock_root {net} {
   while {1} {
     set driver ""
@@ -483,6 +489,7 @@ proc balance_port_registers {corner limit reach} {
         lassign $candidate net time leaf_x leaf_y leaf_root
         if {$leaf_root ne $root} continue
         if {abs($leaf_x - $x) + abs($leaf_y - $y) > [ord::microns_to_dbu $reach]} continue
+        if {[$net getITermCount] > $::leaf_sink_cap} continue
         if {abs($time - $mean) < abs($best_off)} {
           set best $net
           set best_off [expr {$time - $mean}]
@@ -501,7 +508,8 @@ proc balance_port_registers {corner limit reach} {
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-balance_port_registers ss 15.0 50.0
+set ::leaf_sink_cap 12
+balance_port_registers ss 15.0 15.0
 
 # Port budgets follow the tree, so the constraints are read again with it built
 estimate_parasitics -placement
