@@ -243,6 +243,18 @@ level.
      - 60,348 and 47 new or resized
      -
      - `rx-9 <rx-9.rst>`_
+   * - rx-10
+     - rbb_rx
+     - e9b23b7
+     - repair on rx-7's extracted wires, read from a session of its own; detailed route through two passes (1,301 and 859 violations), stopped in the third (DRT-1231); retry lost with the session's end
+     - met at SS (extracted, before repair)
+     -
+     - +2.83 (FF, extracted, before repair)
+     -
+     - 859 after the second pass
+     - 60,348 and 47 new or resized
+     -
+     - `rx-10 <rx-10.rst>`_
    * - top-9
      - rbb_top
      - e9b23b7
@@ -270,7 +282,7 @@ level.
    * - top-11
      - rbb_top
      - e9b23b7
-     - from top-10's scan stage with channel repeaters, clock nets marked, M7 straps doubled; global route (0 overflow, 8.83%); detailed route running at the record
+     - from top-10's scan stage with channel repeaters, clock nets marked, M7 straps doubled; global route (0 overflow, 8.83%); its detailed route was lost with the session's end
      - met at SS after repair at global route (+0.06 at ``u_rx0/ctl_op[3]``); -83.39 before it
      - 0.0 at global route
      - +3.13 (FF, global route), +14.99 (SS)
@@ -279,3 +291,15 @@ level.
      - 35,265 (10,306 buffers)
      - 5,616 cells and taps
      - `top-11 <top-11.rst>`_
+   * - top-12
+     - rbb_top
+     - e9b23b7
+     - from top-11's grid stage with channel repeaters on free ground and leaf clusters of 10; detailed route (0 violations), final database, GDS, SPEF, sign-off checks without DRC in three parts
+     - met at SS at global route after repair; sign-off: -5.70 at SS (``ctl_data[9]`` into antenna 0); flat, routed: -37.64 at SS, +97.05 at TT
+     - -15.8 at sign-off; -547.4 flat at SS
+     - sign-off: -21.11 (FF), -10.04 (TT) on ADC pin and repeat registers, met at SS; flat: +7.56 (SS)
+     - 0
+     - 0 (router); DRC deck not run
+     - 35,169 (10,319 buffers)
+     - 5,595 cells and taps
+     - `top-12 <top-12.rst>`_

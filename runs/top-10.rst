@@ -215,4 +215,5 @@ The slew misses lie on the resizer's repeater chains across the lower band
 inputs of the upper partitions), which ``flow/rbb_top/channels.tcl`` rebuilds
 from run top-11. The sign-off run times each partition by its view, and
 there the bus into antenna 0 misses by 39.2 ps where flat timing reads
-68.9 ps. The layout picture of this run is ``doc/images/rbb_top_final.png``.
+68.9 ps. The layout picture of this run is ``doc/images/rbb_top_final.png`` as of
+commit 3b3552d; top-12's has replaced that file.

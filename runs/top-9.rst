@@ -142,9 +142,7 @@ the M4 and M6 tracks (antennas 1-2 73.7%, 2-3 70.3%, 7-6 67.0%), where top-8
 had none over 58.4%; the clock spines, taps and the channel groups' trees
 now run along the channel.
 
-.. figure:: ../doc/images/rbb_top_final.png
-
-   Run top-9 routed, without the supply grid (``flow/common/image.tcl`` with
-   ``RBB_STAGE=final``): the eight partitions, the central channel between
-   the bands, the top region at the east end of the lower band, and the STS
-   and configuration pins above antenna 4's west half.
+The picture of this run, routed and without the supply grid
+(``flow/common/image.tcl`` with ``RBB_STAGE=final``), is
+``doc/images/rbb_top_final.png`` as of commit 097db84; later runs have
+replaced that file.

@@ -14,34 +14,32 @@ at 1.1232 GHz as two levels: eight placements of the hardened receive partition
 complete `signoff` run on its routed database (run rx-7): every layout, DRC,
 LVS, grid, IR, power, timing-setup, clock, crossing, equivalence, gate-level,
 coverage and mutant check passes, and two design misses stand, slew on 75
-pins after detailed routing and 1.9 ps of hold on one scan input. Two
-repairs on the routed database (runs rx-8 and rx-9) did not finish their
-detailed route.
+pins after detailed routing and 1.9 ps of hold on one scan input. The repair
+on the routed database (rx-8 to rx-10) has not yet routed clean: rx-10 found
+why rx-9's router jumped to over a million violations (the repair extracted
+the wires in its own session, which rewrites them) and routed two passes
+normally, then stopped on a pin without access beside a resized cell.
 
-The top was rebuilt from synthesis on the partition's final abstract (run
-top-10) and routed with no violation. Its sign-off run, every check but DRC
-and the RTL-level testbench checks (which passed on this RTL in top-8's
-run), passes LVS and the macro check (top-8: 4 shorts, 12 differences),
-hold at every corner, routing, grid, power, placement, crossings,
-equivalence, the gate-level runs, port skew and the constraint checks. Open
-are setup on the configuration bus into antenna 0 (-39.2 ps at SS), slew on
-16 pins of repeater chains that cross the lower band, IR drop (2.91%
-against the top's 2%) and clock slew at TT (70.6 ps on 36 ADC pin registers
-against 60 ps). Two causes are
-found and fixed in the scripts for run top-11: the clock stage estimated its
-spine as signal nets, so the partitions far along it were clocked up to
-115 ps early, and the resizer's repeaters on nets across a band crossed the
-partitions. Top-11 also doubles the M7 straps, which brings the top's drop at
-default activity from 5.27% to 3.16%. Run top-11 (commit d8fc51f) reached
-global route with no overflow, setup met at SS and hold +15.0 ps at SS and
-+3.1 ps at FF after repair, and the partitions' port registers within -4.8
-to +7.8 ps of the mean at SS (top-10: -45.5 ps); its detailed route was
-running when this commit was made.
+The top (run top-12, rebuilt from placement with the channel repeaters on
+free ground and clock leaves of 10 sinks) routed with no violation. Its
+sign-off checks, run in three parts without DRC and the RTL-level testbench
+checks, pass LVS, macros, grid, placement, IR drop (1.76% VDD and 1.51%
+VSS against 2%; top-10: 2.91%), power, crossings, equivalence, the
+gate-level runs, the RTL comparison, port skew and the constraint checks.
+Open are setup at SS (-5.7 ps on 4 endpoints of the configuration bus into
+antenna 0; top-10: -39.2 ps on 30), hold between the top's ADC pin and
+repeat registers (-21.1 ps at FF, -10.0 ps at TT), clock slew at TT (72.1 ps
+on 32 ADC pin registers against 60 ps) and slew on 9 pins at the inputs of
+the notch group's ADC leaf buffers (top-10: 16 pins on repeater chains, now
+gone). The routing check of that run was still running when this commit was
+made. The causes of the clock slew and of the partitions' lateness at FF
+are found and changed in the clock stage (commit 3fd6de8) for the next run.
 
 Figures come from the runs named beside them: rx-7 and top-8 ran the stage
 scripts of commit 81674e9 on the RTL of e9b23b7, top-10 those of commit
-b7be8fb on the same RTL; its sign-off run and own checks used the
-configuration and scripts of commit 5178a04. The records are in
+b7be8fb and top-12 those of commit fabe1ec on the same RTL; top-12's
+sign-off checks and own checks used the configuration and scripts of
+commit fabe1ec, with rx-7's files. The records are in
 [runs/](runs/), and `runs/signoff.csv` holds the figures of the last complete sign-off run of each level (rx-7,
 top-8).
 
@@ -49,28 +47,28 @@ top-8).
 
 | target (requirements) | required | measured | source |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.1232 GHz (0.8903 ns), 5% OCV, 25 ps uncertainty | `rbb_rx` routed and extracted: worst +8.1 ps (func, SS). `rbb_top`: -39.2 ps at SS in the sign-off run of top-10, on the configuration bus into antenna 0 (30 endpoints; top-8: -145.6 ps on the STS inputs); flat, see below | rx-7 sign-off; top-10 sign-off |
-| hold at SS and FF | 8 ps uncertainty | `rbb_rx`: -1.9 ps at FF on one path (`scan_in[0]` to the first register of its chain), +21 ps at SS. `rbb_top`: met at SS, TT and FF in the sign-off run of top-10 (top-8: -138.9 ps at FF); flat, see below | rx-7 sign-off; top-10 sign-off |
-| flat timing of the hierarchy | setup and hold met across the boundary | top-10 and rx-7, final netlists and SPEF: setup +135.0 ps at TT and +169.6 ps at FF, -68.9 ps at SS (TNS -1,783.1 ps, the buses into antenna 0, which is clocked 115 ps before the top); hold +8.9 ps at TT and +7.9 ps at FF, -22.2 ps at SS in func (input ports into the top region); shift mode meets setup at every corner and hold at TT (+8.0 ps) and FF (+7.9 ps), and misses hold at SS by 29.3 ps (top-9: setup -70.6 ps at TT on the STS inputs) | `scripts/flat_timing.tcl` on rx-7 and top-10 |
+| core clock, setup at SS 0.63 V 100 C | 1.1232 GHz (0.8903 ns), 5% OCV, 25 ps uncertainty | `rbb_rx` routed and extracted: worst +8.1 ps (func, SS). `rbb_top`: -5.7 ps at SS in the sign-off checks of top-12, on `ctl_data[9]` into antenna 0 (4 endpoints; top-10: -39.2 ps on 30); flat, see below | rx-7 sign-off; top-12 sign-off checks |
+| hold at SS and FF | 8 ps uncertainty | `rbb_rx`: -1.9 ps at FF on one path (`scan_in[0]` to the first register of its chain), +21 ps at SS. `rbb_top`: top-12 misses hold between its ADC pin and repeat registers, -21.1 ps at FF (16 endpoints) and -10.0 ps at TT (3), and meets it at SS (top-10: met at every corner); flat, see below | rx-7 sign-off; top-12 sign-off checks |
+| flat timing of the hierarchy | setup and hold met across the boundary | top-12 and rx-7, final netlists and SPEF: setup -37.6 ps at SS (TNS -547.4 ps, `bnd_index` and `ctl_data` into antenna 0; top-10: -68.9 ps), +97.1 ps at TT, +139.5 ps at FF; hold +7.6 ps at SS (top-10: -22.2 ps), -10.0 ps at TT and -21.1 ps at FF on the top's ADC pin and repeat registers; shift mode meets setup at every corner and hold at SS | `scripts/flat_timing.tcl` on rx-7 and top-12 |
 | ADC clock, asynchronous | 499.2 MHz, 60 ps setup uncertainty | `rbb_rx`: met in every corner; top: not read out separately | rx-7 sign-off |
-| port-register skew and insertion | port registers at the mean arrival | `rbb_rx`: port skew 21.6 ps, clock skew 62.3 ps, insertion 252 ps and clock-pin slew 25.6 ps at sign-off (`clocks` passes). Top-10 flat, routed: no miss at FF; at SS the partitions arrive 26 to 115 ps before the top's registers, the more the farther along the clock spine, and 3 port checks miss (antenna 0 inputs -87.8 ps); the clock stage had estimated its spine as signal nets (fixed for top-11). Top-10 sign-off: port skew passes; clock slew 70.6 ps at TT on 36 ADC pin registers against 60 ps | rx-7 sign-off; `scripts/clock_check.tcl` on top-10; top-10 sign-off |
+| port-register skew and insertion | port registers at the mean arrival | `rbb_rx`: port skew 21.6 ps, clock skew 62.3 ps, insertion 252 ps and clock-pin slew 25.6 ps at sign-off (`clocks` passes). Top-12 flat, routed: no miss at SS, the partitions' means 646.1 to 674.3 ps against the top's 672.6 ps (top-10: 26 to 115 ps early, 3 misses); at FF 2 misses (antenna 0 inputs 71.1 ps against 44.5 ps), the partitions 28 to 69 ps after the top, since the balance struck at SS used RVT delay cells. Top-12 sign-off: port skew passes; clock slew 72.1 ps at TT on 32 ADC pin registers against 60 ps | rx-7 sign-off; `scripts/clock_check.tcl` on top-12; top-12 sign-off checks |
 | scan shift | 100 MHz, every chain flushes | `rbb_rx` final netlist: 7 chains, 9,418 flops, every bit out; the top's final netlist with the partition's: 60 chains, 80,937 scan flops, every bit out (`scripts/scan_shift_check.py`, 84 minutes in Icarus); shift mode met at sign-off of rx-7 except the 1.9 ps hold above | rx-7; top-8 |
 | modes | functional and scan shift, full scan, clock gating | `rbb_rx`: 9,418 scan flops in 6 core chains and one ADC chain, 108 clock gates on `scan_en` | rx-7 |
 | top outline | 2:1 less a lower-left notch of W/3 by W/4 | 732.24 x 366.12 um less 244.08 x 183.06 um | top-8, top-9 |
-| channels, central channel cut demand | at most 12 um; demand under 60% of M4 and M6 tracks | channels 12.00 um; routed cut demand: top-8 58.4% at its worst (no miss); top-10 75.3% (antennas 1-2), 69.3% (2-3) and 68.4% (7-6), three misses, with the clock spines, taps and channel trees in the channel | `scripts/channel_cuts.tcl` on the routed databases of top-8 and top-10 |
+| channels, central channel cut demand | at most 12 um; demand under 60% of M4 and M6 tracks | channels 12.00 um; routed cut demand: top-8 58.4% at its worst (no miss); top-12 73.7% (antennas 1-2), 69.6% (2-3) and 68.6% (7-6), three misses (top-10: 75.3%); over the worst cut about 150 of 329 nets belong to the ADC distribution, part of whose registers stand in a group in the middle of the channel | `scripts/channel_cuts.tcl` on the routed databases of top-8 and top-12 |
 | partition utilization | 46% at the start on the standard-cell basis | 46.06% at the start, 53.85% routed | rx-7 (`scripts/floorplan_check.tcl` on the final database) |
-| top region utilization | the top's own logic in its region | 63.70 x 160.92 um at the east end of the lower band, 41.94% at the start; routed 45.95% (top-8) and 44.30% (top-10) | `scripts/floorplan_check.tcl` on the final databases |
+| top region utilization | the top's own logic in its region | 63.70 x 160.92 um at the east end of the lower band, 41.94% at the start; routed 45.95% (top-8), 44.30% (top-10) and 43.91% (top-12) | `scripts/floorplan_check.tcl` on the final databases |
 | layers | partition M2-M6, top M2-M7 | as required (`routing` check passes on `rbb_rx`) | rx-7 |
-| SLVT share | at most 35% of cells | 16.2% in the routed `rbb_rx`; 13.2% of the top's 38,997 cells (top-8) and 14.2% of 35,739 (top-10), routed | rx-7; top-8; top-10 |
-| static IR drop | 3% per rail: 1% partition, 2% top | `rbb_rx`: 0.55% (3.9 mV) at 70.4 mW of workload activity in the sign-off `ir` check; `scripts/ir_split.tcl` at default activity (107 mW) reads 1.38% VDD and 1.31% VSS, over the 1% share. Top-10 sign-off, each bump fed over a 16 um pad: 2.91% VDD and 2.59% VSS, over the 2% share (top-8, one point a bump: 3.94% and 3.52%); `scripts/ir_split.tcl` at default activity reads 5.27% on top-10's grid and 3.16% with the doubled M7 straps of top-11 | rx-7; top-10 sign-off; `scripts/ir_split.tcl` |
+| SLVT share | at most 35% of cells | 16.2% in the routed `rbb_rx`; 13.2% of the top's 38,997 cells (top-8), 14.2% of 35,739 (top-10) and 11.9% of 35,169 (top-12), routed | rx-7; top-8; top-10; top-12 |
+| static IR drop | 3% per rail: 1% partition, 2% top | `rbb_rx`: 0.55% (3.9 mV) at 70.4 mW of workload activity in the sign-off `ir` check; `scripts/ir_split.tcl` at default activity (107 mW) reads 1.38% VDD and 1.31% VSS, over the 1% share. Top-12 sign-off, with the doubled M7 straps, each bump fed over a 16 um pad: 1.76% VDD and 1.51% VSS, within the 2% share (top-10: 2.91% and 2.59%); `scripts/ir_split.tcl` at default activity reads 3.16% VDD and 2.75% VSS on top-12 | rx-7; top-12 sign-off checks; `scripts/ir_split.tcl` |
 | partition cells | about 24,000 (`LANES` 24..48) | `LANES` = 24; 49,233 at synthesis, 60,348 placed and routed: about 2.1 times the estimate at synthesis | rx-7 |
-| top cells | about 15,000 | 27,333 of the top's own at synthesis (1.8 times); routed 38,997 (top-8) and 35,739 (top-10) | top-8; top-10 |
+| top cells | about 15,000 | 27,333 of the top's own at synthesis (1.8 times); routed 38,997 (top-8), 35,739 (top-10) and 35,169 (top-12) | top-8; top-10; top-12 |
 | whole block | about 207,000 cells, 65 SRAMs | about 421,200 cells at synthesis (8 x 49,233 + 27,333), 65 SRAMs | rx-7, top-8 |
 | full CIR search | at most 271,000 lane-cycles (locked goal) | 11,024 cycles x 24 lanes = 264,576 | testbench workload run on e9b23b7 (`signoff --only bench`) |
 | testbench | at most twelve runs, under 40 s together | twelve runs pass word for word at both levels; they take 86 s (top) and 95 s (in the rx-7 run). A profile of the workload run (perf, on the sign-off bench binary) puts about 70% of the time in Verilator's active region, where the latches and gated clocks of the roughly 900 clock gates are evaluated on every clock edge, and the lanes' gates alone take 28% | `signoff` bench check on e9b23b7; perf |
 | coverage | 90% of lines and branches | `rbb_rx` by the top testbench alone 97.8% of lines and 95.9% of branches (coverage check passes) | rx-7 sign-off |
 | mutants | 26 of 30 and 14 of 20 caught | `rbb_top` 26/30 and 15/20 on e9b23b7; `rbb_rx`: 29/30 and 16/20 with the partition testbench as an extra bench (23/30 and 12/20 by the top testbench alone) | `signoff --only mutants` at the top on e9b23b7; rx-7 sign-off |
-| sign-off at every level | SIGNOFF PASS | `rbb_rx`: complete run, SIGNOFF FAIL on one hold path (-1.9 ps at FF) with slew open (75 pins); 26 checks pass. `rbb_top`: complete run on top-8, SIGNOFF FAIL, 13 checks pass; run on top-10 without DRC and the RTL-level testbench checks: 17 checks pass, LVS and the macro check among them (each failed only on its pending row, since removed); open: slack, clocks, electrical, ir, levels; `goals` errs because the run left out the bench that measures its figure | rx-7; top-8 sign-off; top-10 sign-off |
+| sign-off at every level | SIGNOFF PASS | `rbb_rx`: complete run, SIGNOFF FAIL on one hold path (-1.9 ps at FF) with slew open (75 pins); 26 checks pass. `rbb_top`: complete run on top-8, SIGNOFF FAIL, 13 checks pass; top-12's checks without DRC and the RTL-level testbench checks, run in three parts: lock, design, size, structure, equiv, rtl, gatesim, crossings, power, ir, placement, grid, lvs, macros, corners, parasitics, sdc, constrained and exceptions pass; open: slack, clocks, electrical, levels; routing was still running at this commit; `ir` failed only on its pending row, since removed | rx-7; top-8 sign-off; top-12 sign-off checks |
 | late changes | saturation ECO, first-path threshold ECO | not started; the write stage and the status bit are reserved | open |
 
 ## RTL freeze
@@ -101,17 +99,21 @@ Closed, on this commit:
 - `rbb_top` through every stage to GDS on the frozen chain RTL (run top-8) and a complete `signoff` run on it, every miss listed in `signoff/pending`. Its scan chains flush: 60 chains and 80,937 scan flops of the top's final netlist with the partition's shift every bit through (`scripts/scan_shift_check.py`, 84 minutes in Icarus).
 - The top rebuilt on the partition's final abstract (run top-10): routed with no violation, and in its sign-off run LVS and the macro check pass (top-8: 4 shorts and 12 abstract differences), hold is met at every corner, and the STS inputs meet setup.
 - The top's clock distributed along the channels (run top-9): a spine per clock with a tap at each partition pin and three register groups, balanced at SS.
+- The top's static IR drop: 1.76% VDD and 1.51% VSS in top-12's sign-off `ir` check, within the 2% share, with the M7 straps doubled and each bump fed over a 16 um pad.
+- The partitions' clock arrival at SS: in top-12's flat clock check no partition port misses at SS (top-10: three misses, antenna 0 115 ps early), since the clock stage marks its spine, taps and delay buffers as clock nets.
+- The resizer's repeater chains across the lower band: rebuilt on free ground by `flow/rbb_top/channels.tcl` (top-12: 20 nets, 89 repeaters), and none of top-10's 16 slew misses on them remains.
 - The project's own checks beyond `signoff`: floorplan and scan targets, SLVT share and region utilization (`scripts/floorplan_check.tcl`), flat timing (`scripts/flat_timing.tcl`), port-register arrival (`scripts/clock_check.tcl`), IR drop per level (`scripts/ir_split.tcl`), central channel cuts (`scripts/channel_cuts.tcl`), ADC depth per antenna (`scripts/adc_depth_check.py`) and the scan flush (`scripts/scan_shift_check.py`), each seen to fail on a bad input kept in `tests/cases/checks_bad/`; and the bank write stage's slack (`scripts/write_stage_slack.tcl`), which fails on the routed partition itself.
 
 Open (each stands in `signoff/pending` or below):
 
-- The top's clock at SS (top-10, routed): the partitions arrive 26 to 115 ps before the top's registers, the more the farther they hang along the spine, which costs -39.2 ps of setup on the configuration bus into antenna 0 at sign-off (-68.9 ps flat) and three port-register checks in flat timing. The clock stage had estimated the spine, taps and delay buffers as signal nets (the platform's 32 ohm/um against M5's 19 for clock nets), since the tree builder marks only its own nets as clock nets. It now marks them as it builds them (run top-11, not yet routed). The balance also holds at SS only.
-- Hold at SS in flat timing (top-10): -22.2 ps on input ports into the top region and -29.3 ps on scan links in shift mode, while the sign-off run, which times the partitions by their views, meets hold. The port budgets count from the register nearest the mean arrival of all registers of the clock, and in flat timing the early partitions' 71,000 registers pull that mean forward, so the input misses follow from the same skew.
-- Slew on 16 pins of the top (top-10 sign-off, worst 500.9 ps) on resizer repeater chains that cross a band: scan links between the notch and the top region, the ADC reset and the scan inputs of the upper partitions. `flow/rbb_top/channels.tcl` rebuilds those nets on channel routes from run top-11, where no net crossed afterwards. Five of its repeaters drive a leg over a partition that global route takes round through the channels on M2 and M3 instead of over it on M7, at up to 588 ps of slew on the estimate (top-11). The channel step now keeps to free ground (commit 602a8a1): on top-11's placement stage run again it rebuilt 20 nets with 89 repeaters, none of them among the slew misses of the estimate; no full run has used it yet. Clock slew at TT, 70.6 ps on 36 ADC pin registers at the leaves of the notch group's tree (top-10), is not yet addressed.
-- The top's IR drop: 2.91% VDD and 2.59% VSS in top-10's sign-off run against its 2% share. The M7 straps are doubled from run top-11 (3.16% against 5.27% by `scripts/ir_split.tcl` at default activity, on top-9's database).
-- The top's DRC deck has not run on top-10 (on top-8 it took over four hours and covered 548 of 2,738 windows).
-- The central channel's cut demand: 75.3% at its worst in top-10 against 60%, with the clock spines and trees in the channel.
-- `rbb_rx` slew (75 pins over 120 ps, worst 234 ps) and one hold path at FF (-1.9 ps). Two repairs on the routed database did not finish: rx-8 stopped on `DRT-1231`, and rx-9's detailed route jumped to over a million violations in its first pass after the repair's edits, with the cause not yet found.
+- Setup into antenna 0 (top-12): -5.7 ps at SS on 4 endpoints of the configuration bus at sign-off, -37.6 ps flat on `bnd_index` and `ctl_data`. The flat path has 13 repeaters over about 600 um from the top region, five hold and input buffers inside the partition (about 160 ps), and 96 ps between the launching register and antenna 0's capturing one.
+- Hold between the top's ADC pin and repeat registers (top-12 sign-off): -21.1 ps at FF on 16 endpoints and -10.0 ps at TT on 3, repaired at global route to +5.4 ps at FF on estimates.
+- The balance of the top's clock holds at SS only: at FF the partitions arrive 28 to 69 ps after the top's registers and two port checks miss in flat timing (antenna 0 inputs 71.1 ps against 44.5 ps). The delay buffers were RVT (101 of 112) while the partitions' trees are SLVT; the clock stage now uses SLVT delay cells (commit 3fd6de8), not yet run.
+- Clock slew at TT: 72.1 ps on 32 ADC pin registers in top-12 against 60 ps. Smaller leaf clusters in the tree builder did not change it, since the clock stage's port-register step then moved those registers onto a few leaves (one with 23 sinks over 50 um); the step now keeps to leaves within 15 um with fewer than 12 sinks (commit 3fd6de8), not yet run.
+- Slew on 9 pins of the top (top-12 sign-off, worst 133.4 ps): the inputs of the notch group's ADC leaf buffers, which one BUFx12 of the tree builder drives over about 85 by 76 um.
+- The top's DRC deck has not run on top-10 or top-12 (on top-8 it took over four hours and covered 548 of 2,738 windows).
+- The central channel's cut demand: 73.7% at its worst in top-12 against 60%. About 150 of the 329 nets over that cut belong to the ADC distribution: part of the ADC pin and repeat registers stand in a group in the middle of the channel, east of the cut, and 24 ADC inputs from the notch's top edge cross it to reach them.
+- `rbb_rx` slew (75 pins over 120 ps, worst 234 ps) and one hold path at FF (-1.9 ps). The repair on the routed database has not routed clean: rx-9's router jumped to over a million violations because the stage extracted the wires in its own session, which rewrites them; with the extraction in a session of its own, rx-10 routed two passes normally (1,301 and 859 violations) and stopped in the third on a pin without access beside a resized cell (`DRT-1231`). The stage now frees the nets of every cell beside a new or resized one before the router starts (commit 5579a70), not yet run.
 - Static IR drop of the partition at default activity: 1.38% by `scripts/ir_split.tcl` against its 1% share (the sign-off check, at workload activity, passes).
 - The partition is about 2.1 times its cell estimate and the top about 1.8 times, with `LANES` at its smallest accepted value. This is reported, not padded or cut.
 - The testbench's twelve runs take 86 to 95 s, over the 40 s aim. A profile of the workload run puts about 70% of the time in the evaluation of the clock gates' latches and gated clocks on every clock edge (28% in the lanes' gates alone), and each frame case spends about 22,000 cycles in acquisition, which the specification fixes. The simulator's options are `signoff`'s, so the bench cannot change this.
