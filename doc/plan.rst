@@ -709,9 +709,9 @@ and routed on M4 to M6. While the tree is built, clock wires are estimated
 with the resistance of M5 (19 ohm/um) instead of the platform's 51 ohm/um,
 which overstates the delay of the long clock wires.
 
-The 108 clock gates stay where synthesis put them: four in every lane, one
-for each group of four STS lags, one for the STS control, one for the window
-register and one for the tap capture of each set. The tool builds a subtree
+The 18 clock gates stay where synthesis put them: one for each group of
+four lanes, one for each group of four STS lags, one for the STS control,
+one for the window register and one for the tap capture of each set. The tool builds a subtree
 behind each gate and balances the gated branches against the free ones with
 delay buffers near the root.
 
@@ -875,6 +875,19 @@ Clock gates are the kit's ICG behind a wrapper, with the test enable on
 in the STS correlator one gates its control and one gates each group of four
 lags, so that only the lags being written toggle. The ingress has none. The
 SRAMs are enabled per access.
+
+Each group of four lanes (lanes 4g to 4g+3) shares one gate, which opens in
+the cycle of any member's step and stays open for the two cycles in which the
+step's lower and upper parts land, and for the capture pulse of a search. In
+a search every lane steps together, so the group clock runs exactly when a
+lane clock would. In tracking the members step at different samples, so a
+lane sees clock edges on which it does not step. Its sum and result
+registers therefore take their own step enables, and only the term and carry
+registers between the two adder halves load on every group clock, which is
+harmless because each is read only in the cycle after it was loaded by a
+step. A lane's ``add_low`` and ``add_high`` delay its enable on the group
+clock. They stay correct because the group clock stops only after three
+cycles with no step in the group, when both are already low.
 
 
 Floorplan
@@ -1480,6 +1493,17 @@ Changes after the freeze:
        (run top-7), more than a cycle. The stage at antenna 0 has no reset of
        its own and clears from the halfway stage a cycle into reset, because
        the reset net from the top region took 915 ps to reach it (run top-7).
+   * - Each group of four lanes shares one clock gate, and the lane's sum and
+       result registers take step enables, instead of four gates in every
+       lane (term, lower part, upper part and result). Every register that a
+       lane output reads loads in the same cycles as before (Scan and clock
+       gating above), and the partition keeps 18 gates instead of 108.
+     - The bench check: the twelve runs took 77.6 s together against the
+       40 s allowed. A profile of the workload run put most of the time in the
+       evaluation of the 864 gated clocks, 768 of them in the lanes, and a
+       copy of the RTL without gates in the lanes ran the twelve runs in
+       30 s. With the shared gates they take 26.3 s and pass word for word
+       (``signoff run signoff/rbb_top.toml --only lock,design,bench``).
 
 Own checks
 ==========

@@ -4,10 +4,11 @@
 // register and writes it to the second while the second moves to the first. Two steps, I then
 // Q, leave I in the first register and Q in the second again. The chip term is registered
 // before the add, and the add is split at bit 13, the upper part following the lower part one
-// cycle later with its carry, so a sum is complete two cycles after its step.
+// cycle later with its carry, so a sum is complete two cycles after its step. The clock is
+// the gated clock of a group of four lanes, so the registers that hold a sum or a result take
+// their own step enables, and the pipeline registers between them load on every group clock.
 module rbb_lane (
   input  logic        clk,
-  input  logic        scan_en,
   input  logic        enable,
   input  logic        start,
   input  logic        negative,
@@ -20,9 +21,6 @@ module rbb_lane (
   output logic [31:0] result
 );
 
-  logic        term_clk;
-  logic        low_clk;
-  logic        high_clk;
   logic        add_low;
   logic        add_high;
   logic [15:0] term;
@@ -37,36 +35,15 @@ module rbb_lane (
   logic [9:0]  high_q;
   logic [13:0] low_sum;
   logic [9:0]  high_sum;
-  logic        result_clk;
-
-  rbb_clock_gate u_term_gate (
-    .clk       (clk),
-    .enable    (enable),
-    .scan_en   (scan_en),
-    .gated_clk (term_clk)
-  );
-
-  rbb_clock_gate u_low_gate (
-    .clk       (clk),
-    .enable    (add_low),
-    .scan_en   (scan_en),
-    .gated_clk (low_clk)
-  );
-
-  rbb_clock_gate u_high_gate (
-    .clk       (clk),
-    .enable    (add_high),
-    .scan_en   (scan_en),
-    .gated_clk (high_clk)
-  );
 
   always_ff @(posedge clk) begin
     add_low <= enable;
     add_high <= add_low;
   end
 
-  // Chip -1 adds the ones' complement plus a carry in
-  always_ff @(posedge term_clk) begin
+  // Chip -1 adds the ones' complement plus a carry in. The term is read only in the cycle
+  // after a step, so loading it on the other group clocks is harmless.
+  always_ff @(posedge clk) begin
     term <= nonzero ? value ^ {16{negative}} : 16'd0;
     carry <= nonzero && negative;
     restart <= start;
@@ -75,9 +52,14 @@ module rbb_lane (
   // Lower part, which holds a whole early, prompt or late sum a cycle before the upper part lands
   assign low_sum = {1'b0, restart ? 13'd0 : low_i} + {1'b0, term[12:0]} + 14'(carry);
 
-  always_ff @(posedge low_clk) begin
-    low_i <= low_q;
-    low_q <= low_sum[12:0];
+  always_ff @(posedge clk) begin
+    if (add_low) begin
+      low_i <= low_q;
+      low_q <= low_sum[12:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
     carry_high <= low_sum[13];
     term_high <= {term[15], term[15:13]};
     restart_high <= restart;
@@ -86,23 +68,19 @@ module rbb_lane (
   // Upper part, one cycle behind
   assign high_sum = (restart_high ? 10'd0 : high_i) + {{6{term_high[3]}}, term_high} + 10'(carry_high);
 
-  always_ff @(posedge high_clk) begin
-    high_i <= high_q;
-    high_q <= high_sum;
+  always_ff @(posedge clk) begin
+    if (add_high) begin
+      high_i <= high_q;
+      high_q <= high_sum;
+    end
   end
 
   // Result register, {Q, I} of bits 22..7, taken as the upper Q part lands. A search takes it
   // on the capture pulse, because the next pass's first step has then already entered the
   // lower part. In tracking it follows every step, since the lane rests after its last chip.
-  rbb_clock_gate u_result_gate (
-    .clk       (clk),
-    .enable    (stream ? add_high : capture),
-    .scan_en   (scan_en),
-    .gated_clk (result_clk)
-  );
-
-  always_ff @(posedge result_clk) begin
-    result <= {high_sum, low_q[12:7], high_q, low_i[12:7]};
+  always_ff @(posedge clk) begin
+    if (stream ? add_high : capture)
+      result <= {high_sum, low_q[12:7], high_q, low_i[12:7]};
   end
 
   assign low_sum_i = low_i;

@@ -4,7 +4,8 @@
 // While the preamble set accumulates, lanes 0..2 despread the rotated samples (early, prompt,
 // late) and the others the written taps, each under its own control. A lane adds I in its first
 // step and Q in the next cycle. Results leave the lanes' result registers through one select per
-// bank, which also serves the single window result of the tracking lanes.
+// bank, which also serves the single window result of the tracking lanes. Each group of four
+// lanes has one clock gate, open from a member's step until its upper part has landed.
 module rbb_lanes #(
   parameter int unsigned LANES = 24
 ) (
@@ -47,6 +48,7 @@ module rbb_lanes #(
 );
 
   localparam int unsigned SELECT_WIDTH = $clog2(LANES / 4);
+  localparam int unsigned GROUPS = LANES / 4;
 
   logic [LANES-1:0] control_enable;
   logic [LANES-1:0] control_second;
@@ -62,6 +64,11 @@ module rbb_lanes #(
   logic [31:0]      result [LANES];
   logic [31:0]      group_result [4];
   logic [31:0]      stream_result;
+  logic [LANES-1:0] lane_enable;
+  logic [GROUPS-1:0] group_step;
+  logic [GROUPS-1:0] group_low;
+  logic [GROUPS-1:0] group_high;
+  logic [GROUPS-1:0] group_clk;
 
   // Rotated sample rails, I for the first step and Q for the second
   assign first_rail_sample = {{10{first_sample[5]}}, first_sample};
@@ -99,6 +106,27 @@ module rbb_lanes #(
     result_stream <= stream_mode;
   end
 
+  // Lane clock groups
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_enable
+    assign lane_enable[lane] = (control_enable[lane] && !hold) || control_second[lane];
+  end
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    assign group_step[group] = |lane_enable[4*group +: 4];
+
+    rbb_clock_gate u_group_gate (
+      .clk       (clk),
+      .enable    (group_step[group] || group_low[group] || group_high[group] || search_capture),
+      .scan_en   (scan_en),
+      .gated_clk (group_clk[group])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    group_low <= group_step;
+    group_high <= group_low;
+  end
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [15:0] value;
     logic [15:0] stream_first;
@@ -120,9 +148,8 @@ module rbb_lanes #(
     end
 
     rbb_lane u_lane (
-      .clk      (clk),
-      .scan_en  (scan_en),
-      .enable   ((control_enable[lane] && !hold) || control_second[lane]),
+      .clk      (group_clk[lane / 4]),
+      .enable   (lane_enable[lane]),
       .start    (control_start[lane]),
       .negative (control_negative[lane]),
       .nonzero  (control_nonzero[lane]),
