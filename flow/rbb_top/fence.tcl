@@ -1,6 +1,9 @@
 # Cells that repair or the clock tree added inside the top region join its group,
-# otherwise the legaliser pushes them out of the fence. Port buffers stand against the
-# die's east edge, beyond the core and so beyond the fence, and are counted within 3 um.
+# otherwise the legaliser pushes them out of the fence. A cell counts by its centre, so
+# that one standing across the fence edge from the channel outside stays out: two channel
+# repeaters that reached 0.7 um into the fence joined by their edges, and the legaliser
+# then failed (DPL-0017). Port buffers stand against the die's east edge, beyond the core
+# and so beyond the fence, and are counted within 3 um of that edge.
 proc join_top_region {} {
   set block [ord::get_db_block]
   set group [$block findGroup top_logic]
@@ -10,8 +13,9 @@ proc join_top_region {} {
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    if {[$box xMax] > [$fence xMin] - $margin && [$box xMin] < [$fence xMax] + $margin &&
-        [$box yMax] > [$fence yMin] - $margin && [$box yMin] < [$fence yMax] + $margin} {
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$x > [$fence xMin] && $x < [$fence xMax] + $margin && $y > [$fence yMin] && $y < [$fence yMax]} {
       $group addInst $inst
       incr joined
     }
