@@ -255,6 +255,18 @@ level.
      - 60,348 and 47 new or resized
      -
      - `rx-10 <rx-10.rst>`_
+   * - rx-11
+     - rbb_rx
+     - 418ad6b
+     - one clock gate per group of four lanes; from synthesis to GDS, views, complete sign-off run
+     - 0.00 at placement; -0.22 at global route after repair; sign-off: +11.04 at SS (routed, extracted)
+     - 0.0 at sign-off
+     - +4.72 (FF, sign-off)
+     - 0
+     - 0 (router); DRC deck passes on 45 of 221 windows
+     - 63,826 (14,444 buffers)
+     - 8,841 cells
+     - `rx-11 <rx-11.rst>`_
    * - top-9
      - rbb_top
      - e9b23b7
