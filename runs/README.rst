@@ -265,7 +265,7 @@ level.
      - 0
      - 0 (router); DRC deck passes on 45 of 221 windows
      - 63,826 (14,444 buffers)
-     - 8,841 cells
+     - 8,958 cells and taps, 52.95%
      - `rx-11 <rx-11.rst>`_
    * - top-9
      - rbb_top
