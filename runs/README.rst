@@ -315,3 +315,15 @@ level.
      - 35,169 (10,319 buffers)
      - 5,595 cells and taps
      - `top-12 <top-12.rst>`_
+   * - top-13
+     - rbb_top
+     - 418ad6b
+     - from synthesis through placement on rx-11's placement views; the region joins cells by their centre
+     - met at placement (worst +27.3, ideal clocks)
+     - 0.0
+     - +2.5 (SS, placement)
+     -
+     -
+     - 32,064 placed
+     -
+     - `top-13 <top-13.rst>`_

@@ -8,67 +8,70 @@ scrambled timestamp sequence and reports a receive timestamp. It is built in ASA
 at 1.1232 GHz as two levels: eight placements of the hardened receive partition
 `rbb_rx` inside the top `rbb_top`.
 
-![rbb_rx routed, run rx-7: the logic above the row of eight SRAMs along the south edge, pins on the north edge](doc/images/rbb_rx_final.png)
+![rbb_rx routed, run rx-11: the logic above the row of eight SRAMs along the south edge, pins on the north edge](doc/images/rbb_rx_final.png)
 
-**Not signed off.** `rbb_rx` has been through every stage to GDS and through a
-complete `signoff` run on its routed database (run rx-7): every layout, DRC,
-LVS, grid, IR, power, timing-setup, clock, crossing, equivalence, gate-level,
-coverage and mutant check passes, and two design misses stand, slew on 75
-pins after detailed routing and 1.9 ps of hold on one scan input. The repair
-on the routed database (rx-8 to rx-10) has not yet routed clean: rx-10 found
-why rx-9's router jumped to over a million violations (the repair extracted
-the wires in its own session, which rewrites them) and routed two passes
-normally, then stopped on a pin without access beside a resized cell.
+**Not signed off.** The lanes' clock gating changed after the last runs of
+the top (commit 418ad6b): each group of four lanes shares one clock gate
+and the lanes' sum and result registers take step enables, so the
+testbench's twelve runs take 26.3 s instead of 77.6 s, within the 40 s
+allowed. Both levels are being rebuilt on that RTL.
 
-The top (run top-12, rebuilt from placement with the channel repeaters on
-free ground and clock leaves of 10 sinks) routed with no violation. Its
-sign-off checks, run in three parts without DRC and the RTL-level testbench
-checks, pass LVS, macros, grid, placement, IR drop (1.76% VDD and 1.51%
-VSS against 2%; top-10: 2.91%), power, crossings, equivalence, the
-gate-level runs, the RTL comparison, port skew and the constraint checks.
-Open are setup at SS (-5.7 ps on 4 endpoints of the configuration bus into
-antenna 0; top-10: -39.2 ps on 30), hold between the top's ADC pin and
-repeat registers (-21.1 ps at FF, -10.0 ps at TT), clock slew at TT (72.1 ps
-on 32 ADC pin registers against 60 ps) and slew on 9 pins at the inputs of
-the notch group's ADC leaf buffers (top-10: 16 pins on repeater chains, now
-gone). The routing check of that run was still running when this commit was
-made. The causes of the clock slew and of the partitions' lateness at FF
-are found and changed in the clock stage (commit 3fd6de8) for the next run.
+`rbb_rx` (run rx-11, the new RTL from synthesis to GDS) went through a
+complete `signoff` run in which every check passes but one: slew at SS on
+21 pins, worst 126.0 ps against 120 ps (rx-7: 75 pins, 233.7 ps). Hold,
+which missed by 1.9 ps in rx-7, is met (+4.7 ps at FF), and setup has
++11.0 ps at SS. The repair on the routed database (route_eco) has not yet
+routed clean.
 
-Figures come from the runs named beside them: rx-7 and top-8 ran the stage
+The top was placed on the new RTL with the partition's placement views
+(run top-13) and is being rebuilt on rx-11's final views (run top-14). Its
+last complete set of sign-off checks is that of run top-12, on the RTL of
+e9b23b7 and rx-7's views: it routed with no violation and passes LVS,
+macros, grid, placement, IR drop (1.76% VDD and 1.51% VSS against 2%),
+power, crossings, equivalence, the gate-level runs, the RTL comparison,
+port skew and the constraint checks. Open there are setup at SS (-5.7 ps
+on 4 endpoints of the configuration bus into antenna 0), hold between the
+top's ADC pin and repeat registers (-21.1 ps at FF, -10.0 ps at TT), clock
+slew at TT (72.1 ps on 32 ADC pin registers against 60 ps) and slew on 9
+pins at the inputs of the notch group's ADC leaf buffers. The causes of the
+clock slew and of the partitions' lateness at FF are changed in the clock
+stage (commit 3fd6de8), which top-14 runs first.
+
+Figures come from the runs named beside them. rx-11 ran the stage scripts
+of commit 155a049 on the RTL of 418ad6b. rx-7 and top-8 ran the stage
 scripts of commit 81674e9 on the RTL of e9b23b7, top-10 those of commit
 b7be8fb and top-12 those of commit fabe1ec on the same RTL; top-12's
 sign-off checks and own checks used the configuration and scripts of
 commit fabe1ec, with rx-7's files. The records are in
-[runs/](runs/), and `runs/signoff.csv` holds the figures of the last complete sign-off run of each level (rx-7,
+[runs/](runs/), and `runs/signoff.csv` holds the figures of the last complete sign-off run of each level (rx-11,
 top-8).
 
 ## Targets against measured results
 
 | target (requirements) | required | measured | source |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.1232 GHz (0.8903 ns), 5% OCV, 25 ps uncertainty | `rbb_rx` routed and extracted: worst +8.1 ps (func, SS). `rbb_top`: -5.7 ps at SS in the sign-off checks of top-12, on `ctl_data[9]` into antenna 0 (4 endpoints; top-10: -39.2 ps on 30); flat, see below | rx-7 sign-off; top-12 sign-off checks |
-| hold at SS and FF | 8 ps uncertainty | `rbb_rx`: -1.9 ps at FF on one path (`scan_in[0]` to the first register of its chain), +21 ps at SS. `rbb_top`: top-12 misses hold between its ADC pin and repeat registers, -21.1 ps at FF (16 endpoints) and -10.0 ps at TT (3), and meets it at SS (top-10: met at every corner); flat, see below | rx-7 sign-off; top-12 sign-off checks |
-| flat timing of the hierarchy | setup and hold met across the boundary | top-12 and rx-7, final netlists and SPEF: setup -37.6 ps at SS (TNS -547.4 ps, `bnd_index` and `ctl_data` into antenna 0; top-10: -68.9 ps), +97.1 ps at TT, +139.5 ps at FF; hold +7.6 ps at SS (top-10: -22.2 ps), -10.0 ps at TT and -21.1 ps at FF on the top's ADC pin and repeat registers; shift mode meets setup at every corner and hold at SS | `scripts/flat_timing.tcl` on rx-7 and top-12 |
-| ADC clock, asynchronous | 499.2 MHz, 60 ps setup uncertainty | `rbb_rx`: met in every corner; top: not read out separately | rx-7 sign-off |
-| port-register skew and insertion | port registers at the mean arrival | `rbb_rx`: port skew 21.6 ps, clock skew 62.3 ps, insertion 252 ps and clock-pin slew 25.6 ps at sign-off (`clocks` passes). Top-12 flat, routed: no miss at SS, the partitions' means 646.1 to 674.3 ps against the top's 672.6 ps (top-10: 26 to 115 ps early, 3 misses); at FF 2 misses (antenna 0 inputs 71.1 ps against 44.5 ps), the partitions 28 to 69 ps after the top, since the balance struck at SS used RVT delay cells. Top-12 sign-off: port skew passes; clock slew 72.1 ps at TT on 32 ADC pin registers against 60 ps | rx-7 sign-off; `scripts/clock_check.tcl` on top-12; top-12 sign-off checks |
-| scan shift | 100 MHz, every chain flushes | `rbb_rx` final netlist: 7 chains, 9,418 flops, every bit out; the top's final netlist with the partition's: 60 chains, 80,937 scan flops, every bit out (`scripts/scan_shift_check.py`, 84 minutes in Icarus); shift mode met at sign-off of rx-7 except the 1.9 ps hold above | rx-7; top-8 |
-| modes | functional and scan shift, full scan, clock gating | `rbb_rx`: 9,418 scan flops in 6 core chains and one ADC chain, 108 clock gates on `scan_en` | rx-7 |
+| core clock, setup at SS 0.63 V 100 C | 1.1232 GHz (0.8903 ns), 5% OCV, 25 ps uncertainty | `rbb_rx` routed and extracted: worst +11.0 ps (rx-11; rx-7: +8.1 ps). `rbb_top`: -5.7 ps at SS in the sign-off checks of top-12, on `ctl_data[9]` into antenna 0 (4 endpoints; top-10: -39.2 ps on 30); flat, see below | rx-11 sign-off; top-12 sign-off checks |
+| hold at SS and FF | 8 ps uncertainty | `rbb_rx`: met, +4.7 ps at FF (rx-11; rx-7: -1.9 ps on `scan_in[0]`). `rbb_top`: top-12 misses hold between its ADC pin and repeat registers, -21.1 ps at FF (16 endpoints) and -10.0 ps at TT (3), and meets it at SS (top-10: met at every corner); flat, see below | rx-11 sign-off; top-12 sign-off checks |
+| flat timing of the hierarchy | setup and hold met across the boundary | top-12 and rx-7 (RTL of e9b23b7), final netlists and SPEF: setup -37.6 ps at SS (TNS -547.4 ps, `bnd_index` and `ctl_data` into antenna 0; top-10: -68.9 ps), +97.1 ps at TT, +139.5 ps at FF; hold +7.6 ps at SS (top-10: -22.2 ps), -10.0 ps at TT and -21.1 ps at FF on the top's ADC pin and repeat registers; shift mode meets setup at every corner and hold at SS. Not yet run on rx-11 | `scripts/flat_timing.tcl` on rx-7 and top-12 |
+| ADC clock, asynchronous | 499.2 MHz, 60 ps setup uncertainty | `rbb_rx`: met in every corner; top: not read out separately | rx-11 sign-off |
+| port-register skew and insertion | port registers at the mean arrival | `rbb_rx`: port skew 13.3 ps, insertion 236.9 ps at SS and clock-pin slew 38.5 ps at TT at sign-off (`clocks` passes; rx-11). Top-12 flat, routed, with rx-7: no miss at SS, the partitions' means 646.1 to 674.3 ps against the top's 672.6 ps (top-10: 26 to 115 ps early, 3 misses); at FF 2 misses (antenna 0 inputs 71.1 ps against 44.5 ps), the partitions 28 to 69 ps after the top, since the balance struck at SS used RVT delay cells. Top-12 sign-off: port skew passes; clock slew 72.1 ps at TT on 32 ADC pin registers against 60 ps | rx-11 sign-off; `scripts/clock_check.tcl` on top-12; top-12 sign-off checks |
+| scan shift | 100 MHz, every chain flushes | `rbb_rx` final netlist: 7 chains, 9,430 flops, every bit out (rx-11); the top's final netlist with the partition's: 60 chains, 80,937 scan flops, every bit out (`scripts/scan_shift_check.py`, 84 minutes in Icarus, top-8 and rx-7); shift mode met at sign-off of rx-11 | rx-11; top-8 |
+| modes | functional and scan shift, full scan, clock gating | `rbb_rx`: 9,430 scan flops in 6 core chains and one ADC chain, 18 clock gates on `scan_en` (one per group of four lanes, per group of four STS lags, the STS control, the window register and each set's tap capture) | rx-11 |
 | top outline | 2:1 less a lower-left notch of W/3 by W/4 | 732.24 x 366.12 um less 244.08 x 183.06 um | top-8, top-9 |
 | channels, central channel cut demand | at most 12 um; demand under 60% of M4 and M6 tracks | channels 12.00 um; routed cut demand: top-8 58.4% at its worst (no miss); top-12 73.7% (antennas 1-2), 69.6% (2-3) and 68.6% (7-6), three misses (top-10: 75.3%); over the worst cut about 150 of 329 nets belong to the ADC distribution, part of whose registers stand in a group in the middle of the channel | `scripts/channel_cuts.tcl` on the routed databases of top-8 and top-12 |
-| partition utilization | 46% at the start on the standard-cell basis | 46.06% at the start, 53.85% routed | rx-7 (`scripts/floorplan_check.tcl` on the final database) |
+| partition utilization | 46% at the start on the standard-cell basis | 45.91% at the start, 52.95% routed | rx-11 (`scripts/floorplan_check.tcl` on the placed and final databases) |
 | top region utilization | the top's own logic in its region | 63.70 x 160.92 um at the east end of the lower band, 41.94% at the start; routed 45.95% (top-8), 44.30% (top-10) and 43.91% (top-12) | `scripts/floorplan_check.tcl` on the final databases |
-| layers | partition M2-M6, top M2-M7 | as required (`routing` check passes on `rbb_rx`) | rx-7 |
-| SLVT share | at most 35% of cells | 16.2% in the routed `rbb_rx`; 13.2% of the top's 38,997 cells (top-8), 14.2% of 35,739 (top-10) and 11.9% of 35,169 (top-12), routed | rx-7; top-8; top-10; top-12 |
-| static IR drop | 3% per rail: 1% partition, 2% top | `rbb_rx`: 0.55% (3.9 mV) at 70.4 mW of workload activity in the sign-off `ir` check; `scripts/ir_split.tcl` at default activity (107 mW) reads 1.38% VDD and 1.31% VSS, over the 1% share. Top-12 sign-off, with the doubled M7 straps, each bump fed over a 16 um pad: 1.76% VDD and 1.51% VSS, within the 2% share (top-10: 2.91% and 2.59%); `scripts/ir_split.tcl` at default activity reads 3.16% VDD and 2.75% VSS on top-12 | rx-7; top-12 sign-off checks; `scripts/ir_split.tcl` |
-| partition cells | about 24,000 (`LANES` 24..48) | `LANES` = 24; 49,233 at synthesis, 60,348 placed and routed: about 2.1 times the estimate at synthesis | rx-7 |
-| top cells | about 15,000 | 27,333 of the top's own at synthesis (1.8 times); routed 38,997 (top-8), 35,739 (top-10) and 35,169 (top-12) | top-8; top-10; top-12 |
-| whole block | about 207,000 cells, 65 SRAMs | about 421,200 cells at synthesis (8 x 49,233 + 27,333), 65 SRAMs | rx-7, top-8 |
-| full CIR search | at most 271,000 lane-cycles (locked goal) | 11,024 cycles x 24 lanes = 264,576 | testbench workload run on e9b23b7 (`signoff --only bench`) |
-| testbench | at most twelve runs, under 40 s together | twelve runs pass word for word at both levels; they take 86 s (top) and 95 s (in the rx-7 run). A profile of the workload run (perf, on the sign-off bench binary) puts about 70% of the time in Verilator's active region, where the latches and gated clocks of the roughly 900 clock gates are evaluated on every clock edge, and the lanes' gates alone take 28% | `signoff` bench check on e9b23b7; perf |
-| coverage | 90% of lines and branches | `rbb_rx` by the top testbench alone 97.8% of lines and 95.9% of branches (coverage check passes) | rx-7 sign-off |
-| mutants | 26 of 30 and 14 of 20 caught | `rbb_top` 26/30 and 15/20 on e9b23b7; `rbb_rx`: 29/30 and 16/20 with the partition testbench as an extra bench (23/30 and 12/20 by the top testbench alone) | `signoff --only mutants` at the top on e9b23b7; rx-7 sign-off |
-| sign-off at every level | SIGNOFF PASS | `rbb_rx`: complete run, SIGNOFF FAIL on one hold path (-1.9 ps at FF) with slew open (75 pins); 26 checks pass. `rbb_top`: complete run on top-8, SIGNOFF FAIL, 13 checks pass; top-12's checks without DRC and the RTL-level testbench checks, run in three parts: lock, design, size, structure, equiv, rtl, gatesim, crossings, power, ir, placement, grid, lvs, macros, corners, parasitics, sdc, constrained and exceptions pass; open: slack, clocks, electrical, levels; routing was still running at this commit; `ir` failed only on its pending row, since removed | rx-7; top-8 sign-off; top-12 sign-off checks |
+| layers | partition M2-M6, top M2-M7 | as required (`routing` check passes on `rbb_rx`) | rx-11 |
+| SLVT share | at most 35% of cells | 15.6% in the routed `rbb_rx` (rx-11); 13.2% of the top's 38,997 cells (top-8), 14.2% of 35,739 (top-10) and 11.9% of 35,169 (top-12), routed | rx-11; top-8; top-10; top-12 |
+| static IR drop | 3% per rail: 1% partition, 2% top | `rbb_rx`: 0.49% (3.5 mV) at 71.3 mW of workload activity in the sign-off `ir` check (rx-11); `scripts/ir_split.tcl` at default activity reads 1.75% VDD and 1.83% VSS, over the 1% share (rx-7: 1.38% and 1.31%). Top-12 sign-off, with the doubled M7 straps, each bump fed over a 16 um pad: 1.76% VDD and 1.51% VSS, within the 2% share (top-10: 2.91% and 2.59%); `scripts/ir_split.tcl` at default activity reads 3.16% VDD and 2.75% VSS on top-12 | rx-11; top-12 sign-off checks; `scripts/ir_split.tcl` |
+| partition cells | about 24,000 (`LANES` 24..48) | `LANES` = 24; 53,362 at synthesis, 63,826 placed and routed: about 2.2 times the estimate at synthesis (rx-7: 49,233; the step enables of the shared lane gates add about 4,100) | rx-11 sign-off |
+| top cells | about 15,000 | 27,342 of the top's own at synthesis (1.8 times); routed 38,997 (top-8), 35,739 (top-10) and 35,169 (top-12) | top-14 synthesis; top-8; top-10; top-12 |
+| whole block | about 207,000 cells, 65 SRAMs | about 454,200 cells at synthesis (8 x 53,362 + 27,342), 65 SRAMs | rx-11, top-14 synthesis |
+| full CIR search | at most 271,000 lane-cycles (locked goal) | 11,024 cycles x 24 lanes = 264,576 (`goals` passes) | testbench workload run on 418ad6b (rx-11 sign-off) |
+| testbench | at most twelve runs, under 40 s together | twelve runs pass word for word at both levels and take 26.3 s together (top) and 24.2 s (partition) in the bench check. With four clock gates in every lane they took 77.6 s: most of the time went to the evaluation of the 864 gated clocks on every clock edge (RTL freeze, below) | `signoff --only lock,design,bench` on 418ad6b |
+| coverage | 90% of lines and branches | `rbb_rx` by the top testbench alone 97.8% of lines and 95.9% of branches; `rbb_top` passes (coverage check) | rx-11 sign-off; `signoff --only coverage,mutants` at the top on 418ad6b |
+| mutants | 26 of 30 and 14 of 20 caught | `rbb_top` 26/30 and 15/20; `rbb_rx`: 29/30 and 16/20 with the partition testbench as an extra bench (23/30 and 12/20 by the top testbench alone) | `signoff --only coverage,mutants` at the top on 418ad6b; rx-11 sign-off |
+| sign-off at every level | SIGNOFF PASS | `rbb_rx`: complete run on rx-11, every check passes but `electrical` (slew on 21 pins at SS, open); the verdict read FAIL only because the pending hold row no longer failed, and that row is removed. `rbb_top`: complete run on top-8, SIGNOFF FAIL, 13 checks pass; top-12's checks without DRC and the RTL-level testbench checks, run in three parts: lock, design, size, structure, equiv, rtl, gatesim, crossings, power, ir, placement, grid, lvs, macros, corners, parasitics, sdc, constrained and exceptions pass; open: slack, clocks, electrical, levels; the routing check did not finish before that session ended | rx-11 sign-off; top-8 sign-off; top-12 sign-off checks |
 | late changes | saturation ECO, first-path threshold ECO | not started; the write stage and the status bit are reserved | open |
 
 ## RTL freeze
@@ -84,6 +87,13 @@ a report of a run, and each is listed with its reason in the specification
   (top-7). Lower words follow their upper twins 17 cycles later instead of 15.
 - e9b23b7: the repeater at antenna 0 clears from the halfway stage, because
   the reset net from the top region took 915 ps to reach it (top-7).
+- 418ad6b: each group of four lanes shares one clock gate, which opens for a
+  member's step and the two cycles in which the step lands, and the lanes'
+  sum and result registers take their own step enables, because the bench
+  check found the twelve runs at 77.6 s against 40 s, most of it in the 768
+  gated lane clocks. Every register that a lane output reads loads in the
+  same cycles as before. The partition keeps 18 clock gates instead of 108
+  and grows from 49,233 to 53,362 cells at synthesis.
 
 The twelve runs of the testbench pass word for word on this RTL, and the
 four-state check passes. From here an RTL change still needs a reason from a
@@ -94,33 +104,34 @@ report, a review finding or a failing test.
 Closed, on this commit:
 
 - The specification (`doc/plan.rst`), the interface specification, the design review table with DR-01 to DR-12 and four more cases, each shown by a test, and the integration notes.
-- Full-size RTL of both levels, the reference model and its twelve test cases, the self-checking testbench (twelve runs, word for word at both levels), a partition testbench for what the top never sends, the four-state check, coverage and mutant draws at both levels.
-- `rbb_rx` through clock tree, global route without overflow, detailed route with no violation, fill, GDS, extraction and views written from the routed database one corner a session (run rx-7), and a complete `signoff` run on it, in which every check but `electrical` (slew) and `slack` (one hold path) passes.
+- Full-size RTL of both levels, the reference model and its twelve test cases, the self-checking testbench (twelve runs, word for word at both levels, 26.3 s together), a partition testbench for what the top never sends, the four-state check, coverage and mutant draws at both levels.
+- `rbb_rx` on the current RTL (run rx-11) through every stage to GDS, extraction and views written one corner a session, and a complete `signoff` run on it in which every check but `electrical` (slew on 21 pins) passes, hold and setup included.
 - `rbb_top` through every stage to GDS on the frozen chain RTL (run top-8) and a complete `signoff` run on it, every miss listed in `signoff/pending`. Its scan chains flush: 60 chains and 80,937 scan flops of the top's final netlist with the partition's shift every bit through (`scripts/scan_shift_check.py`, 84 minutes in Icarus).
 - The top rebuilt on the partition's final abstract (run top-10): routed with no violation, and in its sign-off run LVS and the macro check pass (top-8: 4 shorts and 12 abstract differences), hold is met at every corner, and the STS inputs meet setup.
 - The top's clock distributed along the channels (run top-9): a spine per clock with a tap at each partition pin and three register groups, balanced at SS.
 - The top's static IR drop: 1.76% VDD and 1.51% VSS in top-12's sign-off `ir` check, within the 2% share, with the M7 straps doubled and each bump fed over a 16 um pad.
 - The partitions' clock arrival at SS: in top-12's flat clock check no partition port misses at SS (top-10: three misses, antenna 0 115 ps early), since the clock stage marks its spine, taps and delay buffers as clock nets.
 - The resizer's repeater chains across the lower band: rebuilt on free ground by `flow/rbb_top/channels.tcl` (top-12: 20 nets, 89 repeaters), and none of top-10's 16 slew misses on them remains.
+- The top placed on the current RTL (run top-13, on the partition's placement views) with setup met at SS and the top floorplan check passing.
 - The project's own checks beyond `signoff`: floorplan and scan targets, SLVT share and region utilization (`scripts/floorplan_check.tcl`), flat timing (`scripts/flat_timing.tcl`), port-register arrival (`scripts/clock_check.tcl`), IR drop per level (`scripts/ir_split.tcl`), central channel cuts (`scripts/channel_cuts.tcl`), ADC depth per antenna (`scripts/adc_depth_check.py`) and the scan flush (`scripts/scan_shift_check.py`), each seen to fail on a bad input kept in `tests/cases/checks_bad/`; and the bank write stage's slack (`scripts/write_stage_slack.tcl`), which fails on the routed partition itself.
 
 Open (each stands in `signoff/pending` or below):
 
+- The top on the current RTL: run top-14 (on rx-11's final views) has not yet reached sign-off. The top figures below come from top-12, on the RTL of e9b23b7 with rx-7.
 - Setup into antenna 0 (top-12): -5.7 ps at SS on 4 endpoints of the configuration bus at sign-off, -37.6 ps flat on `bnd_index` and `ctl_data`. The flat path has 13 repeaters over about 600 um from the top region, five hold and input buffers inside the partition (about 160 ps), and 96 ps between the launching register and antenna 0's capturing one.
 - Hold between the top's ADC pin and repeat registers (top-12 sign-off): -21.1 ps at FF on 16 endpoints and -10.0 ps at TT on 3, repaired at global route to +5.4 ps at FF on estimates.
-- The balance of the top's clock holds at SS only: at FF the partitions arrive 28 to 69 ps after the top's registers and two port checks miss in flat timing (antenna 0 inputs 71.1 ps against 44.5 ps). The delay buffers were RVT (101 of 112) while the partitions' trees are SLVT; the clock stage now uses SLVT delay cells (commit 3fd6de8), not yet run.
-- Clock slew at TT: 72.1 ps on 32 ADC pin registers in top-12 against 60 ps. Smaller leaf clusters in the tree builder did not change it, since the clock stage's port-register step then moved those registers onto a few leaves (one with 23 sinks over 50 um); the step now keeps to leaves within 15 um with fewer than 12 sinks (commit 3fd6de8), not yet run.
+- The balance of the top's clock holds at SS only: at FF the partitions arrive 28 to 69 ps after the top's registers and two port checks miss in flat timing (antenna 0 inputs 71.1 ps against 44.5 ps). The delay buffers were RVT (101 of 112) while the partitions' trees are SLVT; the clock stage now uses SLVT delay cells (commit 3fd6de8), first run in top-14.
+- Clock slew at TT: 72.1 ps on 32 ADC pin registers in top-12 against 60 ps. Smaller leaf clusters in the tree builder did not change it, since the clock stage's port-register step then moved those registers onto a few leaves (one with 23 sinks over 50 um); the step now keeps to leaves within 15 um with fewer than 12 sinks (commit 3fd6de8), first run in top-14.
 - Slew on 9 pins of the top (top-12 sign-off, worst 133.4 ps): the inputs of the notch group's ADC leaf buffers, which one BUFx12 of the tree builder drives over about 85 by 76 um.
 - The top's DRC deck has not run on top-10 or top-12 (on top-8 it took over four hours and covered 548 of 2,738 windows).
 - The central channel's cut demand: 73.7% at its worst in top-12 against 60%. About 150 of the 329 nets over that cut belong to the ADC distribution: part of the ADC pin and repeat registers stand in a group in the middle of the channel, east of the cut, and 24 ADC inputs from the notch's top edge cross it to reach them.
-- `rbb_rx` slew (75 pins over 120 ps, worst 234 ps) and one hold path at FF (-1.9 ps). The repair on the routed database has not routed clean: rx-9's router jumped to over a million violations because the stage extracted the wires in its own session, which rewrites them; with the extraction in a session of its own, rx-10 routed two passes normally (1,301 and 859 violations) and stopped in the third on a pin without access beside a resized cell (`DRT-1231`). The stage now frees the nets of every cell beside a new or resized one before the router starts (commit 5579a70), not yet run.
-- Static IR drop of the partition at default activity: 1.38% by `scripts/ir_split.tcl` against its 1% share (the sign-off check, at workload activity, passes).
-- The partition is about 2.1 times its cell estimate and the top about 1.8 times, with `LANES` at its smallest accepted value. This is reported, not padded or cut.
-- The testbench's twelve runs take 86 to 95 s, over the 40 s aim. A profile of the workload run puts about 70% of the time in the evaluation of the clock gates' latches and gated clocks on every clock edge (28% in the lanes' gates alone), and each frame case spends about 22,000 cycles in acquisition, which the specification fixes. The simulator's options are `signoff`'s, so the bench cannot change this.
+- `rbb_rx` slew at SS: 21 pins over 120 ps, worst 126.0 ps (rx-11). The repair on the routed database has not routed clean: rx-10 stopped in its third pass on a pin without access beside a resized cell (`DRT-1231`), and the stage now frees the nets of every cell beside a new or resized one before the router starts.
+- Static IR drop of the partition at default activity: 1.75% VDD and 1.83% VSS by `scripts/ir_split.tcl` on rx-11 against its 1% share (the sign-off check, at workload activity, passes with 0.49%).
+- The partition is about 2.2 times its cell estimate and the top about 1.8 times, with `LANES` at its smallest accepted value. This is reported, not padded or cut.
 - The rbb_rx mutant figures reach the bar only with the partition testbench, which counts as an extra bench and not at a release.
 - A probe delaying every FIFO pointer change of one antenna by a core cycle fires the accumulator's write-queue assertion. A 9:4 clock ratio puts at most one pointer change in four near a read edge, and with that restriction every run passes.
-- Both late changes (saturation of the preamble accumulate, and the first-path threshold). The bank write stage has +8.09 ps of setup slack at SS on the routed partition (`scripts/write_stage_slack.tcl` on rx-7), not the 150 ps that the saturation change needs (DR-08).
-- CI (`make check`) runs simulations and the `rbb_rx` flow through placement side by side and took 41 minutes at its last recorded run, not the 20 aimed at.
+- Both late changes (saturation of the preamble accumulate, and the first-path threshold). The bank write stage has +11.04 ps of setup slack at SS on the routed partition (`scripts/write_stage_slack.tcl` on rx-11), not the 150 ps that the saturation change needs (DR-08).
+- CI (`make check`) runs simulations and the `rbb_rx` flow through placement side by side and took 41 minutes at its last recorded run with the old bench, not the 20 aimed at.
 
 ## Using the repository
 
