@@ -957,6 +957,12 @@ runs are recorded under their names.
      - 9,350
      - 9,418
      - 46.07%
+   * - rx-11
+     - one clock gate per group of four lanes, with step enables
+     - 53,362
+     - 9,716
+     - 9,430
+     - 45.91%
 
 Every one of them is above the 48,000-cell ceiling. In run rx-1 the lanes
 alone were 26,427 cells. Run rx-2 was placed in a core of 122.0 x 158.8 um,
@@ -970,7 +976,10 @@ kept, the inverter behind each flop cannot be merged into the logic of the
 next module. On the same RTL, hierarchical synthesis gave 55,620 cells and
 flat synthesis 49,315 (run rx-4). Run rx-4 placed the flat netlist in a core
 of 120.53 x 156.60 um, a die of 124.85 x 160.92 um, at 48.86% after repair,
-with 52,993 cells (7,601 buffers) and an SLVT share of 14.7%.
+with 52,993 cells (7,601 buffers) and an SLVT share of 14.7%. The step
+enables of the shared lane gates (RTL freeze, below) add about 4,100 cells,
+and run rx-11 places the partition in a core of 123.01 x 160.38 um, a die
+of 127.33 x 164.70 um.
 
 On the pin edge the groups run west to east: report chain input at the west
 corner, ADC word and ``adc_clk`` resets, clocks and core resets, ``ctl_``,
