@@ -327,3 +327,15 @@ level.
      - 32,064 placed
      -
      - `top-13 <top-13.rst>`_
+   * - top-14
+     - rbb_top
+     - 418ad6b
+     - from synthesis on rx-11's final views, SLVT delay cells in the tree; global route (0 overflow, 9.07%); detailed route running
+     - -6.95 after the tree; -32.41 at global route after repair (``ctl_arg[10]`` into antenna 0)
+     - -358.2 at global route
+     - +4.95 (SS), +6.25 (FF), global route
+     - 0
+     -
+     -
+     -
+     - `top-14 <top-14.rst>`_
