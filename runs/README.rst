@@ -330,12 +330,12 @@ level.
    * - top-14
      - rbb_top
      - 418ad6b
-     - from synthesis on rx-11's final views, SLVT delay cells in the tree; global route (0 overflow, 9.07%); detailed route running
+     - from synthesis on rx-11's final views, SLVT delay cells in the tree; global route (0 overflow, 9.07%); detailed route (0 violations, 47 min), final database, GDS, SPEF
      - -6.95 after the tree; -32.41 at global route after repair (``ctl_arg[10]`` into antenna 0)
      - -358.2 at global route
      - +4.95 (SS), +6.25 (FF), global route
      - 0
-     -
-     -
-     -
+     - 0 (router)
+     - 35,520 (10,672 buffers)
+     - 5,645 cells and taps
      - `top-14 <top-14.rst>`_

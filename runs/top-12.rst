@@ -171,4 +171,4 @@ Layout
 ------
 
 ``doc/images/rbb_top_final.png`` (``flow/common/image.tcl`` on this run's
-final database).
+final database) until commit 1db61ae; later commits show run top-14 there.

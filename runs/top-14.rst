@@ -55,3 +55,15 @@ the east group stood at 679.8 ps when the tree was built, and all 5,143
 registers average 712.0 ps after the tree's repair and 744.5 ps at global
 route. top-12 met setup after the repair at global route, with -5.7 ps
 left at sign-off on the same bus.
+
+Detailed route and final files
+------------------------------
+
+.. code-block:: text
+
+   pass    0       1      2      3    4   5   6
+   DRVs    10,041  1,656  1,300  44   1   1   0     47 minutes, peak 17.1 GB
+
+The final database has 35,520 cells (10,672 buffers), SLVT 14.3%, and the
+final stage wrote the GDS (with rx-11's GDS in each partition cell) and the
+SPEF of every corner. ``doc/images/rbb_top_final.png`` shows this run.
