@@ -267,6 +267,18 @@ level.
      - 63,826 (14,444 buffers)
      - 8,958 cells and taps, 52.95%
      - `rx-11 <rx-11.rst>`_
+   * - rx-12
+     - rbb_rx
+     - 418ad6b
+     - routed repair of rx-11 with the neighbours' nets freed; two attempts stopped on DRT-1231, the third left 493 violations over 64 passes
+     - met at SS (extracted, before repair)
+     -
+     - +4.72 (FF, extracted, before repair)
+     -
+     - 493
+     - 63,826 and 25 new or resized
+     -
+     - `rx-12 <rx-12.rst>`_
    * - top-9
      - rbb_top
      - e9b23b7

@@ -303,6 +303,17 @@ foreach inst $locked {
   }
 }
 
+# The router ends its passes with violations left, so the stage reads its report, and a
+# database with any is kept apart for reading and never taken for the final stage (run
+# rx-12: 493 left after a third attempt, unchanged over 60 passes)
+set stream [open $build_dir/reports/route_eco_drc.rpt]
+set left [regexp -all {violation type:} [read $stream]]
+close $stream
+if {$left > 0} {
+  write_db $build_dir/route_eco_failed.odb
+  error "eco: detailed route left $left violations (database in route_eco_failed.odb)"
+}
+
 save_stage route_eco
 
 # Slew and slack on the wires extracted again
