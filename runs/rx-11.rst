@@ -127,6 +127,13 @@ testbench, 23 of 30 and 12 of 20 by the top testbench alone) are as in
 rx-7. The DRC deck ran on 45 of the die's 221 windows, as the command draws
 them, and passed.
 
+Twenty of the 21 slew pins are loads of one net, ``_19180_``, which a BUFx2
+(``_55177_``) drives to 19 gates over about 21 um (x 56 to 62 um, y 138 to
+159 um), at 122 ps on its own output. The 21st is the single load of an
+INVx2 (``_85828_``). The stage after global route repairs slew to 84 ps on
+the global-route estimates, so detailed routing lengthened these nets by
+half as much again.
+
 Own checks on the final files: ``scripts/floorplan_check.tcl`` finds no
 miss, ``scripts/scan_shift_check.py`` flushes all 7 chains,
 ``scripts/write_stage_slack.tcl`` reads +11.04 ps at SS (rx-7: +8.09 ps)
