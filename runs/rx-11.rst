@@ -131,8 +131,8 @@ Twenty of the 21 slew pins are loads of one net, ``_19180_``, which a BUFx2
 (``_55177_``) drives to 19 gates over about 21 um (x 56 to 62 um, y 138 to
 159 um), at 122 ps on its own output. The 21st is the single load of an
 INVx2 (``_85828_``). The stage after global route repairs slew to 84 ps on
-the global-route estimates, so detailed routing lengthened these nets by
-half as much again.
+the global-route estimates, so the slew at ``_55177_`` rose from at most
+84 ps on the estimates to 122 ps on the routed wires.
 
 Own checks on the final files: ``scripts/floorplan_check.tcl`` finds no
 miss, ``scripts/scan_shift_check.py`` flushes all 7 chains,
