@@ -68,7 +68,7 @@ Results
    * - synthesis
      -
      -
-     - 53,370 cells, 9,716 um2 (rx-7: 49,233 and 9,346); 9,430 flops; 18 clock gates
+     - 53,370 cells in the synthesis report (53,362 by the sign-off count), 9,716 um2 (rx-7: 49,233 and 9,346); 9,430 flops; 18 clock gates
    * - floorplan
      -
      -

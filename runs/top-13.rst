@@ -37,9 +37,6 @@ port buffers beyond the east edge only (commit dd59fdd). With it:
    * - Item
      - top-13
      - earlier runs (RTL of e9b23b7)
-   * - top cells at synthesis
-     - 27,342
-     - 27,333 (top-8)
    * - channel repeaters at placement
      - 22 nets, 94 repeaters
      - 20 nets, 89 repeaters (top-12)

@@ -67,3 +67,71 @@ Detailed route and final files
 The final database has 35,520 cells (10,672 buffers), SLVT 14.3%, and the
 final stage wrote the GDS (with rx-11's GDS in each partition cell) and the
 SPEF of every corner. ``doc/images/rbb_top_final.png`` shows this run.
+
+Sign-off checks
+---------------
+
+``signoff run signoff/rbb_top.toml -D partition=build/rbb_rx11`` in four
+parts, ``--only`` each with its own folder, on a copy of rx-11's files.
+DRC was not run, and the RTL-level coverage and mutant draws come from the
+runs on the RTL of 418ad6b.
+
+.. code-block:: text
+
+   PASS  lock design parasitics corners constrained exceptions sdc
+   PASS  size equiv structure grid placement lvs macros routing
+   PASS  crossings gatesim power rtl bench goals
+   PASS  ir           drop/VDD 1.7307 % (at most 2), drop/VSS 1.4307 %
+   PASS  clocks       (16 of 17; failed only on its pending row, since removed)
+   OPEN  slack        setup/func/SS: -0.037518 ns, lower_ctl_data[26]$_DFF_P_/QN to u_rx0/ctl_data[26];
+                      31 of 12559 endpoints miss; hold/func/SS -0.003697 ns (6), hold/func/FF -0.005199 ns (1)
+   OPEN  electrical   slew: 9 pins over at every corner, worst clkbuf_leaf_22_clkgrp_adc_clk_notch_net4832/A
+                      0.1401 ns at FF
+   OPEN  levels       the rbb_rx run says FAIL (rx-11)
+   figures: power_mw=593.87 setup_slack_ns=-0.037518 hold_slack_ns=-0.005199
+
+``clocks`` passes for the first time at the top: clock slew at TT is
+31.8 ps (top-12: 72.1 ps on 32 ADC pin registers) and port skew 8.5 ps at
+SS. The first ``ir`` part stopped on a feed point that no longer lay on a
+VSS strap (``power.sources: ['M9', 248.56, 42.0] lies on no wire of VSS``),
+since the outline had grown: ``scripts/bump_sources.tcl`` wrote the points
+again from this run's final database, and the check then passed with
+1.73% on VDD and 1.43% on VSS (top-12: 1.76% and 1.51%). ``goals`` needs the
+bench in the same run and passed beside it.
+
+Own checks
+----------
+
+On the final netlists and SPEF of top-14 and rx-11:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - top-14
+     - top-12 with rx-7
+   * - flat setup, func SS / TT / FF
+     - -65.34 / +143.93 / +182.58 ps
+     - -37.64 / +97.05 / +139.45 ps
+   * - flat hold, func SS / TT / FF
+     - -14.09 / -6.84 / -5.20 ps
+     - +7.56 / -10.04 / -21.11 ps
+   * - flat hold, shift SS / TT / FF
+     - -29.31 / -9.11 / -5.20 ps
+     - +7.56 / -10.04 / -21.11 ps
+   * - clock check SS / FF
+     - 3 misses / none
+     - none / 2 misses
+   * - channel cuts, worst three
+     - 75.3%, 70.0%, 67.0%
+     - 73.7%, 69.6%, 68.6%
+   * - ``scripts/ir_split.tcl``, top at default activity
+     - 3.27% VDD, 2.71% VSS
+     - 3.16% VDD, 2.75% VSS
+   * - ``scripts/adc_depth_check.py``, final netlists
+     - 1 miss (``adc_sample[89]`` also reaches a scan output)
+     - not recorded
+
+The clock check at SS finds the top registers beside antenna 0's inputs at
+708.1 ps against the partition's 654.0 ps, the lateness seen at global
+route. At FF the SLVT delay cells keep the balance that top-12 lost.
