@@ -42,7 +42,8 @@ setup margin.
 Figures come from the runs named beside them. rx-11 ran the stage scripts
 of commit 155a049 on the RTL of 418ad6b, and top-14 those of commit
 dd59fdd on the same RTL with rx-11's files; top-14's sign-off checks and
-own checks used the configuration and scripts of commit d1adbd7. rx-7 and top-8 ran the stage
+own checks used the configuration and scripts of commit d1adbd7, and its
+`ir` check the feed points of commit d58396d. rx-7 and top-8 ran the stage
 scripts of commit 81674e9 on the RTL of e9b23b7, top-10 those of commit
 b7be8fb and top-12 those of commit fabe1ec on the same RTL; top-12's
 sign-off checks and own checks used the configuration and scripts of
@@ -114,7 +115,7 @@ Closed, on this commit:
 - `rbb_top` through every stage to GDS on the frozen chain RTL (run top-8) and a complete `signoff` run on it, every miss listed in `signoff/pending`. Its scan chains flush: 60 chains and 80,937 scan flops of the top's final netlist with the partition's shift every bit through (`scripts/scan_shift_check.py`, 84 minutes in Icarus).
 - The top rebuilt on the partition's final abstract (run top-10): routed with no violation, and in its sign-off run LVS and the macro check pass (top-8: 4 shorts and 12 abstract differences), hold is met at every corner, and the STS inputs meet setup.
 - The top's clock distributed along the channels (run top-9): a spine per clock with a tap at each partition pin and three register groups, balanced at SS.
-- The top's static IR drop: 1.76% VDD and 1.51% VSS in top-12's sign-off `ir` check, within the 2% share, with the M7 straps doubled and each bump fed over a 16 um pad.
+- The top's static IR drop: 1.73% VDD and 1.43% VSS in top-14's sign-off `ir` check (top-12: 1.76% and 1.51%), within the 2% share, with the M7 straps doubled and each bump fed over a 16 um pad.
 - The partitions' clock arrival at SS: in top-12's flat clock check no partition port misses at SS (top-10: three misses, antenna 0 115 ps early), since the clock stage marks its spine, taps and delay buffers as clock nets.
 - The resizer's repeater chains across the lower band: rebuilt on free ground by `flow/rbb_top/channels.tcl` (top-12: 20 nets, 89 repeaters), and none of top-10's 16 slew misses on them remains.
 - The top placed on the current RTL (run top-13, on the partition's placement views) with setup met at SS and the top floorplan check passing.
