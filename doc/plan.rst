@@ -1343,11 +1343,17 @@ activity for it.
 Timing status
 =============
 
-The routed partition (run rx-7) meets setup at SS with extracted
-parasitics and misses hold at FF by 1.9 ps on one path, from ``scan_in[0]``
-to the first register of its chain. After detailed routing, 75 pins exceed
-the 120 ps transition limit at SS (worst 234 ps on short nets that the
-router stretched beside the SRAM row).
+The routed partition (run rx-11, with the shared lane gates) meets setup
+at SS (+11.0 ps) and hold at FF (+4.7 ps) with extracted parasitics. After
+detailed routing, 21 pins exceed the 120 ps transition limit at SS (worst
+126 ps), 20 of them on one BUFx2 net of 19 loads. Run rx-7 on the earlier
+RTL had missed hold by 1.9 ps and slew on 75 pins.
+
+The routed top of run top-14 misses setup at SS by 37.5 ps on antenna 0's
+configuration inputs and hold by 3.7 ps at SS and 5.2 ps at FF. Its tree
+was balanced at SS on placement estimates to the partitions' 677.3 ps, and
+its registers average 744.5 ps at global route, so every path from the top
+into a partition loses that difference.
 
 At the top, the worst paths after the clock tree start at input ports
 (run top-8, -44.4 ps at SS; run top-9, -28.9 ps). The input budgets count
