@@ -81,8 +81,8 @@ top-8).
 
 ## RTL freeze
 
-The RTL was frozen at commit 3ee57cc. Three changes came after it, each for
-a report of a run, and each is listed with its reason in the specification
+The RTL was frozen at commit 3ee57cc. Four changes came after it, each for
+a report of a run or a check, and each is listed with its reason in the specification
 (RTL freeze):
 
 - 0a9faa6, ff6cf05: the upper report chain passes two head repeaters, one
@@ -116,7 +116,6 @@ Closed, on this commit:
 - The top rebuilt on the partition's final abstract (run top-10): routed with no violation, and in its sign-off run LVS and the macro check pass (top-8: 4 shorts and 12 abstract differences), hold is met at every corner, and the STS inputs meet setup.
 - The top's clock distributed along the channels (run top-9): a spine per clock with a tap at each partition pin and three register groups, balanced at SS.
 - The top's static IR drop: 1.73% VDD and 1.43% VSS in top-14's sign-off `ir` check (top-12: 1.76% and 1.51%), within the 2% share, with the M7 straps doubled and each bump fed over a 16 um pad.
-- The partitions' clock arrival at SS: in top-12's flat clock check no partition port misses at SS (top-10: three misses, antenna 0 115 ps early), since the clock stage marks its spine, taps and delay buffers as clock nets.
 - The resizer's repeater chains across the lower band: rebuilt on free ground by `flow/rbb_top/channels.tcl` (top-12: 20 nets, 89 repeaters), and none of top-10's 16 slew misses on them remains.
 - The top placed on the current RTL (run top-13, on the partition's placement views) with setup met at SS and the top floorplan check passing.
 - The top's clock slew: 31.8 ps at TT in top-14 (top-12: 72.1 ps on 32 ADC pin registers), and the partitions' port check at FF passes in flat timing.
