@@ -128,6 +128,9 @@ On the final netlists and SPEF of top-14 and rx-11:
    * - ``scripts/ir_split.tcl``, top at default activity
      - 3.27% VDD, 2.71% VSS
      - 3.16% VDD, 2.75% VSS
+   * - ``scripts/scan_shift_check.py``, top with the partition
+     - 60 chains, 81,033 scan flops, all through
+     - 80,937 (top-8)
    * - ``scripts/adc_depth_check.py``, final netlists
      - 1 miss (``adc_sample[89]`` also reaches a scan output)
      - not recorded

@@ -60,7 +60,7 @@ top-8).
 | flat timing of the hierarchy | setup and hold met across the boundary | top-14 and rx-11, final netlists and SPEF: setup -65.3 ps at SS (TNS -1,695.8 ps, `ctl_data`, `bnd_index` and the core reset into antenna 0; top-12 with rx-7: -37.6 ps), +143.9 ps at TT, +182.6 ps at FF; hold -14.1 ps at SS (top-12: +7.6 ps), -6.8 ps at TT and -5.2 ps at FF (top-12: -21.1 ps); shift mode meets setup at every corner and misses hold by 29.3 ps at SS | `scripts/flat_timing.tcl` on rx-11 and top-14 |
 | ADC clock, asynchronous | 499.2 MHz, 60 ps setup uncertainty | `rbb_rx`: met in every corner; top: not read out separately | rx-11 sign-off |
 | port-register skew and insertion | port registers at the mean arrival | `rbb_rx`: port skew 13.3 ps, insertion 236.9 ps at SS and clock-pin slew 38.5 ps at TT at sign-off (`clocks` passes; rx-11). `rbb_top` (top-14): `clocks` passes, port skew 8.5 ps at SS and clock slew 31.8 ps at TT (top-12: 72.1 ps). Flat, routed: no miss at FF (top-12: 2); at SS 3 misses, the top registers next to antennas 0, 5 and 7 45.7 to 54.1 ps after the partitions against 44.5 ps | rx-11 sign-off; top-14 sign-off checks; `scripts/clock_check.tcl` on top-14 |
-| scan shift | 100 MHz, every chain flushes | `rbb_rx` final netlist: 7 chains, 9,430 flops, every bit out (rx-11); the top's final netlist with the partition's: 60 chains, 80,937 scan flops, every bit out (`scripts/scan_shift_check.py`, 84 minutes in Icarus, top-8 and rx-7); shift mode met at sign-off of rx-11 | rx-11; top-8 |
+| scan shift | 100 MHz, every chain flushes | `rbb_rx` final netlist: 7 chains, 9,430 flops, every bit out (rx-11); the top's final netlist with the partition's: 60 chains, 81,033 scan flops, every bit out (top-14 with rx-11, `scripts/scan_shift_check.py`, about 55 minutes in Icarus; top-8: 80,937); shift mode met at sign-off of rx-11 | rx-11; top-14 |
 | modes | functional and scan shift, full scan, clock gating | `rbb_rx`: 9,430 scan flops in 6 core chains and one ADC chain, 18 clock gates on `scan_en` (one per group of four lanes, per group of four STS lags, the STS control, the window register and each set's tap capture) | rx-11 |
 | top outline | 2:1 less a lower-left notch of W/3 by W/4 | 741.96 x 370.98 um less 247.32 x 185.49 um, from the rx-11 partition (top-8 to top-12: 732.24 x 366.12 um) | top-13, top-14 |
 | channels, central channel cut demand | at most 12 um; demand under 60% of M4 and M6 tracks | channels 11.96 and 12.00 um; routed cut demand: top-14 75.3% (antennas 1-2), 70.0% (2-3) and 67.0% (7-6), three misses (top-12: 73.7%, 69.6%, 68.6%; top-8: 58.4%, no miss); in top-12 about 150 of the 329 nets over the worst cut belonged to the ADC distribution, part of whose registers stand in a group in the middle of the channel | `scripts/channel_cuts.tcl` on the routed databases of top-8, top-12 and top-14 |
@@ -111,7 +111,7 @@ Closed, on this commit:
 - The specification (`doc/plan.rst`), the interface specification, the design review table with DR-01 to DR-12 and four more cases, each shown by a test, and the integration notes.
 - Full-size RTL of both levels, the reference model and its twelve test cases, the self-checking testbench (twelve runs, word for word at both levels, 26.3 s together), a partition testbench for what the top never sends, the four-state check, coverage and mutant draws at both levels.
 - `rbb_rx` on the current RTL (run rx-11) through every stage to GDS, extraction and views written one corner a session, and a complete `signoff` run on it in which every check but `electrical` (slew on 21 pins) passes, hold and setup included.
-- `rbb_top` on the current RTL and rx-11 (run top-14) through every stage to GDS, with its sign-off checks but DRC: routing, LVS, macros, grid, placement, clocks, power, crossings, equivalence and the gate-level runs pass.
+- `rbb_top` on the current RTL and rx-11 (run top-14) through every stage to GDS, with its sign-off checks but DRC: routing, LVS, macros, grid, placement, clocks, power, IR, crossings, equivalence and the gate-level runs pass. Its scan chains flush: 60 chains and 81,033 scan flops through the top's and the partition's final netlists.
 - `rbb_top` through every stage to GDS on the frozen chain RTL (run top-8) and a complete `signoff` run on it, every miss listed in `signoff/pending`. Its scan chains flush: 60 chains and 80,937 scan flops of the top's final netlist with the partition's shift every bit through (`scripts/scan_shift_check.py`, 84 minutes in Icarus).
 - The top rebuilt on the partition's final abstract (run top-10): routed with no violation, and in its sign-off run LVS and the macro check pass (top-8: 4 shorts and 12 abstract differences), hold is met at every corner, and the STS inputs meet setup.
 - The top's clock distributed along the channels (run top-9): a spine per clock with a tap at each partition pin and three register groups, balanced at SS.
