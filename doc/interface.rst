@@ -1014,7 +1014,13 @@ arise only in a partition's own testbench, because at the top an
        restart, then starts again at word 0, so no word from before the
        reset comes out. DC state and the power sum are kept. A reset
        shorter than 4 ADC cycles drops the first words after release, and
-       their indexes are not reused.
+       their indexes are not reused. It must not be asserted alone while a
+       preamble set accumulates. The writes of the last samples before the
+       stop wait for later samples, and with more than three waiting the
+       accumulator's write queue overflows and writes are lost (an
+       assertion in the accumulator flags it). The top never asserts it
+       alone, because its ``adc_rst_n`` pin also asserts
+       ``core_ingress_rst_n``, which abandons the frame.
    * - ``core_ingress_rst_n``
      - The FIFO read side, unpacker, DC state, power estimate, rotator
        (phase 0, frequency 0, no pending update) and tap counter restart.

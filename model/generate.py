@@ -478,22 +478,27 @@ def dr04_taps():
 
 
 def reset_case(name, summary, seed, code, reset_cycles, line_shift, reconfigure, reset_offset, shift, reads,
-               markers=()):
+               markers=(), sof_lead=64):
     # The reset falls in tracking after a reported detection, while a code write (the same values)
     # is in transfer. A configuration packet and an STS stream wait for the first cycle after the
     # release. The engine is then idle, because a core reset clears CTRL and the adc reset case
     # clears the enable in tracking, so the taps in reads (set, first, count) of every antenna are
     # read before the enable at design index shift + ENABLE_AT starts the next acquisition. The
-    # preamble runs on, so that acquisition detects it again.
+    # preamble runs on, so that acquisition detects it again. With a lead above 300 samples, a
+    # strobe comes before the reset and its boundary after it, so the partitions hold a boundary
+    # that the stream has passed when the next frame starts.
     reset_at = TRACK_ORIGIN + reset_offset
     line0 = (reset_at >> 1) + line_shift
-    plan = FramePlan(seed=seed, sync_symbols=60 + shift // SYMBOL, control=0x33,
+    plan = FramePlan(seed=seed, sync_symbols=60 + shift // SYMBOL, control=0x33, sof_lead=sof_lead,
                      sync_end=2 * line0 + shift + TRACK_ORIGIN + TRACK_SHORT, markers=markers)
+    cut_boundary = ceil_multiple(reset_at + 300, 8)
 
     def extra(case, plan, info):
         if not reconfigure:
             case.write_top(TRACK_ORIGIN + 200, 0x00, [plan.control & ~1])
         case.write_rx(reset_at - 4, 0x10, encode_code(PREAMBLE_CODE))
+        if sof_lead > 300:
+            case.event(strobe_for(cut_boundary, sof_lead), SOF)
         case.event(reset_at, code, reset_cycles)
         again = reset_at + 4
         if reconfigure:
@@ -518,6 +523,11 @@ def reset_case(name, summary, seed, code, reset_cycles, line_shift, reconfigure,
     if reads[0][0] == 0 and reads[0][1] == 0 and ([b for _, b in blocks] != [0]
                                                   or not any(x < reset_at for x in trace.get("discs", []))):
         raise GenerationError("window block 0 and a disc result must come before the reset")
+    if sof_lead > 300:
+        strobe = strobe_for(cut_boundary, sof_lead)
+        if strobe <= TRACK_ORIGIN + 16 or strobe >= reset_at:
+            raise GenerationError("the strobe before the reset is not in tracking")
+        built[0].checks.append("strobe at %d before the reset gives boundary %d after it" % (strobe, cut_boundary))
     built[0].checks.append("window blocks before the reset: %s; disc results before it: %d"
                            % (", ".join("%d@%d" % (b, x) for x, b in blocks),
                               sum(1 for x in trace.get("discs", []) if x < reset_at)))
@@ -532,7 +542,7 @@ def dr10_adc_reset():
     # start must clear the prompt history of the disc items
     return reset_case("dr10_adc_reset", "adc_rst_n alone in mid-tracking: STATUS with the abandon bit, window "
                       "block 0 of every antenna read back, then a new frame", 61, ADC_RESET, 20, 20 + 2, False,
-                      2300, 21 * 1024, [(0, 0, rx.WINDOW_LANES)])
+                      2300, 21 * 1024, [(0, 0, rx.WINDOW_LANES)], sof_lead=512)
 
 
 @case
@@ -540,7 +550,7 @@ def dr10_core_reset():
     # Tap 0 of the acquisition set took the sample at which the acquisition start set the phase
     return reset_case("dr10_core_reset", "core_rst_n alone in mid-tracking: configuration lost, acquisition taps "
                       "read back, configuration set again, new frame", 71, CORE_RESET, 90, 4 * (90 // 9) + 2, True,
-                      500, 2 * 1024, [(0, 1015, 2)], markers=(ORIGIN,))
+                      500, 2 * 1024, [(0, 1015, 2)], markers=(ORIGIN,), sof_lead=720)
 
 
 @case

@@ -55,12 +55,13 @@ name = "fakeram7_128x64"
 model = ["tb/macros/fakeram7_128x64.sv"]
 
 # The partition alone, for what the top never sends: a PHASE other than 0, pulls that hold a
-# search, a DC_SHIFT change in mid-stream, and slips next to a window or late lane's chip
+# search or the final CIR, pulls at a set that accumulates, a DC_SHIFT change in mid-stream,
+# slips next to a window or late lane's chip, and an ADC reset alone after the boundary
 [[extra_bench]]
 top = "rbb_rx_tb"
 files = ["tb/rbb_rx_checks.sv", "tb/rbb_rx_tb.sv"]
 plusargs = ["+test=rotation", "+test=search_hold", "+test=final_cir", "+test=late_twice", "+test=dc_step",
-            "+test=window_slip", "+test=sts"]
+            "+test=window_slip", "+test=sts", "+test=cir_hold", "+test=preamble_pulls", "+test=reset_boundary"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

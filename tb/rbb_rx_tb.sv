@@ -101,6 +101,8 @@ module rbb_rx_tb;
   logic [31:0] lfsr = 32'h1234_5678;
   int     returns = 0;
   logic [35:0] last_return = '0;
+  bit     recording = 1'b0;
+  logic [35:0] recorded [$];
 
   function automatic real clock_period();
     real period;
@@ -136,6 +138,8 @@ module rbb_rx_tb;
     if (rpt_out_valid === 1'b1) begin
       returns++;
       last_return = rpt_out_data;
+      if (recording)
+        recorded.push_back(rpt_out_data);
     end
     collect_check_errors();
     if (failures >= FAILURE_LIMIT)
@@ -519,10 +523,16 @@ module rbb_rx_tb;
   endtask
 
   // Run: tracking, boundary and the final CIR, checked position by position against the
-  // correlation of the frozen preamble set
-  task automatic run_final_cir();
+  // correlation of the frozen preamble set. With held set, pulls keep acquisition bank 0 busy,
+  // so each pass's drain waits and the next pass holds at its last chip with the reads of its
+  // successor's first step not yet in the window. A pull gap ends each hold. The longer track
+  // gives taps large enough that one wrong tap almost always shows in the shifted results.
+  task automatic run_final_cir(bit held = 1'b0);
     int          origin;
     int          boundary;
+    int          pulls;
+    longint      requested;
+    longint      ready;
     longint      waited;
     logic [31:0] taps [SYMBOL];
     localparam int PROMPT = 300;
@@ -539,7 +549,7 @@ module rbb_rx_tb;
     origin = (sample_estimate() + 400) & ~1;
     if (origin < 8400)
       origin = 8400;
-    boundary = origin + 3 * SYMBOL + 300;
+    boundary = origin + (held ? 24 : 3) * SYMBOL + 300;
     request(OP_TRACK_START, 16'(PROMPT), 32'(origin));
     request(OP_WINDOW, 16'(BASE), '0);
     request(OP_FREQ, 16'h0040, 32'(origin));
@@ -549,15 +559,42 @@ module rbb_rx_tb;
     @(posedge core_clk);
     bnd_valid <= 1'b1;
     bnd_index <= 32'(boundary);
+    requested = core_cycle;
     @(posedge core_clk);
     bnd_valid <= 1'b0;
+
+    // Pulls from pass 0 into pass 2, then in bursts longer than a pass with gaps of 8 cycles
+    pulls = 0;
+    if (held) begin
+      while (sample_estimate() < boundary + 20)
+        cycles(1);
+      cycles(150);
+      returns = 0;
+      for (int burst = 0; burst < 6; burst++) begin
+        repeat ((burst == 0) ? 450 : 272) begin
+          @(posedge core_clk);
+          rpt_in_valid <= 1'b1;
+          rpt_in_kind <= KIND_SUM_LAG;
+          rpt_in_tag <= {1'b0, 1'b0, 10'(4 * (pulls % 32))};
+          rpt_in_data <= '0;
+          pulls++;
+        end
+        @(posedge core_clk);
+        rpt_in_valid <= 1'b0;
+        cycles(7);
+      end
+      cycles(HOP + 2);
+      if (returns != pulls)
+        fail($sformatf("%0d pulls sent during the final CIR, %0d words returned", pulls, returns));
+    end
     wait_flag(3, 6 * PASS_CYCLES + 2000, waited);
+    ready = core_cycle - requested;
 
     for (int tap = 0; tap < SYMBOL; tap++)
       read_tap(1'b1, tap, taps[tap]);
-    check_results(0, 128, taps, "final CIR", 1'b0, BASE);
-    $display("[%s] final CIR of 128 positions from lag %0d checked, ready %0d cycles after the boundary request",
-             test_name, BASE, waited);
+    check_results(0, 128, taps, held ? "final CIR held by pulls" : "final CIR", 1'b0, BASE);
+    $display("[%s] final CIR of 128 positions from lag %0d checked, %0d pulls, ready %0d cycles after the boundary request",
+             test_name, BASE, pulls, ready);
   endtask
 
   // Run: a backward slip repeats the late lane's last chip, so the late lane reports twice. Pulls
@@ -648,12 +685,8 @@ module rbb_rx_tb;
   endtask
 
   task automatic check_boundary(int origin, int slip, int boundary, int sample_i, int sample_q);
-    int          count [SYMBOL];
-    int          tap;
-    int          wrong;
     longint      waited;
-    logic [31:0] value;
-    logic [31:0] expected;
+    logic [31:0] taps [SYMBOL];
 
     while (sample_estimate() < boundary - 200)
       cycles(50);
@@ -663,6 +696,17 @@ module rbb_rx_tb;
     @(posedge core_clk);
     bnd_valid <= 1'b0;
     wait_flag(3, 6 * PASS_CYCLES + 2000, waited);
+    check_counts(origin, slip, boundary, sample_i, sample_q, taps);
+  endtask
+
+  // Preamble taps against a constant rotated sample summed from origin to the boundary, with a
+  // backward slip at index slip (none when slip lies before origin)
+  task automatic check_counts(int origin, int slip, int boundary, int sample_i, int sample_q,
+                              ref logic [31:0] taps [SYMBOL]);
+    int          count [SYMBOL];
+    int          tap;
+    int          wrong;
+    logic [31:0] expected;
 
     for (int t = 0; t < SYMBOL; t++)
       count[t] = 0;
@@ -674,17 +718,180 @@ module rbb_rx_tb;
     end
     wrong = 0;
     for (int t = 0; t < SYMBOL; t++) begin
-      read_tap(1'b1, t, value);
+      read_tap(1'b1, t, taps[t]);
       expected = tap_word(count[t] * sample_i, count[t] * sample_q);
-      if (value !== expected) begin
+      if (taps[t] !== expected) begin
         wrong++;
         if (wrong <= 5)
           fail($sformatf("preamble tap %0d is %08h, expected %08h from %0d samples before the boundary %0d",
-                         t, value, expected, count[t], boundary));
+                         t, taps[t], expected, count[t], boundary));
       end
     end
     if (wrong > 0)
       fail($sformatf("%0d of %0d preamble taps differ", wrong, SYMBOL));
+  endtask
+
+  // Run: pulls at preamble bank 1 while the set accumulates. A sample's slot takes bank 1 only
+  // for an odd tap (read of t or write of t-6), and consecutive samples have consecutive taps, so
+  // two pulls in a row never both meet a busy bank, and a cycle without a sample leaves it free.
+  // Cycles without a sample come about every eight samples, so the taps that follow them share
+  // one value mod 4 for long stretches. Four tracks with start indexes one apart give each value.
+  task automatic run_preamble_pulls();
+    int          origin;
+    int          sample_i;
+    int          sample_q;
+    int          zeros;
+    int          pairs;
+    int          strange;
+    longint      power;
+    logic [35:0] status;
+    localparam int PROMPT = 300;
+    localparam int BASE = 701;
+    localparam int PULLS = 300;
+    localparam int SAMPLE_I = 27;
+    localparam int SAMPLE_Q = -19;
+
+    adc_constant = {6'(SAMPLE_Q), 6'(SAMPLE_I), 6'(SAMPLE_Q), 6'(SAMPLE_I)};
+    reset_partition();
+    cycles(40);
+    for (int word = 0; word < 8; word++)
+      request(OP_WRITE, 16'(16'h10 + word), CODE[word]);
+    request(OP_WRITE, 16'h0000, 32'd0);
+    cycles(40);
+    rotate(0, SAMPLE_I, SAMPLE_Q, sample_i, sample_q);
+    power = sample_i * sample_i + sample_q * sample_q;
+
+    for (int track = 0; track < 4; track++) begin
+      origin = ((sample_estimate() + 400) & ~7) + track;
+      request(OP_TRACK_START, 16'(PROMPT), 32'(origin));
+      request(OP_WINDOW, 16'(BASE), '0);
+      request(OP_FREQ, '0, 32'(origin));
+      request(OP_PHASE, '0, 32'(origin));
+
+      // Taps 601 to 853 hold symbol 0's sample alone while symbol 1 passes taps 100 to 450
+      while (sample_estimate() < origin + SYMBOL + 100)
+        cycles(10);
+      recorded.delete();
+      recording = 1'b1;
+      for (int pull = 0; pull < PULLS; pull++) begin
+        @(posedge core_clk);
+        rpt_in_valid <= 1'b1;
+        rpt_in_kind <= KIND_SUM_LAG;
+        rpt_in_tag <= {1'b1, 1'b0, 10'(601 + 4 * (pull % 64))};
+        rpt_in_data <= '0;
+      end
+      @(posedge core_clk);
+      rpt_in_valid <= 1'b0;
+      cycles(HOP + 2);
+      recording = 1'b0;
+
+      zeros = 0;
+      pairs = 0;
+      strange = 0;
+      if (recorded.size() != PULLS)
+        fail($sformatf("track %0d: %0d pulls at the accumulating set, %0d words returned", track, PULLS,
+                       recorded.size()));
+      foreach (recorded[pull]) begin
+        if (recorded[pull] == 36'd0) begin
+          zeros++;
+          if (pull > 0 && recorded[pull - 1] == 36'd0) begin
+            pairs++;
+            if (pairs <= 3)
+              fail($sformatf("track %0d: pulls %0d and %0d at preamble bank 1 both returned 0", track, pull - 1,
+                             pull));
+          end
+        end else if (recorded[pull] != 36'(power)) begin
+          strange++;
+          if (strange <= 3)
+            fail($sformatf("track %0d: pull %0d at preamble tap %0d added %09h, expected 0 or the power %0d",
+                           track, pull, 601 + 4 * (pull % 64), recorded[pull], power));
+        end
+      end
+      if (pairs > 0)
+        fail($sformatf("track %0d: %0d pairs of pulls in a row returned 0, but no two samples in a row use bank 1",
+                       track, pairs));
+      if (zeros < PULLS / 4 || zeros > PULLS / 2)
+        fail($sformatf("track %0d: %0d of %0d pulls returned 0, expected those in the slots of odd taps", track,
+                       zeros, PULLS));
+
+      // the busy slots flag a collision
+      slot(4'd2, status);
+      if (status[1] !== 1'b1)
+        fail($sformatf("track %0d: status item %09h after pulls at the accumulating set, expected a report collision",
+                       track, status));
+      request(OP_CLEAR, 16'h0000, '0);
+      $display("[%s] track from %0d: %0d pulls at preamble bank 1, %0d returned 0, the rest the power %0d", test_name,
+               origin, PULLS, zeros, power);
+    end
+
+    // the pulls leave the sums alone
+    check_boundary(origin, origin - 1, origin + 2 * SYMBOL + 300, sample_i, sample_q);
+  endtask
+
+  // Run: adc_rst_n alone just after the boundary. The reset falls once the bench has driven
+  // stop_word words, and the reader's last sample before it is 2 stop_word - 3, so the boundary
+  // sample and three after it leave the FIFO. The writes of the two samples before the boundary then
+  // wait through the reset, because they are paired with later samples, and the final CIR must
+  // still see them. The offset suits this FIFO's latency. A boundary after 2 stop_word - 5 would
+  // leave four or more writes waiting, more than the accumulator's write queue holds, and one
+  // before 2 stop_word - 7 would leave none.
+  task automatic run_reset_boundary();
+    int          origin;
+    int          boundary;
+    int          stop_word;
+    int          sample_i;
+    int          sample_q;
+    longint      waited;
+    logic [31:0] taps [SYMBOL];
+    logic [35:0] status;
+    localparam int PROMPT = 300;
+    localparam int BASE = 701;
+    localparam int SAMPLE_I = 31;
+    localparam int SAMPLE_Q = -32;
+
+    adc_constant = {6'(SAMPLE_Q), 6'(SAMPLE_I), 6'(SAMPLE_Q), 6'(SAMPLE_I)};
+    reset_partition();
+    cycles(40);
+    for (int word = 0; word < 8; word++)
+      request(OP_WRITE, 16'(16'h10 + word), CODE[word]);
+    request(OP_WRITE, 16'h0000, 32'd0);
+    cycles(40);
+
+    origin = (sample_estimate() + 400) & ~1;
+    request(OP_TRACK_START, 16'(PROMPT), 32'(origin));
+    request(OP_WINDOW, 16'(BASE), '0);
+    request(OP_FREQ, '0, 32'(origin));
+    request(OP_PHASE, '0, 32'(origin));
+    while (sample_estimate() < origin + 2 * SYMBOL + 300)
+      cycles(10);
+
+    stop_word = adc_words + 100;
+    boundary = 2 * stop_word - 6;
+    @(posedge core_clk);
+    bnd_valid <= 1'b1;
+    bnd_index <= 32'(boundary);
+    @(posedge core_clk);
+    bnd_valid <= 1'b0;
+
+    // ADC reset for longer than the final CIR; the stream then restarts at index 0, past the boundary
+    while (adc_words < stop_word)
+      @(negedge adc_clk);
+    adc_rst_n <= 1'b0;
+    repeat (800)
+      @(negedge adc_clk);
+    adc_rst_n <= 1'b1;
+    wait_flag(3, 6 * PASS_CYCLES + 2000, waited);
+
+    // the frame goes on, since only the ingress reset abandons it
+    slot(4'd2, status);
+    if (status[3:0] != 4'd0)
+      fail($sformatf("status item %09h after an ADC reset alone, expected no flag", status));
+
+    rotate(0, SAMPLE_I, SAMPLE_Q, sample_i, sample_q);
+    check_counts(origin, origin - 1, boundary, sample_i, sample_q, taps);
+    check_results(0, 128, taps, "final CIR after the ADC reset", 1'b0, BASE);
+    $display("[%s] boundary %0d, ADC reset from word %0d: taps and final CIR checked", test_name, boundary,
+             stop_word);
   endtask
 
   // DC removal of one rail from reset with constant input, the shift changing at sample change
@@ -917,13 +1124,16 @@ module rbb_rx_tb;
       finish_run();
     end
     case (test_name)
-      "rotation":    run_rotation();
-      "search_hold": run_search_hold();
-      "final_cir":   run_final_cir();
-      "late_twice":  run_late_twice();
-      "dc_step":     run_dc_step();
-      "window_slip": run_window_slip();
-      "sts":         run_sts();
+      "rotation":       run_rotation();
+      "search_hold":    run_search_hold();
+      "final_cir":      run_final_cir();
+      "cir_hold":       run_final_cir(1'b1);
+      "late_twice":     run_late_twice();
+      "dc_step":        run_dc_step();
+      "window_slip":    run_window_slip();
+      "sts":            run_sts();
+      "preamble_pulls": run_preamble_pulls();
+      "reset_boundary": run_reset_boundary();
       default: begin
         fail({"unknown test ", test_name});
         finish_run();

@@ -30,6 +30,11 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/congest
 estimate_parasitics -global_routing
 repair_timing -setup -skip_last_gasp -max_passes 5
 repair_timing -hold -hold_margin 10
+# Timing repair undoes part of the slew repair: in rx-11 it removed buffers and
+# added hold buffers after it, and 22 pins stood over 120 ps on these same estimates
+# when the stage ended (worst 145.3 ps), all of which the routed wires kept. Slew is
+# therefore repaired once more, last, to the same 84 ps.
+repair_design -slew_margin 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_timing.rpt
