@@ -50,13 +50,14 @@ coverage-%:
 
 coverage: coverage-rbb_rx coverage-rbb_top
 
-# Everything that CI runs on a landing, in two lanes side by side: the
-# simulations on SIGNOFF_JOBS threads and the flow on its own eight
+# Everything that CI runs on a landing, in four lanes side by side. The mutant
+# check of each level works through its draw one mutant at a time, so each gets
+# a lane of its own; the other simulations share one and the flow has eight threads.
 check:
-	$(MAKE) -j2 --output-sync=line check-sim check-flow
+	$(MAKE) -j4 --output-sync=line SIGNOFF_JOBS=3 mutants-rbb_top mutants-rbb_rx check-sim check-flow
 
 check-sim:
-	$(MAKE) selftest xcheck bench mutants coverage
+	$(MAKE) selftest xcheck bench coverage
 
 check-flow:
 	$(MAKE) rx-place rx-check early-rbb_rx ci-rx-views
