@@ -222,9 +222,9 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/stitch.odb $(call content,rbb_top_place_odb
 # rbb_top: clock trees against the partitions' insertion delay, then repair against them
 top-cts: $(TOP_BUILD)/post_cts.odb
 
-$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb $(call content,rbb_top_cts_odb,$(RBB_ROOT)/flow/rbb_top/cts.tcl $(RBB_ROOT)/flow/common/reports.tcl $(RBB_ROOT)/flow/rbb_top/channels.tcl)
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb $(call content,rbb_top_cts_odb,$(RBB_ROOT)/flow/rbb_top/cts.tcl $(RBB_ROOT)/flow/rbb_top/balance.tcl $(RBB_ROOT)/flow/common/reports.tcl $(RBB_ROOT)/flow/rbb_top/channels.tcl)
 	$(call run_stage,rbb_top,cts)
-$(TOP_BUILD)/post_cts.odb: $(TOP_BUILD)/cts.odb $(call content,rbb_top_post_cts_odb,$(RBB_ROOT)/flow/rbb_top/post_cts.tcl $(RBB_ROOT)/flow/rbb_top/channels.tcl)
+$(TOP_BUILD)/post_cts.odb: $(TOP_BUILD)/cts.odb $(call content,rbb_top_post_cts_odb,$(RBB_ROOT)/flow/rbb_top/post_cts.tcl $(RBB_ROOT)/flow/rbb_top/balance.tcl $(RBB_ROOT)/flow/rbb_top/channels.tcl)
 	$(call run_stage,rbb_top,post_cts)
 
 # rbb_top: global and detailed route; the global route stage draws the congestion map
@@ -232,7 +232,7 @@ top-route: $(TOP_BUILD)/route.odb
 
 $(TOP_BUILD)/global_route.odb: export QT_QPA_PLATFORM := offscreen
 $(TOP_BUILD)/global_route.odb: export RBB_IMAGE := $(TOP_BUILD)/congestion.png
-$(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/post_cts.odb $(call content,rbb_top_global_route_odb,$(RBB_ROOT)/flow/rbb_top/global_route.tcl $(RBB_ROOT)/flow/rbb_top/channels.tcl)
+$(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/post_cts.odb $(call content,rbb_top_global_route_odb,$(RBB_ROOT)/flow/rbb_top/global_route.tcl $(RBB_ROOT)/flow/rbb_top/balance.tcl $(RBB_ROOT)/flow/rbb_top/channels.tcl)
 	$(call run_stage,rbb_top,global_route)
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/global_route.odb $(call content,rbb_top_route_odb,$(RBB_ROOT)/flow/rbb_top/route.tcl)
 	$(call run_stage,rbb_top,route)

@@ -27,14 +27,16 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_design.rpt
 
+# Buffer removal is left out of the setup repair, because it moves a buffer's loads onto
+# the net before it (rx-11 took 8 out and ended the stage with 22 pins over 120 ps, 20 of
+# them on one BUFx2 net). Hold buffers can still overload a net, so slew is repaired once
+# more after hold, and setup again after that without taking a buffer out. With the slew
+# repair last (run rx-13), its 117 buffers cost 16 ps of setup.
 estimate_parasitics -global_routing
-repair_timing -setup -skip_last_gasp -max_passes 5
+repair_timing -setup -skip_last_gasp -skip_buffer_removal -max_passes 5
 repair_timing -hold -hold_margin 10
-# Timing repair undoes part of the slew repair: in rx-11 it removed buffers and
-# added hold buffers after it, and 22 pins stood over 120 ps on these same estimates
-# when the stage ended (worst 145.3 ps), all of which the routed wires kept. Slew is
-# therefore repaired once more, last, to the same 84 ps.
 repair_design -slew_margin 30
+repair_timing -setup -skip_last_gasp -skip_buffer_removal -max_passes 5
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_timing.rpt

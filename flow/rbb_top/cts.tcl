@@ -46,6 +46,7 @@ foreach inst [$block getInsts] {
 #            and a tree of its own from the tree builder
 # Each tap and group is then brought to one latency with delay buffers where it leaves the spine.
 source flow/rbb_top/channels.tcl
+source flow/rbb_top/balance.tcl
 
 # The two ends of the central channel, in the free strips beside the lower band
 set channel_west [list [expr {$lower_west - 6.0}] $channel_y]
@@ -68,15 +69,6 @@ proc sink_group {iterm} {
     return notch
   }
   return channel
-}
-
-# Nets of the spine, taps, groups and delay buffers are marked as clock nets as they are made.
-# The tree builder marks only its own nets, and the estimate gives any other net the
-# platform's signal wire of 32 ohm/um, where the clock estimate has M5's 19. Left as signal
-# nets, the spine and taps were estimated slower than they routed, and the partitions far
-# along the spine, balanced on that estimate, came out up to 115 ps early at SS (run top-10).
-proc mark_clock_net {name} {
-  [[[[ord::get_db_block] findInst $name] findITerm Y] getNet] setSigType CLOCK
 }
 
 # insert_buffer numbers the names it is given; this returns the name it chose
@@ -294,86 +286,9 @@ detailed_placement
 
 
 # Taps and groups balanced against each other
-# Each group's tree is balanced inside, not against the other groups and taps of its clock. A
-# sink's latency is its clock pin's arrival, and at a partition pin that plus the insertion
-# delay of the view (the middle of its clock tree path arcs). The taps and groups of a clock are
-# brought to the latest one's mean at SS by delay buffers where each leaves the spine.
-proc view_insertion {corner clock} {
-  global view_insertions
-  if {[info exists view_insertions($corner,$clock)]} {
-    return $view_insertions($corner,$clock)
-  }
-  set file build/rbb_rx/views/rbb_rx_[dict get {ss slow tt typical ff fast} $corner].lib
-  set channel [open $file]
-  set pin ""
-  set type ""
-  set values {}
-  while {[gets $channel line] >= 0} {
-    if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> name]} {
-      set pin $name
-      set type ""
-    } elseif {$pin eq $clock && [regexp {timing_type : (min|max)_clock_tree_path;} $line -> type]} {
-    } elseif {$pin eq $clock && $type ne "" && [regexp {values\("([0-9.]+)"\)} $line -> value]} {
-      dict set values $type $value
-      set type ""
-    }
-  }
-  close $channel
-  if {![dict exists $values min] || ![dict exists $values max]} {
-    error "view_insertion: no clock tree path arcs for $clock in $file"
-  }
-  set view_insertions($corner,$clock) [expr {([dict get $values min] + [dict get $values max]) / 2}]
-  return $view_insertions($corner,$clock)
-}
-
-proc group_mean {clock pins corner} {
-  # Arrivals are read from the timing graph, brought up to date first
-  sta::worst_slack_cmd max
-  set times {}
-  foreach name $pins {
-    set pin [get_pins $name]
-    set times_here [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    if {![dict exists $times_here $clock $corner]} {
-      error "group_mean: no $clock arrival at $name"
-    }
-    set time [expr {[dict get $times_here $clock $corner] * 1e12}]
-    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
-      set time [expr {$time + [view_insertion $corner $clock]}]
-    }
-    lappend times $time
-  }
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-}
-
-# Takes one buffer out again, its loads back on its input net
-proc unbuffer {name} {
-  set inst [[ord::get_db_block] findInst $name]
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] eq $inst} continue
-    $iterm disconnect
-    $iterm connect $input
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-}
-
-# Arrival at one pin at SS, in ps
-proc pin_arrival {clock name} {
-  sta::worst_slack_cmd max
-  set times [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise]
-  return [expr {[dict get $times $clock ss] * 1e12}]
-}
-
-# A delay buffer shifts every sink of its group alike, so after the first full count each
-# step is measured at the group buffer's output. A step takes the slowest delay cell that
-# does not pass the target, or else the one that passes it least if that comes nearer.
-# The delay cells are of the partitions' clock flavour (SLVT), so that a balance struck at SS
-# holds at FF: with RVT delay cells (101 of 112 in run top-12) the top's registers came out
-# 26 ps after antenna 0 at SS and 69 ps before it at FF, since RVT gains more speed from SS
-# to FF than the partitions' SLVT trees.
-set delay_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+# Each group's tree is balanced inside, not against the other groups and taps of its clock.
+# The taps and groups of a clock are brought to the latest one's mean at SS by delay buffers
+# where each leaves the spine.
 set_propagated_clock [all_clocks]
 dict for {clock groups} $group_sinks {
   estimate_parasitics -placement
@@ -384,46 +299,10 @@ dict for {clock groups} $group_sinks {
   set target [tcl::mathfunc::max {*}[dict values $means]]
   dict for {group mean} $means {
     set output [dict get $group_buffers $clock $group]/Y
-    set base [pin_arrival $clock $output]
     set head [dict get $group_heads $clock $group]
     lassign [[[ord::get_db_block] findInst [lindex [split $head /] 0]] getLocation] x y
     set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    set added 0
-    while {$target - $mean > 3.0 && $added < 80} {
-      set passed {}
-      set kept 0
-      foreach cell $delay_cells {
-        set net [[[sta::sta_to_db_pin [get_pins $head]] getNet] getName]
-        # insert_buffer estimates the nets it touches, the new one as a signal net until marked
-        set delay [get_full_name [insert_buffer -buffer_cell $cell -net [get_nets $net] -load_pins [get_pins $head] \
-          -location $location -buffer_name clkdly_${clock}_$group -net_name clkdly_${clock}_${group}_net]]
-        mark_clock_net $delay
-        estimate_parasitics -placement
-        set now [expr {[dict get $means $group] + [pin_arrival $clock $output] - $base}]
-        if {$now <= $target + 3.0} {
-          set mean $now
-          set head $delay/A
-          set kept 1
-          incr added
-          break
-        }
-        lappend passed [list [expr {$now - $target}] $cell]
-        unbuffer $delay
-        estimate_parasitics -placement
-      }
-      if {$kept} continue
-      lassign [lindex [lsort -real -index 0 $passed] 0] over cell
-      if {$over < $target - $mean} {
-        set net [[[sta::sta_to_db_pin [get_pins $head]] getNet] getName]
-        set delay [get_full_name [insert_buffer -buffer_cell $cell -net [get_nets $net] -load_pins [get_pins $head] \
-          -location $location -buffer_name clkdly_${clock}_$group -net_name clkdly_${clock}_${group}_net]]
-        mark_clock_net $delay
-        estimate_parasitics -placement
-        set mean [expr {[dict get $means $group] + [pin_arrival $clock $output] - $base}]
-        incr added
-      }
-      break
-    }
+    lassign [add_delay $clock $group $mean $target $output $head $location] mean added
     puts [format "clock: %s %s, mean %.1f ps at SS against %.1f ps, %d delay buffers" \
       $clock $group $mean $target $added]
   }

@@ -36,6 +36,16 @@ report_checks -path_delay min -format full_clock_expanded -scenes ff
 # ASAP7 has no antenna rules, so this finds nothing and no diode is placed
 check_antennas
 
+# Taps and groups on the routed estimates
+# The clock stage balances on placement estimates, with the delay buffers of a group at one
+# point until they are legalized. In run top-14 the east group read 679.8 ps at SS when it
+# was balanced, the top's registers 714.3 ps at the end of the clock stage and 744.5 ps at
+# global route, with the partition pins unchanged. That took the setup margin of the paths
+# into antenna 0 and the hold margin of those out of antenna 5, so the means are read again
+# here and the taps and groups brought back to one latency.
+source flow/rbb_top/balance.tcl
+set routed_means [spine_means]
+
 # Slew and timing on the routed estimates, rerouting only the nets that moved
 # Slew is repaired to 84 ps, because detailed routing loads long nets beyond this estimate
 # (run rx-5: up to 40% on the partition's repeater nets).
@@ -44,6 +54,8 @@ check_antennas
 # The incremental route starts first, so that it knows the nets of the new buffers.
 estimate_parasitics -placement
 global_route -start_incremental
+balance_spine $routed_means
+detailed_placement
 repair_design -slew_margin 30
 detailed_placement
 reroute_crossings global_route

@@ -9,6 +9,50 @@ source flow/rbb_top/channels.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# Long nets of the trees
+# The tree builder drove the notch group's ADC leaf buffers along two edges of the notch
+# from one BUFx12, over about 85 by 76 um, and their inputs read up to 137 ps of slew at
+# every corner at sign-off (run top-14). Loads more than 80 um from the driver of a tree
+# net move to a repeater of the driver's size beside the nearest of them.
+source flow/rbb_top/balance.tcl
+set block [ord::get_db_block]
+set long_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver $term
+    }
+  }
+  if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set far {}
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    lassign [$term getAvgXY] found x y
+    set distance [ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+    if {$distance > 80.0} {
+      lappend far [list $distance [string map {\\ {}} [[$term getInst] getName]]/[[$term getMTerm] getName] $x $y]
+    }
+  }
+  if {[llength $far]} {
+    lappend long_nets [list [$net getName] [[[$driver getInst] getMaster] getName] [lsort -real -index 0 $far]]
+  }
+}
+foreach item $long_nets {
+  lassign $item net cell far
+  lassign [lindex $far 0] distance pin x y
+  set at [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  set repeater [get_full_name [insert_buffer -buffer_cell $cell -net [get_nets $net] \
+    -load_pins [get_pins [lmap load $far {lindex $load 1}]] -location $at -buffer_name clkrep -net_name clkrep_net]]
+  mark_clock_net $repeater
+  puts [format "clock: %s, %d loads from %.0f um on, onto %s at (%.1f, %.1f) um" \
+    $net [llength $far] $distance $repeater {*}$at]
+}
+detailed_placement
+estimate_parasitics -placement
+
 # Slew and capacitance on the data nets that the tree and its buffers moved
 # Repaired to 20 ps inside the limit here, on placement estimates, so that the repair against
 # the global route (run top-7: over 30 minutes, each net rerouted as it changed) has less left.
