@@ -279,6 +279,30 @@ level.
      - 63,826 and 25 new or resized
      -
      - `rx-12 <rx-12.rst>`_
+   * - rx-13
+     - rbb_rx
+     - 418ad6b
+     - from rx-11's clock tree, slew repaired last in the global route stage; stopped in the first detailed route pass
+     - -16.06 at global route after repair
+     - -327.4 at global route
+     - +9.29 (FF, global route)
+     - 0
+     -
+     - 63,943 (14,561 buffers)
+     - 8,972 cells and taps, 53.03%
+     - `rx-13 <rx-13.rst>`_
+   * - rx-14
+     - rbb_rx
+     - 418ad6b
+     - from rx-11's clock tree, slew repaired again after hold and setup without buffer removal; detailed route (0 violations, 36 min), GDS, SPEF, complete sign-off run: SIGNOFF PASS
+     - -0.81 at global route after repair; sign-off: +9.18 at SS (routed, extracted)
+     - 0.0 at sign-off
+     - +5.14 (FF, sign-off)
+     - 0
+     - 0 (router); DRC deck passes on 45 of 221 windows
+     - 63,941 (14,559 buffers)
+     - 8,971 cells and taps, 53.02%
+     - `rx-14 <rx-14.rst>`_
    * - top-9
      - rbb_top
      - e9b23b7
