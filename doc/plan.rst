@@ -805,6 +805,18 @@ budgets count from the mean arrival at the top's registers, and each port
 register more than 15 ps from the mean at SS is then moved to the leaf net
 within 50 um, under the same root, whose registers arrive nearest the mean.
 
+The balance is struck with every delay buffer of a group at one point, and
+legalization spreads a chain of 30 over several microns. In run top-14 the
+east group read 679.8 ps when it was balanced and 734.6 ps on global-route
+estimates, with the partition taps almost unchanged. The global route stage
+therefore reads every tap and group again on its own estimates, takes delay
+buffers out of register groups that come after the latest partition and
+adds them where a tap or group is early (top-15: registers 710.5 ps at SS,
+partitions within 6 ps). A tree net of the tool whose loads lie more than
+80 um from its driver gives those loads a repeater of its own after the
+tree is built, which brought the notch group's ADC leaf buffers below the
+slew limit in top-15.
+
 .. list-table:: Top clock tree after the build (run top-9, placement estimates)
    :header-rows: 1
 
@@ -1343,17 +1355,20 @@ activity for it.
 Timing status
 =============
 
-The routed partition (run rx-11, with the shared lane gates) meets setup
-at SS (+11.0 ps) and hold at FF (+4.7 ps) with extracted parasitics. After
-detailed routing, 21 pins exceed the 120 ps transition limit at SS (worst
-126 ps), 20 of them on one BUFx2 net of 19 loads. Run rx-7 on the earlier
-RTL had missed hold by 1.9 ps and slew on 75 pins.
+The routed partition (run rx-14) meets setup at SS (+9.2 ps) and hold at
+FF (+5.1 ps) with extracted parasitics, and no pin exceeds the 120 ps
+transition limit (worst 96.8 ps). In run rx-11, 21 pins had exceeded it,
+because the setup repair at global route took buffers out after the slew
+repair. The global route stage now repairs setup without taking buffers
+out and repairs slew again after hold.
 
-The routed top of run top-14 misses setup at SS by 37.5 ps on antenna 0's
-configuration inputs and hold by 3.7 ps at SS and 5.2 ps at FF. Its tree
-was balanced at SS on placement estimates to the partitions' 677.3 ps, and
-its registers average 744.5 ps at global route, so every path from the top
-into a partition loses that difference.
+The routed top of run top-15 misses setup at SS by 18.5 ps inside the
+engine and hold at FF by 8.1 ps on scan inputs among the ADC repeat
+registers. Its tree was balanced at SS on placement estimates in the clock
+stage, and again on global-route estimates, where top-14's registers had
+averaged 35 ps after the partitions (delay buffers of one group are placed
+at one point and spread out when legalized). The paths into antenna 0,
+which top-14 missed by 37.5 ps, now meet setup.
 
 At the top, the worst paths after the clock tree start at input ports
 (run top-8, -44.4 ps at SS; run top-9, -28.9 ps). The input budgets count

@@ -375,3 +375,15 @@ level.
      - 35,520 (10,672 buffers)
      - 5,645 cells and taps
      - `top-14 <top-14.rst>`_
+   * - top-15
+     - rbb_top
+     - 418ad6b
+     - from top-14's clock tree on rx-11's files; notch tree net split after the tree; taps and groups rebalanced on global-route estimates; detailed route (0 violations, 52 min), final database, GDS, SPEF, sign-off checks without DRC
+     - 0.00 at global route after repair; sign-off: -18.5 at SS (routed, extracted)
+     - -127.3 at sign-off
+     - -8.1 (FF, sign-off); met at SS
+     - 0
+     - 0 (router)
+     - 35,419 (10,571 buffers)
+     - 5,618 cells and taps
+     - `top-15 <top-15.rst>`_
