@@ -812,10 +812,11 @@ estimates, with the partition taps almost unchanged. The global route stage
 therefore reads every tap and group again on its own estimates, takes delay
 buffers out of register groups that come after the latest partition and
 adds them where a tap or group is early (top-15: registers 710.5 ps at SS,
-partitions within 6 ps). A tree net of the tool whose loads lie more than
-80 um from its driver gives those loads a repeater of its own after the
-tree is built, which brought the notch group's ADC leaf buffers below the
-slew limit in top-15.
+partitions within 6 ps). A tree or spine net whose loads lie more than
+80 um from its driver gives those loads a repeater of their own after the
+tree is built, one for each side of the driver, halfway to the farthest
+load. That brought the notch group's ADC leaf buffers (top-15) and the far
+end of the last ``core_clk`` spine segment (top-16) below the slew limit.
 
 .. list-table:: Top clock tree after the build (run top-9, placement estimates)
    :header-rows: 1
@@ -1362,9 +1363,9 @@ because the setup repair at global route took buffers out after the slew
 repair. The global route stage now repairs setup without taking buffers
 out and repairs slew again after hold.
 
-The routed top of run top-15 misses setup at SS by 18.5 ps inside the
-engine and hold at FF by 8.1 ps on scan inputs among the ADC repeat
-registers. Its tree was balanced at SS on placement estimates in the clock
+The routed top of run top-16 misses setup at SS by 4.4 ps inside the
+engine and hold at FF by 8.8 ps between two groups of ADC registers, whose
+clocks are balanced at SS and 67 ps apart at FF. Its tree was balanced at SS on placement estimates in the clock
 stage, and again on global-route estimates, where top-14's registers had
 averaged 35 ps after the partitions (delay buffers of one group are placed
 at one point and spread out when legalized). The paths into antenna 0,

@@ -387,3 +387,15 @@ level.
      - 35,419 (10,571 buffers)
      - 5,618 cells and taps
      - `top-15 <top-15.rst>`_
+   * - top-16
+     - rbb_top
+     - 418ad6b
+     - as top-15, with long tree and spine nets split after the tree, setup repaired to 15 ps and hold repaired again on global-route estimates; detailed route (0 violations, 35 min), final database, GDS, SPEF, sign-off checks without DRC
+     - 0.00 at global route after repair; sign-off: -4.4 at SS (routed, extracted)
+     - -8.8 at sign-off
+     - -8.8 (FF, sign-off); met at SS
+     - 0
+     - 0 (router)
+     - 35,741 (10,893 buffers)
+     - 5,642 cells and taps
+     - `top-16 <top-16.rst>`_

@@ -64,8 +64,10 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/congest
 
 # Hold is repaired on placement estimates: on the global-route estimates 2,411 endpoints had
 # not been repaired after an hour (run top-8), each buffer rerouting its nets
+# Setup is repaired to 15 ps: top-15 met setup on these estimates and missed it by 18.5 ps
+# at sign-off, on a path inside the engine
 estimate_parasitics -global_routing
-repair_timing -setup -skip_last_gasp -skip_buffer_removal -max_passes 5
+repair_timing -setup -setup_margin 15 -skip_last_gasp -skip_buffer_removal -max_passes 5
 estimate_parasitics -placement
 global_route -start_incremental
 repair_timing -hold -hold_margin 10
@@ -73,6 +75,15 @@ detailed_placement
 reroute_crossings global_route_timing
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_timing.rpt
+
+# Hold once more on the routed estimates, where top-15 read +2.0 ps at FF after the repair
+# above and -8.1 ps at sign-off (scan inputs among the ADC repeat registers). Few endpoints
+# are left under the margin by now, so the rerouting that made this slow in top-8 is small.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_hold.rpt
 check_placement -verbose
 
 save_stage global_route

@@ -9,11 +9,14 @@ source flow/rbb_top/channels.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# Long nets of the trees
+# Long nets of the trees and the spine
 # The tree builder drove the notch group's ADC leaf buffers along two edges of the notch
 # from one BUFx12, over about 85 by 76 um, and their inputs read up to 137 ps of slew at
-# every corner at sign-off (run top-14). Loads more than 80 um from the driver of a tree
-# net move to a repeater of the driver's size beside the nearest of them.
+# every corner at sign-off (run top-14). The last segment of the core_clk spine runs about
+# 169 um past its final stop, and its far loads read 148.9 ps (run top-15). Loads more than
+# 80 um from the driver of a tree or spine net move to a repeater of the driver's size,
+# one for each side of the driver that they lie on, placed on free ground halfway to the
+# farthest of them. The spine's own repeaters stay where they are.
 source flow/rbb_top/balance.tcl
 set block [ord::get_db_block]
 set long_nets {}
@@ -25,25 +28,33 @@ foreach net [$block getNets] {
       set driver $term
     }
   }
-  if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+  if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]] &&
+      ![string match clkspine_* [[$driver getInst] getName]]} continue
   lassign [$driver getAvgXY] found driver_x driver_y
-  set far {}
+  set sides {}
   foreach term [$net getITerms] {
-    if {![$term isInputSignal]} continue
+    if {![$term isInputSignal] || [string match clkspine_* [[$term getInst] getName]]} continue
     lassign [$term getAvgXY] found x y
     set distance [ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
-    if {$distance > 80.0} {
-      lappend far [list $distance [string map {\\ {}} [[$term getInst] getName]]/[[$term getMTerm] getName] $x $y]
+    if {$distance <= 80.0} continue
+    if {abs($x - $driver_x) >= abs($y - $driver_y)} {
+      set side [expr {$x < $driver_x ? "west" : "east"}]
+    } else {
+      set side [expr {$y < $driver_y ? "south" : "north"}]
     }
+    dict lappend sides $side [list $distance [string map {\\ {}} [[$term getInst] getName]]/[[$term getMTerm] getName] $x $y]
   }
-  if {[llength $far]} {
-    lappend long_nets [list [$net getName] [[[$driver getInst] getMaster] getName] [lsort -real -index 0 $far]]
+  dict for {side far} $sides {
+    lappend long_nets [list [$net getName] [[[$driver getInst] getMaster] getName] \
+      [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]] [lsort -real -index 0 $far]]
   }
 }
 foreach item $long_nets {
-  lassign $item net cell far
-  lassign [lindex $far 0] distance pin x y
-  set at [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  lassign $item net cell driver_at far
+  lassign [lindex $far 0] distance
+  lassign [lindex $far end] farthest pin x y
+  set at [free_point [list [expr {([lindex $driver_at 0] + [ord::dbu_to_microns $x]) / 2}] \
+    [expr {([lindex $driver_at 1] + [ord::dbu_to_microns $y]) / 2}]]]
   set repeater [get_full_name [insert_buffer -buffer_cell $cell -net [get_nets $net] \
     -load_pins [get_pins [lmap load $far {lindex $load 1}]] -location $at -buffer_name clkrep -net_name clkrep_net]]
   mark_clock_net $repeater
