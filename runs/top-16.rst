@@ -3,7 +3,7 @@ top-16: long clock nets split, setup and hold margins at global route
 =====================================================================
 
 ``rbb_top`` from top-14's clock tree database with rx-11's files, as top-15,
-with the post-CTS and global route stages of this record's commit, on 6
+with the post-CTS and global route stages of commit e31ea73, on 6
 threads (detailed route, final and SPEF on 8). Three changes, each from a
 miss of top-15's sign-off checks:
 

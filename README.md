@@ -41,7 +41,7 @@ stages of commit 165fd24 (unchanged since) to GDS and views, on the RTL of
 418ad6b; its sign-off run used the configuration of commit aa853f2 with
 the pending list of 106f404. top-15 ran the post-CTS and global route
 stages of aada840 on top-14's clock tree database, with rx-11's files, and
-top-16 those of the commit that adds its record; their sign-off checks and
+top-16 those of e31ea73; their sign-off checks and
 own checks used the configuration and scripts of 106f404. rx-11 ran the stage scripts of commit 155a049 on the RTL of
 418ad6b, and top-14 those of commit dd59fdd on the same RTL with rx-11's
 files. The records are in [runs/](runs/), and `runs/signoff.csv` holds the
