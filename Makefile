@@ -50,14 +50,22 @@ coverage-%:
 
 coverage: coverage-rbb_rx coverage-rbb_top
 
-# Everything that CI runs on a landing, in four lanes side by side. The mutant
-# check of each level works through its draw one mutant at a time, so each gets
-# a lane of its own; the other simulations share one and the flow has eight threads.
+# Everything that CI runs on a landing, in four lanes side by side. The top's mutant
+# check is the longest lane: with 3 jobs it took 1,386 s among CI's lanes (commit
+# 106f404), with 6 jobs 803 s beside an eight-thread flow run, so it has six. The flow
+# has eight threads.
+.PHONY: check-mutants-top check-mutants-rx
 check:
-	$(MAKE) -j4 --output-sync=line SIGNOFF_JOBS=3 mutants-rbb_top mutants-rbb_rx check-sim check-flow
+	$(MAKE) -j4 --output-sync=line check-mutants-top check-mutants-rx check-sim check-flow
+
+check-mutants-top:
+	$(MAKE) SIGNOFF_JOBS=6 mutants-rbb_top
+
+check-mutants-rx:
+	$(MAKE) SIGNOFF_JOBS=3 mutants-rbb_rx
 
 check-sim:
-	$(MAKE) selftest xcheck bench coverage
+	$(MAKE) SIGNOFF_JOBS=3 selftest xcheck bench coverage
 
 check-flow:
 	$(MAKE) rx-place rx-check early-rbb_rx ci-rx-views

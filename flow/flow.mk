@@ -92,9 +92,9 @@ $(RX_BUILD)/route.odb: $(RX_BUILD)/global_route.odb $(call content,rbb_rx_route_
 # rbb_rx: slew and hold repair against the routed wires, extracted in a session of its own
 rx-route-eco: $(RX_BUILD)/route_eco.odb
 
-$(RX_BUILD)/route_eco_in.spef: $(RX_BUILD)/route.odb $(call content,rbb_rx_route_eco_in_spef,$(RBB_ROOT)/flow/rbb_rx/route_eco_extract.tcl)
+$(RX_BUILD)/route_eco_in.spef: $(RX_BUILD)/route.odb $(call content,rbb_rx_route_eco_in_spef,$(RBB_ROOT)/flow/rbb_rx/route_eco_extract.tcl $(RBB_ROOT)/flow/common/eco.tcl)
 	$(call run_stage,rbb_rx,route_eco_extract)
-$(RX_BUILD)/route_eco.odb: $(RX_BUILD)/route_eco_in.spef $(call content,rbb_rx_route_eco_odb,$(RBB_ROOT)/flow/rbb_rx/route_eco.tcl)
+$(RX_BUILD)/route_eco.odb: $(RX_BUILD)/route_eco_in.spef $(call content,rbb_rx_route_eco_odb,$(RBB_ROOT)/flow/rbb_rx/route_eco.tcl $(RBB_ROOT)/flow/common/eco.tcl)
 	$(call run_stage,rbb_rx,route_eco)
 
 # rbb_rx: fill, final database, DEF and netlist
@@ -237,21 +237,23 @@ $(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/post_cts.odb $(call content,rbb_top_
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/global_route.odb $(call content,rbb_top_route_odb,$(RBB_ROOT)/flow/rbb_top/route.tcl)
 	$(call run_stage,rbb_top,route)
 
-# rbb_top: slew and hold repair against the routed wires, extracted in a session of their own
-# Not yet in the chain to the final database: run top-8 went to sign-off without it.
+# rbb_top: setup, slew and hold repair against the routed wires, extracted in a session of their own
 .PHONY: top-route-eco
 top-route-eco: $(TOP_BUILD)/route_eco.odb
 
-$(TOP_BUILD)/route.spef: export RBB_SPEF_STAGE := route
-$(TOP_BUILD)/route.spef: $(TOP_BUILD)/route.odb $(call content,rbb_top_route_spef,$(RBB_ROOT)/flow/rbb_top/spef.tcl)
-	$(call run_stage,rbb_top,spef)
-$(TOP_BUILD)/route_eco.odb: $(TOP_BUILD)/route.spef $(call content,rbb_top_route_eco_odb,$(RBB_ROOT)/flow/rbb_top/route_eco.tcl)
+$(TOP_BUILD)/route_eco_in.spef: $(TOP_BUILD)/route.odb $(call content,rbb_top_route_eco_in_spef,$(RBB_ROOT)/flow/rbb_top/route_eco_extract.tcl $(RBB_ROOT)/flow/common/eco.tcl)
+	$(call run_stage,rbb_top,route_eco_extract)
+$(TOP_BUILD)/route_eco.odb: $(TOP_BUILD)/route_eco_in.spef $(call content,rbb_top_route_eco_odb,$(RBB_ROOT)/flow/rbb_top/route_eco.tcl $(RBB_ROOT)/flow/common/eco.tcl)
 	$(call run_stage,rbb_top,route_eco)
 
 # rbb_top: fill, final database, DEF and netlist
 top-final: $(TOP_BUILD)/final.odb
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.odb $(call content,rbb_top_final_odb,$(RBB_ROOT)/flow/rbb_top/final.tcl)
+# The routed database that the final stage takes: route_eco, the repair on the extracted
+# wires, or route (TOP_ROUTED=route) for the detailed route alone
+TOP_ROUTED ?= route_eco
+$(TOP_BUILD)/final.odb: export RBB_ROUTED_STAGE := $(TOP_ROUTED)
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/$(TOP_ROUTED).odb $(call content,rbb_top_final_odb,$(RBB_ROOT)/flow/rbb_top/final.tcl)
 	$(call run_stage,rbb_top,final)
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb
 

@@ -4,15 +4,17 @@ patience = 4
 
 # A stage other than final (-D stage=place) serves the logic checks while the top is routed.
 # The partition's files come from its build folder; another folder (-D partition=...) holds
-# a copy of an earlier partition run that a top was built on.
+# a copy of an earlier partition run that a top was built on, and -D top=... a copy of an
+# earlier top run.
 [vars]
 stage = "final"
 partition = "build/rbb_rx"
+top = "build/rbb_top"
 
 [files]
-synth = "build/rbb_top/synth.v"
-odb = "build/rbb_top/$stage.odb"
-gds = "build/rbb_top/final.gds"
+synth = "$top/synth.v"
+odb = "$top/$stage.odb"
+gds = "$top/final.gds"
 
 [[mode]]
 name = "func"

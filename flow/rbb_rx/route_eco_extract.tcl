@@ -8,18 +8,11 @@
 set rbb_level rbb_rx
 set ::clock_tree_built 1
 source flow/common/setup.tcl
+source flow/common/eco.tcl
 open_stage route
 
-# Instances named as a net
-# The tile buffers of the largest nets share their names with their output nets, so a SPEF
-# node of such a net reads as a pin of the buffer. Those instances take a suffix here and in
-# route_eco, as in the final stage.
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  if {[$block findNet [$inst getName]] ne "NULL"} {
-    $inst rename "[$inst getName]_buffer"
-  }
-}
+# Instances named as a net take a suffix, as in route_eco and the final stage
+eco_rename_net_named_instances
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

@@ -1,55 +1,94 @@
-# rbb_top slew and hold repair on the routed database, against extracted parasitics
+# rbb_top repair on the routed database, against its extracted wires
 #
-# Detours in detailed routing load some long nets beyond what global routing
-# estimated, so their slews pass the 120 ps limit once extracted. The repair
-# runs on the extracted wires, and only the nets that it touched are routed again.
+# The clock groups are balanced at SS, and the wires and repeaters of the spine lose less
+# delay from SS to FF than the groups' own trees: in run top-16 the channel group of adc_clk
+# took its clock 67 ps after the notch group at FF, and 9 paths between them missed hold by
+# up to 8.8 ps once extracted, though global route had read +10.1 ps on its estimates. Setup
+# missed by 4.4 ps at SS on three endpoints inside the engine. This stage reads the routed
+# wires (route_eco_extract.tcl), swaps the cells of setup paths short of 5 ps at SS to SLVT
+# and those of hold paths short of 5 ps to RVT. Only where a miss is left after that does it
+# resize drivers for slew and put a buffer in front of hold endpoints, let the new and
+# resized cells move and route again the nets whose pins changed.
 set rbb_level rbb_top
 set ::clock_tree_built 1
 source flow/common/setup.tcl
 source flow/common/reports.tcl
+source flow/common/eco.tcl
 open_stage route
+eco_rename_net_named_instances
+set block [ord::get_db_block]
+file mkdir $build_dir/reports
 
 foreach corner $rbb_corners {
-  read_spef -corner $corner $build_dir/route.spef
+  read_spef -corner $corner $build_dir/route_eco_in.spef
 }
+puts "eco: before repair, on the extracted wires"
 report_check_types -max_slew -max_capacitance -violators
 report_slacks $rbb_corners
 
-# Each net's pins and their places, to find the nets that the repair changes
-proc net_pins {} {
-  set pins {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set terms {}
-    foreach term [$net getITerms] {
-      lappend terms [[$term getInst] getName]/[[$term getMTerm] getName]@[[$term getInst] getLocation]
-    }
-    dict set pins [$net getName] [lsort $terms]
-  }
-  return $pins
-}
-set before [net_pins]
+set masters [eco_masters]
+set before [eco_net_pins]
 
-# Margin on the limit, since the rerouted nets are extracted again at sign-off
-# Hold is repaired against the routed clock tree: on global-route estimates its long wires
-# made hold at FF 110 ps worse than the placement estimates that the earlier repairs saw
-# (run top-8).
-global_route -start_incremental
-repair_design -slew_margin 20
-repair_timing -hold -hold_margin 10
-detailed_placement
-set changed 0
-dict for {name terms} [net_pins] {
-  if {[dict exists $before $name] && [dict get $before $name] eq $terms} continue
-  set wire [[[ord::get_db_block] findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr changed
+# Threshold swaps first, to 5 ps of setup and hold: they move neither a pin nor a wire, so
+# the extracted parasitics still hold after them and the slacks read here are sign-off's
+# (top-16: -4.38 ps of setup and -8.83 ps of hold here and in its sign-off run)
+eco_repair_setup 5 ss 3
+eco_repair_hold_swap 5 ss 30
+report_slacks $rbb_corners
+set short {}
+foreach path [find_timing_paths -path_delay min -slack_max 2 -group_path_count 1000 -endpoint_path_count 1] {
+  lappend short [get_full_name [$path pin]]
 }
-puts "eco: $changed nets changed and routed again"
-global_route -end_incremental
-detailed_route -output_drc $build_dir/reports/route_eco_drc.rpt -verbose 1
-check_placement -verbose
+set over [eco_pins_over 120]
+
+# Buffers and resized drivers only where the swaps leave hold under 2 ps or a pin over the
+# slew limit. They cost a detailed route of the freed nets: on top-16's database, with 53
+# new or resized cells, it took 56 minutes on 4 threads and left 1,292 violations among
+# the ADC registers of the channel, unchanged over its last 60 passes, so the stage stops.
+if {[llength $short] || [llength $over]} {
+  puts "eco: [llength $short] hold endpoints and [llength $over] slew pins left after the swaps"
+  set locked [eco_lock_placed]
+  global_route -start_incremental
+  # Slew to 96 ps, 20% inside the limit, since the rerouted nets are extracted again
+  eco_repair_slew 96 BUFx4_ASAP7_75t_R
+  report_check_types -max_slew -violators
+  # A hold buffer needs about 20 ps of setup slack at SS where it goes
+  eco_repair_hold 5 BUFx2_ASAP7_75t_R ss 25
+  report_slacks $rbb_corners
+
+  set moved [eco_place_changed $masters]
+  puts "eco: [llength $moved] new or resized cells, [llength $locked] cells locked"
+  set changed [eco_free_changed $before]
+  puts "eco: [llength $changed] nets changed and routed again"
+  global_route -end_incremental
+  eco_free_neighbours $moved
+  eco_detailed_route $build_dir/reports/route_eco_drc.rpt $build_dir/logs/route_eco.log
+  eco_unlock $locked
+
+  # The router ends its passes with violations left, so the stage reads its report, and a
+  # database with any is kept apart for reading and never taken for the final stage
+  set left [eco_violations $build_dir/reports/route_eco_drc.rpt]
+  if {$left > 0} {
+    write_db $build_dir/route_eco_failed.odb
+    error "eco: detailed route left $left violations (database in route_eco_failed.odb)"
+  }
+} else {
+  set changed [eco_free_changed $before]
+  if {[llength $changed]} {
+    error "eco: [llength $changed] nets changed by threshold swaps alone"
+  }
+  puts "eco: threshold swaps alone, no net changed and no routing needed"
+}
 
 save_stage route_eco
+
+# Slew and slack on the wires extracted again
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/route_eco_out.spef
+foreach corner $rbb_corners {
+  read_spef -corner $corner $build_dir/route_eco_out.spef
+}
+puts "eco: after repair, on the extracted wires"
+report_check_types -max_slew -max_capacitance -violators
+report_slacks $rbb_corners
