@@ -1323,12 +1323,16 @@ the channel on M4 or M6. The chip feeds the block from its bump array,
 modeled as bumps on M9 at a 50 um pitch for each rail.
 
 M7 carries the top's vertical signals over the partitions, and it also feeds
-every partition pin. Its straps are 1.088 um wide in pairs every 5.4 um, which
-takes 40% of the layer. With 0.544 um straps every 10.8 um, as far as run
+every partition pin. Its straps are 0.544 um wide, a VDD and VSS pair every
+2.7 um, which takes 40% of the layer. With 0.544 um straps every 10.8 um, as far as run
 top-10, ``scripts/ir_split.tcl`` on top-9's database at default activity
 (914 mW at SS) read 5.27% on VDD and 5.1 to 6.7% at the partition pins, the
 partition's own 1.38% included. Pairs of 0.544 um every 5.4 um read 3.47%,
-and the present straps 3.16% and 2.8 to 4.5%. M8 and M9 carry no signals, and their
+and pairs of 1.088 um every 5.4 um (runs top-11 to top-17) 3.16% and 2.8 to
+4.5%. The kit's deck allows M7 no wider than 0.64 um (M7.W.2, 273 markers
+on those straps in top-17's sign-off run) and no width of an even number
+of 32 nm tracks (M7.W.3), so from run top-18 each 1.088 um strap is two
+0.544 um straps, the same metal in a pair every 2.7 um. M8 and M9 carry no signals, and their
 straps are 1.6 um wide in pairs every 5.2 um, nearly a third of each layer for
 each rail. With pairs every 25 um the top dropped 17.6% from one M9 point a
 bump (run top-5). ``scripts/bump_sources.tcl`` writes the feed points of the
@@ -1392,12 +1396,27 @@ Slew is repaired with a margin, because detailed routing loads long nets
 beyond their estimate: to 96 ps after the tree and to 84 ps at global route
 (20% and 30% inside the limit), at both levels.
 Hold is repaired to 10 ps at SS and FF. A repair stage on the routed
-database (``route_eco`` of each level) reads the extracted wires, repairs
-slew and hold there and routes the changed nets again. It is not in the
-chain to the final databases. On rx-7 (run rx-8) it changed 74 nets, but
-its detailed route reworked the whole die for 92 minutes and stopped with
-``DRT-1231`` on a flop of no changed net, so a routed repair at this size
-costs as much as a detailed route.
+database (``route_eco`` of each level) reads the extracted wires, written
+in a session of its own. The partition's stage repairs slew and hold there
+with new and resized cells and routes the changed nets again; it is not in
+the partition's chain to the final database. On rx-7 (run rx-8) it changed
+74 nets, but its detailed route reworked the whole die for 92 minutes and
+stopped with ``DRT-1231`` on a flop of no changed net, so a routed repair
+at this size costs as much as a detailed route.
+
+The top's stage is in the chain to its final database and starts with
+threshold swaps, which move neither a pin nor a wire (the flavours of a
+cell differ only in their implant layers): the cells of setup paths short
+of 5 ps at SS go to SLVT, and those of hold paths short of 5 ps go to RVT,
+one at a time from the endpoint back, as long as the worst setup path
+through the cell keeps 30 ps at SS. The extracted wires still hold after
+the swaps, so the slacks that the stage reads are sign-off's. Buffers and
+resized drivers, which need a detailed route, come only where hold under
+2 ps or a slew pin over the limit is left. The clock groups are balanced at
+SS, and at FF the channel group of ``adc_clk`` reaches its registers up to
+67 ps after the notch group (run top-16), because the spine's wires and
+repeaters lose less delay from SS to FF than the groups' trees: the hold
+paths between the two groups are what the swaps mend.
 
 The table below keeps the placement figures of the first runs, at
 SS with 5% OCV, the specification's uncertainty and ideal clocks, with hold

@@ -399,3 +399,15 @@ level.
      - 35,741 (10,893 buffers)
      - 5,642 cells and taps
      - `top-16 <top-16.rst>`_
+   * - top-17
+     - rbb_top
+     - 418ad6b
+     - from synthesis by ``make`` on rx-14's files, with the routed repair by threshold swaps in the chain; detailed route (0 violations, 41 min), repair (hold -7.37 to +3.57 ps at FF, 21 cells to RVT, no net changed), final database, GDS, SPEF, complete sign-off run (SIGNOFF FAIL: DRC M7.W.2 on the 1.088 um M7 straps, 273 markers; two stale pending rows)
+     - -9.4 at global route after repair; sign-off: +11.1 at SS (routed, extracted)
+     - 0 at sign-off
+     - +3.6 (FF, sign-off); +24.8 at SS
+     - 0
+     - 0 (router); 273 (deck, M7.W.2)
+     - 35,738 (10,890 buffers)
+     - 5,200 cells (sign-off)
+     - `top-17 <top-17.rst>`_

@@ -18,8 +18,11 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # M7 feeds every partition pin, so its straps take 40% of the layer and leave the rest to the
 # top's vertical signals over the partitions. With 0.544 um straps every 10.8 um the drop at
 # the partition pins read 5.1 to 6.7% of the supply (scripts/ir_split.tcl on top-9's grid at
-# default activity, the partition's own 1.38% included), with these 2.8 to 4.5%.
-add_pdn_stripe -grid core -layer M7 -width 1.088 -spacing 0.5 -pitch 5.4 -offset 2.0
+# default activity, the partition's own 1.38% included), and with 1.088 um straps every 5.4 um
+# 2.8 to 4.5%. The deck allows M7 no wider than 0.64 um (M7.W.2: 273 markers on those straps
+# in run top-17) and no width of an even number of 32 nm tracks (M7.W.3), so each rail now has
+# two 0.544 um straps every 5.4 um: the same metal, in a pair every 2.7 um.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 2.0
 # M8 and M9 carry no signals, so they are nearly a third metal for each rail. With straps
 # 25 um apart the top dropped 17.6% from one M9 point a bump (run top-5).
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 2.0

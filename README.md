@@ -10,69 +10,61 @@ at 1.1232 GHz as two levels: eight placements of the hardened receive partition
 
 ![rbb_rx routed, run rx-14: the logic above the row of eight SRAMs along the south edge, pins on the north edge](doc/images/rbb_rx_final.png)
 
-**`rbb_rx` is signed off; `rbb_top` is not.** The partition (run rx-14)
+**`rbb_rx` is signed off; `rbb_top` is not yet.** The partition (run rx-14)
 passes a complete `signoff` run: SIGNOFF PASS, with setup +9.2 ps at SS,
-hold +5.1 ps at FF and no pin over 120 ps of slew (worst 96.8 ps). rx-11's
-21 slew pins came from the global route stage itself, whose setup repair
-took buffers out after the slew repair. That stage now repairs setup
-without taking buffers out and repairs slew once more after hold (commit
-aada840).
+hold +5.1 ps at FF and no pin over 120 ps of slew (worst 96.8 ps).
 
-The top was rebuilt twice from top-14's clock tree on rx-11's files. In
-top-15 its clock groups were balanced again on global-route estimates
-(commit aada840): at global route the top's registers had stood about
-35 ps after the partitions, which had cost top-14 its setup into antenna 0.
-top-16 also splits long clock nets after the tree and repairs setup and
-hold with margins on the global-route estimates. In top-16's sign-off
-checks, run in parts without DRC, the misses are setup -4.4 ps at SS on 3
-endpoints inside the top's engine (top-14: -37.5 ps on 31 endpoints into
-antenna 0) and hold -8.8 ps at FF on 9 paths between two ADC register
-groups. Every other check run passes, `electrical`, `clocks` and `ir`
-included. The top has not yet been rebuilt on rx-14's files, so its
-`levels` check still reads rx-11's verdict.
-
-The testbenches now catch three more of the partition's mutants and two
-more by the top-level testbench alone, and every surviving mutant has a
-written reason in the verification document (`doc/verification.rst`).
+The top was built again from synthesis on rx-14's files (run top-17, commit
+2ff0e37), every stage by `make`. A new stage after detailed routing,
+`route_eco`, reads the extracted wires and swaps cells between threshold
+flavours, which moves no pin or wire: on top-17 it took hold at FF from
+-7.37 ps to +3.57 ps with 21 cells to RVT, and setup at SS needed none
+(+11.1 ps). In top-17's complete `signoff` run every check passes but DRC,
+apart from two pending rows for misses that top-17 no longer has (setup and
+hold, and `levels`, which now finds rx-14's passing run): the deck finds the
+top's M7 supply straps, 1.088 um wide since run top-11, over its maximum M7
+width of 0.64 um (273 markers), and nothing else. Flat timing of both
+levels now meets setup and hold at every corner in both modes. The straps
+are now split in two 0.544 um straps (same metal), and run top-18 rebuilds
+the top from its power grid with them; its figures are not in this commit.
 
 Figures come from the runs named beside them. rx-14 ran the global route
 stage of commit aada840 on rx-11's clock tree database, and then the
 stages of commit 165fd24 (unchanged since) to GDS and views, on the RTL of
 418ad6b; its sign-off run used the configuration of commit aa853f2 with
-the pending list of 106f404. top-15 ran the post-CTS and global route
-stages of aada840 on top-14's clock tree database, with rx-11's files, and
-top-16 those of e31ea73; their sign-off checks and
-own checks used the configuration and scripts of 106f404. rx-11 ran the stage scripts of commit 155a049 on the RTL of
-418ad6b, and top-14 those of commit dd59fdd on the same RTL with rx-11's
-files. The records are in [runs/](runs/), and `runs/signoff.csv` holds the
-figures of the last complete sign-off run of each level (rx-14, top-8).
+the pending list of 106f404. top-17 ran the stage scripts of commit 2ff0e37
+(whose `route_eco.tcl` differs from the one run only in a comment) on the
+same RTL with rx-14's files, and its sign-off run and own checks used
+the configuration and scripts of 2ff0e37 (the pending list as of b2046cb).
+The records are in [runs/](runs/), and `runs/signoff.csv` holds the
+figures of the last complete sign-off run of each level (rx-14, top-17).
 
 ## Targets against measured results
 
 | target (requirements) | required | measured | source |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.1232 GHz (0.8903 ns), 5% OCV, 25 ps uncertainty | `rbb_rx` routed and extracted: worst +9.2 ps (rx-14; rx-11: +11.0 ps). `rbb_top`: -4.4 ps at SS in the sign-off checks of top-16, inside the engine (`u_config.decode_state` into `u_engine.boundary_start`, 3 endpoints; top-15: -18.5 ps on 11; top-14: -37.5 ps on 31 endpoints into antenna 0); flat, see below | rx-14 sign-off; top-16 sign-off checks |
-| hold at SS and FF | 8 ps uncertainty | `rbb_rx`: met, +5.1 ps at FF (rx-14). `rbb_top`: top-16 meets hold at SS (top-14: -3.7 ps) and misses it by 8.8 ps at FF on 9 paths from the notch group's ADC pin registers into the channel group's repeat registers, whose clocks are balanced at SS and 67 ps apart at FF (top-15: -8.1 ps on 12 scan inputs) | rx-14 sign-off; top-16 sign-off checks |
-| flat timing of the hierarchy | setup and hold met across the boundary | top-16 and rx-11, final netlists and SPEF: setup -14.6 ps at SS (TNS -23.3 ps, `lower_bnd_index` into antenna 0 and the engine; top-15: -31.2 ps; top-14: -65.3 ps, TNS -1,695.8 ps), met at TT (+119.6 ps) and FF (+163.6 ps); hold +21.7 ps at SS (top-14: -14.1 ps), +6.1 ps at TT and -8.8 ps at FF; shift mode meets setup at every corner and hold at SS and TT, and misses hold by 8.8 ps at FF | `scripts/flat_timing.tcl` on rx-11 and top-16 |
+| core clock, setup at SS 0.63 V 100 C | 1.1232 GHz (0.8903 ns), 5% OCV, 25 ps uncertainty | `rbb_rx` routed and extracted: worst +9.2 ps (rx-14; rx-11: +11.0 ps). `rbb_top`: +11.1 ps at SS in the complete sign-off run of top-17 (top-16: -4.4 ps on 3 endpoints inside the engine; top-14: -37.5 ps on 31 endpoints into antenna 0); flat, see below | rx-14 sign-off; top-17 sign-off |
+| hold at SS and FF | 8 ps uncertainty | `rbb_rx`: met, +5.1 ps at FF (rx-14). `rbb_top`: met, +24.8 ps at SS and +3.6 ps at FF (top-17), after the routed repair swapped 21 cells on the paths between the notch and channel groups of `adc_clk` to RVT (-7.37 ps before it; top-16: -8.8 ps). The groups are balanced at SS, and at FF the channel group reaches its registers up to 67 ps after the notch group | rx-14 sign-off; top-17 sign-off |
+| flat timing of the hierarchy | setup and hold met across the boundary | top-17 and rx-14, final netlists and SPEF: met at every corner in both modes; func setup +1.6 ps at SS, +111.4 ps at TT and +156.1 ps at FF; hold +22.4 ps at SS, +13.8 ps at TT and +3.6 ps at FF; shift setup +415.7 ps at SS, hold +3.6 ps at FF (top-16 with rx-11: setup -14.6 ps at SS, hold -8.8 ps at FF; top-14: setup -65.3 ps) | `scripts/flat_timing.tcl` on rx-14 and top-17 |
 | ADC clock, asynchronous | 499.2 MHz, 60 ps setup uncertainty | `rbb_rx`: met in every corner; top: not read out separately | rx-14 sign-off |
-| port-register skew and insertion | port registers at the mean arrival | `rbb_rx`: port skew 13.3 ps, insertion 236.9 ps at SS and clock-pin slew 38.4 ps at TT at sign-off (`clocks` passes; rx-14). `rbb_top` (top-16): `clocks` passes, port skew 6.7 ps at SS and clock slew 33.1 ps at TT. Flat, routed: no miss at SS (top-14: 3); at FF one, the top registers beside antenna 0's inputs 61.0 ps after it against 44.5 ps (top-15: 51.3 ps; top-14: none) | rx-14 sign-off; top-16 sign-off checks; `scripts/clock_check.tcl` on top-16 |
+| port-register skew and insertion | port registers at the mean arrival | `rbb_rx`: port skew 13.3 ps, insertion 236.9 ps at SS and clock-pin slew 38.4 ps at TT at sign-off (`clocks` passes; rx-14). `rbb_top` (top-17): `clocks` passes, port skew 46.2 ps, insertion 681.3 ps at SS and clock slew 34.6 ps. Flat, routed: no miss at SS; at FF one, the top registers beside antenna 0's core inputs 67.1 ps after it against 44.5 ps (top-16: 61.0 ps; top-15: 51.3 ps) | rx-14 sign-off; top-17 sign-off; `scripts/clock_check.tcl` on top-17 |
 | scan shift | 100 MHz, every chain flushes | `rbb_rx` final netlist: 7 chains, 9,430 flops, every bit out (rx-11); the top's final netlist with the partition's: 60 chains, 81,033 scan flops, every bit out (top-14 with rx-11, `scripts/scan_shift_check.py`, about 55 minutes in Icarus; top-8: 80,937); not run again on rx-14 or top-15; shift mode met at sign-off of rx-14 | rx-11; top-14; rx-14 sign-off |
 | modes | functional and scan shift, full scan, clock gating | `rbb_rx`: 9,430 scan flops in 6 core chains and one ADC chain, 18 clock gates on `scan_en` (one per group of four lanes, per group of four STS lags, the STS control, the window register and each set's tap capture) | rx-14 sign-off |
 | top outline | 2:1 less a lower-left notch of W/3 by W/4 | 741.96 x 370.98 um less 247.32 x 185.49 um, from the rx-11 partition (top-8 to top-12: 732.24 x 366.12 um) | top-13, top-14 |
-| channels, central channel cut demand | at most 12 um; demand under 60% of M4 and M6 tracks | channels 11.96 and 12.00 um; routed cut demand: top-16 74.6% (antennas 1-2), 70.5% (2-3) and 68.0% (7-6), three misses (top-14: 75.3%, 70.0%, 67.0%; top-8: 58.4%, no miss); in top-12 about 150 of the 329 nets over the worst cut belonged to the ADC distribution, part of whose registers stand in a group in the middle of the channel | `scripts/channel_cuts.tcl` on the routed databases of top-8 to top-16 |
+| channels, central channel cut demand | at most 12 um; demand under 60% of M4 and M6 tracks | channels 11.96 and 12.00 um; routed cut demand: top-17 74.8% (antennas 1-2), 71.4% (2-3) and 67.3% (7-6), three misses (top-16: 74.6%, 70.5%, 68.0%; top-8: 58.4%, no miss); in top-12 about 150 of the 329 nets over the worst cut belonged to the ADC distribution, part of whose registers stand in a group in the middle of the channel | `scripts/channel_cuts.tcl` on the routed databases of top-8 to top-17 |
 | partition utilization | 46% at the start on the standard-cell basis | 45.91% at the start, 53.02% routed | rx-11 at the start, rx-14 routed (`scripts/floorplan_check.tcl` on the placed and final databases) |
-| top region utilization | the top's own logic in its region | 62.6 x 164.7 um at the east end of the lower band, 39.57% at the start (top-13); earlier 63.70 x 160.92 um, 41.94% at the start, routed 43.91% (top-12) | `scripts/floorplan_check.tcl` |
-| layers | partition M2-M6, top M2-M7 | as required (`routing` passes on `rbb_rx` and on the top) | rx-14 sign-off; top-16 sign-off checks |
-| SLVT share | at most 35% of cells | 15.6% in the routed `rbb_rx` (rx-14); 13.8% of the top's 35,741 cells, routed (top-16; top-14: 14.3% of 35,520) | rx-14; top-16 |
-| static IR drop | 3% per rail: 1% partition, 2% top | `rbb_rx`: 0.49% VDD and 0.48% VSS at 71.3 mW of workload activity in the sign-off `ir` check (rx-14); `scripts/ir_split.tcl` at default activity reads 1.73% VDD and 1.83% VSS, over the 1% share (rx-11: 1.75% and 1.83%). `rbb_top` sign-off: 1.73% VDD and 1.43% VSS, within the 2% share (top-16, as top-14 and top-15); `scripts/ir_split.tcl` at default activity read 3.27% VDD and 2.71% VSS on top-14 and was not run on top-15 or top-16 | rx-14 and top-16 sign-off checks; `scripts/ir_split.tcl` |
+| top region utilization | the top's own logic in its region | 62.6 x 164.7 um at the east end of the lower band, 41.71% at the start and 43.71% placed (top-17); 39.57% at the start in top-13 | `scripts/floorplan_check.tcl` on top-17 |
+| layers | partition M2-M6, top M2-M7 | as required (`routing` passes on `rbb_rx` and on the top) | rx-14 sign-off; top-17 sign-off |
+| SLVT share | at most 35% of cells | 15.6% in the routed `rbb_rx` (rx-14); 13.6% of the top's 35,738 cells, routed (top-17; top-16: 13.8% of 35,741) | rx-14; top-17 |
+| static IR drop | 3% per rail: 1% partition, 2% top | `rbb_rx`: 0.49% VDD and 0.48% VSS at 71.3 mW of workload activity in the sign-off `ir` check (rx-14); `scripts/ir_split.tcl` at default activity reads 1.73% VDD and 1.83% VSS, over the 1% share. `rbb_top` sign-off: 1.73%, within the 2% share, at 594.0 mW (top-17, as top-14 to top-16); `scripts/ir_split.tcl` at default activity reads 3.27% VDD and 2.71% VSS on top-17, as on top-14 with the same grid, over the 2% share | rx-14 and top-17 sign-off; `scripts/ir_split.tcl` on rx-14 and top-17 |
 | partition cells | about 24,000 (`LANES` 24..48) | `LANES` = 24; 53,362 at synthesis, 63,941 placed and routed: about 2.2 times the estimate at synthesis (rx-7: 49,233; the step enables of the shared lane gates add about 4,100) | rx-14 sign-off |
-| top cells | about 15,000 | 27,333 of the top's own at synthesis (1.8 times); routed 35,741 (top-16; top-14: 35,520) | top-16 sign-off checks |
-| whole block | about 207,000 cells, 65 SRAMs | about 454,200 cells at synthesis (8 x 53,362 + 27,333), 65 SRAMs | rx-14 sign-off and top-16 sign-off checks |
+| top cells | about 15,000 | 27,333 of the top's own at synthesis (1.8 times); routed 35,738 (top-17; top-16: 35,741) | top-17 sign-off |
+| whole block | about 207,000 cells, 65 SRAMs | about 454,200 cells at synthesis (8 x 53,362 + 27,333), 65 SRAMs; the top's sign-off run counts 416,269 cells over all levels (`all_levels_cells`) | rx-14 and top-17 sign-off |
 | full CIR search | at most 271,000 lane-cycles (locked goal) | 11,024 cycles x 24 lanes = 264,576 (`goals` passes) | testbench workload run (rx-14 sign-off) |
 | testbench | at most twelve runs, under 40 s together | twelve runs pass word for word at both levels and take 19.0 s together in the top's bench check and 18.9 s in the partition's sign-off run (testbench of aa853f2). With four clock gates in every lane they took 77.6 s: most of the time went to the evaluation of the 864 gated clocks on every clock edge (RTL freeze, below) | `signoff --only lock,design,bench,coverage,mutants` on aa853f2; rx-14 sign-off |
 | coverage | 90% of lines and branches | `rbb_rx` 99.5% of lines and 99.5% of branches with both testbenches (rx-11: 97.8% and 95.9% by the top-level testbench alone); `rbb_top` 96.3% and 93.5% | rx-14 sign-off; `signoff --only coverage,mutants` at the top on aa853f2 |
 | mutants | 26 of 30 and 14 of 20 caught | `rbb_top` 26/30 and 15/20; `rbb_rx`: 30/30 and 18/20 with the partition testbench as an extra bench (24/30 and 13/20 by the top-level testbench alone, under the bars that a release applies). Every survivor has its reason in `doc/verification.rst` | `signoff --only coverage,mutants` at the top on aa853f2; rx-14 sign-off |
-| sign-off at every level | SIGNOFF PASS | `rbb_rx`: SIGNOFF PASS on rx-14, every check run (DRC on 45 of 221 windows, as the command draws them). `rbb_top`: top-16's checks without DRC, run in three parts: lock, design, size, structure, equiv, rtl, gatesim, crossings, power, ir, placement, grid, routing, lvs, macros, clocks, electrical, corners, parasitics, sdc, constrained, exceptions, bench and goals pass; open: slack, and levels (top-16 places rx-11, whose run failed). Last complete run of the top: top-8, SIGNOFF FAIL | rx-14 sign-off; top-16 sign-off checks; top-8 sign-off |
+| sign-off at every level | SIGNOFF PASS | `rbb_rx`: SIGNOFF PASS on rx-14, every check run (DRC on 45 of 221 windows, as the command draws them). `rbb_top`: complete run on top-17, SIGNOFF FAIL: DRC open on the M7 straps' width (M7.W.2, 273 markers, in 570 of 2,850 windows), and two pending rows (slack, levels) whose misses top-17 no longer has; 26 checks pass, and `levels` finds rx-14's passing run. top-18, with the straps split, is not yet signed off | rx-14 sign-off; top-17 sign-off |
 | late changes | saturation ECO, first-path threshold ECO | not started; the write stage and the status bit are reserved | open |
 
 ## RTL freeze
@@ -107,27 +99,27 @@ Closed, on this commit:
 - The specification (`doc/plan.rst`), the interface specification, the design review table with DR-01 to DR-12 and four more cases, each shown by a test, the integration notes and the verification document.
 - Full-size RTL of both levels, the reference model and its twelve test cases, the self-checking testbench (twelve runs, word for word at both levels, 19.0 s together), a partition testbench of ten runs for what the top never sends, the four-state check, coverage and mutant draws at both levels, with a written reason for every surviving mutant.
 - `rbb_rx` signed off: run rx-14 through every stage to GDS, extraction and views, and a complete `signoff` run on it that says SIGNOFF PASS.
-- `rbb_top` on the current RTL and rx-11 (run top-16) through every stage to GDS, with its sign-off checks but DRC: routing, LVS, macros, grid, placement, clocks, electrical, power, IR, crossings, equivalence and the gate-level runs pass. The setup miss into antenna 0 of top-14 is gone, and hold at SS is met.
+- `rbb_top` built by `make` from synthesis to GDS on rx-14's files (run top-17), with a complete `signoff` run on it: setup (+11.1 ps at SS), hold (+3.6 ps at FF), electrical, clocks, IR, power, routing, LVS, macros, grid, placement, crossings, equivalence, the gate-level runs, mutants and coverage pass, and `levels` finds rx-14's passing run.
+- Flat timing of both levels (top-17 with rx-14): setup and hold met at every corner in both modes.
+- The routed repair of the top by threshold swaps (`route_eco`, in the chain to the final database): it moves no pin or wire, so the slacks it reads on the extracted wires are sign-off's.
 - The top's scan chains flush: 60 chains and 81,033 scan flops through the final netlists of top-14 and rx-11 (`scripts/scan_shift_check.py`).
-- `rbb_top` through every stage to GDS on the frozen chain RTL (run top-8) and a complete `signoff` run on it, every miss listed in `signoff/pending`.
-- The top's clock distributed along the channels: a spine per clock with a tap at each partition pin and three register groups, balanced at SS on placement estimates in the clock stage and again on global-route estimates (top-15, top-16).
-- The top's static IR drop: 1.73% VDD and 1.43% VSS in top-16's sign-off `ir` check, within the 2% share.
-- The top's slew: no pin over 120 ps at any corner in top-16 (top-14: 9 pins at the notch group's ADC leaf buffers; top-15: 3 at the far end of a spine segment), and clock slew 33.1 ps at TT (top-12: 72.1 ps on 32 ADC pin registers).
-- The resizer's repeater chains across the lower band: rebuilt on free ground by `flow/rbb_top/channels.tcl`, and none of top-10's 16 slew misses on them remains.
+- The top's clock distributed along the channels: a spine per clock with a tap at each partition pin and three register groups, balanced at SS on placement estimates in the clock stage and again on global-route estimates.
+- The resizer's repeater chains across the lower band: rebuilt on free ground by `flow/rbb_top/channels.tcl`.
 - The project's own checks beyond `signoff`: floorplan and scan targets, SLVT share and region utilization (`scripts/floorplan_check.tcl`), flat timing (`scripts/flat_timing.tcl`), port-register arrival (`scripts/clock_check.tcl`), IR drop per level (`scripts/ir_split.tcl`), central channel cuts (`scripts/channel_cuts.tcl`), ADC depth per antenna (`scripts/adc_depth_check.py`) and the scan flush (`scripts/scan_shift_check.py`), each seen to fail on a bad input kept in `tests/cases/checks_bad/`; and the bank write stage's slack (`scripts/write_stage_slack.tcl`), which fails on the routed partition itself.
 
 Open (each stands in `signoff/pending` or below):
 
-- `rbb_top` is not signed off. Its sign-off checks on top-16 miss setup by 4.4 ps at SS on 3 endpoints inside the engine (`u_config.decode_state` into `boundary_start`), and hold by 8.8 ps at FF on 9 paths from the notch group's ADC pin registers into the channel group's repeat registers, whose clocks are balanced at SS and 67 ps apart at FF. Its `levels` check reads rx-11's failed run, since the top has not been rebuilt on rx-14's files, and its DRC deck has not run on top-10 or any later top (on top-8 it took over four hours and covered 548 of 2,738 windows).
-- Flat timing on top-16 with rx-11: setup -14.6 ps at SS on `bnd_index` into antenna 0 and in the engine, hold -8.8 ps at FF; the port-register check misses once at FF (the notch group of `core_clk`, beside antenna 0's inputs, 61.0 ps after it against 44.5 ps), since its spine repeaters and wires lose less delay from SS to FF than the partitions' trees. The clock groups are balanced at SS only.
-- The central channel's cut demand: 74.6% at its worst in top-16 against 60%. In top-12 about 150 of the 329 nets over that cut belonged to the ADC distribution: part of the ADC pin and repeat registers stand in a group in the middle of the channel, east of the cut, and 24 ADC inputs from the notch's top edge cross it to reach them.
-- Static IR drop at default activity by `scripts/ir_split.tcl`: the partition 1.73% VDD and 1.83% VSS on rx-14 against its 1% share (the sign-off check, at workload activity, passes with 0.49%); the top 3.27% VDD and 2.71% VSS on top-14 against 2%.
-- `scripts/adc_depth_check.py` on the final netlists of top-15 and rx-11: one miss, an ADC bit that also reaches a scan output of the top through a scan path; every antenna has its 2 + 1 registers, and the synthesized netlists pass.
+- `rbb_top` is not signed off. top-17's complete run fails DRC on its M7 supply straps, 1.088 um wide against the deck's maximum M7 width of 0.64 um (273 markers in the 570 windows drawn), and on two pending rows that this commit removes. `flow/rbb_top/pdn.tcl` now draws each rail's M7 metal as two 0.544 um straps; run top-18 rebuilds the top from the grid with them and has not been signed off in this commit.
+- The port-register check misses once at FF: the notch group of `core_clk`, beside antenna 0's inputs, reaches its registers 67.1 ps after the partition against 44.5 ps (top-17), since its spine repeaters and wires lose less delay from SS to FF than the partitions' trees. The clock groups are balanced at SS only.
+- The central channel's cut demand: 74.8% at its worst in top-17 against 60%. In top-12 about 150 of the 329 nets over that cut belonged to the ADC distribution: part of the ADC pin and repeat registers stand in a group in the middle of the channel, east of the cut, and 24 ADC inputs from the notch's top edge cross it to reach them.
+- Static IR drop at default activity by `scripts/ir_split.tcl`: the partition 1.73% VDD and 1.83% VSS on rx-14 against its 1% share (the sign-off check, at workload activity, passes with 0.49%); the top 3.27% VDD and 2.71% VSS on top-17 against 2% (sign-off, at workload activity: 1.73%).
+- `scripts/adc_depth_check.py` on the final netlists of top-17 and rx-14: one miss, an ADC bit that also reaches a scan output of the top through a scan path; every antenna has its 2 + 1 registers, and the synthesized netlists pass.
 - The partition is about 2.2 times its cell estimate and the top about 1.8 times, with `LANES` at its smallest accepted value. This is reported, not padded or cut.
 - The rbb_rx mutant figures reach the bar only with the partition testbench, which counts as an extra bench and not at a release: the top-level testbench alone catches 24 of 30 and 13 of 20. The survivors' reasons are in `doc/verification.rst`; most act only on partition inputs that the top never produces.
 - `adc_rst_n` asserted alone at a partition while a preamble set accumulates overflows the accumulator's write queue. The top never does this, and the interface specification forbids it; the RTL is unchanged. A probe delaying every FIFO pointer change of one antenna by a core cycle fires the same assertion.
 - Both late changes (saturation of the preamble accumulate, and the first-path threshold). The bank write stage has +9.18 ps of setup slack at SS on the routed partition (`scripts/write_stage_slack.tcl` on rx-14), not the 150 ps that the saturation change needs (DR-08).
-- CI time: `.ci/run` passed in 23.2 minutes in a clean clone of commit 106f404 with an empty HOME on this 15-core machine (41 minutes at the last recorded run, before the testbench change and the four lanes), against the 20 aimed at. The lane of the top's mutant check sets it: that check alone took 23.1 minutes, working through its draw one mutant at a time.
+- The partition's routed repair stage (`make rx-route-eco`) is not in its chain and has not run since its procedures moved to `flow/common/eco.tcl`. The top's stage adds buffers and a detailed route only where the swaps leave a miss; on top-16's database that path left 1,292 routing violations among the channel's ADC registers after 56 minutes.
+- CI time: `.ci/run` passed in 23.2 minutes in a clean clone of commit 106f404 with an empty HOME on this 15-core machine, against the 20 aimed at. The top's mutant check sets it (1,386 s with three jobs); `make check` now gives it six, with which it took 803 s beside an eight-thread flow run. The whole of `.ci/run` has not been timed again here.
 
 ## Using the repository
 
@@ -143,7 +135,7 @@ with numpy.
 | `make bench-rbb_top`, `make bench-rbb_rx` | the testbench runs through `signoff run --only lock,design,bench` |
 | `make xcheck` | four-state Icarus run: no one-bit output unknown after reset |
 | `make rx-place`, `make rx-route`, `make rx-gds`, `make rx-views` | `rbb_rx` to placement, routing, GDS, and its abstract and timing views from the routed database |
-| `make rx-route-eco`, `make top-route-eco` | slew and hold repair on a routed database against its extracted wires (not in the chain to the final databases; neither has finished its detailed route) |
+| `make rx-route-eco`, `make top-route-eco` | repair on a routed database against its extracted wires: at the top, threshold swaps for setup and hold first, in the chain to the final database; the partition's stage is not in its chain |
 | `make top-place`, `make top-route`, `make top-gds` | `rbb_top` on the partition's views |
 | `make rx-handoff`, `make top-handoff` | hand-off views in `build/*/handoff/`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make own-checks` | the project's own checks on the final files of both levels |
