@@ -136,6 +136,9 @@ Own checks on the final files of top-17 and rx-14:
    * - floorplan and scan targets (``scripts/floorplan_check.tcl``)
      - pass
      - pass
+   * - scan flush (``scripts/scan_shift_check.py``)
+     - not run (top-14 with rx-11: every bit out)
+     - rx-14: 7 chains, 9,430 flops; top-17 with rx-14: 60 chains, 81,033 flops; every bit out (56 minutes)
 
 The M7 straps are now two 0.544 um straps for each 1.088 um one, the same
 metal in a pair every 2.7 um (``flow/rbb_top/pdn.tcl``), in run top-18.

@@ -48,7 +48,7 @@ figures of the last complete sign-off run of each level (rx-14, top-17).
 | flat timing of the hierarchy | setup and hold met across the boundary | top-17 and rx-14, final netlists and SPEF: met at every corner in both modes; func setup +1.6 ps at SS, +111.4 ps at TT and +156.1 ps at FF; hold +22.4 ps at SS, +13.8 ps at TT and +3.6 ps at FF; shift setup +415.7 ps at SS, hold +3.6 ps at FF (top-16 with rx-11: setup -14.6 ps at SS, hold -8.8 ps at FF; top-14: setup -65.3 ps) | `scripts/flat_timing.tcl` on rx-14 and top-17 |
 | ADC clock, asynchronous | 499.2 MHz, 60 ps setup uncertainty | `rbb_rx`: met in every corner; top: not read out separately | rx-14 sign-off |
 | port-register skew and insertion | port registers at the mean arrival | `rbb_rx`: port skew 13.3 ps, insertion 236.9 ps at SS and clock-pin slew 38.4 ps at TT at sign-off (`clocks` passes; rx-14). `rbb_top` (top-17): `clocks` passes, port skew 46.2 ps, insertion 681.3 ps at SS and clock slew 34.6 ps. Flat, routed: no miss at SS; at FF one, the top registers beside antenna 0's core inputs 67.1 ps after it against 44.5 ps (top-16: 61.0 ps; top-15: 51.3 ps) | rx-14 sign-off; top-17 sign-off; `scripts/clock_check.tcl` on top-17 |
-| scan shift | 100 MHz, every chain flushes | `rbb_rx` final netlist: 7 chains, 9,430 flops, every bit out (rx-11); the top's final netlist with the partition's: 60 chains, 81,033 scan flops, every bit out (top-14 with rx-11, `scripts/scan_shift_check.py`, about 55 minutes in Icarus; top-8: 80,937); not run again on rx-14 or top-15; shift mode met at sign-off of rx-14 | rx-11; top-14; rx-14 sign-off |
+| scan shift | 100 MHz, every chain flushes | `rbb_rx` final netlist: 7 chains, 9,430 flops, every bit out (rx-14); the top's final netlist with the partition's: 60 chains, 81,033 scan flops, every bit out (top-17 with rx-14, `scripts/scan_shift_check.py`, 56 minutes in Icarus for both levels; top-14 with rx-11 the same); shift mode met at sign-off of rx-14 and top-17 | rx-14, top-17; rx-14 and top-17 sign-off |
 | modes | functional and scan shift, full scan, clock gating | `rbb_rx`: 9,430 scan flops in 6 core chains and one ADC chain, 18 clock gates on `scan_en` (one per group of four lanes, per group of four STS lags, the STS control, the window register and each set's tap capture) | rx-14 sign-off |
 | top outline | 2:1 less a lower-left notch of W/3 by W/4 | 741.96 x 370.98 um less 247.32 x 185.49 um, from the rx-11 partition (top-8 to top-12: 732.24 x 366.12 um) | top-13, top-14 |
 | channels, central channel cut demand | at most 12 um; demand under 60% of M4 and M6 tracks | channels 11.96 and 12.00 um; routed cut demand: top-17 74.8% (antennas 1-2), 71.4% (2-3) and 67.3% (7-6), three misses (top-16: 74.6%, 70.5%, 68.0%; top-8: 58.4%, no miss); in top-12 about 150 of the 329 nets over the worst cut belonged to the ADC distribution, part of whose registers stand in a group in the middle of the channel | `scripts/channel_cuts.tcl` on the routed databases of top-8 to top-17 |
@@ -102,7 +102,7 @@ Closed, on this commit:
 - `rbb_top` built by `make` from synthesis to GDS on rx-14's files (run top-17), with a complete `signoff` run on it: setup (+11.1 ps at SS), hold (+3.6 ps at FF), electrical, clocks, IR, power, routing, LVS, macros, grid, placement, crossings, equivalence, the gate-level runs, mutants and coverage pass, and `levels` finds rx-14's passing run.
 - Flat timing of both levels (top-17 with rx-14): setup and hold met at every corner in both modes.
 - The routed repair of the top by threshold swaps (`route_eco`, in the chain to the final database): it moves no pin or wire, so the slacks it reads on the extracted wires are sign-off's.
-- The top's scan chains flush: 60 chains and 81,033 scan flops through the final netlists of top-14 and rx-11 (`scripts/scan_shift_check.py`).
+- The scan chains flush: 7 chains and 9,430 scan flops in rx-14's final netlist, and 60 chains and 81,033 scan flops through the final netlists of top-17 and rx-14 (`scripts/scan_shift_check.py`).
 - The top's clock distributed along the channels: a spine per clock with a tap at each partition pin and three register groups, balanced at SS on placement estimates in the clock stage and again on global-route estimates.
 - The resizer's repeater chains across the lower band: rebuilt on free ground by `flow/rbb_top/channels.tcl`.
 - The project's own checks beyond `signoff`: floorplan and scan targets, SLVT share and region utilization (`scripts/floorplan_check.tcl`), flat timing (`scripts/flat_timing.tcl`), port-register arrival (`scripts/clock_check.tcl`), IR drop per level (`scripts/ir_split.tcl`), central channel cuts (`scripts/channel_cuts.tcl`), ADC depth per antenna (`scripts/adc_depth_check.py`) and the scan flush (`scripts/scan_shift_check.py`), each seen to fail on a bad input kept in `tests/cases/checks_bad/`; and the bank write stage's slack (`scripts/write_stage_slack.tcl`), which fails on the routed partition itself.
