@@ -411,3 +411,15 @@ level.
      - 35,738 (10,890 buffers)
      - 5,200 cells (sign-off)
      - `top-17 <top-17.rst>`_
+   * - top-18
+     - rbb_top
+     - 418ad6b
+     - from top-17's power grid stage with the M7 straps split in two 0.544 um straps; global route (0 overflow), detailed route (0 violations, 41 min); the repair's swaps left hold at -5.39 ps, and its buffer path was running at the record's commit
+     - 0.00 at global route after repair
+     -
+     - -13.74 (FF, extracted, before the repair); -5.39 after the swaps
+     - 0
+     - 0 (router)
+     - 35,730 before the repair
+     -
+     - `top-18 <top-18.rst>`_

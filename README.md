@@ -25,8 +25,12 @@ hold, and `levels`, which now finds rx-14's passing run): the deck finds the
 top's M7 supply straps, 1.088 um wide since run top-11, over its maximum M7
 width of 0.64 um (273 markers), and nothing else. Flat timing of both
 levels now meets setup and hold at every corner in both modes. The straps
-are now split in two 0.544 um straps (same metal), and run top-18 rebuilds
-the top from its power grid with them; its figures are not in this commit.
+are now split in two 0.544 um straps (same metal), and run top-18 rebuilt
+the top from its power grid with them: it routed to 0 violations, but hold
+at FF came out at -13.74 ps on the extracted wires, the swaps reached only
+-5.39 ps, and the repair stage's second path, with buffers and a detailed
+route of the freed nets, was still running at this commit
+([runs/top-18.rst](runs/top-18.rst)).
 
 Figures come from the runs named beside them. rx-14 ran the global route
 stage of commit aada840 on rx-11's clock tree database, and then the
@@ -109,7 +113,7 @@ Closed, on this commit:
 
 Open (each stands in `signoff/pending` or below):
 
-- `rbb_top` is not signed off. top-17's complete run fails DRC on its M7 supply straps, 1.088 um wide against the deck's maximum M7 width of 0.64 um (273 markers in the 570 windows drawn), and on two pending rows that this commit removes. `flow/rbb_top/pdn.tcl` now draws each rail's M7 metal as two 0.544 um straps; run top-18 rebuilds the top from the grid with them and has not been signed off in this commit.
+- `rbb_top` is not signed off. top-17's complete run fails DRC on its M7 supply straps, 1.088 um wide against the deck's maximum M7 width of 0.64 um (273 markers in the 570 windows drawn), and on two pending rows that this commit removes. `flow/rbb_top/pdn.tcl` now draws each rail's M7 metal as two 0.544 um straps; run top-18 rebuilt the top from the grid with them, and its hold at FF (-13.74 ps after routing, -5.39 ps after the swaps) was still under repair at this commit.
 - The port-register check misses once at FF: the notch group of `core_clk`, beside antenna 0's inputs, reaches its registers 67.1 ps after the partition against 44.5 ps (top-17), since its spine repeaters and wires lose less delay from SS to FF than the partitions' trees. The clock groups are balanced at SS only.
 - The central channel's cut demand: 74.8% at its worst in top-17 against 60%. In top-12 about 150 of the 329 nets over that cut belonged to the ADC distribution: part of the ADC pin and repeat registers stand in a group in the middle of the channel, east of the cut, and 24 ADC inputs from the notch's top edge cross it to reach them.
 - Static IR drop at default activity by `scripts/ir_split.tcl`: the partition 1.73% VDD and 1.83% VSS on rx-14 against its 1% share (the sign-off check, at workload activity, passes with 0.49%); the top 3.27% VDD and 2.71% VSS on top-17 against 2% (sign-off, at workload activity: 1.73%).
