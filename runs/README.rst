@@ -420,6 +420,6 @@ level.
      - -13.74 (FF, extracted, before the repair); -5.39 after the swaps
      - 0
      - 0 (router)
-     - 35,730 before the repair
-     -
+     - 35,730 (10,882 buffers) at global route
+     - 5,643 cells and taps
      - `top-18 <top-18.rst>`_
