@@ -52,3 +52,16 @@ the swaps left 7 endpoints under 2 ps, so the stage took its second path:
 55 drivers resized and 9 nets buffered for slew at 96 ps, 13 hold buffers,
 and a detailed route of the 1,837 nets that lost their wires. On top-16's
 database that path had left 1,292 violations after 56 minutes.
+
+In its second attempt the router met ``DRT-1231`` (a pin without an access
+point) on a scan input in the engine, 20 minutes in; the stage freed that
+net and began again, and it was still running at this record's commit.
+
+The miss comes from the clock groups of ``adc_clk``, which the clock stage
+and the global route stage balance at SS: at FF the channel group reaches
+the ADC repeat registers up to 67 ps after the notch group reaches the pin
+registers (top-16), and the global-route estimates read the paths between
+them 10 to 20 ps better than the extracted wires do. A hold margin for
+those registers alone at global route, as clock uncertainty on their clock
+pins, would give the router's input the margin that the swaps lack, without
+adding buffers elsewhere; it has not been tried.
