@@ -414,12 +414,12 @@ level.
    * - top-18
      - rbb_top
      - 418ad6b
-     - from top-17's power grid stage with the M7 straps split in two 0.544 um straps; global route (0 overflow), detailed route (0 violations, 41 min); the repair's swaps left hold at -5.39 ps, and its buffer path was running at the record's commit
+     - from top-17's power grid stage with the M7 straps split in two 0.544 um straps; global route (0 overflow), detailed route (0 violations, 41 min); the repair's swaps left hold at -5.39 ps, and its buffer path left 399 routing violations (stage stopped, no final database)
      - 0.00 at global route after repair
      -
      - -13.74 (FF, extracted, before the repair); -5.39 after the swaps
      - 0
-     - 0 (router)
+     - 0 (router); 399 after the repair's buffer path
      - 35,730 (10,882 buffers) at global route
      - 5,643 cells and taps
      - `top-18 <top-18.rst>`_

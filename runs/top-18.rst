@@ -34,8 +34,9 @@ Stages
      - 41
      - 0 violations
    * - ``route_eco``
-     - running
-     - see below
+     - 71
+     - swaps: hold -13.74 to -5.39 ps at FF; buffer path: 399 routing
+       violations left, stage stopped
 
 .. code-block:: text
 
@@ -53,9 +54,13 @@ the swaps left 7 endpoints under 2 ps, so the stage took its second path:
 and a detailed route of the 1,837 nets that lost their wires. On top-16's
 database that path had left 1,292 violations after 56 minutes.
 
-In its second attempt the router met ``DRT-1231`` (a pin without an access
-point) on a scan input in the engine, 20 minutes in; the stage freed that
-net and began again, and it was still running at this record's commit.
+In its first attempt the router met ``DRT-1231`` (a pin without an access
+point) on a scan input in the engine; the stage freed that net and began
+again. The second attempt ended after 64 passes and 31 minutes with 399
+violations (157 end-of-line keep-outs, 120 spacing, 64 shorts), nearly all
+in the top region between x 675 and 725 um and y 50 and 150 um, where the
+engine's registers stand. The stage stopped there, as it is written to, and
+top-18 has no final database.
 
 The miss comes from the clock groups of ``adc_clk``, which the clock stage
 and the global route stage balance at SS: at FF the channel group reaches

@@ -29,8 +29,8 @@ are now split in two 0.544 um straps (same metal), and run top-18 rebuilt
 the top from its power grid with them: it routed to 0 violations, but hold
 at FF came out at -13.74 ps on the extracted wires, the swaps reached only
 -5.39 ps, and the repair stage's second path, with buffers and a detailed
-route of the freed nets, was still running at this commit
-([runs/top-18.rst](runs/top-18.rst)).
+route of the freed nets, left 399 routing violations in the top region, so
+top-18 stopped without a final database ([runs/top-18.rst](runs/top-18.rst)).
 
 Figures come from the runs named beside them. rx-14 ran the global route
 stage of commit aada840 on rx-11's clock tree database, and then the
@@ -113,7 +113,7 @@ Closed, on this commit:
 
 Open (each stands in `signoff/pending` or below):
 
-- `rbb_top` is not signed off. top-17's complete run fails DRC on its M7 supply straps, 1.088 um wide against the deck's maximum M7 width of 0.64 um (273 markers in the 570 windows drawn), and on two pending rows that this commit removes. `flow/rbb_top/pdn.tcl` now draws each rail's M7 metal as two 0.544 um straps; run top-18 rebuilt the top from the grid with them, and its hold at FF (-13.74 ps after routing, -5.39 ps after the swaps) was still under repair at this commit.
+- `rbb_top` is not signed off. top-17's complete run fails DRC on its M7 supply straps, 1.088 um wide against the deck's maximum M7 width of 0.64 um (273 markers in the 570 windows drawn), and on two pending rows that this commit removes. `flow/rbb_top/pdn.tcl` now draws each rail's M7 metal as two 0.544 um straps; run top-18 rebuilt the top from the grid with them, and its hold at FF (-13.74 ps after routing, -5.39 ps after the swaps) was not repaired: the stage's buffer path left 399 routing violations, so top-18 has no final database.
 - Hold at FF between the `adc_clk` groups after routing: top-17's repair reached +3.6 ps by threshold swaps alone, top-18's only -5.39 ps from -13.74 ps. The global-route estimates read those paths 10 to 20 ps better than the extracted wires; a hold margin for the channel group's ADC registers alone at global route has not been tried.
 - The port-register check misses once at FF: the notch group of `core_clk`, beside antenna 0's inputs, reaches its registers 67.1 ps after the partition against 44.5 ps (top-17), since its spine repeaters and wires lose less delay from SS to FF than the partitions' trees. The clock groups are balanced at SS only.
 - The central channel's cut demand: 74.8% at its worst in top-17 against 60%. In top-12 about 150 of the 329 nets over that cut belonged to the ADC distribution: part of the ADC pin and repeat registers stand in a group in the middle of the channel, east of the cut, and 24 ADC inputs from the notch's top edge cross it to reach them.
