@@ -423,3 +423,15 @@ level.
      - 35,730 (10,882 buffers) at global route
      - 5,643 cells and taps
      - `top-18 <top-18.rst>`_
+   * - top-19
+     - rbb_top
+     - 418ad6b
+     - from top-18's clock tree database; global route with 25 ps more hold margin at the 192 ADC repeat registers; detailed route (0 violations, 41 min), repair by swaps (setup -3.54 ps to met, 27 cells to SLVT; no hold swap), final database, GDS, SPEF; no complete sign-off run yet
+     - 0.00 at global route after repair; extracted: -3.54 at SS before the swaps, met after
+     -
+     - +6.27 (FF, extracted, before the repair)
+     - 0
+     - 0 (router)
+     - 35,972 (11,124 buffers)
+     - 5,660 cells and taps
+     - `top-19 <top-19.rst>`_

@@ -31,6 +31,12 @@ at FF came out at -13.74 ps on the extracted wires, the swaps reached only
 -5.39 ps, and the repair stage's second path, with buffers and a detailed
 route of the freed nets, left 399 routing violations in the top region, so
 top-18 stopped without a final database ([runs/top-18.rst](runs/top-18.rst)).
+Run top-19 repeated top-18 from its clock tree with 25 ps more hold margin
+at global route for the 192 ADC repeat registers, where every hold miss
+after routing had been: it routed clean, came out of routing at +6.27 ps of
+hold at FF, and the repair needed only 27 setup swaps to SLVT
+([runs/top-19.rst](runs/top-19.rst)). top-19 has GDS, netlist and SPEF, but
+no complete sign-off run yet, so its DRC on the split straps is still open.
 
 Figures come from the runs named beside them. rx-14 ran the global route
 stage of commit aada840 on rx-11's clock tree database, and then the
@@ -114,7 +120,7 @@ Closed, on this commit:
 Open (each stands in `signoff/pending` or below):
 
 - `rbb_top` is not signed off. top-17's complete run fails DRC on its M7 supply straps, 1.088 um wide against the deck's maximum M7 width of 0.64 um (273 markers in the 570 windows drawn), and on two pending rows that this commit removes. `flow/rbb_top/pdn.tcl` now draws each rail's M7 metal as two 0.544 um straps; run top-18 rebuilt the top from the grid with them, and its hold at FF (-13.74 ps after routing, -5.39 ps after the swaps) was not repaired: the stage's buffer path left 399 routing violations, so top-18 has no final database.
-- Hold at FF between the `adc_clk` groups after routing: top-17's repair reached +3.6 ps by threshold swaps alone, top-18's only -5.39 ps from -13.74 ps. The global-route estimates read those paths 10 to 20 ps better than the extracted wires; a hold margin for the channel group's ADC registers alone at global route has not been tried.
+- Hold at FF between the `adc_clk` groups after routing: top-17's repair reached +3.6 ps by threshold swaps alone, top-18's only -5.39 ps from -13.74 ps. With 25 ps more hold margin for the ADC repeat registers at global route, top-19 came out of routing at +6.27 ps; one run, not yet signed off.
 - The port-register check misses once at FF: the notch group of `core_clk`, beside antenna 0's inputs, reaches its registers 67.1 ps after the partition against 44.5 ps (top-17), since its spine repeaters and wires lose less delay from SS to FF than the partitions' trees. The clock groups are balanced at SS only.
 - The central channel's cut demand: 74.8% at its worst in top-17 against 60%. In top-12 about 150 of the 329 nets over that cut belonged to the ADC distribution: part of the ADC pin and repeat registers stand in a group in the middle of the channel, east of the cut, and 24 ADC inputs from the notch's top edge cross it to reach them.
 - Static IR drop at default activity by `scripts/ir_split.tcl`: the partition 1.73% VDD and 1.83% VSS on rx-14 against its 1% share (the sign-off check, at workload activity, passes with 0.49%); the top 3.27% VDD and 2.71% VSS on top-17 against 2% (sign-off, at workload activity: 1.73%).
