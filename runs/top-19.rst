@@ -24,13 +24,13 @@ paths over 10 ps, the extracted wires -8.8, -7.4 and -13.7 ps at FF.
    * - detailed route
      - 41
      - 0 violations
-   * - ``route_eco``
+   * - ``route_eco`` and final database
      - 3
      - extracted: setup -3.54 ps at SS on 9 endpoints, hold +6.27 ps at FF;
        after 27 cells to SLVT setup met, no hold endpoint under 5 ps, no net
        changed
-   * - final, SPEF, GDS
-     - 5
+   * - SPEF, GDS
+     - 2
      - 35,972 cells, SLVT 13.7%
 
 .. code-block:: text
