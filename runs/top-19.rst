@@ -48,3 +48,18 @@ Hold at FF came out of routing at +6.27 ps (top-18: -13.74 ps), so the
 repair needed no hold swap and no buffer. No complete sign-off run has been
 made on top-19: its DRC on the split M7 straps, and the other checks, are
 still to run.
+
+``signoff run signoff/rbb_top.toml --only slack,clocks,electrical,levels -j 8``
+on the final database (17 minutes):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  levels       1 of 1 items passed
+   figures: period_ns=0.8903 setup_slack_ns=0.014328 hold_slack_ns=0.006273
+   SIGNOFF PARTIAL rbb_top (not signed off)
+
+Setup +14.3 ps at SS and hold +6.3 ps at FF at sign-off. DRC, LVS and the
+other checks have not run on top-19.

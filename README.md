@@ -35,8 +35,10 @@ Run top-19 repeated top-18 from its clock tree with 25 ps more hold margin
 at global route for the 192 ADC repeat registers, where every hold miss
 after routing had been: it routed clean, came out of routing at +6.27 ps of
 hold at FF, and the repair needed only 27 setup swaps to SLVT
-([runs/top-19.rst](runs/top-19.rst)). top-19 has GDS, netlist and SPEF, but
-no complete sign-off run yet, so its DRC on the split straps is still open.
+([runs/top-19.rst](runs/top-19.rst)). In a sign-off run of its slack, clocks,
+electrical and levels checks, all four pass (setup +14.3 ps at SS, hold
++6.3 ps at FF); no complete sign-off run has been made on top-19, so its DRC
+on the split straps is still open.
 
 Figures come from the runs named beside them. rx-14 ran the global route
 stage of commit aada840 on rx-11's clock tree database, and then the
