@@ -121,6 +121,7 @@ Closed, on this commit:
 
 Open (each stands in `signoff/pending` or below):
 
+- The build folder was lost with a machine change. `make rx-views` rebuilt the partition from synthesis on this commit's scripts in 51 minutes on 8 threads and gave rx-14's figures again (63,941 cells, 14,559 buffers, SLVT 15.6%, detailed route 0 violations in 26 minutes); the top is being rebuilt by `make top-handoff`, so top-19's files are not on this machine yet.
 - `rbb_top` is not signed off. top-17's complete run fails DRC on its M7 supply straps, 1.088 um wide against the deck's maximum M7 width of 0.64 um (273 markers in the 570 windows drawn), and on two pending rows that this commit removes. `flow/rbb_top/pdn.tcl` now draws each rail's M7 metal as two 0.544 um straps; run top-18 rebuilt the top from the grid with them, and its hold at FF (-13.74 ps after routing, -5.39 ps after the swaps) was not repaired: the stage's buffer path left 399 routing violations, so top-18 has no final database.
 - Hold at FF between the `adc_clk` groups after routing: top-17's repair reached +3.6 ps by threshold swaps alone, top-18's only -5.39 ps from -13.74 ps. With 25 ps more hold margin for the ADC repeat registers at global route, top-19 came out of routing at +6.27 ps; one run, not yet signed off.
 - The port-register check misses once at FF: the notch group of `core_clk`, beside antenna 0's inputs, reaches its registers 67.1 ps after the partition against 44.5 ps (top-17), since its spine repeaters and wires lose less delay from SS to FF than the partitions' trees. The clock groups are balanced at SS only.
@@ -132,7 +133,7 @@ Open (each stands in `signoff/pending` or below):
 - `adc_rst_n` asserted alone at a partition while a preamble set accumulates overflows the accumulator's write queue. The top never does this, and the interface specification forbids it; the RTL is unchanged. A probe delaying every FIFO pointer change of one antenna by a core cycle fires the same assertion.
 - Both late changes (saturation of the preamble accumulate, and the first-path threshold). The bank write stage has +9.18 ps of setup slack at SS on the routed partition (`scripts/write_stage_slack.tcl` on rx-14), not the 150 ps that the saturation change needs (DR-08).
 - The partition's routed repair stage (`make rx-route-eco`) is not in its chain and has not run since its procedures moved to `flow/common/eco.tcl`. The top's stage adds buffers and a detailed route only where the swaps leave a miss; on top-16's database that path left 1,292 routing violations among the channel's ADC registers after 56 minutes.
-- CI time: `.ci/run` passed in 23.2 minutes in a clean clone of commit 106f404 with an empty HOME on this 15-core machine, against the 20 aimed at. The top's mutant check sets it (1,386 s with three jobs); `make check` now gives it six, with which it took 803 s beside an eight-thread flow run. The whole of `.ci/run` has not been timed again here.
+- Bench time and CI time are met: the twelve runs take 19.0 s together, and `.ci/run` passed in 805 s (13.4 minutes) on commit df01cd9, against the 20 minutes aimed at. What keeps the trial-netlist work open is the surviving mutants: nine in the top's draw and two in the partition's, each with a written reason in `doc/verification.rst` but without a test that catches it.
 
 ## Using the repository
 
