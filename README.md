@@ -121,7 +121,7 @@ Closed, on this commit:
 
 Open (each stands in `signoff/pending` or below):
 
-- The build folder was lost with a machine change. `make rx-views` rebuilt the partition from synthesis on this commit's scripts in 51 minutes on 8 threads and gave rx-14's figures again (63,941 cells, 14,559 buffers, SLVT 15.6%, detailed route 0 violations in 26 minutes); the top is being rebuilt by `make top-handoff`, so top-19's files are not on this machine yet.
+- The build folder was lost with a machine change. `make rx-views` rebuilt the partition from synthesis on this commit's scripts in 51 minutes on 8 threads and gave rx-14's figures again (63,941 cells, 14,559 buffers, SLVT 15.6%, detailed route 0 violations in 26 minutes). A complete `signoff run signoff/rbb_rx.toml -j 4` on the rebuilt partition (after `make rx-gds`, which `make rx-views` does not reach) says SIGNOFF PASS with 29 checks passed: setup +4.4 ps at SS (rx-14's run: +9.2 ps), hold +5.4 ps at FF, 71.29 mW, IR drop 0.49%. The top is being rebuilt by `make top-handoff`, so top-19's files are not on this machine yet.
 - `rbb_top` is not signed off. top-17's complete run fails DRC on its M7 supply straps, 1.088 um wide against the deck's maximum M7 width of 0.64 um (273 markers in the 570 windows drawn), and on two pending rows that this commit removes. `flow/rbb_top/pdn.tcl` now draws each rail's M7 metal as two 0.544 um straps; run top-18 rebuilt the top from the grid with them, and its hold at FF (-13.74 ps after routing, -5.39 ps after the swaps) was not repaired: the stage's buffer path left 399 routing violations, so top-18 has no final database.
 - Hold at FF between the `adc_clk` groups after routing: top-17's repair reached +3.6 ps by threshold swaps alone, top-18's only -5.39 ps from -13.74 ps. With 25 ps more hold margin for the ADC repeat registers at global route, top-19 came out of routing at +6.27 ps; one run, not yet signed off.
 - The port-register check misses once at FF: the notch group of `core_clk`, beside antenna 0's inputs, reaches its registers 67.1 ps after the partition against 44.5 ps (top-17), since its spine repeaters and wires lose less delay from SS to FF than the partitions' trees. The clock groups are balanced at SS only.
