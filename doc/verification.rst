@@ -48,12 +48,36 @@ draw:
   wait through the reset must reach the final CIR, so the taps and the 128
   results are checked exactly.
 
+At the top, malformed_cfg answers two mutants of the ``rbb_top`` draw that act
+only when a ``TAPREQ`` meets a ``SUM_LAG`` on one bank. The top sends a
+``TAPREQ`` only in a TAPREAD or after its own last pull of a frame, but an
+ABORT leaves the pull burst under way running on, and a TAPREAD right behind
+the ABORT sends its ``TAPREQ`` at once. The case therefore aborts twice while
+the chains carry pulls:
+
+- while window block 0 of a tracking on noise is pulled from the acquisition
+  sets. The ``TAPREQ`` for position 5 of antenna 3 reaches that partition in
+  the cycle of the ``SUM_LAG`` for position 9, on the same bank (mutant 18).
+- in the search of a second acquisition, while pass 1 is pulled from the
+  preamble sets. The ``TAPREQ`` for lag 7 of antenna 2 meets the ``SUM_LAG``
+  for lag 43, on the same bank (mutant 102, which also lets that request take
+  acquisition bank 3).
+
+In both the ``SUM_LAG`` goes first, and the ``TAPREQ`` must wait a cycle and
+still return its own tap. Each mutant returns the pulled word instead, so the
+TAPS word differs (``fffe0001`` where ``ffffffff`` is due, and ``0003fffe``
+where ``00010005`` is due).
+
 Results
 =======
 
 From ``signoff run --only lock,design,bench,coverage,mutants`` at each level on
 the testbenches of commit aa853f2 (the RTL of 418ad6b), run beside place-and-route
-jobs:
+jobs. After malformed_cfg was extended, the ``rbb_top`` column was measured
+again on the same RTL with ``--only lock,design,bench,coverage -j 4`` and
+``--only mutants -j 4``, and the partition's bench time with ``--only
+lock,design,bench -j 4``. The partition's coverage and mutants were not run
+again.
 
 .. list-table::
    :header-rows: 1
@@ -63,17 +87,22 @@ jobs:
      - ``rbb_top``
      - ``rbb_rx``
    * - twelve runs of the top-level testbench
-     - 19.0 s
-     - 28.0 s (as the bench of antenna 0)
+     - 15.6 s and 17.1 s in two runs (19.0 s before)
+     - 22.8 s and 17.3 s in two runs (as the bench of antenna 0, 28.0 s
+       before)
    * - lines, branches
-     - 96.3%, 93.5%
+     - 96.7%, 93.8% (96.3%, 93.5% before)
      - 99.5%, 99.5% (both benches)
    * - mutants, all modules
-     - 26 of 30
+     - 27 of 30 (26 before)
      - 30 of 30 (24 by the top-level testbench alone)
    * - mutants, control logic
-     - 15 of 20
+     - 16 of 20 (15 before)
      - 18 of 20 (13 by the top-level testbench alone)
+
+malformed_cfg now runs 38,100 cycles instead of 2,600 and takes 1.0 to 1.4 s
+of each total. The times move with the load of the machine, which was shared
+with place-and-route jobs in every run, so the totals do not compare directly.
 
 The bars are 26 of 30 and 14 of 20, so the partition level meets them only with
 its extra bench. At a release it would fail on the top-level testbench alone,
@@ -99,21 +128,31 @@ only on partition inputs that the top never produces.
        stuck at 0
      - Antenna 7's reader sees the Gray pointer late, so some words leave its
        FIFO 1 or 2 ADC cycles later. No word is lost or repeated, and every
-       result is indexed by sample. Only an STS chip that lands within a few
-       cycles of its deadline could show it, and the model leaves that margin
-       open.
+       result is indexed by sample. The top sends each STS chip 32 samples
+       ahead of its use, so only a late STS word could bring a chip near
+       antenna 7's deadline. That deadline lies one cycle after the rotated
+       sample inside the partition, which the model does not fix to the cycle,
+       so no expected result holds there. The late pointer would also let old
+       words out when the reader leaves its own reset while the writer runs,
+       but at the top the writer's restart flag is still seen at every release
+       of the reader (checked in simulation of workload and both DR-10 runs),
+       so the reader starts from entry 0.
    * - 10
      - ``rbb_discriminator.sv:124``, antenna 7 ``early_i_value`` never loaded
-     - Outside the top. It feeds only the second report of a late lane that
-       reports twice, which at the top needs a late lag of 7, and the cases
-       keep tracking lags out of 0 to 8. The partition testbench catches the
-       same change (late_twice).
-   * - 18
-     - ``rbb_accumulator_sets.sv:110``, antenna 3 ``tap_grants`` ignores
-       ``pull_hit``
-     - Outside the top. It acts only when a ``TAPREQ`` meets a ``SUM_LAG`` on
-       one bank in one cycle, and the top sends a ``TAPREQ`` only after its last
-       pull of the frame has returned.
+     - Outside the top's cases. It feeds only the second report of a late lane
+       that reports twice, and through it only the timing loop. The tracking
+       lags are the array's, since every partition takes P from
+       ``TRACK_START``, so a channel delay on antenna 7 alone cannot move its
+       late lag. A late lag of 7 needs P = 6 on every antenna and a backward
+       slip, and it puts window positions 89, 90, 97 and 98 at lags 1015, 0, 7
+       and 8. A trial of dr02_phase moved to P = 6 (-40 ppm, main path at 6.8
+       samples, slip threshold five prompt powers) slipped backward at S_6,
+       and antenna 7 raised ready flag 0 twice, 8 cycles apart. The top made a
+       single ``SUM_DISC`` pull after both and counted 6 tracked symbols where
+       the model counted 7, so the case failed on the correct RTL and was
+       dropped. A test needs the specification to settle first how the top
+       counts a double report (Known weaknesses). The partition testbench
+       catches the same change (late_twice).
    * - 24
      - ``rbb_rx_control.sv:341``, antenna 7 ``complete_flag`` set instead of
        cleared at a start
@@ -133,12 +172,6 @@ only on partition inputs that the top never produces.
        ``IDLE``
      - It sets only the partition's abandon flag on an ADC reset while idle,
        and the top does not read that flag.
-   * - 102
-     - ``rbb_accumulator_sets.sv:101``, antenna 2 acquisition bank 3
-       ``tap_hit`` ignores the set
-     - Outside the top. It shows only if that bank is busy during a preamble
-       ``TAPREQ``, and the top sends one only in a TAPREAD, which waits until
-       every partition is idle.
    * - 103
      - ``rbb_top_engine.sv:1844``, TAPREAD ``POLL`` burst tag load inverted
      - No port difference. The tag is cleared in the settle cycles after each
@@ -183,6 +216,24 @@ Known weaknesses
 - No run checks that the eight partitions have equal latency except through
   the STS peaks of dr02_phase, so a change in latency alone, as mutant 6,
   goes unseen.
+- malformed_cfg meets the pulls only at the two ABORT points found in
+  simulation, because the specification does not fix the cycle in which a
+  ``TAPREQ`` reaches a partition. A change in the engine's or the decoder's
+  timing can move the ``TAPREQ`` off its ``SUM_LAG``, and the run would then
+  still pass without testing the wait.
+- An ABORT cannot cut a TAPREAD or a SEARCH command. The configuration decoder
+  takes the next packet only when the command has answered, so an ABORT sent
+  behind a SEARCH acts only after the search has finished (seen in
+  simulation). The interface specification (Requests that meet) describes a
+  TAPREAD cut by ABORT, which in this RTL only an ADC reset can produce, as
+  an abandon.
+- The interface specification (Request bus) makes a late lane's double report
+  two discriminator results, but the top takes two raises of ready flag 0
+  that come within one POLL and CLEAR as one result. In the trial above the
+  flags rose 8 cycles apart and the top pulled the items once, after the
+  second. How far apart the raises come depends on the partition's power
+  unit, which the pulls of a window block share, so the count at the top is
+  open until the specification fixes it.
 - A register write at a partition in mid-stream cannot be tied to a sample at
   the top, so the DC removal's transient after a ``DC_SHIFT`` change is tested
   only in the partition testbench.

@@ -1,5 +1,6 @@
 # Regenerates every case in tests/cases deterministically
 import argparse
+import copy
 import math
 import sys
 
@@ -7,9 +8,9 @@ import numpy as np
 
 from . import rx
 from . import signal
-from .case import Case, header, SOF, ADC_RESET, CORE_RESET, READY_LOW, STS_START, END
+from .case import Case, header, CFG, SOF, ADC_RESET, CORE_RESET, READY_LOW, STS_START, END
 from .code import PREAMBLE_CODE
-from .system import SYMBOL, ACQ_SYMBOLS, encode_code, Ambiguous, DISC_MARGIN, SWEEP_MARGIN, BLOCK_MARGIN
+from .system import SYMBOL, ACQ_SYMBOLS, encode_code, Ambiguous, DISC_MARGIN, SWEEP_MARGIN, BLOCK_MARGIN, SEARCH_SAMPLES
 from .fixed import ceil_multiple
 from .firstpath import first_path
 
@@ -27,6 +28,22 @@ SPARE_STS_WORD = 0x5A5AA5A5
 # Antenna 3 is 20 dB down until the tracking start in dr01 and dr04_taps
 FADED_GAIN = 0.1
 FADED_ANTENNAS = [1.0, 1.0, 1.0, FADED_GAIN, 1.0, 1.0, 1.0, 1.0]
+
+# malformed_cfg: ABORT points in samples after window block 0 ends and after the second
+# acquisition's last symbol, with the taps read behind them. The points were found by
+# simulating the design: there the TAPREQ reaches antenna 3 in the cycle of the SUM_LAG for
+# block position 9, and antenna 2 in the cycle of the SUM_LAG for search lag 43, each on the
+# bank of the tap that is read.
+NOISE_SEED = 3
+NOISE_SAMPLES = 34000
+BLOCK_ABORT = 164
+BLOCK_ANTENNA = 3
+BLOCK_TAP = 5
+BLOCK_PULL = 9
+SEARCH_ABORT = 588
+SEARCH_ANTENNA = 2
+SEARCH_TAP = 7
+SEARCH_PULL = 43
 
 # Sample forced at an acquisition start, where the rotator phase is set: a Q of -32 has the
 # largest negative multiplier digit, so a wrong sine of the set phase moves I' by 4
@@ -599,10 +616,14 @@ def backpressure():
 
 @case
 def malformed_cfg():
-    case = Case("malformed_cfg", "malformed configuration packets, then READ of the registers and CFG_ERRORS")
-    channel = signal.Channel([], noise=2.5, seed=3)
-    case.samples = channel.receive([], 6000)
-    case.write_top(0, 0x03, [0x1234])
+    case = Case("malformed_cfg", "malformed configuration packets, READ of the registers and CFG_ERRORS, then "
+                "ABORT and TAPREAD while pulls still travel the report chains")
+    # Strong noise and no signal, so that neighbouring taps and search results differ. An
+    # ACQ_THRESH of 1 makes the acquisition detect on noise, so the engine goes on to tracking.
+    channel = signal.Channel([], noise=16.0, seed=NOISE_SEED)
+    case.samples = channel.receive([], NOISE_SAMPLES)
+    case.write_rx(0, 0x10, encode_code(PREAMBLE_CODE))
+    case.write_top(0, 0x02, [1, 0x1234])
     case.write_top(0, 0x08, [0x0026])
     x = 300
     bad = [
@@ -631,9 +652,63 @@ def malformed_cfg():
     case.cfg(x + 120, [header(3, 15, 0, 3)])
     case.read_top(x + 400, 0x01, 1)
     case.read_top(x + 460, 0x0B, 2)
-    case.event(x + 600, END)
     case.checks.append("10 malformed packets before the first READ, then 3 that the bench treats as undecided")
+
+    # The enable is cleared during the acquisition, so the engine stays idle after each ABORT
+    case.write_top(x + 600, 0x00, [0x00])
+    sim, _, _ = case.simulate()
+    origin, lag, _, detected = sim.trace["acq"][0]
+    blocks = sim.trace.get("blocks", [])
+    if not detected or not blocks or blocks[0][1] != 0:
+        raise GenerationError("no detection and window block 0 in the tracking on noise")
+
+    # ABORT while the top pulls window block 0 from the acquisition sets, then at once a TAPREAD
+    # of one of antenna 3's block positions
+    block_at = blocks[0][0]
+    abort_track = block_at + BLOCK_ABORT
+    if len(blocks) > 1 and blocks[1][0] < abort_track + BLOCK_MARGIN:
+        raise GenerationError("window block 1 ends too close to the ABORT in tracking")
+    case.cfg(abort_track, [header(3, 8, 0, 3)])
+    block_read = case.packet([header(3, 8, 0, 2), (BLOCK_ANTENNA << 29) | (1 << 16) | BLOCK_TAP])
+    case.event(abort_track, CFG, block_read)
+    case.checks.append("tracking from %d at lag %d, window block 0 at %d, ABORT at %d, then TAPREAD of "
+                       "acquisition position %d of antenna %d, whose TAPREQ meets the SUM_LAG for position %d"
+                       % (origin + ACQ_SYMBOLS * SYMBOL, lag, block_at, abort_track, BLOCK_TAP, BLOCK_ANTENNA,
+                          BLOCK_PULL))
+
+    # Second acquisition, enabled where its start index is clear of the margin and disabled
+    # during its accumulation. ABORT in the search while a pass is pulled from the preamble sets,
+    # then at once a TAPREAD of an earlier pass's result.
+    enable_at = abort_track + 400
+    while ceil_multiple(enable_at - 9 + 256, 1024) != ceil_multiple(enable_at + 100 + 256, 1024):
+        enable_at += 50
+    second = ceil_multiple(enable_at - 9 + 256, 1024)
+    case.write_top(enable_at, 0x00, [0x01])
+    case.write_top(second + 1000, 0x00, [0x00])
+    abort_search = second + 8 * SYMBOL + SEARCH_ABORT
+    written = (SEARCH_TAP // rx.LANES + 1) * 255 * 8 // 9
+    if not written + 300 <= SEARCH_ABORT <= SEARCH_SAMPLES - 300:
+        raise GenerationError("the ABORT does not fall in the search after lag %d is written" % SEARCH_TAP)
+    case.cfg(abort_search, [header(3, 8, 0, 3)])
+    search_read = case.packet([header(3, 8, 0, 2), (SEARCH_ANTENNA << 29) | (1 << 28) | (1 << 16) | SEARCH_TAP])
+    case.event(abort_search, CFG, search_read)
+    case.event(abort_search + 600, END)
+    case.checks.append("acquisition from %d, ABORT at %d in its search, then TAPREAD of search lag %d of antenna %d, "
+                       "whose TAPREQ meets the SUM_LAG for lag %d" % (second, abort_search, SEARCH_TAP, SEARCH_ANTENNA,
+                                                                     SEARCH_PULL))
     sim, words, order = case.simulate()
+    if len(sim.trace["acq"]) != 2 or sim.trace["acq"][1][0] != second:
+        raise GenerationError("the second enable did not start the acquisition at %d" % second)
+
+    # A read that returned the pulled word instead must give another result
+    for line, tap, pull in ((block_read, BLOCK_TAP, BLOCK_PULL), (search_read, SEARCH_TAP, SEARCH_PULL)):
+        if (pull - tap) % 4 or pull == tap:
+            raise GenerationError("tap %d and pull %d are not distinct addresses of one bank" % (tap, pull))
+        swapped = copy.deepcopy(case)
+        last, word = swapped.cfg_lines[line + 1]
+        swapped.cfg_lines[line + 1] = (last, (word & ~0x3FF) | pull)
+        if swapped.simulate()[1] == words:
+            raise GenerationError("tap %d and the pulled %d hold the same word" % (tap, pull))
     return case, words, order, list(sim.notes)
 
 
