@@ -268,7 +268,9 @@ and [15:0] address.
        preamble), [25:16] count 1 to 256, [9:0] first tap below 1,016.
        Returns a TAPS packet of the taps at (first + i) mod 1016. Address 3
        ABORT: everything to idle. SEARCH and TAPREAD are accepted only
-       while the top is idle.
+       while the top is idle. The decoder takes one command at a time, so a
+       packet behind a SEARCH or a TAPREAD, an ABORT too, waits until that
+       command has answered.
 
 A packet is malformed when it has an unknown opcode, target or command, a
 word count that does not match ``cfg_tlast``, n = 0 for WRITE or READ, a
@@ -1084,8 +1086,9 @@ Requests that meet
    * - ABORT while a result is pending or going out
      - The engine goes idle, and its loop queue and chip feed are cleared.
        A FRAME waiting for ``res_tready`` is still sent, and acquisition
-       restarts only after it. A TAPREAD cut by ABORT or an abandon
-       completes its TAPS packet with the remaining words 0.
+       restarts only after it. An ABORT never cuts a TAPREAD, since the
+       decoder holds it until the TAPS packet is complete. A TAPREAD cut by
+       an abandon completes its TAPS packet with the remaining words 0.
    * - a loop update, an engine request and a partition write due on
        ``ctl_`` in one cycle
      - The loop update goes first, then the engine request, then the

@@ -224,9 +224,8 @@ Known weaknesses
 - An ABORT cannot cut a TAPREAD or a SEARCH command. The configuration decoder
   takes the next packet only when the command has answered, so an ABORT sent
   behind a SEARCH acts only after the search has finished (seen in
-  simulation). The interface specification (Requests that meet) describes a
-  TAPREAD cut by ABORT, which in this RTL only an ADC reset can produce, as
-  an abandon.
+  simulation). The interface specification now says so (Configuration
+  packets, and Requests that meet), but no run checks it.
 - The interface specification (Request bus) makes a late lane's double report
   two discriminator results, but the top takes two raises of ready flag 0
   that come within one POLL and CLEAR as one result. In the trial above the
