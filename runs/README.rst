@@ -435,3 +435,15 @@ level.
      - 35,972 (11,124 buffers)
      - 5,660 cells and taps
      - `top-19 <top-19.rst>`_
+   * - rx-15
+     - rbb_rx
+     - 418ad6b
+     - rebuilt from synthesis after the build folder was lost (scripts of 5b596d6): route, GDS, SPEF, views; complete sign-off run, SIGNOFF PASS
+     - +9.18 (SS, extracted)
+     -
+     - +5.14 (FF, extracted)
+     - 0
+     - 0 (router), DRC passes
+     - 63,941 (14,559 buffers)
+     - 8,971 cells and taps
+     - `rx-15 <rx-15.rst>`_
