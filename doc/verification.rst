@@ -65,19 +65,47 @@ the chains carry pulls:
 
 In both the ``SUM_LAG`` goes first, and the ``TAPREQ`` must wait a cycle and
 still return its own tap. Each mutant returns the pulled word instead, so the
-TAPS word differs (``fffe0001`` where ``ffffffff`` is due, and ``0003fffe``
-where ``00010005`` is due).
+TAPS word differs from the one due (``ffffffff`` for antenna 3 and ``00020005``
+for antenna 2).
+
+malformed_cfg also reaches the DC removal's saturating clamp, which no other
+top-level run did. With a steady ``DC_SHIFT`` the offset (accumulator >> k)
+follows the mean of 6-bit samples, so it never leaves -32 to 31 and the clamp
+always takes the narrow path. Only a smaller ``DC_SHIFT`` written over a large
+accumulator brings the offset to 64 or more. The interface specification
+(Requests that meet) applies the write from the next sample that leaves the
+FIFO, which the top's ports do not fix, so the case puts it where every landing
+gives the same samples:
+
+- every antenna's input is +31 for the four symbols before tap 760 of the
+  second acquisition's last symbol and -32 from there on, so the accumulator
+  stands near 31 x 1024.
+- ``DC_SHIFT`` goes from 10 to 7, written 9 samples after the first -32
+  sample. The model runs every landing from 9 samples before the write to 104
+  after it (Test cases, Timing the model leaves open). At each of them the
+  offset starts between 190 and 250 and stays at 64 or more for over 100
+  samples, and the accumulator stays positive up to the symbol end, so every
+  sample from tap 760 on leaves the DC removal as -32.
+- after the second ABORT a TAPREAD returns antenna 0's acquisition taps 760
+  to 1015.
+
+A clamp that used the offset's low 7 bits would pass +31 instead of -32
+wherever those bits are 97 or more, and the offset crosses 97 to 127 (and 225
+to 255 after an early landing) within the 256 taps read, at any landing. The
+partition's mutant 13 does this and now fails malformed_cfg with Q sums 63
+too high in the TAPS packet (``0049fff5`` where ``000afff5`` is due, at tap
+767).
 
 Results
 =======
 
 From ``signoff run --only lock,design,bench,coverage,mutants`` at each level on
 the testbenches of commit aa853f2 (the RTL of 418ad6b), run beside place-and-route
-jobs. After malformed_cfg was extended, the ``rbb_top`` column was measured
-again on the same RTL with ``--only lock,design,bench,coverage -j 4`` and
-``--only mutants -j 4``, and the partition's bench time with ``--only
-lock,design,bench -j 4``. The partition's coverage and mutants were not run
-again.
+jobs. After the ``DC_SHIFT`` write and antenna 0's TAPREAD were added to
+malformed_cfg, both levels were measured again on the same RTL with ``--only
+lock,design,bench,coverage -j 4`` (``rbb_top``), ``--only lock,design,bench -j
+4`` (``rbb_rx``) and ``--only mutants -j 4`` at each level. The partition's
+coverage was not run again.
 
 .. list-table::
    :header-rows: 1
@@ -87,26 +115,29 @@ again.
      - ``rbb_top``
      - ``rbb_rx``
    * - twelve runs of the top-level testbench
-     - 15.6 s and 17.1 s in two runs (19.0 s before)
-     - 22.8 s and 17.3 s in two runs (as the bench of antenna 0, 28.0 s
-       before)
+     - 22.5 s (15.6 s and 17.1 s in two runs before)
+     - 20.1 s as the bench of antenna 0 (22.8 s and 17.3 s before)
    * - lines, branches
-     - 96.7%, 93.8% (96.3%, 93.5% before)
-     - 99.5%, 99.5% (both benches)
+     - 96.7%, 94.0% (96.7%, 93.8% before)
+     - 99.5%, 99.5% (both benches, before)
    * - mutants, all modules
-     - 27 of 30 (26 before)
-     - 30 of 30 (24 by the top-level testbench alone)
+     - 27 of 30 (unchanged)
+     - 30 of 30 (25 by the top-level testbench alone, 24 before)
    * - mutants, control logic
-     - 16 of 20 (15 before)
-     - 18 of 20 (13 by the top-level testbench alone)
+     - 16 of 20 (unchanged)
+     - 18 of 20 (13 by the top-level testbench alone, unchanged)
 
-malformed_cfg now runs 38,100 cycles instead of 2,600 and takes 1.0 to 1.4 s
-of each total. The times move with the load of the machine, which was shared
-with place-and-route jobs in every run, so the totals do not compare directly.
+malformed_cfg now runs about 72,000 cycles instead of 38,100, because the
+256-tap TAPREAD takes about 133 cycles per tap. It took 3.4 s of the 22.5 s
+total. The times move with the load of the machine, which was shared with
+place-and-route jobs in every run, so the totals do not compare directly. At the
+top the DC removal's clamp now saturates on a positive offset, which no run
+reached before. The arm for a negative offset is still not covered.
 
 The bars are 26 of 30 and 14 of 20, so the partition level meets them only with
 its extra bench. At a release it would fail on the top-level testbench alone,
-which catches 24 and 13.
+which catches 25 and 13. The mutants that only the partition testbench catches
+are listed below, with the reason why the top does not reach them.
 
 Surviving mutants
 =================
@@ -197,6 +228,63 @@ only on partition inputs that the top never produces.
        also covered by ``stage_valid`` or the queue count. The only exception
        is an overflow of the write queue, which is itself a failure (below).
 
+.. list-table:: ``rbb_rx`` draw, caught by the partition testbench alone
+   :header-rows: 1
+   :widths: 10 32 58
+
+   * - Number
+     - Change
+     - Why the top-level testbench does not catch it
+   * - 0, 99, 109
+     - ``rbb_accumulator_sets.sv:115``, a bank enabled in every cycle.
+       ``rbb_search.sv:143``, ``pass[3]`` cleared or ``priming`` set in a
+       cycle without a read
+     - Each acts only while a search holds (``cir_hold``, ``search_hold``). A
+       hold needs a pass's result drain to wait until the next pass's last
+       chip step, about 250 cycles, and only pulls and ``TAPREQ`` words on
+       the drain's bank delay it. The top sends chain words every other
+       cycle, except for the back-to-back groups of a search's last pass,
+       which has no next pass, so each bank's six drain writes of a pass find
+       free cycles. No run of the twelve holds a search (seen in simulation).
+   * - 7
+     - ``rbb_lanes.sv:83``, lane 12 (window lane 9) loads its start flag in
+       every stream cycle
+     - A chip's Q step then takes the start flag of the next cycle's sample.
+       The two differ only when the chip view moves between the two samples
+       at the lane's chip 0. Without a slip this happens only at a position
+       of phase 7, which for this lane is position 135 of the last block,
+       which writes nothing. With a forward slip the lane's window must start
+       or end at tap 1014 or 1015, which puts window positions on lags 0 to
+       8. The interface specification (Request bus) leaves a slip's outcome
+       there open, and the test cases keep out of it.
+   * - 23
+     - ``rbb_sine_lookup.sv:98``, bit 5 of the set lookup's sine magnitude
+       lost in its negative value
+     - The set lookup serves only the ``PHASE`` request, and the top sends
+       every ``PHASE`` with 0 (Top operation, Acquisition), whose sine is 0.
+   * - 12, 27, 105
+     - ``rbb_discriminator.sv:79`` and ``rbb_rx_control.sv:311``, the
+       queued items and the overrun flag of a late lane that reports twice
+     - Each acts only at the second report of a late lane that reports
+       twice, which the top takes as one result (Known weaknesses).
+   * - 90
+     - ``rbb_accumulator_sets.sv:95``, preamble bank 1 read by the
+       read-modify-write stream in a cycle without a sample
+     - It changes only another access to that bank while the preamble set
+       accumulates. At the top, tracking pulls and window results go to the
+       acquisition set, and TAPREAD and SEARCH wait until the top is idle, when
+       no set accumulates.
+   * - 94
+     - ``rbb_rx_control.sv:251``, the final CIR starts without waiting for
+       the accumulator
+     - The accumulator's last write leaves with a later sample, and at the
+       top the samples go on after the boundary. In every frame of the twelve
+       runs the accumulator was idle 4 or 5 cycles after the boundary had
+       passed, and the stream control 7 or 8 cycles after it, so the final
+       CIR waits for the stream control in any case (seen in simulation).
+       Samples stop only at an ADC reset, and at the top that also resets
+       the partition's ingress and abandons the frame.
+
 Known weaknesses
 ================
 
@@ -234,5 +322,6 @@ Known weaknesses
   unit, which the pulls of a window block share, so the count at the top is
   open until the specification fixes it.
 - A register write at a partition in mid-stream cannot be tied to a sample at
-  the top, so the DC removal's transient after a ``DC_SHIFT`` change is tested
-  only in the partition testbench.
+  the top. malformed_cfg therefore changes ``DC_SHIFT`` only where the output
+  saturates at every landing, and the gradual transient after a change, with
+  its narrow clamp, is tested only in the partition testbench (dc_step).

@@ -45,6 +45,16 @@ SEARCH_ANTENNA = 2
 SEARCH_TAP = 7
 SEARCH_PULL = 43
 
+# malformed_cfg, second acquisition: every antenna's input is held at +31 for four symbols, so
+# the DC accumulator nears 31 << 10, and then at -32. DC_SHIFT 7 is written where its landing
+# window starts with the -32 samples, at tap DC_TAP of the last symbol. Whatever the landing,
+# the offset stays at or above 64 for over 100 samples and the accumulator positive up to the
+# symbol end, so every DC-removed sample from there is -32. Antenna 0's taps from DC_TAP on
+# are read back.
+DC_HIGH_SYMBOLS = 4
+DC_TAP = 760
+DC_SHIFT_LATE = 7
+
 # Sample forced at an acquisition start, where the rotator phase is set: a Q of -32 has the
 # largest negative multiplier digit, so a wrong sine of the set phase moves I' by 4
 MARKER = (0, -32)
@@ -685,6 +695,12 @@ def malformed_cfg():
     second = ceil_multiple(enable_at - 9 + 256, 1024)
     case.write_top(enable_at, 0x00, [0x01])
     case.write_top(second + 1000, 0x00, [0x00])
+
+    # DC offset beyond the clamp's narrow range in the last acquisition symbol
+    dc_from = second + 7 * SYMBOL + DC_TAP
+    case.samples[:, dc_from - DC_HIGH_SYMBOLS * SYMBOL:dc_from, :] = 31
+    case.samples[:, dc_from:, :] = -32
+    case.write_rx(dc_from + 9, 0x01, [DC_SHIFT_LATE])
     abort_search = second + 8 * SYMBOL + SEARCH_ABORT
     written = (SEARCH_TAP // rx.LANES + 1) * 255 * 8 // 9
     if not written + 300 <= SEARCH_ABORT <= SEARCH_SAMPLES - 300:
@@ -692,13 +708,21 @@ def malformed_cfg():
     case.cfg(abort_search, [header(3, 8, 0, 3)])
     search_read = case.packet([header(3, 8, 0, 2), (SEARCH_ANTENNA << 29) | (1 << 28) | (1 << 16) | SEARCH_TAP])
     case.event(abort_search, CFG, search_read)
+    case.cfg(abort_search, [header(3, 8, 0, 2), ((SYMBOL - DC_TAP) << 16) | DC_TAP])
     case.event(abort_search + 600, END)
     case.checks.append("acquisition from %d, ABORT at %d in its search, then TAPREAD of search lag %d of antenna %d, "
                        "whose TAPREQ meets the SUM_LAG for lag %d" % (second, abort_search, SEARCH_TAP, SEARCH_ANTENNA,
                                                                      SEARCH_PULL))
+    case.checks.append("DC_SHIFT %d written at %d while the input is held at -32 from %d, then TAPREAD of "
+                       "acquisition taps %d to %d of antenna 0" % (DC_SHIFT_LATE, dc_from + 9, dc_from, DC_TAP,
+                                                                   SYMBOL - 1))
     sim, words, order = case.simulate()
     if len(sim.trace["acq"]) != 2 or sim.trace["acq"][1][0] != second:
         raise GenerationError("the second enable did not start the acquisition at %d" % second)
+    if sim.notes:
+        raise GenerationError("; ".join(sim.notes))
+    if not np.all(sim.dc[:, dc_from:second + 8 * SYMBOL, :] == -32):
+        raise GenerationError("the DC-removed samples after the DC_SHIFT write are not all -32")
 
     # A read that returned the pulled word instead must give another result
     for line, tap, pull in ((block_read, BLOCK_TAP, BLOCK_PULL), (search_read, SEARCH_TAP, SEARCH_PULL)):

@@ -45,6 +45,34 @@ def dc_removal(samples, enable=True, shift=10):
     return out
 
 
+def dc_settings(count, enable, shift, changes=()):
+    """Enable and shift of every sample, from the run's setting and (index, enable, shift) changes."""
+    enables = np.full(count, int(enable), dtype=np.int64)
+    shifts = np.full(count, int(shift), dtype=np.int64)
+    for index, new_enable, new_shift in sorted(changes, key=lambda change: change[0]):
+        enables[index:] = int(new_enable)
+        shifts[index:] = int(new_shift)
+    return enables, shifts
+
+
+def dc_removal_runs(samples, accumulator, enables, shifts):
+    """DC removal of (antennas, n, 2) samples in several runs side by side.
+
+    Every run starts from accumulator (antennas, 2) and takes its own enable and shift for each
+    sample from enables and shifts (runs, n). Returns the samples (runs, antennas, n, 2) and the
+    accumulators at the end."""
+    runs, count = enables.shape
+    state = np.broadcast_to(np.asarray(accumulator, dtype=np.int64), (runs,) + samples.shape[:1] + (2,)).copy()
+    out = np.empty((runs,) + samples.shape, dtype=np.int64)
+    for j in range(count):
+        x = samples[None, :, j, :].astype(np.int64)
+        on = enables[:, j, None, None] != 0
+        dc = state >> shifts[:, j, None, None]
+        out[:, :, j, :] = np.where(on, np.clip(x - dc, -32, 31), x)
+        state = np.where(on, ((state + x - dc + (1 << 21)) & ((1 << 22) - 1)) - (1 << 21), state)
+    return out, state
+
+
 def rotate_block(values, phases):
     """Rotates (antennas, n, 2) samples by the per-sample phase accumulator values."""
     table = np.array([sine(p) for p in range(256)], dtype=np.int64)

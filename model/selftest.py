@@ -360,8 +360,9 @@ def discriminators_read_newest_symbol():
 
 @test
 def dc_setting_and_tap_read():
-    # A DC setting written while every sample is still zero holds from the first sample, and a
-    # later one is left open. A TAPREAD count wraps at the symbol end.
+    # A DC setting written while every sample is still zero holds from the first sample. A later
+    # one leaves the samples open from where its landings disagree, and an acquisition that uses
+    # them is flagged. A TAPREAD count wraps at the symbol end.
     from .case import Case, header
     from .system import Simulation, TAPS
     rng = np.random.default_rng(4)
@@ -376,12 +377,17 @@ def dc_setting_and_tap_read():
     assert not sim.notes, sim.notes
     assert np.array_equal(sim.dc, rx.dc_removal(samples[:, :4000, :].astype(np.int64), True, 7))
     late = Case("dc_late", "")
-    late.samples = samples
+    late.samples = samples.copy()
+    late.samples[:, 640:, :] += 16
     late.cfg(600, [header(1, 15, 1, 0x01), 7])
     late.event(3000, 0xFF)
     sim = Simulation(late.samples, late.events, late.cfg_lines, [])
     sim.run()
-    assert any("DC removal setting" in note for note in sim.notes)
+    assert not sim.notes and sim.dc_open_from is not None, (sim.notes, sim.dc_open_from)
+    late.write_top(200, 0x00, [1])
+    sim = Simulation(late.samples, late.events, late.cfg_lines, [])
+    sim.run()
+    assert any("depends on when a setting landed" in note for note in sim.notes), sim.notes
 
     sim.acq_set[3, 1015] = (5, -6)
     sim.acq_set[3, 0] = (-7, 8)
@@ -389,6 +395,33 @@ def dc_setting_and_tap_read():
     sim.tap_read((3 << 29) | (2 << 16) | 1015, 0)
     packet = sim.packets[-1]
     assert packet.kind == TAPS and packet.payload == [0xFFFA0005, 0x0008FFF9], packet.payload
+
+
+@test
+def dc_change_in_saturation():
+    # A smaller shift that lands while the input sits at -32 and the accumulator is far above
+    # zero saturates the output at -32 at every landing, until the earliest landing has brought
+    # the accumulator down to zero
+    from .case import Case, header
+    from .system import Simulation
+    samples = np.zeros((8, 6000, 2), dtype=np.int64)
+    samples[:, 640:5000, :] = 31
+    samples[:, 5000:, :] = -32
+    case = Case("dc_saturated", "")
+    case.samples = samples
+    case.cfg(5009, [header(1, 15, 1, 0x01), 7])
+    case.event(5900, 0xFF)
+    sim = Simulation(case.samples, case.events, case.cfg_lines, [])
+    sim.run()
+    assert not sim.notes and sim.dc_open_from >= 5256, (sim.notes, sim.dc_open_from)
+    assert np.all(sim.dc[:, 5000:5256, :] == -32)
+    fast = Case("dc_fast", "")
+    fast.samples = samples
+    fast.cfg(5009, [header(1, 15, 1, 0x01), 5])
+    fast.event(5900, 0xFF)
+    sim = Simulation(fast.samples, fast.events, fast.cfg_lines, [])
+    sim.run()
+    assert sim.dc_open_from < 5256, sim.dc_open_from
 
 
 def main():

@@ -241,8 +241,11 @@ class Simulation:
         active = np.flatnonzero(np.any(raw != 0, axis=(0, 2)))
         self.quiet = int(active[0]) if active.size else count
         self.set_dc_removal()
+        self.dc_changes = []
+        self.dc_open_from = None
         self.rotated = np.zeros_like(self.dc)
         self.rotated_until = 0
+        self.phase_log = np.zeros(count, dtype=np.int64)
         self.phase = 0
         self.frequency = 0
         self.pending_phase = {}
@@ -339,10 +342,48 @@ class Simulation:
             return
         # While every input sample is still zero the DC state stays 0 under either setting, so
         # the new setting holds from the first sample of the run
-        if d + ENABLE_LATE + ROTATE_AHEAD >= self.quiet:
-            self.note("DC removal setting changed while samples flow; its start sample is open")
+        if d + ENABLE_LATE + ROTATE_AHEAD < self.quiet:
+            self.set_dc_removal()
             return
-        self.set_dc_removal()
+        self.change_dc_removal(d)
+
+    def change_dc_removal(self, d):
+        """A DC setting written while samples flow, landing at any sample of the decision window.
+
+        The samples are those of the earliest landing. From the first sample at which any other
+        landing gives a different output, no sample may be used."""
+        low = max(self.cfg_time[0], 0)
+        high = min(self.cfg_time[1], self.count - 1)
+        setting = (self.rx_registers[0x00] & 1, self.rx_registers[0x01] & 15)
+        before_enables, before_shifts = rx.dc_settings(self.count, *self.dc_config, self.dc_changes)
+        self.dc_changes.append((low,) + setting)
+        enables, shifts = rx.dc_settings(self.count, *self.dc_config, self.dc_changes)
+        head, state = rx.dc_removal_runs(self.raw[:, :low, :], np.zeros((ANTENNAS, 2)),
+                                         enables[None, :low], shifts[None, :low])
+
+        # landing low + r keeps the earlier setting for its first r samples
+        landings = high - low + 1
+        run_enables = np.repeat(enables[None, low:], landings, axis=0)
+        run_shifts = np.repeat(shifts[None, low:], landings, axis=0)
+        for r in range(1, landings):
+            run_enables[r, :r] = before_enables[low:low + r]
+            run_shifts[r, :r] = before_shifts[low:low + r]
+        tail, _ = rx.dc_removal_runs(self.raw[:, low:, :], state, run_enables, run_shifts)
+        differs = np.flatnonzero(np.any(tail != tail[:1], axis=(0, 1, 3)))
+        if differs.size:
+            open_from = low + int(differs[0])
+            if self.dc_open_from is None or open_from < self.dc_open_from:
+                self.dc_open_from = open_from
+
+        dc = np.concatenate([head[0], tail[0]], axis=1)
+        if np.any(dc[:, low:d, :] != self.dc[:, low:d, :]):
+            self.note("DC removal setting reaches samples that were already used")
+        self.dc = dc
+        energy = (dc[..., 0] ** 2 + dc[..., 1] ** 2).astype(np.int64)
+        self.energy = np.concatenate([np.zeros((ANTENNAS, 1), dtype=np.int64), np.cumsum(energy, axis=1)], axis=1)
+        if self.rotated_until > d:
+            self.rotated[:, d:self.rotated_until, :] = rx.rotate_block(self.dc[:, d:self.rotated_until, :],
+                                                                       self.phase_log[d:self.rotated_until])
 
     def abort(self, d):
         self.mode = "idle"
@@ -651,6 +692,8 @@ class Simulation:
         for m in range(frame["sts_len"]):
             word = self.sts_words[m // 32]
             chips.append(-1 if (word >> (m % 32)) & 1 else 1)
+        if self.dc_open_from is not None and self.dc_open_from <= frame["sts_end"]:
+            self.note("the STS uses samples whose DC removal depends on when a setting landed")
         totals, lags, power = rx.sts_correlate(self.rotated, frame["sts_base"], np.array(chips))
         if np.any(np.abs(totals) >= (1 << 19)):
             self.note("STS sum beyond 20 bits")
@@ -728,6 +771,7 @@ class Simulation:
                 self.frequency = self.pending_frequency.pop(index)
             self.phase = (self.phase + self.frequency) & 0xFFFFFF
         self.rotated[:, d:end, :] = rx.rotate_block(self.dc[:, d:end, :], phases)
+        self.phase_log[d:end] = phases
         self.rotated_until = end
         self.rotated_floor = d
 
@@ -736,6 +780,9 @@ class Simulation:
         if d >= self.rotated_until:
             self.rotate_ahead(d)
         x = self.rotated[:, d, :]
+        if self.dc_open_from is not None and d >= self.dc_open_from and self.mode in ("acq", "track"):
+            self.note("sample %d is used, but its DC removal depends on when a setting landed" % d)
+            self.dc_open_from = None
 
         if self.state == "acq" and d == self.origin:
             self.mode = "acq"
