@@ -129,7 +129,8 @@ class Module:
             if (bit, depth) in seen:
                 continue
             seen.add((bit, depth))
-            if bit in self.output_ports:
+            # A scan output reads the chain's last register in shift mode only
+            if bit in self.output_ports and not self.output_ports[bit].startswith("scan_out"):
                 endpoints.add((f"port {self.output_ports[bit]}", depth))
             for name, pin, index in self.loads[bit]:
                 found = stop(name, pin, index)
