@@ -203,10 +203,14 @@ proc eco_data_pins {path} {
 # Setup: the cells of each path short of the margin in the scene are swapped to SLVT, from
 # the endpoint back to the launching register, its clock pin excluded. The clock tree is
 # already SLVT, and a swap moves neither a pin nor a wire.
-proc eco_repair_setup {margin scene rounds} {
+proc eco_repair_setup {margin scene rounds {endpoints {}}} {
   set swapped 0
+  set to {}
+  if {[llength $endpoints]} {
+    set to [list -to $endpoints]
+  }
   for {set round 1} {$round <= $rounds} {incr round} {
-    set paths [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 \
+    set paths [find_timing_paths {*}$to -path_delay max -slack_max $margin -group_path_count 1000 \
       -endpoint_path_count 1 -sort_by_slack -scenes $scene]
     set changed 0
     set walks [lmap path $paths {eco_data_pins $path}]

@@ -33,6 +33,13 @@ set before [eco_net_pins]
 # the extracted parasitics still hold after them and the slacks read here are sign-off's
 # (top-16: -4.38 ps of setup and -8.83 ps of hold here and in its sign-off run)
 eco_repair_setup 5 ss 3
+
+# Paths into the partitions to 40 ps. Flat timing of both levels read them up to 33 ps
+# worse than the partition's timing model does here (top-20: u_rx0/bnd_index[12] at
+# +16.9 ps against -16.2 ps flat, at SS), since the model's setup arcs come from the
+# partition alone with its own clock insertion.
+set partition_inputs [get_pins -of_objects [get_cells -filter "ref_name == rbb_rx"] -filter "direction == input"]
+eco_repair_setup 40 ss 3 $partition_inputs
 eco_repair_hold_swap 5 ss 30
 report_slacks $rbb_corners
 set short {}
