@@ -447,3 +447,15 @@ level.
      - 63,941 (14,559 buffers)
      - 8,971 cells and taps
      - `rx-15 <rx-15.rst>`_
+   * - top-20
+     - rbb_top
+     - 418ad6b
+     - top-19's scripts from synthesis on rx-15's files: route (0 violations, 40 min), route_eco (27 cells to SLVT), GDS, SPEF; complete sign-off run, SIGNOFF PASS; flat timing misses at SS
+     - +14.4 (SS, sign-off); flat -16.2
+     -
+     - +6.3 (FF, sign-off)
+     - 0
+     - 0 (router), DRC passes
+     - 35,972 (11,124 buffers)
+     - 5,660 cells and taps
+     - `top-20 <top-20.rst>`_
