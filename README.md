@@ -10,6 +10,8 @@ at 1.1232 GHz as two levels: eight placements of the hardened receive partition
 
 ![rbb_rx routed, run rx-14: the logic above the row of eight SRAMs along the south edge, pins on the north edge](doc/images/rbb_rx_final.png)
 
+![rbb_top routed, run top-21 (top-20's layout with threshold swaps): five partitions across the upper band, three right of the notch in the lower band, the central channel between them and the top region at the east end](doc/images/rbb_top_final.png)
+
 **Both levels are signed off.** The partition passes a complete `signoff`
 run (SIGNOFF PASS) on run rx-15, which rebuilt it from synthesis and repeated
 the signed-off rx-14 line for line: setup +9.2 ps at SS, hold +5.1 ps at FF,
