@@ -1360,20 +1360,28 @@ activity for it.
 Timing status
 =============
 
-The routed partition (run rx-14) meets setup at SS (+9.2 ps) and hold at
-FF (+5.1 ps) with extracted parasitics, and no pin exceeds the 120 ps
-transition limit (worst 96.8 ps). In run rx-11, 21 pins had exceeded it,
-because the setup repair at global route took buffers out after the slew
+The routed partition (runs rx-14 and rx-15) meets setup at SS (+9.2 ps)
+and hold at FF (+5.1 ps) with extracted parasitics, and no pin exceeds the
+120 ps transition limit (worst 96.8 ps). In run rx-11, 21 pins had exceeded
+it, because the setup repair at global route took buffers out after the slew
 repair. The global route stage now repairs setup without taking buffers
 out and repairs slew again after hold.
 
-The routed top of run top-16 misses setup at SS by 4.4 ps inside the
-engine and hold at FF by 8.8 ps between two groups of ADC registers, whose
-clocks are balanced at SS and 67 ps apart at FF. Its tree was balanced at SS on placement estimates in the clock
-stage, and again on global-route estimates, where top-14's registers had
-averaged 35 ps after the partitions (delay buffers of one group are placed
-at one point and spread out when legalized). The paths into antenna 0,
-which top-14 missed by 37.5 ps, now meet setup.
+The routed top of run top-20 meets setup at SS (+14.4 ps) and hold at FF
+(+6.3 ps) at sign-off. Hold at FF had been its last miss (top-16 -8.8 ps,
+top-18 -13.7 ps), between two groups of ADC registers whose clocks are
+balanced at SS and about 67 ps apart at FF. From run top-19 global route
+gives the 192 ADC repeat registers 25 ps more hold margin, and routing then
+leaves +6.3 ps. The tree is balanced at SS on placement estimates in the
+clock stage and again on global-route estimates.
+
+Flat timing of both levels reads the paths into a partition less kindly than
+the top does with the partition's timing model. In top-20 it missed setup at
+SS by 16.2 ps on antenna 0's ``bnd_index`` inputs, which the model read at
++16.9 ps. The top's routed repair therefore swaps every path into a partition
+input to 40 ps of setup. That leaves two ``ctl_`` inputs of antenna 0 at
+-5.4 ps flat (top-21). Both paths cross the whole central channel from the top
+region and are SLVT from end to end.
 
 At the top, the worst paths after the clock tree start at input ports
 (run top-8, -44.4 ps at SS; run top-9, -28.9 ps). The input budgets count

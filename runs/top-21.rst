@@ -1,0 +1,52 @@
+===============================================================
+top-21: paths into the partitions swapped to 40 ps of setup
+===============================================================
+
+Flat timing of top-20 with rx-15 missed setup at SS by 16.2 ps on four
+``bnd_index`` inputs of antenna 0 (TNS -48.6 ps), though the top read the
+same paths at +16.9 ps with the partition's timing model and sign-off passed.
+The model's setup arc at that input was 33 ps more optimistic than the
+partition's own cells and clock tree under the top's clock. The top's
+``route_eco`` stage now swaps, after its usual 5 ps round, the data cells of
+every path into a partition input short of 40 ps at SS to SLVT. It moves no
+pin or wire. ``make top-handoff`` reran the stage on top-20's routed
+database, then the final database, GDS and SPEF (4 minutes).
+
+.. code-block:: text
+
+   eco: setup round 1, 9 endpoints under 5 ps at ss, 27 cells swapped to SLVT
+   eco: setup round 1, 13 endpoints under 40 ps at ss, 112 cells swapped to SLVT
+   eco: setup round 2, 4 endpoints under 40 ps at ss, 0 cells swapped to SLVT
+   eco: hold, 0 endpoints under 5 ps, 0 cells swapped to RVT, 0 still under
+   timing: ss setup WNS 0.00 ps, TNS 0.0 ps, hold worst 20.84 ps
+   timing: ff setup WNS 0.00 ps, TNS 0.0 ps, hold worst 6.27 ps
+
+The four endpoints left under 40 ps are ``ctl_`` inputs of antenna 0
+(+23.0 to +38.7 ps on the model), whose paths are SLVT from end to end.
+
+Flat timing (``scripts/flat_timing.tcl`` on the final files of top-21 and
+rx-15):
+
+.. list-table::
+   :header-rows: 1
+
+   * - func, SS
+     - top-20
+     - top-21
+   * - setup worst
+     - -16.23 ps (``u_rx0/bnd_index_q[12]``)
+     - -5.39 ps (``u_rx0/ctl_arg_q[10]``)
+   * - setup total negative
+     - -48.59 ps, 4 endpoints
+     - -7.52 ps, 2 endpoints
+   * - hold worst
+     - +24.82 ps
+     - +24.82 ps
+
+At TT and FF setup stays at +108.5 and +155.7 ps and hold at +13.8 and
++5.1 ps. The two paths left run from ``lower_ctl_arg[10]`` and its
+``ctl_data`` twin in the top region through 14 SLVT repeaters along the
+whole central channel to antenna 0, and the partition's clock reaches the
+capturing register 79 ps before the top's reaches the launching one. Inside
+the partition the input passes about 170 ps of hold buffers. Threshold
+swaps have nothing left to give on the top's side of these paths.
