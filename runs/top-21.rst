@@ -50,3 +50,19 @@ whole central channel to antenna 0, and the partition's clock reaches the
 capturing register 79 ps before the top's reaches the launching one. Inside
 the partition the input passes about 170 ps of hold buffers. Threshold
 swaps have nothing left to give on the top's side of these paths.
+
+Cause
+-----
+
+The launching register is ``lower_ctl_arg[10]``, yet in the RTL antenna 0
+takes ``upper_ctl_arg``. ``rbb_top.sv`` holds one band repeater of the
+``ctl_``, ``bnd_`` and ``sts_`` buses for each band, and both copies load
+the same value in every cycle, so synthesis merges them: the synthesized
+netlist of top-20 has no ``upper_ctl_*``, ``upper_bnd_*`` or
+``upper_sts_*`` register, and the lower band's copies in the top region
+drive all eight partitions. A ``(* keep *)`` on the two ``always_ff``
+blocks of the repeaters keeps both copies in a Yosys run of the top's RTL
+(``proc; opt; opt_merge; opt -full; flatten; opt_merge``: ``upper_ctl_arg``
+then has its own flip-flop, and without the attribute it is a wire of
+``lower_ctl_arg``). It changes no logic. The change, a new synthesis of the
+top and a check that the mapped netlist keeps the copies, are still to come.
