@@ -105,7 +105,7 @@ Closed, on this commit:
 
 Open (each stands in `signoff/pending` or below):
 
-- Flat timing at SS: top-20 with rx-15 misses setup by 16.2 ps (TNS -48.6 ps) on four `bnd_index` inputs of antenna 0, which the top, timed with the partition's model, reads at +16.9 ps. The routed repair now swaps the paths into the partitions to 40 ps of setup; on top-20's database that took 112 cells to SLVT and left every `bnd_index` input at +40.9 ps or more on the model (four `ctl_` inputs of antenna 0 stay between +23 and +39 ps, their cells already SLVT). That run, top-21, is not yet read by flat timing or signed off.
+- Flat timing at SS: top-20 with rx-15 missed setup by 16.2 ps (TNS -48.6 ps) on four `bnd_index` inputs of antenna 0, which the top, timed with the partition's model, read at +16.9 ps. The routed repair now swaps the paths into the partitions to 40 ps of setup (112 cells to SLVT); in top-21 flat setup at SS is -5.4 ps on two `ctl_` inputs of antenna 0 (TNS -7.5 ps), SLVT from end to end, and every other corner and mode meets. The cause is in synthesis: the upper band's `ctl_`, `bnd_` and `sts_` repeaters load the same values as the lower band's and are merged into them, so registers in the top region drive antenna 0 across the whole channel. A `(* keep *)` on the repeaters' `always_ff` blocks keeps both copies in a Yosys run of the top's RTL; the change and a new build of the top are still to come ([runs/top-21.rst](runs/top-21.rst)).
 - The port-register check misses once at FF: the notch group of `core_clk`, beside antenna 0's inputs, reaches its registers 51.8 ps after the partition against 44.5 ps (top-20; top-17: 67.1 ps), since its spine repeaters and wires lose less delay from SS to FF than the partitions' trees. The clock groups are balanced at SS only.
 - The central channel's cut demand: 75.7% at its worst in top-20 against 60%. In top-12 about 150 of the 329 nets over that cut belonged to the ADC distribution: part of the ADC pin and repeat registers stand in a group in the middle of the channel, east of the cut, and 24 ADC inputs from the notch's top edge cross it to reach them.
 - Static IR drop at default activity by `scripts/ir_split.tcl`: the partition 1.73% VDD and 1.83% VSS against its 1% share (the sign-off check, at workload activity, passes with 0.49%); the top 2.87% VDD and 2.75% VSS on top-20 against 2% (sign-off, at workload activity: 1.53%).
