@@ -106,7 +106,9 @@ RX_ROUTED ?= route
 $(RX_BUILD)/final.odb: export RBB_ROUTED_STAGE := $(RX_ROUTED)
 $(RX_BUILD)/final.odb: $(RX_BUILD)/$(RX_ROUTED).odb $(call content,rbb_rx_final_odb,$(RBB_ROOT)/flow/rbb_rx/final.tcl)
 	$(call run_stage,rbb_rx,final)
-$(RX_BUILD)/final.def $(RX_BUILD)/final.v: $(RX_BUILD)/final.odb
+# Files that a stage writes beside its database get an empty recipe, so that make reads
+# their dates again after the stage: without it the GDS of top-21 was not redone
+$(RX_BUILD)/final.def $(RX_BUILD)/final.v: $(RX_BUILD)/final.odb ;
 
 # rbb_rx: GDS with the platform's layer table and cell layouts, cells kept as instances
 # The kit ships no layout for fakeram7_256x32, so its cell stays empty and the SRAM is a
@@ -135,7 +137,7 @@ rx-spef: $(RX_SPEF)
 
 $(RX_BUILD)/rbb_rx_ss.spef: $(RX_BUILD)/final.odb $(call content,rbb_rx_rbb_rx_ss_spef,$(RBB_ROOT)/flow/rbb_rx/spef.tcl)
 	$(call run_stage,rbb_rx,spef)
-$(RX_BUILD)/rbb_rx_tt.spef $(RX_BUILD)/rbb_rx_ff.spef: $(RX_BUILD)/rbb_rx_ss.spef
+$(RX_BUILD)/rbb_rx_tt.spef $(RX_BUILD)/rbb_rx_ff.spef: $(RX_BUILD)/rbb_rx_ss.spef ;
 
 # Pictures for the documents: placed and routed layout, congestion map of the global route
 rx-image: $(RX_BUILD)/place.odb $(RX_BUILD)/final.odb $(RX_BUILD)/global_route.odb
@@ -162,7 +164,7 @@ $(RX_BUILD)/views/rbb_rx_slow.lib: $(RX_BUILD)/final.odb $(RX_SPEF) $(call conte
 	rm -rf $(RX_BUILD)/views_previous
 	if [ -d $(RX_BUILD)/views ]; then mv $(RX_BUILD)/views $(RX_BUILD)/views_previous; fi
 	mv $(RX_BUILD)/views_final $(RX_BUILD)/views
-$(RX_BUILD)/views/rbb_rx_typical.lib $(RX_BUILD)/views/rbb_rx_fast.lib $(RX_BUILD)/views/rbb_rx.lef: $(RX_BUILD)/views/rbb_rx_slow.lib
+$(RX_BUILD)/views/rbb_rx_typical.lib $(RX_BUILD)/views/rbb_rx_fast.lib $(RX_BUILD)/views/rbb_rx.lef: $(RX_BUILD)/views/rbb_rx_slow.lib ;
 
 # rbb_rx hand-off: GDS, abstract, timing models, netlist, parasitics and constraints
 RX_HANDOFF := $(RX_BUILD)/handoff
@@ -255,7 +257,7 @@ TOP_ROUTED ?= route_eco
 $(TOP_BUILD)/final.odb: export RBB_ROUTED_STAGE := $(TOP_ROUTED)
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/$(TOP_ROUTED).odb $(call content,rbb_top_final_odb,$(RBB_ROOT)/flow/rbb_top/final.tcl)
 	$(call run_stage,rbb_top,final)
-$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb ;
 
 # rbb_top: GDS with the platform's layer table, the cells and the partition kept as instances
 # The partition's own GDS fills its cell. The kit ships no layout for either SRAM, so
@@ -284,7 +286,7 @@ top-spef: $(TOP_SPEF)
 
 $(TOP_BUILD)/rbb_top_ss.spef: $(TOP_BUILD)/final.odb $(call content,rbb_top_rbb_top_ss_spef,$(RBB_ROOT)/flow/rbb_top/spef.tcl)
 	$(call run_stage,rbb_top,spef)
-$(TOP_BUILD)/rbb_top_tt.spef $(TOP_BUILD)/rbb_top_ff.spef: $(TOP_BUILD)/rbb_top_ss.spef
+$(TOP_BUILD)/rbb_top_tt.spef $(TOP_BUILD)/rbb_top_ff.spef: $(TOP_BUILD)/rbb_top_ss.spef ;
 
 # rbb_top hand-off: GDS, netlist, parasitics and constraints, with the partition's hand-off
 TOP_HANDOFF := $(TOP_BUILD)/handoff

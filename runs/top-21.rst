@@ -66,3 +66,22 @@ blocks of the repeaters keeps both copies in a Yosys run of the top's RTL
 then has its own flip-flop, and without the attribute it is a wire of
 ``lower_ctl_arg``). It changes no logic. The change, a new synthesis of the
 top and a check that the mapped netlist keeps the copies, are still to come.
+
+Sign-off
+--------
+
+The first complete run (``signoff run signoff/rbb_top.toml -j 11 --record``,
+58 minutes) passed 27 checks, slack among them, and failed ``drc`` and
+``lvs`` on one item each:
+
+.. code-block:: text
+
+   fail gds/cells: 4822 cells differ between the GDS and the database:
+   lower_bnd_index[12]$_DFF_P_ (SDFHx4_ASAP7_75t_SL) is not at its place in the GDS ...
+
+``make top-handoff`` had not written the GDS again. The DEF and the netlist
+that the final stage writes beside its database had a rule without a recipe,
+so make kept their old dates and took top-20's GDS for current. Those rules
+now have an empty recipe (``flow/flow.mk``), ``make top-gds`` wrote the GDS
+again, and a second complete run is under way. The failed run's figures were
+not kept in ``runs/signoff.csv``.

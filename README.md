@@ -17,15 +17,20 @@ run (SIGNOFF PASS) on run rx-15, which rebuilt it from synthesis and repeated
 the signed-off rx-14 line for line: setup +9.2 ps at SS, hold +5.1 ps at FF,
 no pin over 120 ps of slew. The top passes a complete `signoff` run (SIGNOFF
 PASS) on run top-20, built by `make top-handoff` from synthesis on rx-15's
-files: setup +14.4 ps at SS, hold +6.3 ps at FF, and DRC clean on the split
+files: setup +14.4 ps at SS, hold +6.3 ps at FF, and DRC passes on the split
 M7 straps that top-17 had failed on. Its `levels` check reads rx-15's passing
 run.
 
 Flat timing of both levels, the project's own check, misses on top-20 by
 16.2 ps at SS on four inputs of antenna 0 (`bnd_index`), which the
 partition's timing model reads 33 ps more optimistically. The top's routed
-repair now swaps the paths into the partitions to 40 ps of setup; its run
-(top-21) and a sign-off of it are under way at this commit.
+repair now swaps the paths into the partitions to 40 ps of setup. On that
+database (run top-21) flat setup at SS is -5.4 ps on two `ctl_` inputs of
+antenna 0, and the cause is known: synthesis merges the upper band's
+repeaters into the lower band's (see Open). top-21's first complete sign-off
+run failed only on a stale GDS, which `make` had not written again after
+the repair (the rule is fixed), and its second run is under way at this
+commit, so top-20 remains the signed-off top.
 
 Figures come from the runs named beside them. rx-15 ran the stage scripts
 of commit 5b596d6 (the same as rx-14's signed-off run) on the RTL of
