@@ -64,8 +64,11 @@ drive all eight partitions. A ``(* keep *)`` on the two ``always_ff``
 blocks of the repeaters keeps both copies in a Yosys run of the top's RTL
 (``proc; opt; opt_merge; opt -full; flatten; opt_merge``: ``upper_ctl_arg``
 then has its own flip-flop, and without the attribute it is a wire of
-``lower_ctl_arg``). It changes no logic. The change, a new synthesis of the
-top and a check that the mapped netlist keeps the copies, are still to come.
+``lower_ctl_arg``). It changes no logic. A trial of the top's ORFS synthesis
+(``make top-synth``) on the RTL with the attribute kept the copies in the
+mapped netlist: 85 upper-band repeater flip-flops (``ctl_`` 53, ``bnd_`` 30,
+``sts_`` 2), 5,678 flip-flops against 5,593. The change is not committed, since
+the top must then be built and signed off again.
 
 Sign-off
 --------
