@@ -459,3 +459,15 @@ level.
      - 35,972 (11,124 buffers)
      - 5,660 cells and taps
      - `top-20 <top-20.rst>`_
+   * - top-21
+     - rbb_top
+     - 418ad6b
+     - top-20's routed database with route_eco swapping the paths into the partitions to 40 ps (112 cells to SLVT), GDS, SPEF; complete sign-off run, SIGNOFF PASS; flat setup at SS -5.4 ps
+     - +14.4 (SS, sign-off); flat -5.4
+     -
+     - +6.3 (FF, sign-off)
+     - 0
+     - 0 (router), DRC passes
+     - 35,972 (11,124 buffers)
+     - 5,660 cells and taps
+     - `top-21 <top-21.rst>`_

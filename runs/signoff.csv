@@ -28,7 +28,7 @@ rbb_top,exceptions,8
 rbb_top,hold_slack_ns,0.006273
 rbb_top,max_delays_ns,0.89
 rbb_top,period_ns,0.8903
-rbb_top,power_mw,594.035
+rbb_top,power_mw,594.042
 rbb_top,setup_slack_ns,0.01441
 rbb_top,synth_cells,27333
 rbb_top,timed_endpoints,25310

@@ -85,6 +85,15 @@ The first complete run (``signoff run signoff/rbb_top.toml -j 11 --record``,
 ``make top-handoff`` had not written the GDS again. The DEF and the netlist
 that the final stage writes beside its database had a rule without a recipe,
 so make kept their old dates and took top-20's GDS for current. Those rules
-now have an empty recipe (``flow/flow.mk``), ``make top-gds`` wrote the GDS
-again, and a second complete run is under way. The failed run's figures were
-not kept in ``runs/signoff.csv``.
+now have an empty recipe (``flow/flow.mk``), and ``make top-gds`` wrote the
+GDS again. The second complete run (``-j 14 --record``, 58 minutes) says:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS rbb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +14.4 ps at SS and hold +6.3 ps at FF (as top-20), IR drop 1.53%,
+594.0 mW. ``runs/signoff.csv`` holds this run's figures.

@@ -24,20 +24,20 @@ run.
 Flat timing of both levels, the project's own check, misses on top-20 by
 16.2 ps at SS on four inputs of antenna 0 (`bnd_index`), which the
 partition's timing model reads 33 ps more optimistically. The top's routed
-repair now swaps the paths into the partitions to 40 ps of setup. On that
-database (run top-21) flat setup at SS is -5.4 ps on two `ctl_` inputs of
-antenna 0, and the cause is known: synthesis merges the upper band's
-repeaters into the lower band's (see Open). top-21's first complete sign-off
-run failed only on a stale GDS, which `make` had not written again after
-the repair (the rule is fixed), and its second run is under way at this
-commit, so top-20 remains the signed-off top.
+repair now swaps the paths into the partitions to 40 ps of setup. That
+database (run top-21) also passes a complete `signoff` run (SIGNOFF PASS,
+same setup and hold as top-20), and flat setup at SS is -5.4 ps there, on
+two `ctl_` inputs of antenna 0. The cause is known: synthesis merges the
+upper band's repeaters into the lower band's (see Open). top-21's first
+sign-off run had failed only on a stale GDS, which `make` had not written
+again after the repair; the rule is fixed.
 
 Figures come from the runs named beside them. rx-15 ran the stage scripts
 of commit 5b596d6 (the same as rx-14's signed-off run) on the RTL of
 418ad6b; top-20 ran top-19's stage scripts (5b596d6) on rx-15's files, and
 its sign-off run used the configuration and bench cases of 1708b8f. The
 records are in [runs/](runs/), and `runs/signoff.csv` holds the figures of
-the last recorded sign-off run of each level (rx-14, top-20).
+the last recorded sign-off run of each level (rx-14, top-21).
 
 ## Targets against measured results
 
@@ -99,7 +99,7 @@ Closed, on this commit:
 - The specification (`doc/plan.rst`), the interface specification, the design review table with DR-01 to DR-12 and four more cases, each shown by a test, the integration notes and the verification document.
 - Full-size RTL of both levels, the reference model and its twelve test cases, the self-checking testbench (twelve runs, word for word at both levels and on both levels' netlists), a partition testbench of ten runs for what the top never sends, the four-state check, coverage and mutant draws at both levels, with a written reason for every surviving mutant.
 - `rbb_rx` signed off: run rx-15 (as rx-14) through every stage to GDS, extraction and views, and a complete `signoff` run on it that says SIGNOFF PASS.
-- `rbb_top` signed off: run top-20, built by `make top-handoff` from synthesis on rx-15's files, and a complete `signoff` run on it that says SIGNOFF PASS, with `levels` reading rx-15's run.
+- `rbb_top` signed off: run top-20, built by `make top-handoff` from synthesis on rx-15's files, and run top-21, its routed repair with the paths into the partitions swapped to 40 ps; a complete `signoff` run on each says SIGNOFF PASS, with `levels` reading rx-15's run.
 - The routed repair of the top by threshold swaps (`route_eco`, in the chain to the final database): it moves no pin or wire, so the slacks it reads on the extracted wires are sign-off's.
 - The scan chains flush: 7 chains and 9,430 scan flops in the partition, and 60 chains and 81,033 scan flops through the final netlists of top-20 and rx-15 (`scripts/scan_shift_check.py`).
 - ADC depth: every antenna has 2 registers at the top and 1 in the partition, in the synthesized and the final netlists (`scripts/adc_depth_check.py`, which no longer counts a scan output as an endpoint).
