@@ -1503,10 +1503,13 @@ In run rx-4, with flat synthesis, the worst path before setup repair ends at
 an SRAM write-data pin (-201.6 ps, 270 failing endpoints), and after repair
 the partition meets setup at placement (+6.15 ps, TNS 0).
 
-The bank write-data path has none of the 150 ps that the saturation change
-needs in the write stage: +9.98 ps in run rx-2 after repair. A flat trial
-mapping with a rough placement outside the flow, with the lane result
-registers, gave 104 ps on the same path. The routed figure decides DR-08.
+The worst path into the bank write data had +9.98 ps in run rx-2 after
+repair, but it starts at the lane result registers and takes the result leg
+of each bank's write-data mux, which the saturation change does not touch.
+The write stage itself, from the accumulator's write register into the same
+pins, has +464.10 ps at SS in the routed run rx-15, against the 150 ps that
+the change needs (``scripts/write_stage_slack.tcl``), and the add and slip
+forward loop +111.22 ps.
 
 In run top-1 the partition's timing model was taken before its clock tree,
 so its clock pin carries 1,928 fF and a 1,433 ps clock path, and timing

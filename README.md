@@ -105,7 +105,7 @@ Closed, on this commit:
 - ADC depth: every antenna has 2 registers at the top and 1 in the partition, in the synthesized and the final netlists (`scripts/adc_depth_check.py`, which no longer counts a scan output as an endpoint).
 - The top's clock distributed along the channels: a spine per clock with a tap at each partition pin and three register groups, balanced at SS on placement estimates in the clock stage and again on global-route estimates.
 - The resizer's repeater chains across the lower band: rebuilt on free ground by `flow/rbb_top/channels.tcl`.
-- The project's own checks beyond `signoff`: floorplan and scan targets, SLVT share and region utilization (`scripts/floorplan_check.tcl`), flat timing (`scripts/flat_timing.tcl`), port-register arrival (`scripts/clock_check.tcl`), IR drop per level (`scripts/ir_split.tcl`), central channel cuts (`scripts/channel_cuts.tcl`), ADC depth per antenna (`scripts/adc_depth_check.py`) and the scan flush (`scripts/scan_shift_check.py`), each seen to fail on a bad input kept in `tests/cases/checks_bad/`; and the bank write stage's slack (`scripts/write_stage_slack.tcl`), which fails on the routed partition itself.
+- The project's own checks beyond `signoff`: floorplan and scan targets, SLVT share and region utilization (`scripts/floorplan_check.tcl`), flat timing (`scripts/flat_timing.tcl`), port-register arrival (`scripts/clock_check.tcl`), IR drop per level (`scripts/ir_split.tcl`), central channel cuts (`scripts/channel_cuts.tcl`), ADC depth per antenna (`scripts/adc_depth_check.py`) and the scan flush (`scripts/scan_shift_check.py`), and the bank write stage's slack (`scripts/write_stage_slack.tcl`), each seen to fail on a bad input kept in `tests/cases/checks_bad/`.
 - Bench time and CI time: the twelve runs take 22.5 s together, and `.ci/run` passed in 801 s on commit 5b596d6, against the 20 minutes aimed at.
 
 Open (each stands in `signoff/pending` or below):
@@ -119,7 +119,7 @@ Open (each stands in `signoff/pending` or below):
 - The rbb_rx mutant figures reach the bar only with the partition testbench, which counts as an extra bench and not at a release: the top-level testbench alone catches 25 of 30 and 13 of 20. `doc/verification.rst` gives, for each mutant that only the partition testbench catches, the reason the top does not reach it.
 - A late lane's double report at a backward slip: the interface specification makes it two discriminator results, but the top takes two raises of ready flag 0 within one POLL as one result (seen in a trial of dr02_phase with the tracking lags at the grid start, which the cases avoid). The specification and the RTL disagree here, and no case covers it.
 - `adc_rst_n` asserted alone at a partition while a preamble set accumulates overflows the accumulator's write queue. The top never does this, and the interface specification forbids it; the RTL is unchanged. A probe delaying every FIFO pointer change of one antenna by a core cycle fires the same assertion.
-- Both late changes (saturation of the preamble accumulate, and the first-path threshold). The bank write stage has +9.18 ps of setup slack at SS on the routed partition (`scripts/write_stage_slack.tcl` on rx-15), not the 150 ps that the saturation change needs (DR-08).
+- Both late changes (saturation of the preamble accumulate, and the first-path threshold). The reserve for the first is there: the bank write stage has +464.10 ps of setup slack at SS from the accumulator's write register into the SRAM write-data pins on the routed partition, against 150 ps (`scripts/write_stage_slack.tcl` on rx-15; the +9.18 ps read before came from the search and window results, which take the other leg of the write-data mux).
 - The partition's routed repair stage (`make rx-route-eco`) is not in its chain and has not run since its procedures moved to `flow/common/eco.tcl`. The top's stage adds buffers and a detailed route only where the swaps leave a miss; on top-16's database that path left 1,292 routing violations among the channel's ADC registers after 56 minutes.
 
 ## Using the repository
