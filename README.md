@@ -69,7 +69,7 @@ the last recorded sign-off run of each level (rx-14, top-21).
 
 ## RTL freeze
 
-The RTL was frozen at commit 3ee57cc. Four changes came after it, each for
+The RTL was frozen at commit 3ee57cc. Five changes came after it, each for
 a report of a run or a check, and each is listed with its reason in the specification
 (RTL freeze):
 
@@ -87,6 +87,10 @@ a report of a run or a check, and each is listed with its reason in the specific
   gated lane clocks. Every register that a lane output reads loads in the
   same cycles as before. The partition keeps 18 clock gates instead of 108
   and grows from 49,233 to 53,362 cells at synthesis.
+- fdf6d1d: the top's band repeaters carry `(* keep *)`, because synthesis
+  had merged each upper repeater into its lower twin, so that a register in
+  the top region drove antenna 0 across the central channel (flat timing of
+  top-21, -5.39 ps at SS). Function and latency are unchanged.
 
 The twelve runs of the testbench pass word for word on this RTL, and the
 four-state check passes. From here an RTL change still needs a reason from a
