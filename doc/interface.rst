@@ -359,10 +359,11 @@ abandons before a STATUS packet leaves give one STATUS packet.
        (27 bits)
    * - 17
      - [9:0] provisional first path lag (W0 + fp_prov) mod 1016, [25:16]
-       tracked symbols (discriminator results used, saturating at 1,023)
+       tracked symbols (grid symbols whose result was used, saturating at
+       1,023)
    * - 18
      - array signal power: item 5 summed over the antennas, from the last
-       discriminator result before the boundary
+       result used before the boundary
 
 The timestamp is 64 x ((Sb + lambda) mod 2^32) in units of 1/(128 x 499.2
 MHz), 40 bits, where Sb is the grid start index of the symbol that holds
@@ -448,6 +449,23 @@ are sent even when they apply after bnd. After the strobe the top goes on
 taking results until its sample time reaches bnd + 256. Note that result 0
 has items 3 and 4 at 0, and the CORDIC of (0, 0) returns 18,181, so with the
 carrier loop enabled the frequency word steps by 18,181 >>> (2 + KF) at S_3.
+
+A late lane that reports twice still gives one result. Result n is the
+late window that ends at S_(n+1) - 1, and with P = 6 a backward slip at
+S_(n+1) makes the late lane report it twice (Request bus). The second
+report overwrites the items two samples after the first, so no pull can be
+placed to read the first report's items, and a ``POLL`` can see the two
+raises of ready flag 0 together or one at a time. The top knows the slips
+it sent, so for such a result it leaves flag 0 set and pulls nothing until
+its sample time reaches S_(n+1) + 256. It then clears the flag once and
+pulls the second report's items, and result n counts once in the loops and
+in the tracked symbols. We chose this over counting both reports because
+the first report's items can never be read for certain. The wait leaves a
+wide margin. Each report needs seven cycles of the partition's power unit,
+the pulls of a window block leave the unit free every other cycle, and in
+simulation both flags have risen about 20 cycles after the late lane's
+first capture when no block is pulled. Whether a double report that ends
+less than 256 samples before bnd is taken is left open.
 
 The top also counts every finished window block (``POLL`` bit 1) and pulls
 it, while the first-path search is idle, with ``SUM_LAG`` on the acquisition
@@ -734,15 +752,41 @@ window lane that moves to a new block's lag likewise ignores that lag's
 elements until its chip 0. The discriminator items are formed only when the
 early, prompt and late lanes have all started.
 
-A backward slip that repeats the late lane's last chip makes that lane
-report twice, two samples apart. Both reports are discriminator results, in
-order, each raising ready flag 0 and counting in the sequence number, and
-the second uses the prompt of the first as its previous prompt.
+A slip at a grid start skips tap 0 or repeats tap 1,015. It changes a
+lane's window boundaries only where that tap carries the lane's chip 0 or
+chip 126, and a lane whose window starts and ends within one symbol (lags 1
+to 6) never meets it.
 
-Note that a slip at a grid start skips or repeats tap 0 or 1,015, so a lane
-whose lag lies in 0 to 8 can have a window split, merged or reported twice
-at a slip. Test cases keep the tracking lags (early, prompt, late and the
-window) out of 0 to 8.
+With P = 6 the late lane (lag 7) ends its window on tap 1,015, and a
+backward slip at the next grid start repeats that chip, so the lane reports
+twice, two samples apart. Both reports are discriminator results, in order,
+each raising ready flag 0 and counting in the sequence number. The second
+report overwrites the items of the first as follows.
+
+.. list-table:: Second report of a late lane that reports twice
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Item
+     - Value
+   * - 0, 2
+     - as in the first report, since the early and prompt sums are held
+   * - 1
+     - late power, with chip 126 summed twice
+   * - 3, 4
+     - the prompt of the first report is the previous prompt, so item 3 is
+       the prompt power and item 4 is 0
+   * - 5
+     - power of the grid symbol that the repeated sample ends (1,017
+       samples). The first report's item 5 may already cover it.
+
+A lane at lag 1,015 starts its window again on the repeated sample, as at
+any chip 0. Any other lane whose chip 0 or 126 lies on the skipped or
+repeated tap can have its window split or merged: a forward slip meets lags
+0 and 8, and a backward slip meets a window lane at lag 7 while its window
+runs. Test cases keep every such lane away from a slip. With P = 6, for example,
+window positions 90, 97 and 98 lie at lags 0, 7 and 8, so a case slips
+only backward and only where the window lane at lag 7 is not running.
 
 
 Partition registers
@@ -836,7 +880,9 @@ acts on it as follows.
      - Im(P_n conj(P_(n-1)))
    * - 5
      - power estimate of the last complete grid symbol, 17 bits unsigned,
-       saturating at 131,071
+       saturating at 131,071. A symbol is complete from its last sample
+       on, so with the late lane at lag 7 the item covers the symbol that
+       the late window ends.
 
 Items are latched when the late lane finishes its window.
 

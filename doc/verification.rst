@@ -96,16 +96,40 @@ partition's mutant 13 does this and now fails malformed_cfg with Q sums 63
 too high in the TAPS packet (``0049fff5`` where ``000afff5`` is due, at tap
 767).
 
+dr02_phase brings every partition to the late lane's double report, which the
+top must take as one result from the second report (Top operation, Tracking).
+The main path at 6.8 samples with the clock 40 ppm slow gives P = 6, so the late
+lane ends its window on tap 1015. The timing loop slips backward once, at S_5,
+and every late lane reports result 4 twice. In simulation the two raises of
+ready flag 0 came 9 cycles apart, while the top's sample time stood near
+S_5 + 20, and the top pulled the items at a sample time of S_5 + 372. The
+boundary falls in the next symbol, so result 4 is the last result used and
+reaches the FRAME in two ways:
+
+- ``TIMING_THRESH`` equals the size of the accumulator after result 4, so the
+  loop stands exactly on the threshold there. Any loss in E or gain in L in the
+  second report sends a second backward slip, which the FRAME's net slips
+  count. Top mutant 10 never loads antenna 7's held early I, so the second
+  report takes the register's start value instead of 79, and the FRAME shows
+  net slips -2 (``f2cefe00`` where ``f2ceff00`` is due).
+- the array power word is the second report's item 5. Antenna 0's value there,
+  34,041, has bit 9 clear, so a stuck bit 9 of the held power (partition mutant
+  12) raises the word by 512. The noise seed was picked for that.
+
+The engine's old handling, which cleared and pulled at the first ``POLL`` that
+saw flag 0, also passes this run, because its ``POLL`` happened to follow both
+raises. Only a ``POLL`` between the two raises shows the difference, and the
+ports cannot place one there.
+
 Results
 =======
 
-From ``signoff run --only lock,design,bench,coverage,mutants`` at each level on
-the testbenches of commit aa853f2 (the RTL of 418ad6b), run beside place-and-route
-jobs. After the ``DC_SHIFT`` write and antenna 0's TAPREAD were added to
-malformed_cfg, both levels were measured again on the same RTL with ``--only
-lock,design,bench,coverage -j 4`` (``rbb_top``), ``--only lock,design,bench -j
-4`` (``rbb_rx``) and ``--only mutants -j 4`` at each level. The partition's
-coverage was not run again.
+From ``signoff run`` at each level after dr02_phase was moved to the double
+report and the engine's wait was added: ``--only lock,design,bench,coverage -j
+3`` (``rbb_top``), ``--only lock,design,bench -j 3`` (``rbb_rx``) and ``--only
+mutants -j 3`` at each level, beside place-and-route jobs. The partition's
+coverage was not run again. The figures in brackets are those of the commit
+before.
 
 .. list-table::
    :header-rows: 1
@@ -115,29 +139,28 @@ coverage was not run again.
      - ``rbb_top``
      - ``rbb_rx``
    * - twelve runs of the top-level testbench
-     - 22.5 s (15.6 s and 17.1 s in two runs before)
-     - 20.1 s as the bench of antenna 0 (22.8 s and 17.3 s before)
+     - 24.2 s and 17.8 s in two runs (22.5 s)
+     - 23.1 s and 15.7 s as the bench of antenna 0 (20.1 s)
    * - lines, branches
-     - 96.7%, 94.0% (96.7%, 93.8% before)
-     - 99.5%, 99.5% (both benches, before)
+     - 96.9%, 94.5% (96.7%, 94.0%)
+     - 99.5%, 99.5% (both benches, not run again)
    * - mutants, all modules
-     - 27 of 30 (unchanged)
-     - 30 of 30 (25 by the top-level testbench alone, 24 before)
+     - 28 of 30 (27)
+     - 30 of 30 (26 by the top-level testbench alone, 25 before)
    * - mutants, control logic
-     - 16 of 20 (unchanged)
-     - 18 of 20 (13 by the top-level testbench alone, unchanged)
+     - 16 of 20 (16)
+     - 18 of 20 (13 by the top-level testbench alone, 13 before)
 
-malformed_cfg now runs about 72,000 cycles instead of 38,100, because the
-256-tap TAPREAD takes about 133 cycles per tap. It took 3.4 s of the 22.5 s
-total. The times move with the load of the machine, which was shared with
-place-and-route jobs in every run, so the totals do not compare directly. At the
-top the DC removal's clamp now saturates on a positive offset, which no run
-reached before. The arm for a negative offset is still not covered.
+dr02_phase now catches top mutant 10 and partition mutant 12. The times move
+with the load of the machine, so the totals do not compare directly.
+malformed_cfg still meets its pulls at the two ABORT points, since the engine's
+tracking loop keeps its cycle timing whenever no double report is due.
 
-The bars are 26 of 30 and 14 of 20, so the partition level meets them only with
-its extra bench. At a release it would fail on the top-level testbench alone,
-which catches 25 and 13. The mutants that only the partition testbench catches
-are listed below, with the reason why the top does not reach them.
+The bars are 26 of 30 and 14 of 20. On the top-level testbench alone the
+partition level now meets the first and still misses the second by one, so at
+a release it would fail on control logic. The mutants that only the partition
+testbench catches are listed below, with the reason why the top does not reach
+them.
 
 Surviving mutants
 =================
@@ -168,22 +191,6 @@ only on partition inputs that the top never produces.
        but at the top the writer's restart flag is still seen at every release
        of the reader (checked in simulation of workload and both DR-10 runs),
        so the reader starts from entry 0.
-   * - 10
-     - ``rbb_discriminator.sv:124``, antenna 7 ``early_i_value`` never loaded
-     - Outside the top's cases. It feeds only the second report of a late lane
-       that reports twice, and through it only the timing loop. The tracking
-       lags are the array's, since every partition takes P from
-       ``TRACK_START``, so a channel delay on antenna 7 alone cannot move its
-       late lag. A late lag of 7 needs P = 6 on every antenna and a backward
-       slip, and it puts window positions 89, 90, 97 and 98 at lags 1015, 0, 7
-       and 8. A trial of dr02_phase moved to P = 6 (-40 ppm, main path at 6.8
-       samples, slip threshold five prompt powers) slipped backward at S_6,
-       and antenna 7 raised ready flag 0 twice, 8 cycles apart. The top made a
-       single ``SUM_DISC`` pull after both and counted 6 tracked symbols where
-       the model counted 7, so the case failed on the correct RTL and was
-       dropped. A test needs the specification to settle first how the top
-       counts a double report (Known weaknesses). The partition testbench
-       catches the same change (late_twice).
    * - 24
      - ``rbb_rx_control.sv:341``, antenna 7 ``complete_flag`` set instead of
        cleared at a start
@@ -204,7 +211,7 @@ only on partition inputs that the top never produces.
      - It sets only the partition's abandon flag on an ADC reset while idle,
        and the top does not read that flag.
    * - 103
-     - ``rbb_top_engine.sv:1844``, TAPREAD ``POLL`` burst tag load inverted
+     - ``rbb_top_engine.sv:1868``, TAPREAD ``POLL`` burst tag load inverted
      - No port difference. The tag is cleared in the settle cycles after each
        ``TAPREQ``, and the partitions ignore a ``POLL`` tag.
 
@@ -262,11 +269,18 @@ only on partition inputs that the top never produces.
        lost in its negative value
      - The set lookup serves only the ``PHASE`` request, and the top sends
        every ``PHASE`` with 0 (Top operation, Acquisition), whose sine is 0.
-   * - 12, 27, 105
-     - ``rbb_discriminator.sv:79`` and ``rbb_rx_control.sv:311``, the
-       queued items and the overrun flag of a late lane that reports twice
-     - Each acts only at the second report of a late lane that reports
-       twice, which the top takes as one result (Known weaknesses).
+   * - 27
+     - ``rbb_rx_control.sv:311``, the search overrun flag inverted
+     - The flag shows only in bit 2 of the status item, and the top reads
+       bits 1 and 3 alone.
+   * - 105
+     - ``rbb_discriminator.sv:79``, the held late Q sum loaded in every
+       cycle
+     - It differs only when the second report of a double report starts
+       after the late lane has begun its next window, 8 samples on. That
+       takes a window block pulled across the grid start, and in dr02_phase
+       the second report starts 6 cycles after its capture, with the block
+       pulled about 90 samples later.
    * - 90
      - ``rbb_accumulator_sets.sv:95``, preamble bank 1 read by the
        read-modify-write stream in a cycle without a sample
@@ -314,13 +328,17 @@ Known weaknesses
   behind a SEARCH acts only after the search has finished (seen in
   simulation). The interface specification now says so (Configuration
   packets, and Requests that meet), but no run checks it.
-- The interface specification (Request bus) makes a late lane's double report
-  two discriminator results, but the top takes two raises of ready flag 0
-  that come within one POLL and CLEAR as one result. In the trial above the
-  flags rose 8 cycles apart and the top pulled the items once, after the
-  second. How far apart the raises come depends on the partition's power
-  unit, which the pulls of a window block share, so the count at the top is
-  open until the specification fixes it.
+- The top's wait of 256 samples for a double report rests on the partition's
+  report latency, which the interface specification does not bound. The
+  latency was measured in simulation only, in dr02_phase, without a window
+  block pulled at the time.
+- dr02_phase catches top mutant 10 and partition mutant 12 only because its
+  threshold sits exactly on the accumulator and its noise seed leaves bit 9 of
+  antenna 0's power clear. The generator keeps the threshold, but a new seed or
+  channel could lose the second.
+- A window lane at lag 1015 restarts its window on a repeated chip 0. In
+  dr02_phase this happens to window position 89 at S_5, but block 4 is never
+  pulled before the boundary, so no run compares the result.
 - A register write at a partition in mid-stream cannot be tied to a sample at
   the top. malformed_cfg therefore changes ``DC_SHIFT`` only where the output
   saturates at every landing, and the gradual transient after a change, with

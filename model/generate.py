@@ -440,20 +440,59 @@ def dr01():
     raise GenerationError("no slip threshold gives slips both ways with a clear boundary")
 
 
+def double_report_frame(summary, plan):
+    """The frame of dr02_phase: P = 6 puts the late lane's window end on tap 1015, so the backward
+    slip at S_5 repeats its last chip and every antenna's late lane reports twice. The boundary
+    follows that symbol, and the slip threshold is set to the accumulator after it."""
+    plan.timing_threshold = 0x7FFFFFFF
+    steady = build_frame_once("dr02_phase", summary, plan)[0].sim
+    steps = [entry[2] - entry[3] for entry in steady.disc_log[:3]]
+    if steady.prompt != 6 or not all(step < 0 for step in steps):
+        raise GenerationError("P is %d, or the late lane does not lead" % steady.prompt)
+    # first pass: a threshold that the first three results cross and the first two do not
+    plan.timing_threshold = -(2 * (steps[0] + steps[1]) + steps[2]) // 2
+    for _ in range(3):
+        built = build_frame_once("dr02_phase", summary, plan)
+        sim = built[0].sim
+        if len(sim.trace.get("double_reports", [])) != 1 or len(sim.timing_log) < 5:
+            raise GenerationError("no single double report before the boundary")
+        threshold = -sim.timing_log[-1][2]
+        if threshold == plan.timing_threshold:
+            break
+        plan.timing_threshold = threshold
+    else:
+        raise GenerationError("the slip threshold does not settle")
+    frame = sim.trace["frames"][-1]
+    grid_start = sim.grid_start(5)
+    if [(n, apply, direction) for n, apply, direction, _ in sim.slip_decisions] != [(2, grid_start, -1)]:
+        raise GenerationError("the frame slips otherwise than backward at S_5: %s" % sim.slip_decisions)
+    if sim.trace["double_reports"] != [sim.physical(grid_start - 1)] or frame["tracked"] != 5:
+        raise GenerationError("the last result before the boundary is not the double report")
+    return built
+
+
 @case
 def dr02_phase():
-    rng = np.random.default_rng(5)
     # DC removal is off and the STS samples are antenna 0's on every antenna, so the eight STS
-    # peaks must be equal, which a partition that pairs a chip with another sample would break
-    plan = FramePlan(seed=31, ppm=40.0, freq_error=300, antenna_phase=rng.uniform(-np.pi, np.pi, 8),
-                     paths=[(0.0, 0.5, 0.7, 35.0), (7.2, 1.0, 2.5, -20.0)], control=0x31,
-                     track=TRACK_SHORT + 1000, quiet=640, rx_control=[0x0], same_sts=True)
-    built = build_frame_case("dr02_phase", "per-antenna phase offsets with 40 ppm carrier and clock offset, "
-                             "then the same STS samples on every antenna", plan)
+    # peaks must be equal, which a partition that pairs a chip with another sample would break.
+    # The main path at 6.8 samples with the clock 40 ppm slow gives P = 6, and the STS follows
+    # two empty symbols, because W0 + 88 is then 1,014 and STS_OFFSET would be negative after one.
+    # With this noise seed antenna 0's power item of the double report has bit 9 clear.
+    rng = np.random.default_rng(5)
+    plan = FramePlan(seed=35, ppm=-40.0, freq_error=300, antenna_phase=rng.uniform(-np.pi, np.pi, 8),
+                     paths=[(0.0, 0.5, 0.7, 35.0), (6.8, 1.0, 2.5, -20.0)], control=0x31,
+                     track=5 * SYMBOL, gap_symbols=2, quiet=640, rx_control=[0x0], same_sts=True)
+    built = double_report_frame("per-antenna phase offsets with 40 ppm carrier and clock offset, a "
+                                "backward slip that makes every late lane report twice, then the same "
+                                "STS samples on every antenna", plan)
     frame = built[0].frame_info[-1]
     if len(set(frame["payload"][8:16])) != 1:
         raise GenerationError("the STS peaks differ between antennas on the same samples")
     frame_checks(built[0], plan)
+    sim = built[0].sim
+    built[0].checks.append("  double report at %d and %d on every antenna, slip threshold %d, accumulator %d "
+                           "after it" % (sim.grid_start(5) - 1, sim.grid_start(5), plan.timing_threshold,
+                                         sim.timing_log[-1][2]))
     return built
 
 

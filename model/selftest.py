@@ -359,6 +359,63 @@ def discriminators_read_newest_symbol():
 
 
 @test
+def late_lane_reports_twice():
+    # With P = 6 the late lane ends its window on tap 1015, and a backward slip at S_2 repeats
+    # that chip. The lane reports result 1 twice, and the loop takes one update from the second
+    # report: late sum with chip 126 twice, the first report's prompt as previous prompt, and the
+    # power of the 1,017-sample symbol that the repeated sample ends. S_3 then lies 1,017 on.
+    from .system import Simulation, TOP_RESET, ANTENNAS
+    sim = Simulation.__new__(Simulation)
+    sim.registers = dict(TOP_RESET)
+    sim.registers[0x00] = 0x20
+    sim.code = PREAMBLE_CODE
+    sim.pre_set = np.zeros((ANTENNAS, SYMBOL, 2), dtype=np.int64)
+    sim.acq_set = np.zeros_like(sim.pre_set)
+    sim.power_estimate = np.zeros(ANTENNAS, dtype=np.int64)
+    sim.boundary = None
+    sim.notes = []
+    sim.trace = {}
+    sim.line0 = 0
+    sim.phantom_lanes = True
+    sim.origin = 0
+    sim.last_pulse = None
+    sim.track_setup(6, 0)
+    slip = 2 * SYMBOL
+    sim.slip_at[slip] = -1
+    count = 4 * SYMBOL
+    rotated = np.random.default_rng(7).integers(-10, 11, (ANTENNAS, count, 2))
+    energy = (rotated ** 2).sum(axis=2)
+    sim.energy = np.concatenate([np.zeros((ANTENNAS, 1), dtype=np.int64), np.cumsum(energy, axis=1)], axis=1)
+    for d in range(count):
+        sim.tap = 0 if d == 0 else rx.next_tap(sim.tap, sim.slip_at.get(d, 0))
+        if sim.tap == 0:
+            if sim.last_pulse is not None:
+                sim.power_estimate = np.minimum(sim.energy[:, d] - sim.energy[:, sim.last_pulse], (1 << 17) - 1)
+            sim.last_pulse = d
+        sim.track_sample(d, rotated[:, d, :])
+
+    assert not sim.notes, sim.notes
+    reports = [(n, d) for n, d, *_ in sim.disc_log]
+    assert reports == [(0, SYMBOL - 1), (1, slip - 1), (1, slip), (2, slip + SYMBOL)], reports
+    assert sim.disc_outputs == [SYMBOL - 1, slip, slip + SYMBOL], sim.disc_outputs
+    assert sim.grid_start(3) == slip + SYMBOL + 1
+
+    def despread(end):
+        return np.einsum("akr,k->ar", rotated[:, end - 1008 + 8 * np.arange(127), :], PREAMBLE_CODE)
+
+    early, prompt, late = despread(slip - 3), despread(slip - 2), despread(slip - 1)
+    late_twice = late + PREAMBLE_CODE[126] * rotated[:, slip, :]
+    _, _, e_power, l_power, p_power, real, imag, power = sim.disc_log[2]
+    assert (e_power, p_power) == (int((early ** 2).sum()), int((prompt ** 2).sum()))
+    assert l_power == int((late_twice ** 2).sum()) and sim.disc_log[1][3] == int((late ** 2).sum())
+    assert (real, imag) == (p_power, 0), (real, imag)
+    assert power == int((sim.energy[:, slip + 1] - sim.energy[:, SYMBOL]).sum()), power
+    accumulator = [acc for _, _, acc in sim.timing_log]
+    first = sim.disc_log[0][2] - sim.disc_log[0][3]
+    assert accumulator[:2] == [first, first + e_power - l_power], accumulator
+
+
+@test
 def dc_setting_and_tap_read():
     # A DC setting written while every sample is still zero holds from the first sample. A later
     # one leaves the samples open from where its landings disagree, and an acquisition that uses

@@ -476,6 +476,7 @@ class Simulation:
         self.grid = [origin]
         self.slip_at = {}
         self.disc_count = 0
+        self.update_count = 0
         self.timing_acc = 0
         self.freq_word = wrap_int(self.registers[0x0A], 16)
         self.freq_history = [(self.origin, self.freq_word)]
@@ -485,6 +486,7 @@ class Simulation:
         self.sweeps = []
         self.disc_outputs = []
         self.disc_log = []
+        self.timing_log = []
         self.previous_prompt = np.zeros((ANTENNAS, 2), dtype=np.int64)
         self.last_epl = {}
         self.array_power = 0
@@ -498,10 +500,6 @@ class Simulation:
         for j in range(self.window_lanes):
             lanes.append(Lane("W", (self.window_base + j) % SYMBOL, index=j, block=0))
         self.lanes = lanes
-        used = [(self.window_base + p) % SYMBOL for p in range(self.blocks * self.window_lanes)]
-        used += [(prompt + i) % SYMBOL for i in (-1, 0, 1)]
-        if any(lag <= 8 for lag in used):
-            self.note("tracking lags touch 0..8 where slips split a window")
 
     def grid_start(self, m):
         while len(self.grid) <= m:
@@ -514,6 +512,7 @@ class Simulation:
         if self.boundary is not None and d >= self.boundary:
             return
         t = self.tap
+        self.check_slip_lanes(d)
         new = rx.accumulate(self.pre_set, t, x, d - self.track_origin < SYMBOL)
         code = self.code
         for lane in self.lanes:
@@ -529,6 +528,22 @@ class Simulation:
                 lane.total = lane.total + code[k] * value
             if k == 126 and lane.armed:
                 self.lane_output(lane, d)
+
+    def check_slip_lanes(self, d):
+        """A slip at d+1 skips tap 0 or repeats tap 1015. A lane that would miss its chip 0 there
+        (lag 0), or whose running window ends on that tap (lag 8 or 7), is left open by the
+        specification, except the late lane at lag 7, which reports twice."""
+        direction = self.slip_at.get(d + 1, 0)
+        if not direction or self.tap != SYMBOL - 1:
+            return
+        for lane in self.lanes:
+            if direction > 0:
+                open_lane = lane.lag == 0 or (lane.lag == 8 and lane.armed)
+            else:
+                open_lane = lane.lag == 7 and lane.armed and lane.kind != "L"
+            if open_lane:
+                self.note("a slip at %d meets the first or last chip of a %s lane at lag %d"
+                          % (d + 1, lane.kind, lane.lag))
 
     def lane_output(self, lane, d):
         if lane.kind in ("E", "P"):
@@ -574,19 +589,27 @@ class Simulation:
         if early is None or prompt is None:
             self.note("L lane output without E and P")
             return
-        n = self.disc_count
         self.disc_count += 1
+        n = self.update_count
         e_power = (early ** 2).sum(axis=1)
         l_power = (late ** 2).sum(axis=1)
         previous = self.previous_prompt
         real = prompt[:, 0] * previous[:, 0] + prompt[:, 1] * previous[:, 1]
         imag = prompt[:, 1] * previous[:, 0] - prompt[:, 0] * previous[:, 1]
         self.previous_prompt = prompt.copy()
-        self.array_power = int(self.power_estimate.sum())
+        power = self.report_power(d)
+        self.disc_log.append((n, d, int(e_power.sum()), int(l_power.sum()), int((prompt ** 2).sum()),
+                              int(real.sum()), int(imag.sum()), int(power.sum())))
+        # The late lane at lag 7 ends its window on tap 1015, so a backward slip at the next grid
+        # start repeats its last chip and it reports again there. The top takes that symbol's
+        # result from the second report alone.
+        if self.prompt == 6 and self.slip_at.get(d + 1, 0) < 0:
+            self.trace.setdefault("double_reports", []).append(self.physical(d))
+            return
+        self.update_count += 1
+        self.array_power = int(power.sum())
         self.disc_outputs.append(d)
         self.trace.setdefault("discs", []).append(self.physical(d))
-        self.disc_log.append((n, d, int(e_power.sum()), int(l_power.sum()), int((prompt ** 2).sum()),
-                              int(real.sum()), int(imag.sum()), self.array_power))
         if self.boundary is not None and d >= self.boundary:
             return
         loop = self.registers[0x08]
@@ -597,6 +620,7 @@ class Simulation:
             self.note("loop update %d too close to its grid start" % n)
         if self.registers[0x00] & 0x20:
             self.timing_acc += int(e_power.sum()) - int(l_power.sum())
+            self.timing_log.append((n, d, self.timing_acc))
             threshold = self.registers[0x09]
             direction = 0
             if self.timing_acc > threshold:
@@ -621,6 +645,15 @@ class Simulation:
                 raise Ambiguous("rotator update scheduled behind the model's rotated block")
             self.pending_frequency[apply] = self.freq_word
             self.freq_history.append((apply, self.freq_word))
+
+    def report_power(self, d):
+        """Item 5 of a report at d: a grid symbol counts from its last sample on, so a report on
+        tap 1015 takes the symbol that the next sample's tap 0 closes."""
+        following = (self.tap + 1 + self.slip_at.get(d + 1, 0)) % SYMBOL
+        if following != 0 or self.last_pulse is None:
+            return self.power_estimate.copy()
+        total = self.energy[:, d + 1] - self.energy[:, self.last_pulse]
+        return np.minimum(total, (1 << 17) - 1)
 
     # boundary
 

@@ -620,6 +620,7 @@ module rbb_top_engine (
   logic [9:0]  tracked;
   logic [31:0] power_last;
   logic [2:0]  blocks_ready;
+  logic        report_wait;
   logic [2:0]  block;
   logic [6:0]  fp_provisional;
   logic        fp_owner_provisional;
@@ -1187,6 +1188,7 @@ module rbb_top_engine (
                 tracked      <= '0;
                 power_last   <= '0;
                 blocks_ready <= '0;
+                report_wait  <= 1'b0;
                 block        <= '0;
                 fp_provisional <= 7'd96;
                 queue_flush  <= 1'b1;
@@ -1221,7 +1223,7 @@ module rbb_top_engine (
             case (step)
               4'd0: begin
                 if (!boundary_taken) begin
-                  step <= 4'd4;
+                  step <= report_wait ? 4'd5 : 4'd4;
                 end else if (!bnd_stage && !bnd_valid) begin
                   alu_a     <= {2'd0, sample_time};
                   alu_b     <= ~{2'd0, boundary};
@@ -1237,10 +1239,31 @@ module rbb_top_engine (
                     step          <= '0;
                     state         <= ENGINE_WALK;
                   end else begin
-                    step <= 4'd4;
+                    step <= report_wait ? 4'd5 : 4'd4;
                   end
                 end
               end
+
+              // A late lane that reports twice raises ready flag 0 twice, and the second
+              // report overwrites the items. The flag is left set, and the items are not
+              // pulled, until T is 256 samples past the grid start that repeated its chip.
+              4'd5: begin
+                if (alu_ready) begin
+                  alu_a     <= {2'd0, sample_time};
+                  alu_b     <= ~{2'd0, grid[1]};
+                  alu_carry <= 1'b1;
+                  alu_wait  <= ALU_WAIT;
+                  step      <= 4'd6;
+                end
+              end
+              4'd6: begin
+                if (alu_ready) begin
+                  if (!alu_sum[31] && alu_sum[31:8] != 24'd0)
+                    report_wait <= 1'b0;
+                  step <= 4'd4;
+                end
+              end
+
               4'd4: begin
                 if (can_burst && !engine_ctl_valid) begin
                   burst_start <= 1'b1;
@@ -1254,10 +1277,10 @@ module rbb_top_engine (
               4'd1: begin
                 if (burst_done) begin
                   purpose <= PURPOSE_NONE;
-                  if (flags[1:0] != 2'b00) begin
+                  if (flags[1] || (flags[0] && !report_wait)) begin
                     engine_ctl_valid <= 1'b1;
                     engine_ctl_op    <= OP_CLEAR;
-                    engine_ctl_arg   <= {14'd0, flags[1:0]};
+                    engine_ctl_arg   <= {14'd0, flags[1], flags[0] && !report_wait};
                     engine_ctl_data  <= '0;
                   end
                   if (flags[1] && blocks_ready != 3'd7)
@@ -1267,7 +1290,7 @@ module rbb_top_engine (
               end
               default: begin
                 step <= '0;
-                if (flags[0])
+                if (flags[0] && !report_wait)
                   state <= ENGINE_DISC_PULL;
                 else if (blocks_ready != 3'd0 && !window_busy && !boundary_taken)
                   state <= ENGINE_BLOCK_PULL;
@@ -1403,6 +1426,7 @@ module rbb_top_engine (
                   grid_slip[0]   <= slip_decision;
                   grid_slip[1]   <= grid_slip[0];
                   grid_slip[2]   <= grid_slip[1];
+                  report_wait    <= prompt_lag == 10'd6 && grid_slip[0] == SLIP_BACKWARD;
                   grid_freq[0]   <= freq_running;
                   grid_freq[1]   <= grid_freq[0];
                   grid_freq[2]   <= grid_freq[1];

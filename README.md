@@ -61,9 +61,9 @@ the last recorded sign-off run of each level (rx-14, top-21).
 | top cells | about 15,000 | 27,333 of the top's own at synthesis (1.8 times); routed 35,972 (top-20) | top-20 sign-off |
 | whole block | about 207,000 cells, 65 SRAMs | about 454,200 cells at synthesis (8 x 53,362 + 27,333), 65 SRAMs; the top's sign-off run counts 416,269 cells over all levels (`all_levels_cells`) | rx-15 and top-20 sign-off |
 | full CIR search | at most 271,000 lane-cycles (locked goal) | 11,024 cycles x 24 lanes = 264,576 (`goals` passes) | testbench workload run (rx-14 sign-off) |
-| testbench | at most twelve runs, under 40 s together | twelve runs pass word for word at both levels, and on the synthesized and final netlists at both levels (`gatesim`). 22.5 s together in the top's bench check with the cases of 1708b8f (malformed_cfg now 72,000 cycles), 20.1 s at the partition | `signoff --only lock,design,bench,coverage` on 1708b8f's cases; rx-15 and top-20 sign-off |
-| coverage | 90% of lines and branches | `rbb_rx` 99.5% of lines and 99.5% of branches with both testbenches, 98.2% and 96.4% by the top-level testbench alone; `rbb_top` 96.7% and 94.0% | rx-15 sign-off; top-20 sign-off |
-| mutants | 26 of 30 and 14 of 20 caught | `rbb_top` 27/30 and 16/20 (aa853f2: 26/30 and 15/20); `rbb_rx`: 30/30 and 18/20 with the partition testbench as an extra bench, 25/30 and 13/20 by the top-level testbench alone, under the bars that a release applies. Every survivor has its reason in `doc/verification.rst` | top-20 sign-off; `signoff --only ...,mutants` at the partition on 1708b8f |
+| testbench | at most twelve runs, under 40 s together | twelve runs pass word for word at both levels, and on the synthesized and final netlists at both levels (`gatesim`). 24.2 s and 17.8 s together in two runs of the top's bench check with dr02_phase at the late lane's double report, 23.1 s and 15.7 s at the partition | `signoff --only lock,design,bench,coverage` with dr02_phase at the double report; rx-15 and top-20 sign-off |
+| coverage | 90% of lines and branches | `rbb_rx` 99.5% of lines and 99.5% of branches with both testbenches, 98.2% and 96.4% by the top-level testbench alone; `rbb_top` 96.9% and 94.5% | rx-15 sign-off; top-20 sign-off |
+| mutants | 26 of 30 and 14 of 20 caught | `rbb_top` 28/30 and 16/20 (before dr02_phase's double report: 27/30 and 16/20); `rbb_rx`: 30/30 and 18/20 with the partition testbench as an extra bench, 26/30 and 13/20 by the top-level testbench alone, under the bars that a release applies. Every survivor has its reason in `doc/verification.rst` | `signoff --only mutants` at both levels with dr02_phase at the double report |
 | sign-off at every level | SIGNOFF PASS | `rbb_rx`: SIGNOFF PASS on rx-15 (and rx-14), every check run. `rbb_top`: SIGNOFF PASS on top-20, every check run, DRC on 570 windows as the command draws them, `levels` reading rx-15's run | rx-15 sign-off; top-20 sign-off |
 | late changes | saturation ECO, first-path threshold ECO | not started; the write stage and the status bit are reserved | open |
 
@@ -110,7 +110,7 @@ Closed, on this commit:
 - The top's clock distributed along the channels: a spine per clock with a tap at each partition pin and three register groups, balanced at SS on placement estimates in the clock stage and again on global-route estimates.
 - The resizer's repeater chains across the lower band: rebuilt on free ground by `flow/rbb_top/channels.tcl`.
 - The project's own checks beyond `signoff`: floorplan and scan targets, SLVT share and region utilization (`scripts/floorplan_check.tcl`), flat timing (`scripts/flat_timing.tcl`), port-register arrival (`scripts/clock_check.tcl`), IR drop per level (`scripts/ir_split.tcl`), central channel cuts (`scripts/channel_cuts.tcl`), ADC depth per antenna (`scripts/adc_depth_check.py`) and the scan flush (`scripts/scan_shift_check.py`), and the bank write stage's slack (`scripts/write_stage_slack.tcl`), each seen to fail on a bad input kept in `tests/cases/checks_bad/`.
-- Bench time and CI time: the twelve runs take 22.5 s together, and `.ci/run` passed in 801 s on commit 5b596d6, against the 20 minutes aimed at.
+- Bench time and CI time: the twelve runs take 17.8 to 24.2 s together, and `.ci/run` passed in 801 s on commit 5b596d6, against the 20 minutes aimed at.
 
 Open (each stands in `signoff/pending` or below):
 
@@ -119,9 +119,8 @@ Open (each stands in `signoff/pending` or below):
 - The central channel's cut demand: 75.7% at its worst in top-20 against 60%. In top-12 about 150 of the 329 nets over that cut belonged to the ADC distribution: part of the ADC pin and repeat registers stand in a group in the middle of the channel, east of the cut, and 24 ADC inputs from the notch's top edge cross it to reach them.
 - Static IR drop at default activity by `scripts/ir_split.tcl`: the partition 1.73% VDD and 1.83% VSS against its 1% share (the sign-off check, at workload activity, passes with 0.49%); the top 2.87% VDD and 2.75% VSS on top-20 against 2% (sign-off, at workload activity: 1.53%).
 - The partition is about 2.2 times its cell estimate and the top about 1.8 times, with `LANES` at its smallest accepted value. This is reported, not padded or cut.
-- Surviving mutants: seven in the top's draw (6, 10, 24, 92, 96, 98, 103) and two in the partition's (92, 93), each with its reason in `doc/verification.rst` and no test that catches it. malformed_cfg now catches the top's 18 and 102 and the partition's 13.
-- The rbb_rx mutant figures reach the bar only with the partition testbench, which counts as an extra bench and not at a release: the top-level testbench alone catches 25 of 30 and 13 of 20. `doc/verification.rst` gives, for each mutant that only the partition testbench catches, the reason the top does not reach it.
-- A late lane's double report at a backward slip: the interface specification makes it two discriminator results, but the top takes two raises of ready flag 0 within one POLL as one result (seen in a trial of dr02_phase with the tracking lags at the grid start, which the cases avoid). The specification and the RTL disagree here, and no case covers it.
+- Surviving mutants: six in the top's draw (6, 24, 92, 96, 98, 103) and two in the partition's (92, 93), each with its reason in `doc/verification.rst` and no test that catches it. malformed_cfg catches the top's 18 and 102 and the partition's 13, and dr02_phase, now at the late lane's double report, the top's 10 and the partition's 12.
+- The rbb_rx mutant figures reach the bar only with the partition testbench, which counts as an extra bench and not at a release: the top-level testbench alone catches 26 of 30, at the first bar, and 13 of 20, one short of the second. `doc/verification.rst` gives, for each mutant that only the partition testbench catches, the reason the top does not reach it.
 - `adc_rst_n` asserted alone at a partition while a preamble set accumulates overflows the accumulator's write queue. The top never does this, and the interface specification forbids it; the RTL is unchanged. A probe delaying every FIFO pointer change of one antenna by a core cycle fires the same assertion.
 - Both late changes (saturation of the preamble accumulate, and the first-path threshold). The reserve for the first is there: the bank write stage has +464.10 ps of setup slack at SS from the accumulator's write register into the SRAM write-data pins on the routed partition, against 150 ps (`scripts/write_stage_slack.tcl` on rx-15; the +9.18 ps read before came from the search and window results, which take the other leg of the write-data mux).
 - The partition's routed repair stage (`make rx-route-eco`) is not in its chain and has not run since its procedures moved to `flow/common/eco.tcl`. The top's stage adds buffers and a detailed route only where the swaps leave a miss; on top-16's database that path left 1,292 routing violations among the channel's ADC registers after 56 minutes.
