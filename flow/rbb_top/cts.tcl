@@ -216,6 +216,34 @@ dict for {name at} $placed_buffers {
   }
 }
 detailed_placement
+
+# Group buffer clones
+# The tree builder clones a group buffer for a far cluster of its sinks, on the buffer's own
+# input net, where the delay buffers of the balance below would pass it by: in run top-22 the
+# upper chain's halfway repeater hung on such a clone 400 ps before the rest of the channel
+# group (setup -342 ps, 1,376 hold buffers). Each clone is hung below its group buffer instead.
+foreach inst [$block getInsts] {
+  if {![regexp {^clone_[0-9]+_(clkgrp_[a-z_]+_(east|notch|channel)[0-9]+)$} [$inst getName] -> original]} continue
+  set group_output [[[$block findInst $original] findITerm Y] getNet]
+  set input [$inst findITerm A]
+  set old_net [$input getNet]
+  $input disconnect
+  $input connect $group_output
+  puts [format "clock: %s from %s instead of %s" [$inst getName] [$group_output getName] [$old_net getName]]
+
+  # A far clone gets a repeater halfway, as the long tree nets do after the tree
+  lassign [[$block findInst $original] getLocation] group_x group_y
+  lassign [$inst getLocation] clone_x clone_y
+  if {[ord::dbu_to_microns [expr {abs($clone_x - $group_x) + abs($clone_y - $group_y)}]] > 80.0} {
+    estimate_parasitics -placement
+    set at [free_point [list [ord::dbu_to_microns [expr {($clone_x + $group_x) / 2}]] \
+      [ord::dbu_to_microns [expr {($clone_y + $group_y) / 2}]]]]
+    set repeater [buffer BUFx12_ASAP7_75t_SL [$group_output getName] [list [$inst getName]/A] $at clkrep_clone]
+    puts [format "clock: %s, repeater %s at (%.1f, %.1f) um" [$inst getName] $repeater {*}$at]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
 estimate_parasitics -placement
 
 # Leaf nets of the register tree: driven by a tree buffer and loading register clock pins
