@@ -1574,6 +1574,17 @@ Changes after the freeze:
        drove both bands and reached antenna 0 across the whole central
        channel. With the attribute, ORFS synthesis keeps the upper band's 85
        repeater flip-flops (5,678 flops instead of 5,593).
+   * - After a backward slip with P = 6, the engine leaves ready flag 0 set
+       and pulls no discriminator items until its sample time is 256
+       samples past the grid start of the slip (``report_wait`` in
+       ``rbb_top_engine.sv``). Otherwise the poll loop's cycles are
+       unchanged.
+     - The late lane reports twice there, and the second report overwrites
+       the items. The interface specification counted two results, while
+       the top took one, from whichever report its pull met. A trial of
+       dr02_phase at P = 6 showed the mismatch. The specification now makes
+       it one result from the second report's items (Top operation), and
+       dr02_phase runs through it on every antenna.
 
 Own checks
 ==========

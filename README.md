@@ -69,7 +69,7 @@ the last recorded sign-off run of each level (rx-14, top-21).
 
 ## RTL freeze
 
-The RTL was frozen at commit 3ee57cc. Five changes came after it, each for
+The RTL was frozen at commit 3ee57cc. Six changes came after it, each for
 a report of a run or a check, and each is listed with its reason in the specification
 (RTL freeze):
 
@@ -91,6 +91,13 @@ a report of a run or a check, and each is listed with its reason in the specific
   had merged each upper repeater into its lower twin, so that a register in
   the top region drove antenna 0 across the central channel (flat timing of
   top-21, -5.39 ps at SS). Function and latency are unchanged.
+- 0fa7333: after a backward slip with P = 6 the engine waits until its
+  sample time is 256 samples past the slip's grid start before it clears
+  ready flag 0 and pulls the items, because the late lane reports twice
+  there and the second report overwrites the first. The interface
+  specification now makes that one result from the second report, where it
+  counted two and the top took one from whichever report its pull met (a
+  trial of dr02_phase at P = 6).
 
 The twelve runs of the testbench pass word for word on this RTL, and the
 four-state check passes. From here an RTL change still needs a reason from a
