@@ -471,3 +471,15 @@ level.
      - 35,972 (11,124 buffers)
      - 5,660 cells and taps
      - `top-21 <top-21.rst>`_
+   * - top-22
+     - rbb_top
+     - fdf6d1d
+     - from synthesis with the band repeaters kept; stopped in global route: after the tree setup -342.1 ps and 1,376 hold buffers, from a group buffer copy that the balance missed
+     - -342.1 (SS, after the tree)
+     - -545.9
+     - -286.1 before repair
+     -
+     -
+     -
+     -
+     - `top-22 <top-22.rst>`_
