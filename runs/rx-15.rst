@@ -37,3 +37,24 @@ Not clean: the test cases changed while the run was going (malformed_cfg,
 commit 417bd89). Its bench check had finished on the earlier cases; the
 gate-level runs and the mutants ran later and may have read the new case.
 Both passed.
+
+Sign-off again on the cases of 0fa7333
+--------------------------------------
+
+After dr02_phase was moved to the late lane's double report (0fa7333), a
+complete ``signoff run signoff/rbb_rx.toml -j 4 --record`` ran on the same
+partition files, beside the top's build, in 30 minutes:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed        (twelve runs, 21.3 s of simulation)
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+           note: all: 86.7% by the design's own bench alone, which is what binds at a release
+           note: control: 65.0% by the design's own bench alone, which is what binds at a release
+   SIGNOFF PASS rbb_rx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The partition's figures in ``runs/signoff.csv`` came out as rx-14's, so the
+file did not change. By the top-level testbench alone the draw is now 26 of 30
+(the first bar) and still 13 of 20 (one short of the second). The survivors
+are 92 and 93, as before.
