@@ -488,9 +488,6 @@ module rbb_top (
   logic        lower_sts_valid;
   logic        lower_sts_chip;
 
-  // keep: each band's repeaters stay its own registers. Merged into one set, they sat in
-  // the top region and drove antenna 0 across the central channel (flat timing, top-21).
-  (* keep *)
   always_ff @(posedge core_clk) begin
     if (!part_core_rst_n) begin
       upper_ctl_valid <= 1'b0;
@@ -509,7 +506,6 @@ module rbb_top (
     end
   end
 
-  (* keep *)
   always_ff @(posedge core_clk) begin
     upper_ctl_op    <= ctl_op;
     upper_ctl_arg   <= ctl_arg;

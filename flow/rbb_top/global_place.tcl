@@ -63,65 +63,6 @@ if {[llength $held] == 0} {
 puts [format "place: %d head repeater registers held at x %.2f and %.2f um, y %.2f um" [llength $held] \
   [ord::dbu_to_microns $mid_x] [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $hold_y]]
 
-# Each band's ctl_, bnd_ and sts_ repeaters are held in the channel beside their band,
-# halfway between the band's outer partitions' inputs, so that no partition is much
-# further from them than another. Left to the placer they went to the east end of the
-# band's span, towards their driver in the top region, and antenna 0's inputs came
-# about 500 um from them (flat timing of top-21).
-proc band_inputs_x {partitions} {
-  set block [ord::get_db_block]
-  set low ""
-  set high ""
-  foreach name $partitions {
-    set sum 0
-    set count 0
-    foreach iterm [[$block findInst $name] getITerms] {
-      if {[regexp {^(ctl|bnd|sts)_} [[$iterm getMTerm] getName]]} {
-        lassign [$iterm getAvgXY] found x y
-        if {$found} {
-          incr sum $x
-          incr count
-        }
-      }
-    }
-    if {$count == 0} {
-      error "global_place: no ctl_, bnd_ or sts_ input pins on $name"
-    }
-    set x [expr {$sum / $count}]
-    if {$low eq "" || $x < $low} {
-      set low $x
-    }
-    if {$high eq "" || $x > $high} {
-      set high $x
-    }
-  }
-  return [expr {($low + $high) / 2}]
-}
-set upper_x [band_inputs_x {u_rx0 u_rx1 u_rx2 u_rx3 u_rx4}]
-set lower_x [band_inputs_x {u_rx7 u_rx6 u_rx5}]
-set upper_y [expr {[$rx0_box yMin] - $gap}]
-set lower_y [expr {[[[$block findInst u_rx7] getBBox] yMax] + $gap}]
-set band_held 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[regexp {^upper_(ctl|bnd|sts)_} $name]} {
-    $inst setLocation $upper_x $upper_y
-  } elseif {[regexp {^lower_(ctl|bnd|sts)_} $name]} {
-    $inst setLocation $lower_x $lower_y
-  } else {
-    continue
-  }
-  $inst setPlacementStatus FIRM
-  lappend held $inst
-  incr band_held
-}
-if {$band_held == 0} {
-  error "global_place: no band repeater found"
-}
-puts [format "place: %d band repeater registers held, upper at (%.2f, %.2f) um, lower at (%.2f, %.2f) um" \
-  $band_held [ord::dbu_to_microns $upper_x] [ord::dbu_to_microns $upper_y] \
-  [ord::dbu_to_microns $lower_x] [ord::dbu_to_microns $lower_y]]
-
 # Routability mode diverged (GPL-0307) on the free cells, a few hundred on a nearly empty die
 global_placement -density 0.60
 

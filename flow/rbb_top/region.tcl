@@ -7,8 +7,8 @@ set block [ord::get_db_block]
 
 # Cells that stay free: the ADC pin and repeater registers run from the notch pins to the
 # partitions, and the band repeaters of ctl_, bnd_ and sts_, the upper chain's head repeater
-# and the partitions' own core resets sit between the region and the partitions they drive. The RTL keeps
-# each upper_ repeater apart from its lower_ twin.
+# and the partitions' own core resets sit between the region and the partitions they drive. Synthesis merged each upper_
+# repeater into its lower_ twin.
 set free_pattern {^(adc_pin|adc_repeat|upper_(ctl|bnd|sts|rpt)_|lower_(ctl|bnd|sts)_|rx_(core|ingress)_rst_n)}
 set free_count 0
 foreach inst [$block getInsts] {
