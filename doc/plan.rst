@@ -1565,15 +1565,6 @@ Changes after the freeze:
        copy of the RTL without gates in the lanes ran the twelve runs in
        30 s. With the shared gates they take 26.3 s and pass word for word
        (``signoff run signoff/rbb_top.toml --only lock,design,bench``).
-   * - The two ``always_ff`` blocks of the top's band repeaters (``upper_`` and
-       ``lower_`` copies of ``ctl_``, ``bnd_`` and ``sts_``) carry
-       ``(* keep *)``. Function and latency are unchanged.
-     - Flat timing of run top-21 with rx-15 missed setup at SS by 5.39 ps on
-       two ``ctl_`` inputs of antenna 0. Synthesis had merged each upper
-       repeater into its equal lower twin, so one register in the top region
-       drove both bands and reached antenna 0 across the whole central
-       channel. With the attribute, ORFS synthesis keeps the upper band's 85
-       repeater flip-flops (5,678 flops instead of 5,593).
    * - After a backward slip with P = 6, the engine leaves ready flag 0 set
        and pulls no discriminator items until its sample time is 256
        samples past the grid start of the slip (``report_wait`` in

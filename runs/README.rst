@@ -483,6 +483,18 @@ level.
      -
      -
      - `top-22 <top-22.rst>`_
+   * - top-23
+     - rbb_top
+     - 0fa7333
+     - from synthesis, band repeaters kept and held halfway along their bands, clock clones hung below their group buffers; setup met after the tree; stopped in global route, still removing overflow after 31 extra iterations
+     - +1.6 (SS, after the tree)
+     - 0
+     - 10.0 after repair (SS, after the tree)
+     - not converged
+     -
+     -
+     -
+     - `top-23 <top-23.rst>`_
    * - top-24
      - rbb_top
      - fdf6d1d

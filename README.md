@@ -69,7 +69,7 @@ the last recorded sign-off run of each level (rx-14, top-21).
 
 ## RTL freeze
 
-The RTL was frozen at commit 3ee57cc. Six changes came after it, each for
+The RTL was frozen at commit 3ee57cc. Five changes came after it, each for
 a report of a run or a check, and each is listed with its reason in the specification
 (RTL freeze):
 
@@ -87,10 +87,6 @@ a report of a run or a check, and each is listed with its reason in the specific
   gated lane clocks. Every register that a lane output reads loads in the
   same cycles as before. The partition keeps 18 clock gates instead of 108
   and grows from 49,233 to 53,362 cells at synthesis.
-- fdf6d1d: the top's band repeaters carry `(* keep *)`, because synthesis
-  had merged each upper repeater into its lower twin, so that a register in
-  the top region drove antenna 0 across the central channel (flat timing of
-  top-21, -5.39 ps at SS). Function and latency are unchanged.
 - 0fa7333: after a backward slip with P = 6 the engine waits until its
   sample time is 256 samples past the slip's grid start before it clears
   ready flag 0 and pulls the items, because the late lane reports twice
