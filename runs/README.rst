@@ -498,12 +498,12 @@ level.
    * - top-24
      - rbb_top
      - fdf6d1d
-     - trial to global route on the branch channel-cuts-trial: ADC pins and registers by antenna, chain hops in the gaps, band repeaters in the region; every channel cut under 60% (worst 53.5%)
+     - trial on the branch channel-cuts-trial, to detailed route on 6 threads: ADC pins and registers by antenna, chain hops in the gaps, band repeaters in the region; every channel cut under 60% (worst 53.5% on guides, 51.9% on routed wires)
      - 0.00 (SS, after repair at global route)
      - 0
      - +10.03 (FF, global route)
      - 0
-     -
+     - 0 (router)
      - 38,227 (13,026 buffers)
      -
      - `top-24 <top-24.rst>`_

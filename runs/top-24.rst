@@ -97,10 +97,34 @@ Results at global route
 No ADC net crosses a cut at the trial's global route. Cut counts come from
 ``RBB_SOURCE=guides scripts/channel_cuts.tcl`` on the global-route database.
 
+Detailed route
+--------------
+
+The trial's global-route database was then routed on 6 threads (52 minutes),
+with the -o flags of make holding the earlier stages:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+
+   central channel: y 188.88 to 200.88 um, 8 cuts, counting wires
+   cut                          x (um)    M2    M4    M6    nets   share result
+   antennas 1 and 2             277.99    70    46     7     123   28.1% ok
+   antennas 7 and 6             392.61    94    86    46     226   51.7% ok
+   antennas 2 and 3             417.28   100    89    38     227   51.9% ok
+   antennas 6 and 5             531.91    98    78    33     209   47.8% ok
+   antennas 3 and 4             556.58    95    94    38     227   51.9% ok
+   antenna 5 and top region     671.22    60    75    22     157   35.9% ok
+   channel_cuts: 0 misses
+
+So on routed wires every cut stays under 60% (worst 51.9%), with the band
+repeaters kept apart. The thread count is not the flow's 8, so this routing is
+not one that the flow repeats.
+
 Open
 ----
 
-Neither detailed route, extraction, flat timing, the clock check nor sign-off
+Neither route_eco, extraction, flat timing, the clock check nor sign-off
 ran on the trial. With both band repeaters in the top region, antenna 0's
 ``ctl_`` inputs stay about 600 um from their register, as in top-21 (+15.5 ps
 on the partition's model at global route), while top-23 holds the upper band's
