@@ -36,10 +36,11 @@ ADC buses
 ``adc_sample`` carries antenna k at bits 24k+23 to 24k, the earlier sample
 of each pair in the low 12 bits, I below Q. All eight words must be launched
 on the same ``adc_clk`` edge, because every antenna gives its samples the
-same index. The pins of antennas 0 to 4 sit on the notch's top edge,
-antennas 0 and 1 below their own partitions and 2 to 4 near the corner. The
-pins of antennas 5 to 7 sit at the bottom of the notch's right edge. The
-front end should order its outputs to match, so that no bus crosses another
+same index. The pins of antennas 0 and 1 sit on the notch's top edge below
+their own partitions. Those of the other six sit on the notch's right edge,
+from the bottom up antennas 4, 5, 3 and 6, then ``adc_clk`` and
+``adc_rst_n`` at the middle of the edge, then antennas 2 and 7. The front
+end should order its outputs to match, so that no bus crosses another
 inside the notch.
 
 Start of frame

@@ -669,7 +669,7 @@ resets go through a second stage that drives the eight partitions and nothing
 else, because a single register at the top region would have to reach antenna
 0, about 700 um away, in one core period (run top-5 after its clock tree
 read -89 ps of setup slack at SS on that path). With nothing in the top region to pull it east, the placer puts the
-second stage between the bands, as it does the ``ctl_`` repeaters. The top's
+second stage between the bands. The top's
 own logic leaves reset one core cycle before the partitions, which the 16
 cycles that the input ports wait cover. A partition registers each reset once
 more before use. No flop has an asynchronous reset, because no ASAP7
@@ -696,9 +696,11 @@ Partition boundary budgets are half the period on each side: 445 ps for
 is registered at the boundary and every output comes from a flop. The top's
 half is checked by flat timing of the whole hierarchy. The ``ctl_``,
 ``bnd_`` and ``sts_`` buses leave the top through its output register and
-one repeater register per band, so the longest stretch, from the upper
-band's repeater to antenna 0, is about 250 um and must fit in 445 ps.
-Whether it does is not yet measured.
+one repeater register per band. Both bands' repeaters stand in the top region,
+because the central channel cannot carry a third copy of the bus (see Central
+channel). The longest stretch, from the upper band's repeater to antenna 0,
+is then about 600 um and must fit in 445 ps. Flat timing of run top-21, whose
+merged repeaters stood at the region's west edge, read -5.4 ps on it.
 
 Partition clock tree
 --------------------
@@ -1101,14 +1103,20 @@ Pins
 ----
 
 ADC pins sit on the two notch edges. Antennas 0 and 1 take theirs on the
-notch's top edge directly below their own ADC groups. Antennas 2, 3 and 4
-take theirs on the same edge just west of the corner, and their buses run
-east along the central channel. Antennas 5, 6 and 7 take theirs at the
-bottom of the notch's right edge. Their buses run east in the south margin
-and climb over their own partition on M7 to the pin edge, which keeps 72
-nets out of the busiest part of the channel. Every bus has the same
-pipeline: a pin register, one repeater register, and the partition port
-register.
+notch's top edge directly below their own ADC ports, and their pin and
+repeat registers stand beside the pins and the ports. The other six take
+theirs on the notch's right edge. Their pin registers stand at the foot of
+that edge, and their repeat registers in the south margin at the foot of
+the channel between lower partitions that lies east of their port:
+
+* antennas 2 and 7 at the channel between antennas 7 and 6,
+* antennas 3 and 6 at the channel between antennas 6 and 5,
+* antennas 4 and 5 at the channel between antenna 5 and the top region.
+
+Each of these buses runs east in the south margin and up its channel, and
+turns toward its port only inside the central channel, so no ADC net
+crosses a cut of the central channel. Every bus has the same pipeline: a
+pin register, one repeater register, and the partition port register.
 
 That equal depth is a rule. Exactly two ``adc_clk`` flops lie between the pins
 and every partition port, for the buses beside the notch (antennas 0, 1 and 7)
@@ -1130,8 +1138,11 @@ region, with ``core_rst_n``. STS and configuration pins are on the top edge
 above the east half of antenna 4 and reach the top region on M7. ``adc_clk``
 and ``adc_rst_n`` enter on the notch's right edge beside the ADC pins of
 antennas 5 to 7. Scan pins sit on the top edge for antennas 0 to 4 and the
-test controls, and on the bottom edge for the rest, and reach the pin edge
-on M7 over the partition, so they cross no channel cut.
+test controls, and on the bottom edge for the rest. They reach the pin edge
+through the channel beside the partition, since the top's repeaters avoid
+legs over a partition (see Long nets across a band). Those of antennas 2
+and 3 stand at the west end of the span, so that they take the channel west
+of the partition and stay off the cut under its east end.
 
 Central channel
 ---------------
@@ -1144,126 +1155,110 @@ plus 187, or 437 horizontal tracks. The platform's global router derates
 them by 25% to 328. We keep the demand at every cut under 60% of 437, which
 is 262 tracks.
 
-Demand counts each net once at every vertical cut it crosses. A chain head
-carries 16 nets, not 51, because the 36 data bits of a word leaving the top
-are all equal (zero, or all ones for ``POLL``), so one data net runs the
-length of the channel and fans out beside the first partition. The ``ctl_``
-and ``bnd_`` buses (53 and 33 nets) are one trunk to all eight partitions.
-Each clock counts three tracks to leave room for a non-default rule. The
-columns are ADC buses, upper chain, lower chain, ``ctl_`` with ``bnd_``, STS
-chips, clocks with the three resets, and scan enable with test mode.
+Demand counts each net once at every vertical cut it crosses. The table
+gives the signals that must cross each cut with the pins, registers and
+buffers placed as described here, at the built size (W = 741.96 um). A chain
+head carries 16 nets, not 51, because the 36 data bits of a word leaving the
+top are all equal (zero, or all ones for ``POLL``), so one data net runs the
+length of the channel and fans out beside the first partition. The
+``ctl_``, ``bnd_`` and ``sts_`` buses (53, 30 and 2 nets, the low three
+bits of ``bnd_index`` being constant) run once for each band, because each
+band has its own repeaters, and both start in the top region. Clocks,
+resets and the test controls count 7 nets.
 
-.. list-table:: Central channel cuts (estimate)
+.. list-table:: Central channel cuts, signals that must cross
    :header-rows: 1
 
    * - Cut
      - x (um)
-     - ADC
-     - Upper
-     - Lower
-     - ctl, bnd
-     - STS
-     - Clk, rst
-     - Scan
+     - Chain heads
+     - Hop pins
+     - ``ctl_``, ``bnd_``, ``sts_``
+     - Clocks, resets, tests
      - Total
-     - Share
+     - Share of 437
    * - antennas 0 and 1
-     - 107.4
+     - 138.7
+     - 16
      - 0
-     - 67
-     - 0
-     - 86
-     - 2
-     - 9
-     - 2
-     - 166
-     - 38%
+     - 85
+     - 7
+     - 108
+     - 25%
    * - notch corner
-     - 189.0
-     - 72
+     - 247.3
      - 16
-     - 0
-     - 86
-     - 2
-     - 9
-     - 2
-     - 187
-     - 43%
+     - 3
+     - 85
+     - 7
+     - 111
+     - 25%
    * - antennas 1 and 2
-     - 215.4
-     - 72
-     - 67
-     - 16
-     - 86
-     - 2
-     - 9
-     - 2
-     - 254
-     - 58%
-   * - antennas 7 and 6
-     - 303.0
-     - 48
-     - 16
-     - 67
-     - 86
-     - 2
-     - 9
-     - 2
-     - 230
-     - 53%
-   * - antennas 2 and 3
-     - 323.4
-     - 48
-     - 67
-     - 16
-     - 86
-     - 2
-     - 9
-     - 2
-     - 230
-     - 53%
-   * - antennas 6 and 5
-     - 411.0
-     - 24
-     - 16
-     - 67
-     - 86
-     - 2
-     - 9
-     - 2
-     - 206
-     - 47%
-   * - antennas 3 and 4
-     - 431.4
-     - 24
-     - 67
-     - 16
-     - 86
-     - 2
-     - 9
-     - 2
-     - 206
-     - 47%
-   * - antenna 5 and top region
-     - 519.0
+     - 278.0
+     - 32
      - 0
+     - 85
+     - 7
+     - 124
+     - 28%
+   * - antennas 7 and 6
+     - 392.6
+     - 32
+     - 17
+     - 170
+     - 7
+     - 226
+     - 52%
+   * - antennas 2 and 3
+     - 417.3
+     - 32
      - 16
-     - 67
-     - 86
-     - 2
-     - 9
-     - 2
-     - 182
-     - 42%
+     - 170
+     - 7
+     - 225
+     - 51%
+   * - antennas 6 and 5
+     - 531.9
+     - 32
+     - 17
+     - 170
+     - 7
+     - 226
+     - 52%
+   * - antennas 3 and 4
+     - 556.6
+     - 32
+     - 16
+     - 170
+     - 7
+     - 225
+     - 51%
 
-A hop between neighbours (51 nets) counts where its two partitions meet. The
-busiest cut is the one between antennas 1 and 2 at 58%, where the three
-eastbound ADC buses, a hop and both chain heads overlap. If the global route
-shows more, the hop there can turn into the vertical gap between the two
-partitions, which takes it out of the channel (46%). The south margin
-carries at most 72 ADC nets, under 17% of its tracks. The cut table is
-checked against the routed demand of the top's global route, which has not
-been run yet.
+Every net of a report chain hop gets two buffers in one row of the gap
+between its two partitions, 4 um or more outside the central channel, one
+at each side of the gap. The hop then crosses the cut between its
+partitions inside the gap. A cut between the other band's partitions that
+falls under a partition's report pins is still crossed by the pins on its
+far side (the hop pins column). From antenna 7 to antenna 6, for example,
+the 16 data inputs of antenna 6 east of x = 417.3 um are reached along the
+channel. The ADC buses cross no cut, and neither do the scan nets of the
+upper partitions with their pins at the west end of their spans.
+
+The two ``ctl_`` buses set the demand east of antenna 7. Each band's bus
+starts at its repeaters, and a repeater out in the channel would also take
+its feed from the region along the channel. An upper repeater halfway along
+the channel, which would shorten the stretch to antenna 0, therefore puts
+three copies of the bus (255 nets) over the cuts between it and the region.
+That only fits if the lower band's bus leaves the central channel, for
+example along the south margin and up the channels between the lower
+partitions as the ADC buses do.
+
+The placer left to itself put the ADC repeat registers in the central
+channel and sent antennas 5 to 7 along it, and both report chain hops and
+those buses crossed the cuts, so that run top-21 measured 331, 309 and 297
+nets at the cuts between antennas 1 and 2, 2 and 3, and 7 and 6 (76%, 71%
+and 68%). The routed demand of each run is checked with
+``scripts/channel_cuts.tcl``.
 
 Long nets across a band
 ~~~~~~~~~~~~~~~~~~~~~~~

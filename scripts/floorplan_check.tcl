@@ -519,8 +519,8 @@ if {$rbb_level eq "rbb_top"} {
   # Pins on the edges that the floorplan gives them
   lassign [dict get $boxes 4] north_x0 - north_x1 -
   set rules [list \
-    {adc_sample\[([0-9]|[1-9][0-9]|1[01][0-9])\]$} notch_top \
-    {adc_sample\[(1[2-9][0-9])\]$} notch_right \
+    {adc_sample\[([0-9]|[1-3][0-9]|4[0-7])\]$} notch_top \
+    {adc_sample\[(4[89]|[5-9][0-9]|1[0-9][0-9])\]$} notch_right \
     {^(sof_strobe|res_t.*)$} east \
     {^(sts_|cfg_t)} north_antenna4]
   dict for {pattern side} $rules {

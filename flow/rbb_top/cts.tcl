@@ -135,7 +135,12 @@ foreach clock {core_clk adc_clk} {
     # one of its own buffers drives (CTS-0105)
     set name [buffer $cell $clock $pins $at clkgrp_${clock}_$group]
     set head $name/A
-    set branch [lrange [stops [list $from $at]] 0 end-1]
+    # A group in the south margin is reached through a channel between the lower partitions
+    if {[crosses $from $at]} {
+      set branch [lrange [stops [channel_route $from $at]] 0 end-1]
+    } else {
+      set branch [lrange [stops [list $from $at]] 0 end-1]
+    }
     set count 0
     foreach stop [lreverse $branch] {
       incr count

@@ -79,12 +79,35 @@ proc bits {port low high} {
   return $names
 }
 
-# ADC buses: antennas 0 to 4 on the notch's top edge, west to east
-place_along [bits adc_sample 0 119] north $notch_height $edge [expr {$notch_width - $edge}] 1
+# ADC buses
+# Antennas 0 and 1 take their pins on the notch's top edge straight below their own ADC ports.
+# The other six take theirs on the notch's right edge, and their buses run east in the south
+# margin and up the channels between the lower partitions. Spread along the top edge, the buses
+# of antennas 2 to 7 put 140 nets over the cut between antennas 1 and 2 (run top-21).
+proc adc_port_span {antenna} {
+  set xs {}
+  foreach iterm [[[ord::get_db_block] findInst u_rx$antenna] getITerms] {
+    if {[string match {adc_sample*} [[$iterm getMTerm] getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs [ord::dbu_to_microns $x]
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
+}
 
-# ADC clock, reset and antennas 7, 6 and 5 on the notch's right edge, near the central channel
-set lower_band [concat {adc_clk adc_rst_n} [bits adc_sample 168 191] [bits adc_sample 144 167] [bits adc_sample 120 143]]
-place_along $lower_band east $notch_width [expr {$notch_height / 2}] [expr {$notch_height - $edge}] 1
+foreach antenna {0 1} {
+  lassign [adc_port_span $antenna] x0 x1
+  set low [expr {24 * $antenna}]
+  place_along [bits adc_sample $low [expr {$low + 23}]] north $notch_height [expr {max($edge, $x0 - 10.0)}] \
+    [expr {min($notch_width - $edge, $x1 + 10.0)}] 1
+}
+
+# The ADC clock and reset keep their place at the middle of the right edge, where the clock
+# spine starts. The buses that climb furthest east stand lowest.
+set right_low [concat [bits adc_sample 96 119] [bits adc_sample 120 143] [bits adc_sample 72 95] [bits adc_sample 144 167]]
+set right_high [concat {adc_clk adc_rst_n} [bits adc_sample 48 71] [bits adc_sample 168 191]]
+place_along $right_low east $notch_width $edge [expr {$notch_height / 2 - 1.0}] 1
+place_along $right_high east $notch_width [expr {$notch_height / 2}] [expr {$notch_height - $edge}] 1
 
 # Core clock, reset, start of frame and results on the east edge, beside the top region
 lassign [box_of u_rx5] - lower_y0 - lower_y1
@@ -105,11 +128,22 @@ proc partition_scan {antenna} {
 # The test controls stand in the middle of antenna 2's span, the middle of the die, because
 # scan_en reaches every scan flop and every partition, and a partition needs it 440 ps ahead
 # of its clock: from the die's west end the tree to the top region took more than a period.
+# The scan pins of antennas 2 and 3 stand at the west end of the span, so that their nets reach
+# the partition through the channel west of it: through the one east of it they crossed the
+# central channel's cut under the partition's east end (12 nets each, run top-21).
 foreach antenna {0 1 2 3 4} {
   lassign [box_of u_rx$antenna] x0 - x1 -
   lassign [partition_scan $antenna] scan_in scan_out
   switch $antenna {
-    2 { set names [concat $scan_in {scan_en test_mode} $scan_out] }
+    2 {
+      place_along {scan_en test_mode} north $height [expr {($x0 + $x1) / 2 - 5.0}] [expr {($x0 + $x1) / 2 + 5.0}] -1
+      set x1 [expr {$x0 + 16.0}]
+      set names [concat $scan_in $scan_out]
+    }
+    3 {
+      set x1 [expr {$x0 + 16.0}]
+      set names [concat $scan_in $scan_out]
+    }
     4 {
       place_along [ports {sts_* cfg_t*}] north $height [expr {$x1 - 60.0}] $x1 -1
       set x1 [expr {$x1 - 60.0}]

@@ -6,10 +6,13 @@ open_stage pdn
 set block [ord::get_db_block]
 
 # Cells that stay free: the ADC pin and repeater registers run from the notch pins to the
-# partitions, and the band repeaters of ctl_, bnd_ and sts_, the upper chain's head repeater
-# and the partitions' own core resets sit between the region and the partitions they drive. The RTL keeps
-# each upper_ repeater apart from its lower_ twin.
-set free_pattern {^(adc_pin|adc_repeat|upper_(ctl|bnd|sts|rpt)_|lower_(ctl|bnd|sts)_|rx_(core|ingress)_rst_n)}
+# partitions, and the upper chain's head repeaters and the partitions' own core resets sit
+# between the region and the partitions they drive.
+# The band repeaters of ctl_, bnd_ and sts_ join the region. The RTL keeps each upper_ repeater
+# apart from its lower_ twin, so the two bands' buses run side by side along the central channel
+# from antenna 5 to antenna 7, and an upper_ repeater out in the channel would add its own feed
+# from the region beside them over the cuts east of it.
+set free_pattern {^(adc_pin|adc_repeat|upper_rpt_|rx_(core|ingress)_rst_n)}
 set free_count 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE" && [regexp $free_pattern [$inst getName]]} {
