@@ -6,11 +6,10 @@ open_stage pdn
 set block [ord::get_db_block]
 
 # Cells that stay free: the ADC pin and repeater registers run from the notch pins to the
-# partitions, and the upper chain's head repeaters and the partitions' own core resets sit
-# between the region and the partitions they drive.
-# The band repeaters of ctl_, bnd_ and sts_ join the region. Synthesis merges each upper_
-# repeater into its lower_ twin, so one bus runs along the central channel to both bands.
-set free_pattern {^(adc_pin|adc_repeat|upper_rpt_|rx_(core|ingress)_rst_n)}
+# partitions, and the band repeaters of ctl_, bnd_ and sts_, the upper chain's head repeater
+# and the partitions' own core resets sit between the region and the partitions they drive. Synthesis merged each upper_
+# repeater into its lower_ twin.
+set free_pattern {^(adc_pin|adc_repeat|upper_(ctl|bnd|sts|rpt)_|lower_(ctl|bnd|sts)_|rx_(core|ingress)_rst_n)}
 set free_count 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE" && [regexp $free_pattern [$inst getName]]} {
