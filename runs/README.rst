@@ -507,3 +507,15 @@ level.
      - 38,227 (13,026 buffers)
      -
      - `top-24 <top-24.rst>`_
+   * - top-26
+     - rbb_top
+     - 8cdfa5c
+     - top-24's flow (branch top26) on the merged band repeaters, from synthesis; failed in placement (DPL-0017 in the top region's corner)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `top-26 <top-26.rst>`_
