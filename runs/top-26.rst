@@ -18,9 +18,9 @@ band repeaters join the top region, as in top-24.
 
 ``_26208_`` is an inverter of the top region (group ``top_logic``) at
 (677.48, 188.29) um, in the region's north-west corner, between two
-``u_chain`` registers. The region started at 40.0% utilization. The likely
-cause, not verified, is that the merged band repeaters, which drive all eight
-partitions, and their repair buffers crowd the region's corner next to the
-channel, where the detailed placer finds no free site in its window. top-24,
-with the repeaters kept apart, placed. The run ran on 8 threads at low
-priority beside top-25 and was not continued.
+``u_chain`` registers. The region started at 40.0% utilization. A second try with the band repeaters left free, as in the main flow
+(branch ``top26``, 0213d38, from the region stage), failed the same way on the
+inverter ``_26210_`` (4,904 repair buffers, 1,325 cells joined the region), so
+the band repeaters' place is not the cause. top-24, on the RTL with the
+repeaters kept apart, placed with the same placement scripts. The cause is not
+known yet. Both tries ran on 8 threads at low priority beside top-25.
