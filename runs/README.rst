@@ -495,6 +495,18 @@ level.
      -
      -
      - `top-23 <top-23.rst>`_
+   * - top-25
+     - rbb_top
+     - 8cdfa5c
+     - from synthesis on rx-15's files: route (0 violations), route_eco threshold swaps (212 to SLVT, 43 to RVT) leave FF hold at -1.21 ps, so its buffer path and detailed route ran
+     - 0.00 (SS, extracted, after swaps)
+     - 0
+     - -1.21 (FF, extracted, after swaps)
+     - 0
+     - 0 (router, before the repair)
+     - 35,982 at global route (11,039 buffers)
+     -
+     - `top-25 <top-25.rst>`_
    * - top-24
      - rbb_top
      - fdf6d1d

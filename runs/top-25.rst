@@ -1,0 +1,31 @@
+======================================================================
+top-25: the top on the RTL of 8cdfa5c, in the routed repair at landing
+======================================================================
+
+``make top-handoff`` from synthesis on rx-15's files, with the RTL of 8cdfa5c
+(the engine's wait for a late lane's second report, band repeaters merged as
+in top-21) and the flow of 8cdfa5c, whose clock stage hangs a group buffer
+clone below its group buffer. It ran on 8 threads beside other runs, so its
+stages took longer than top-20's.
+
+.. code-block:: text
+
+   clock: core_clk channel, mean 682.8 ps at SS against 677.2 ps, 22 delay buffers
+   post_cts:     setup WNS -129.157 -> -2.331 ps (u_rx0/ctl_arg[6]), hold +10.05 ps after repair
+   global route: timing: ss setup WNS -1.75 ps, TNS -1.7 ps, hold worst 29.02 ps
+                 timing: ff setup WNS 0.00 ps, TNS 0.0 ps, hold worst 10.02 ps
+                 utilization: 35982 cells (11039 buffers), SLVT 14.3% of cells
+   route:        [INFO DRT-0199]   Number of violations = 0.
+   route_eco:    timing: ss setup WNS 0.00 ps, TNS 0.0 ps, hold worst 24.61 ps   (extracted, before)
+                 timing: ff setup WNS 0.00 ps, TNS 0.0 ps, hold worst -4.07 ps
+                 eco: setup round 1, 33 endpoints under 40 ps at ss, 212 cells swapped to SLVT
+                 eco: hold, 41 endpoints under 5 ps, 43 cells swapped to RVT, 16 still under
+                 timing: ff setup WNS 0.00 ps, TNS 0.0 ps, hold worst -1.21 ps
+                 eco: hold round 1, 16 endpoints under 5 ps, 16 buffered
+                 eco: 152 nets changed and routed again
+                 eco: 1108 cells beside the new and resized ones, 2037 more nets lose their wires
+
+No clone of a group buffer was made, and the groups came within 6 ps of their
+target. The threshold swaps left hold at FF at -1.21 ps, so the routed repair
+took its buffer path for the first time since top-16, and its detailed route
+of about 2,200 nets was running when this record was written.

@@ -12,32 +12,38 @@ at 1.1232 GHz as two levels: eight placements of the hardened receive partition
 
 ![rbb_top routed, run top-21 (top-20's layout with threshold swaps): five partitions across the upper band, three right of the notch in the lower band, the central channel between them and the top region at the east end](doc/images/rbb_top_final.png)
 
-**Both levels are signed off.** The partition passes a complete `signoff`
-run (SIGNOFF PASS) on run rx-15, which rebuilt it from synthesis and repeated
-the signed-off rx-14 line for line: setup +9.2 ps at SS, hold +5.1 ps at FF,
-no pin over 120 ps of slew. The top passes a complete `signoff` run (SIGNOFF
-PASS) on run top-20, built by `make top-handoff` from synthesis on rx-15's
-files: setup +14.4 ps at SS, hold +6.3 ps at FF, and DRC passes on the split
-M7 straps that top-17 had failed on. Its `levels` check reads rx-15's passing
-run.
+**The partition is signed off, and the top was signed off on the RTL before
+its last change.** The partition passes a complete `signoff` run (SIGNOFF
+PASS) on run rx-15, which rebuilt it from synthesis and repeated the
+signed-off rx-14 line for line: setup +9.2 ps at SS, hold +5.1 ps at FF, no
+pin over 120 ps of slew. A second complete run on the cases of 0fa7333 passes
+too. The top passed complete `signoff` runs (SIGNOFF PASS) on runs top-20 and
+top-21, on the RTL of 418ad6b: setup +14.4 ps at SS, hold +6.3 ps at FF.
 
-Flat timing of both levels, the project's own check, misses on top-20 by
-16.2 ps at SS on four inputs of antenna 0 (`bnd_index`), which the
-partition's timing model reads 33 ps more optimistically. The top's routed
-repair now swaps the paths into the partitions to 40 ps of setup. That
-database (run top-21) also passes a complete `signoff` run (SIGNOFF PASS,
-same setup and hold as top-20), and flat setup at SS is -5.4 ps there, on
-two `ctl_` inputs of antenna 0. The cause is known: synthesis merges the
-upper band's repeaters into the lower band's (see Open). top-21's first
-sign-off run had failed only on a stale GDS, which `make` had not written
-again after the repair; the rule is fixed.
+Since then the top's engine waits for a late lane's second report after a
+backward slip (0fa7333), so the top's netlist must be built again. Run top-25
+does that on this RTL: it routed with 0 violations and meets setup at SS after
+the routed repair's threshold swaps, but hold at FF read -1.21 ps after them,
+and the repair's buffer path, with its detailed route of the changed nets, was
+still running at this commit. top-25 is therefore not signed off yet (see
+Open).
+
+Flat timing of both levels, the project's own check, missed on top-21 by
+5.4 ps at SS on two `ctl_` inputs of antenna 0. Keeping the upper band's
+repeaters apart from the lower band's (top-22, top-23) did not help: the two
+buses then cross every central channel cut side by side and global route did
+not converge, so the change was reverted. A flow trial on a branch (top-24)
+keeps every channel cut under 60% on routed wires by holding the ADC
+registers by antenna and buffering the chain hops in the gaps between
+partitions; it is not in the main flow yet.
 
 Figures come from the runs named beside them. rx-15 ran the stage scripts
 of commit 5b596d6 (the same as rx-14's signed-off run) on the RTL of
 418ad6b; top-20 ran top-19's stage scripts (5b596d6) on rx-15's files, and
 its sign-off run used the configuration and bench cases of 1708b8f. The
 records are in [runs/](runs/), and `runs/signoff.csv` holds the figures of
-the last recorded sign-off run of each level (rx-14, top-21).
+the last recorded sign-off run of each level (rx-15 on the cases of 0fa7333,
+with rx-14's figures; top-21).
 
 ## Targets against measured results
 
@@ -45,13 +51,13 @@ the last recorded sign-off run of each level (rx-14, top-21).
 |---|---|---|---|
 | core clock, setup at SS 0.63 V 100 C | 1.1232 GHz (0.8903 ns), 5% OCV, 25 ps uncertainty | `rbb_rx` routed and extracted: +9.2 ps (rx-14 and rx-15 alike). `rbb_top`: +14.4 ps at SS in the complete sign-off run of top-20 (top-17: +11.1 ps); flat, see below | rx-15 sign-off; top-20 sign-off |
 | hold at SS and FF | 8 ps uncertainty | `rbb_rx`: met, +5.1 ps at FF (rx-15). `rbb_top`: met, +25.6 ps at SS and +6.3 ps at FF (top-20), with 25 ps more hold margin at global route for the ADC repeat registers since top-19 (top-17: +3.6 ps at FF after 21 swaps to RVT) | rx-15 sign-off; top-20 sign-off |
-| flat timing of the hierarchy | setup and hold met across the boundary | top-20 with rx-15, final netlists and SPEF: **setup missed at SS, -16.2 ps** (TNS -48.6 ps, four `bnd_index` inputs of antenna 0, which the partition's model reads at +16.9 ps); met at TT (+108.5 ps) and FF (+155.7 ps); hold met at every corner (+24.8 ps SS, +13.8 ps TT, +5.1 ps FF); shift met (setup +418.2 ps at SS, hold +6.3 ps at FF). top-17 with rx-14: met, setup +1.6 ps at SS | `scripts/flat_timing.tcl` on top-20 and rx-15 |
+| flat timing of the hierarchy | setup and hold met across the boundary | top-21 with rx-15, final netlists and SPEF: **setup missed at SS, -5.4 ps** (TNS -7.5 ps) on two `ctl_` inputs of antenna 0, after the routed repair swapped the paths into the partitions to 40 ps (top-20: -16.2 ps on four `bnd_index` inputs); met at TT and FF, hold met at every corner, shift met | `scripts/flat_timing.tcl` on top-20, top-21 and rx-15 |
 | ADC clock, asynchronous | 499.2 MHz, 60 ps setup uncertainty | `rbb_rx`: met in every corner; top: not read out separately | rx-14 sign-off |
 | port-register skew and insertion | port registers at the mean arrival | `rbb_rx`: port skew 13.3 ps, insertion 236.9 ps at SS and clock-pin slew 38.4 ps at TT at sign-off (`clocks` passes; rx-14). `rbb_top` (top-20): `clocks` passes, port skew 5.8 ps on `core_clk` and 34.8 ps on `adc_clk` at SS, clock slew 35.4 ps. Flat, routed: no miss at SS; at FF one, the top registers beside antenna 0's core inputs 51.8 ps after it against 44.5 ps (top-17: 67.1 ps) | rx-14 sign-off; top-20 sign-off; `scripts/clock_check.tcl` on top-20 |
 | scan shift | 100 MHz, every chain flushes | `rbb_rx` final netlist: 7 chains, 9,430 flops, every bit out (rx-14); the top's final netlist with the partition's: 60 chains, 81,033 scan flops, every bit out (top-20 with rx-15, `scripts/scan_shift_check.py`, about an hour in Icarus for both levels; top-17 with rx-14 the same); shift mode met at sign-off of rx-15 and top-20 | rx-14, top-20; rx-15 and top-20 sign-off |
 | modes | functional and scan shift, full scan, clock gating | `rbb_rx`: 9,430 scan flops in 6 core chains and one ADC chain, 18 clock gates on `scan_en` (one per group of four lanes, per group of four STS lags, the STS control, the window register and each set's tap capture) | rx-14 sign-off |
 | top outline | 2:1 less a lower-left notch of W/3 by W/4 | 741.96 x 370.98 um less 247.32 x 185.49 um, from the rx-11 partition (top-8 to top-12: 732.24 x 366.12 um) | top-13, top-14 |
-| channels, central channel cut demand | at most 12 um; demand under 60% of M4 and M6 tracks | channels 11.96 and 12.00 um; routed cut demand: top-20 75.7% (antennas 1-2), 70.7% (2-3) and 68.0% (7-6), three misses (top-17: 74.8%, 71.4%, 67.3%; top-8: 58.4%, no miss); in top-12 about 150 of the 329 nets over the worst cut belonged to the ADC distribution, part of whose registers stand in a group in the middle of the channel | `scripts/channel_cuts.tcl` on the routed databases of top-8 to top-20 |
+| channels, central channel cut demand | at most 12 um; demand under 60% of M4 and M6 tracks | channels 11.96 and 12.00 um; routed cut demand in the main flow: top-20 75.7% (antennas 1-2), 70.7% (2-3) and 68.0% (7-6), three misses; the flow trial top-24 (branch `channel-cuts-trial`, 6 threads): every cut at 51.9% or less on routed wires, 0 routing violations | `scripts/channel_cuts.tcl` on the routed databases of top-20 and top-24 |
 | partition utilization | 46% at the start on the standard-cell basis | 45.91% at the start, 53.02% routed | rx-11 at the start, rx-14 routed (`scripts/floorplan_check.tcl` on the placed and final databases) |
 | top region utilization | the top's own logic in its region | 62.6 x 164.7 um at the east end of the lower band, 41.71% at the start and 43.70% placed (top-20) | `scripts/floorplan_check.tcl` on top-20 |
 | layers | partition M2-M6, top M2-M7 | as required (`routing` passes on `rbb_rx` and on the top) | rx-14 sign-off; top-17 sign-off |
@@ -64,8 +70,8 @@ the last recorded sign-off run of each level (rx-14, top-21).
 | testbench | at most twelve runs, under 40 s together | twelve runs pass word for word at both levels, and on the synthesized and final netlists at both levels (`gatesim`). 24.2 s and 17.8 s together in two runs of the top's bench check with dr02_phase at the late lane's double report, 23.1 s and 15.7 s at the partition | `signoff --only lock,design,bench,coverage` with dr02_phase at the double report; rx-15 and top-20 sign-off |
 | coverage | 90% of lines and branches | `rbb_rx` 99.5% of lines and 99.5% of branches with both testbenches, 98.2% and 96.4% by the top-level testbench alone; `rbb_top` 96.9% and 94.5% | rx-15 sign-off; top-20 sign-off |
 | mutants | 26 of 30 and 14 of 20 caught | `rbb_top` 28/30 and 16/20 (before dr02_phase's double report: 27/30 and 16/20); `rbb_rx`: 30/30 and 18/20 with the partition testbench as an extra bench, 26/30 and 13/20 by the top-level testbench alone, under the bars that a release applies. Every survivor has its reason in `doc/verification.rst` | `signoff --only mutants` at both levels with dr02_phase at the double report |
-| sign-off at every level | SIGNOFF PASS | `rbb_rx`: SIGNOFF PASS on rx-15 (and rx-14), every check run. `rbb_top`: SIGNOFF PASS on top-20, every check run, DRC on 570 windows as the command draws them, `levels` reading rx-15's run | rx-15 sign-off; top-20 sign-off |
-| late changes | saturation ECO, first-path threshold ECO | not started; the write stage and the status bit are reserved | open |
+| sign-off at every level | SIGNOFF PASS | `rbb_rx`: SIGNOFF PASS on rx-15 (and rx-14), every check run, again on the cases of 0fa7333. `rbb_top`: SIGNOFF PASS on top-20 and top-21, every check run, on the RTL of 418ad6b; the top's netlist of this RTL (top-25) is not signed off yet | rx-15 sign-off; top-20 and top-21 sign-off |
+| late changes | saturation ECO, first-path threshold ECO | not started; the status bit is reserved, and the write stage that the saturation change uses has +464.10 ps of setup at SS against the 150 ps reserve (rx-15) | open; reserve `scripts/write_stage_slack.tcl` on rx-15 |
 
 ## RTL freeze
 
@@ -106,7 +112,10 @@ Closed, on this commit:
 - The specification (`doc/plan.rst`), the interface specification, the design review table with DR-01 to DR-12 and four more cases, each shown by a test, the integration notes and the verification document.
 - Full-size RTL of both levels, the reference model and its twelve test cases, the self-checking testbench (twelve runs, word for word at both levels and on both levels' netlists), a partition testbench of ten runs for what the top never sends, the four-state check, coverage and mutant draws at both levels, with a written reason for every surviving mutant.
 - `rbb_rx` signed off: run rx-15 (as rx-14) through every stage to GDS, extraction and views, and a complete `signoff` run on it that says SIGNOFF PASS.
-- `rbb_top` signed off: run top-20, built by `make top-handoff` from synthesis on rx-15's files, and run top-21, its routed repair with the paths into the partitions swapped to 40 ps; a complete `signoff` run on each says SIGNOFF PASS, with `levels` reading rx-15's run.
+- `rbb_top` on the RTL of 418ad6b: run top-20, built by `make top-handoff` from synthesis on rx-15's files, and run top-21, its routed repair with the paths into the partitions swapped to 40 ps; a complete `signoff` run on each says SIGNOFF PASS, with `levels` reading rx-15's run.
+- A late lane's double report after a backward slip: the interface specification makes it one result from the second report's items, the engine waits for it, the model follows, and dr02_phase runs through it on every antenna (the top's mutant 10 and the partition's 12 are caught by the top-level testbench).
+- The reserve for the saturation change: +464.10 ps of setup at SS in the bank write stage against 150 ps (`scripts/write_stage_slack.tcl` on rx-15, which now times the write stage itself).
+- The clock stage hangs a tree builder's clone of a group buffer below its group buffer, so that the balance reaches it (top-22 had lost 400 ps of clock on one).
 - The routed repair of the top by threshold swaps (`route_eco`, in the chain to the final database): it moves no pin or wire, so the slacks it reads on the extracted wires are sign-off's.
 - The scan chains flush: 7 chains and 9,430 scan flops in the partition, and 60 chains and 81,033 scan flops through the final netlists of top-20 and rx-15 (`scripts/scan_shift_check.py`).
 - ADC depth: every antenna has 2 registers at the top and 1 in the partition, in the synthesized and the final netlists (`scripts/adc_depth_check.py`, which no longer counts a scan output as an endpoint).
@@ -117,16 +126,17 @@ Closed, on this commit:
 
 Open (each stands in `signoff/pending` or below):
 
-- Flat timing at SS: top-20 with rx-15 missed setup by 16.2 ps (TNS -48.6 ps) on four `bnd_index` inputs of antenna 0, which the top, timed with the partition's model, read at +16.9 ps. The routed repair now swaps the paths into the partitions to 40 ps of setup (112 cells to SLVT); in top-21 flat setup at SS is -5.4 ps on two `ctl_` inputs of antenna 0 (TNS -7.5 ps), SLVT from end to end, and every other corner and mode meets. The cause is in synthesis: the upper band's `ctl_`, `bnd_` and `sts_` repeaters load the same values as the lower band's and are merged into them, so registers in the top region drive antenna 0 across the whole channel. A `(* keep *)` on the repeaters' `always_ff` blocks keeps both copies in a Yosys run of the top's RTL; the change and a new build of the top are still to come ([runs/top-21.rst](runs/top-21.rst)).
+- `rbb_top` at this RTL: run top-25 routed with 0 violations and meets setup at SS after the routed repair's threshold swaps, but hold at FF read -1.21 ps after them (16 endpoints under 5 ps), and the repair's buffer path and its detailed route of about 2,200 nets were running at this commit. Neither its final database nor a sign-off run exists yet ([runs/top-25.rst](runs/top-25.rst)).
+- Flat timing at SS: top-21 with rx-15 misses setup by 5.4 ps on two `ctl_` inputs of antenna 0 (TNS -7.5 ps), SLVT from end to end; every other corner and mode meets. Synthesis merges the upper band's `ctl_`, `bnd_` and `sts_` repeaters into the lower band's, so registers in the top region drive antenna 0 across the whole channel. Kept apart (top-22, top-23), the two buses overload the central channel, so that change was reverted; a repeater for the upper band needs the lower band's bus out of the channel first.
 - The port-register check misses once at FF: the notch group of `core_clk`, beside antenna 0's inputs, reaches its registers 51.8 ps after the partition against 44.5 ps (top-20; top-17: 67.1 ps), since its spine repeaters and wires lose less delay from SS to FF than the partitions' trees. The clock groups are balanced at SS only.
-- The central channel's cut demand: 75.7% at its worst in top-20 against 60%. In top-12 about 150 of the 329 nets over that cut belonged to the ADC distribution: part of the ADC pin and repeat registers stand in a group in the middle of the channel, east of the cut, and 24 ADC inputs from the notch's top edge cross it to reach them.
+- The central channel's cut demand: 75.7% at its worst in top-20 against 60%. The flow trial top-24 (branch `channel-cuts-trial`) routes with every cut at 51.9% or less, by putting the ADC pins of antennas 0 and 1 below their ports and the others on the notch's right edge, holding the ADC registers by antenna, and buffering the report chain hops in the gaps between partitions. On the merged band repeaters of this RTL the same scripts fail in placement (top-26, DPL-0017 in the top region's corner), and the cause is not known yet.
 - Static IR drop at default activity by `scripts/ir_split.tcl`: the partition 1.73% VDD and 1.83% VSS against its 1% share (the sign-off check, at workload activity, passes with 0.49%); the top 2.87% VDD and 2.75% VSS on top-20 against 2% (sign-off, at workload activity: 1.53%).
 - The partition is about 2.2 times its cell estimate and the top about 1.8 times, with `LANES` at its smallest accepted value. This is reported, not padded or cut.
 - Surviving mutants: six in the top's draw (6, 24, 92, 96, 98, 103) and two in the partition's (92, 93), each with its reason in `doc/verification.rst` and no test that catches it. malformed_cfg catches the top's 18 and 102 and the partition's 13, and dr02_phase, now at the late lane's double report, the top's 10 and the partition's 12.
 - The rbb_rx mutant figures reach the bar only with the partition testbench, which counts as an extra bench and not at a release: the top-level testbench alone catches 26 of 30, at the first bar, and 13 of 20, one short of the second. `doc/verification.rst` gives, for each mutant that only the partition testbench catches, the reason the top does not reach it.
 - `adc_rst_n` asserted alone at a partition while a preamble set accumulates overflows the accumulator's write queue. The top never does this, and the interface specification forbids it; the RTL is unchanged. A probe delaying every FIFO pointer change of one antenna by a core cycle fires the same assertion.
 - Both late changes (saturation of the preamble accumulate, and the first-path threshold). The reserve for the first is there: the bank write stage has +464.10 ps of setup slack at SS from the accumulator's write register into the SRAM write-data pins on the routed partition, against 150 ps (`scripts/write_stage_slack.tcl` on rx-15; the +9.18 ps read before came from the search and window results, which take the other leg of the write-data mux).
-- The partition's routed repair stage (`make rx-route-eco`) is not in its chain and has not run since its procedures moved to `flow/common/eco.tcl`. The top's stage adds buffers and a detailed route only where the swaps leave a miss; on top-16's database that path left 1,292 routing violations among the channel's ADC registers after 56 minutes.
+- The partition's routed repair stage (`make rx-route-eco`) is not in its chain and has not run since its procedures moved to `flow/common/eco.tcl`. The top's stage adds buffers and a detailed route only where the swaps leave a miss; on top-16's database that path left 1,292 routing violations among the channel's ADC registers after 56 minutes, and top-25 is the second run to take it.
 
 ## Using the repository
 
