@@ -122,7 +122,7 @@ Closed, on this commit:
 - The top's clock distributed along the channels: a spine per clock with a tap at each partition pin and three register groups, balanced at SS on placement estimates in the clock stage and again on global-route estimates.
 - The resizer's repeater chains across the lower band: rebuilt on free ground by `flow/rbb_top/channels.tcl`.
 - The project's own checks beyond `signoff`: floorplan and scan targets, SLVT share and region utilization (`scripts/floorplan_check.tcl`), flat timing (`scripts/flat_timing.tcl`), port-register arrival (`scripts/clock_check.tcl`), IR drop per level (`scripts/ir_split.tcl`), central channel cuts (`scripts/channel_cuts.tcl`), ADC depth per antenna (`scripts/adc_depth_check.py`) and the scan flush (`scripts/scan_shift_check.py`), and the bank write stage's slack (`scripts/write_stage_slack.tcl`), each seen to fail on a bad input kept in `tests/cases/checks_bad/`.
-- Bench time and CI time: the twelve runs take 17.8 to 24.2 s together, and `.ci/run` passed in 801 s on commit 5b596d6, against the 20 minutes aimed at.
+- Bench time and CI time: the twelve runs take 17.8 to 24.2 s together, and `.ci/run` passed in 771 s on commit 0598b7a, against the 20 minutes aimed at.
 
 Open (each stands in `signoff/pending` or below):
 
