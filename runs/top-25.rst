@@ -29,3 +29,10 @@ No clone of a group buffer was made, and the groups came within 6 ps of their
 target. The threshold swaps left hold at FF at -1.21 ps, so the routed repair
 took its buffer path for the first time since top-16, and its detailed route
 of about 2,200 nets was running when this record was written.
+
+The repair's first detailed route came down from 4,760 violations to 498 in
+two passes and then stopped on DRT-1231 (no access point on
+``u_engine.phase[3][3]$_DFFE_PP_/SE``). The stage's own handling took that
+net's wires off and started the detailed route again, which was in its first
+pass at this commit.
+
