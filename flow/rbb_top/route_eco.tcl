@@ -40,10 +40,7 @@ eco_repair_setup 5 ss 3
 # partition alone with its own clock insertion.
 set partition_inputs [get_pins -of_objects [get_cells -filter "ref_name == rbb_rx"] -filter "direction == input"]
 eco_repair_setup 40 ss 3 $partition_inputs
-# Hold swaps may spend setup down to 10 ps at SS: with a floor of 30 ps, 16 hold endpoints
-# at FF stayed under 5 ps (worst -1.21 ps), and the buffer path's detailed route then left
-# 409 violations (top-25)
-eco_repair_hold_swap 5 ss 10
+eco_repair_hold_swap 5 ss 30
 report_slacks $rbb_corners
 set short {}
 foreach path [find_timing_paths -path_delay min -slack_max 2 -group_path_count 1000 -endpoint_path_count 1] {
