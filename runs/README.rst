@@ -498,7 +498,7 @@ level.
    * - top-25
      - rbb_top
      - 8cdfa5c
-     - from synthesis on rx-15's files: route (0 violations), route_eco threshold swaps (212 to SLVT, 43 to RVT) leave FF hold at -1.21 ps, so its buffer path and detailed route ran
+     - from synthesis on rx-15's files: route (0 violations), route_eco threshold swaps (212 to SLVT, 43 to RVT) leave FF hold at -1.21 ps on ADC pin registers; the buffer path's detailed route left 409 violations, so no final database
      - 0.00 (SS, extracted, after swaps)
      - 0
      - -1.21 (FF, extracted, after swaps)

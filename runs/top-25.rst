@@ -1,6 +1,6 @@
-======================================================================
-top-25: the top on the RTL of 8cdfa5c, in the routed repair at landing
-======================================================================
+===================================================================
+top-25: the top on the RTL of 8cdfa5c, stopped in the routed repair
+===================================================================
 
 ``make top-handoff`` from synthesis on rx-15's files, with the RTL of 8cdfa5c
 (the engine's wait for a late lane's second report, band repeaters merged as
@@ -28,11 +28,39 @@ stages took longer than top-20's.
 No clone of a group buffer was made, and the groups came within 6 ps of their
 target. The threshold swaps left hold at FF at -1.21 ps, so the routed repair
 took its buffer path for the first time since top-16, and its detailed route
-of about 2,200 nets was running when this record was written.
+of about 2,200 nets followed.
 
 The repair's first detailed route came down from 4,760 violations to 498 in
 two passes and then stopped on DRT-1231 (no access point on
 ``u_engine.phase[3][3]$_DFFE_PP_/SE``). The stage's own handling took that
 net's wires off and started the detailed route again, which was in its first
-pass at this commit.
+pass.
+
+The second attempt ended as top-16's did:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 409.
+   eco: detailed route in 2 attempts
+   Error: route_eco.tcl, 88 eco: detailed route left 409 violations (database in route_eco_failed.odb)
+
+A rerun of the repair with the hold swaps allowed to spend setup down to 10 ps
+(30 ps before) swapped the same 43 cells and left the same 16 endpoints, so it
+was stopped and reverted. On the routed database and its extracted wires, every
+FF hold endpoint under 5 ps is an ADC pin register fed straight from its input
+port:
+
+.. code-block:: text
+
+   adc_pin[0][70]$_DFF_P_/D (SDFHx3_ASAP7_75t_L)  308.40  304.33   -4.07 (VIOLATED)
+   adc_pin[0][69]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  311.51  309.82   -1.68 (VIOLATED)
+   adc_pin[0][57]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  309.07  308.10   -0.98 (VIOLATED)
+   ...
+   adc_pin[0][38]$_DFF_P_/D (SDFHx2_ASAP7_75t_R)  303.78  303.66   -0.12 (VIOLATED)
+
+Their data paths are hold buffers that are already RVT, so no threshold swap
+can slow them. The global-route stage gives the ADC repeat registers 25 ps
+more hold margin but not the pin registers, and routing moved these by a few
+picoseconds. The next build should give the pin registers the same margin
+at global route. top-25 has no final database and no sign-off run.
 

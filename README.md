@@ -23,10 +23,9 @@ top-21, on the RTL of 418ad6b: setup +14.4 ps at SS, hold +6.3 ps at FF.
 Since then the top's engine waits for a late lane's second report after a
 backward slip (0fa7333), so the top's netlist must be built again. Run top-25
 does that on this RTL: it routed with 0 violations and meets setup at SS after
-the routed repair's threshold swaps, but hold at FF read -1.21 ps after them,
-and the repair's buffer path, with its detailed route of the changed nets, was
-still running at this commit. top-25 is therefore not signed off yet (see
-Open).
+the routed repair's threshold swaps, but hold at FF read -1.21 ps after them
+on ADC pin registers, and the repair's buffer path then left 409 routing
+violations. The top at this RTL is therefore not signed off (see Open).
 
 Flat timing of both levels, the project's own check, missed on top-21 by
 5.4 ps at SS on two `ctl_` inputs of antenna 0. Keeping the upper band's
@@ -126,7 +125,7 @@ Closed, on this commit:
 
 Open (each stands in `signoff/pending` or below):
 
-- `rbb_top` at this RTL: run top-25 routed with 0 violations and meets setup at SS after the routed repair's threshold swaps, but hold at FF read -1.21 ps after them (16 endpoints under 5 ps), and the repair's buffer path and its detailed route of about 2,200 nets were running at this commit. Neither its final database nor a sign-off run exists yet ([runs/top-25.rst](runs/top-25.rst)).
+- `rbb_top` at this RTL: run top-25 routed with 0 violations and meets setup at SS after the routed repair's threshold swaps, but hold at FF read -1.21 ps after them, on ADC pin registers fed straight from their input ports through hold buffers that are already RVT. The repair's buffer path then left 409 routing violations after two detailed routes, as on top-16, so top-25 has no final database and no sign-off run. The global-route stage gives the ADC repeat registers 25 ps more hold margin but not the pin registers; the next build should give them the same ([runs/top-25.rst](runs/top-25.rst)).
 - Flat timing at SS: top-21 with rx-15 misses setup by 5.4 ps on two `ctl_` inputs of antenna 0 (TNS -7.5 ps), SLVT from end to end; every other corner and mode meets. Synthesis merges the upper band's `ctl_`, `bnd_` and `sts_` repeaters into the lower band's, so registers in the top region drive antenna 0 across the whole channel. Kept apart (top-22, top-23), the two buses overload the central channel, so that change was reverted; a repeater for the upper band needs the lower band's bus out of the channel first.
 - The port-register check misses once at FF: the notch group of `core_clk`, beside antenna 0's inputs, reaches its registers 51.8 ps after the partition against 44.5 ps (top-20; top-17: 67.1 ps), since its spine repeaters and wires lose less delay from SS to FF than the partitions' trees. The clock groups are balanced at SS only.
 - The central channel's cut demand: 75.7% at its worst in top-20 against 60%. The flow trial top-24 (branch `channel-cuts-trial`) routes with every cut at 51.9% or less, by putting the ADC pins of antennas 0 and 1 below their ports and the others on the notch's right edge, holding the ADC registers by antenna, and buffering the report chain hops in the gaps between partitions. On the merged band repeaters of this RTL the same scripts fail in placement (top-26, DPL-0017 in the top region's corner), and the cause is not known yet.
@@ -136,7 +135,7 @@ Open (each stands in `signoff/pending` or below):
 - The rbb_rx mutant figures reach the bar only with the partition testbench, which counts as an extra bench and not at a release: the top-level testbench alone catches 26 of 30, at the first bar, and 13 of 20, one short of the second. `doc/verification.rst` gives, for each mutant that only the partition testbench catches, the reason the top does not reach it.
 - `adc_rst_n` asserted alone at a partition while a preamble set accumulates overflows the accumulator's write queue. The top never does this, and the interface specification forbids it; the RTL is unchanged. A probe delaying every FIFO pointer change of one antenna by a core cycle fires the same assertion.
 - Both late changes (saturation of the preamble accumulate, and the first-path threshold). The reserve for the first is there: the bank write stage has +464.10 ps of setup slack at SS from the accumulator's write register into the SRAM write-data pins on the routed partition, against 150 ps (`scripts/write_stage_slack.tcl` on rx-15; the +9.18 ps read before came from the search and window results, which take the other leg of the write-data mux).
-- The partition's routed repair stage (`make rx-route-eco`) is not in its chain and has not run since its procedures moved to `flow/common/eco.tcl`. The top's stage adds buffers and a detailed route only where the swaps leave a miss; on top-16's database that path left 1,292 routing violations among the channel's ADC registers after 56 minutes, and top-25 is the second run to take it.
+- The partition's routed repair stage (`make rx-route-eco`) is not in its chain and has not run since its procedures moved to `flow/common/eco.tcl`. The top's stage adds buffers and a detailed route only where the swaps leave a miss; on top-16's database that path left 1,292 routing violations among the channel's ADC registers after 56 minutes, and on top-25 it left 409.
 
 ## Using the repository
 
