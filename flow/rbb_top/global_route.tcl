@@ -66,19 +66,20 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/congest
 # group's pin registers at FF, and the global-route estimates read the paths between them
 # 10 to 24 ps better than the extracted wires: they met hold here by over 10 ps and missed it
 # by 8.8, 7.4 and 13.7 ps at FF once extracted (runs top-16 to top-18), every miss into an ADC
-# repeat register. Their hold is repaired with 25 ps more margin, as hold uncertainty on their
-# clock pins, which this session alone reads.
-set adc_repeat_clocks {}
+# repeat register. The pin registers, fed straight from their ports, missed by up to 4.1 ps at
+# FF once extracted in top-25. Both are repaired with 25 ps more hold margin, as hold
+# uncertainty on their clock pins, which this session alone reads.
+set adc_clocks {}
 foreach pin [get_pins */CLK] {
-  if {[string match {adc_repeat*} [get_full_name $pin]]} {
-    lappend adc_repeat_clocks $pin
+  if {[string match {adc_repeat*} [get_full_name $pin]] || [string match {adc_pin*} [get_full_name $pin]]} {
+    lappend adc_clocks $pin
   }
 }
-if {![llength $adc_repeat_clocks]} {
-  error "hold: no ADC repeat register found"
+if {![llength $adc_clocks]} {
+  error "hold: no ADC pin or repeat register found"
 }
-puts "hold: 25 ps more margin at [llength $adc_repeat_clocks] ADC repeat registers"
-set_clock_uncertainty -hold 33 $adc_repeat_clocks
+puts "hold: 25 ps more margin at [llength $adc_clocks] ADC pin and repeat registers"
+set_clock_uncertainty -hold 33 $adc_clocks
 
 # Hold is repaired on placement estimates: on the global-route estimates 2,411 endpoints had
 # not been repaired after an hour (run top-8), each buffer rerouting its nets
