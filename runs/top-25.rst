@@ -61,6 +61,7 @@ port:
 Their data paths are hold buffers that are already RVT, so no threshold swap
 can slow them. The global-route stage gives the ADC repeat registers 25 ps
 more hold margin but not the pin registers, and routing moved these by a few
-picoseconds. The next build should give the pin registers the same margin
-at global route. top-25 has no final database and no sign-off run.
+picoseconds. The global-route stage now gives the pin registers the same margin, and
+top-27 repeats the run from global route with it. top-25 has no final
+database and no sign-off run.
 
