@@ -279,8 +279,17 @@ only on partition inputs that the top never produces.
      - It differs only when the second report of a double report starts
        after the late lane has begun its next window, 8 samples on. That
        takes a window block pulled across the grid start, and in dr02_phase
-       the second report starts 6 cycles after its capture, with the block
-       pulled about 90 samples later.
+       the second report starts 6 cycles after its capture. Block 3's ready
+       flag rises about 10 samples before the capture, and the top pulled
+       blocks 66 to 98 samples after their flags, so this pull comes about
+       90 samples after the grid start. Only block 0 ends early enough
+       before a grid start, and in the first sweep that is result 1, which
+       no slip can make a double report. Even with such a pull dr02_phase
+       would pass. With the power unit of every partition taken every other
+       cycle from the capture, antenna 0's second report used a late Q sum
+       of -3 instead of 291 and the run still passed (seen in simulation).
+       The lower late power moves the timing loop away from the backward
+       threshold that it stands on.
    * - 90
      - ``rbb_accumulator_sets.sv:95``, preamble bank 1 read by the
        read-modify-write stream in a cycle without a sample
