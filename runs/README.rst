@@ -531,3 +531,15 @@ level.
      -
      -
      - `top-26 <top-26.rst>`_
+   * - top-27
+     - rbb_top
+     - 8cdfa5c
+     - top-25 from global route with the ADC pin registers' hold margin: route (0 violations), route_eco swaps and resizes, its detailed route 0 violations; final database and sign-off not yet run
+     - 0.00 (SS, extracted, after swaps)
+     - 0
+     - +5.20 (FF, extracted, after swaps)
+     - 0
+     - 0 (router, after the repair)
+     - 36,266 at global route (11,323 buffers)
+     -
+     - `top-27 <top-27.rst>`_
