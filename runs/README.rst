@@ -534,7 +534,7 @@ level.
    * - top-27
      - rbb_top
      - 8cdfa5c
-     - top-25 from global route with the ADC pin registers' hold margin: route (0 violations), route_eco swaps and resizes, its detailed route 0 violations; final database and sign-off not yet run
+     - top-25 from global route with the ADC pin registers' hold margin: route (0 violations), route_eco swaps and resizes, its detailed route 0 violations; final database, GDS, SPEF; flat setup at SS -23.6 ps; no sign-off run
      - 0.00 (SS, extracted, after swaps)
      - 0
      - +5.20 (FF, extracted, after swaps)

@@ -29,7 +29,21 @@ swaps hold is +5.20 ps at FF and setup is met at SS. One pin over the slew
 limit sent the repair down its resize path, whose detailed route of about
 2,300 nets converged this time with 0 violations.
 
-Not run at the time of this record: the final database, GDS and SPEF were
-being written, and no sign-off run, flat timing or other own check has been
-made on top-27. The slacks above are the repair's own, on the wires extracted
-before its resizes.
+``make top-handoff`` then wrote the final database, GDS and SPEF (rc 0).
+``scripts/flat_timing.tcl`` in func mode on top-27 and rx-15:
+
+.. code-block:: text
+
+   setup worst slack, func ss         -23.64 ps        >= 0           MISS
+   setup total negative, func ss      -40.31 ps        0              MISS
+   u_rx0/ctl_arg_q[11]$_DFF_P_/D (SDFHx2_ASAP7_75t_L) 1496.17 1519.82  -23.64 (VIOLATED)
+   u_rx0/ctl_op_q[2]$_DFF_P_/D (SDFHx2_ASAP7_75t_R) 1494.21 1504.01   -9.80 (VIOLATED)
+   u_rx0/ctl_data_q[6]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1494.88 1501.75   -6.87 (VIOLATED)
+   hold worst slack, func ss          19.28 ps         ok
+   func tt: setup +130.08 ps, hold +13.83 ps, 0 misses
+   func ff: setup +171.92 ps, hold +5.13 ps, 0 misses
+
+Flat setup at SS is worse than top-21's -5.4 ps, again on antenna 0's
+``ctl_`` inputs from the merged band repeaters in the top region. Shift mode,
+the clock check, the other own checks and the sign-off run were not run
+before the session ended, so top-27 is not signed off.

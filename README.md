@@ -125,7 +125,7 @@ Closed, on this commit:
 
 Open (each stands in `signoff/pending` or below):
 
-- `rbb_top` at this RTL: run top-25 routed with 0 violations and meets setup at SS after the routed repair's threshold swaps, but hold at FF read -1.21 ps after them, on ADC pin registers fed straight from their input ports through hold buffers that are already RVT. The repair's buffer path then left 409 routing violations after two detailed routes, as on top-16, so top-25 has no final database and no sign-off run. The global-route stage gave the ADC repeat registers 25 ps more hold margin but not the pin registers; it now gives both. Run top-27 repeated top-25 from global route with that margin: hold +5.20 ps at FF and setup met at SS after the threshold swaps, and the repair's resize path routed with 0 violations; its final database, GDS and SPEF were being written at this commit, and no sign-off run or flat timing has been made on it ([runs/top-25.rst](runs/top-25.rst), [runs/top-27.rst](runs/top-27.rst)).
+- `rbb_top` at this RTL: run top-25 routed with 0 violations and meets setup at SS after the routed repair's threshold swaps, but hold at FF read -1.21 ps after them, on ADC pin registers fed straight from their input ports through hold buffers that are already RVT. The repair's buffer path then left 409 routing violations after two detailed routes, as on top-16, so top-25 has no final database and no sign-off run. The global-route stage gave the ADC repeat registers 25 ps more hold margin but not the pin registers; it now gives both. Run top-27 repeated top-25 from global route with that margin: hold +5.20 ps at FF and setup met at SS after the threshold swaps, and the repair's resize path routed with 0 violations; its final database, GDS and SPEF exist, flat timing in func mode misses setup at SS by 23.6 ps on antenna 0's `ctl_` inputs (TT and FF met, hold met), and no sign-off run has been made on it ([runs/top-25.rst](runs/top-25.rst), [runs/top-27.rst](runs/top-27.rst)).
 - Flat timing at SS: top-21 with rx-15 misses setup by 5.4 ps on two `ctl_` inputs of antenna 0 (TNS -7.5 ps), SLVT from end to end; every other corner and mode meets. Synthesis merges the upper band's `ctl_`, `bnd_` and `sts_` repeaters into the lower band's, so registers in the top region drive antenna 0 across the whole channel. Kept apart (top-22, top-23), the two buses overload the central channel, so that change was reverted; a repeater for the upper band needs the lower band's bus out of the channel first.
 - The port-register check misses once at FF: the notch group of `core_clk`, beside antenna 0's inputs, reaches its registers 51.8 ps after the partition against 44.5 ps (top-20; top-17: 67.1 ps), since its spine repeaters and wires lose less delay from SS to FF than the partitions' trees. The clock groups are balanced at SS only.
 - The central channel's cut demand: 75.7% at its worst in top-20 against 60%. The flow trial top-24 (branch `channel-cuts-trial`) routes with every cut at 51.9% or less, by putting the ADC pins of antennas 0 and 1 below their ports and the others on the notch's right edge, holding the ADC registers by antenna, and buffering the report chain hops in the gaps between partitions. On the merged band repeaters of this RTL the same scripts fail in placement (top-26, DPL-0017 in the top region's corner), and the cause is not known yet.
