@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 6
 
-.PHONY: all model cases selftest bench mutants coverage xcheck early early-rbb_rx early-rbb_top check check-sim check-flow ci-rx-views signoff
+.PHONY: all model cases selftest bench mutants mutant-proofs coverage xcheck early early-rbb_rx early-rbb_top check check-sim check-flow ci-rx-views signoff
 
 all: check
 
@@ -27,6 +27,16 @@ mutants-%:
 	$(SIGNOFF) run signoff/$*.toml --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/$*.mutants
 
 mutants: mutants-rbb_rx mutants-rbb_top
+
+# Miter proofs that a surviving mutant changes no output of its module. MUTANT_EDIT
+# replaces the proof's own edit, to run a harness on another mutant of the same module.
+MUTANT_PROOFS := rx93_accumulator_busy rx92_sts_gate
+
+mutant-proofs: $(addprefix mutant-proof-,$(MUTANT_PROOFS))
+
+mutant-proof-%:
+	tclsh scripts/mutant_proofs/mutate.tcl $(or $(MUTANT_EDIT),scripts/mutant_proofs/$*.edit) build/mutant_proofs/$*/mutated
+	sby -f -d build/mutant_proofs/$*/proof scripts/mutant_proofs/$*.sby
 
 # No one-bit output unknown after reset (four-state Icarus)
 xcheck:
@@ -65,7 +75,7 @@ check-mutants-rx:
 	$(MAKE) SIGNOFF_JOBS=3 mutants-rbb_rx
 
 check-sim:
-	$(MAKE) SIGNOFF_JOBS=3 selftest xcheck bench coverage
+	$(MAKE) SIGNOFF_JOBS=3 selftest xcheck bench coverage mutant-proofs
 
 check-flow:
 	$(MAKE) rx-place rx-check early-rbb_rx ci-rx-views

@@ -165,10 +165,12 @@ them.
 Surviving mutants
 =================
 
-Every survivor was run against every case and read in the RTL. None of the
-reasons below is a proof. "No port difference" means that we found no sequence
-of inputs under which an output changes, "outside the top" that the change acts
-only on partition inputs that the top never produces.
+Every survivor was run against every case and read in the RTL. Two of them are
+proved equivalent by ``make mutant-proofs`` (Equivalence proofs, below), and
+for a third the same harness found a counterexample. The other reasons are not
+proofs. "No port difference" means that we found no sequence of inputs under
+which an output changes, "outside the top" that the change acts only on
+partition inputs that the top never produces.
 
 .. list-table:: ``rbb_top`` draw
    :header-rows: 1
@@ -202,9 +204,18 @@ only on partition inputs that the top never produces.
      - Outside the top. It changes only a ``WINDOW`` sent after
        ``TRACK_START``, and the engine always sends ``WINDOW`` first.
    * - 96
-     - ``rbb_search.sv:251``, antenna 7 ``drain_pointer`` resets to all ones
-     - No port difference. The pointer is read only while a drain is pending,
-       and every drain starts by clearing it.
+     - ``rbb_search.sv:251``, antenna 7, the enable of bank 3's
+       ``drain_pointer`` clear at ``last_chip`` stuck at 1, so the pointer is
+       cleared in every cycle in which it does not step
+     - Not equivalent. ``make mutant-proof-top96_search_drain`` gives a
+       counterexample at the ports of ``rbb_search`` after about 270 cycles:
+       bank 3 writes its first result of a pass, is refused the grant in the
+       next cycle and its pointer returns to 0 (``drain_select`` 0 where 1 is
+       due), so the lanes of that bank are drained again from lane 0 at later
+       lags.
+       No run brings such a refusal to a port. A test needs a pull or
+       ``TAPREQ`` on antenna 7's bank 3 while a pass drains, with that
+       search's results checked exactly.
    * - 98
      - ``rbb_rx_control.sv:207``, antenna 6 reset state ``FINAL`` instead of
        ``IDLE``
@@ -213,7 +224,12 @@ only on partition inputs that the top never produces.
    * - 103
      - ``rbb_top_engine.sv:1868``, TAPREAD ``POLL`` burst tag load inverted
      - No port difference. The tag is cleared in the settle cycles after each
-       ``TAPREQ``, and the partitions ignore a ``POLL`` tag.
+       ``TAPREQ``, and the partitions ignore a ``POLL`` tag. Not proved.
+       ``burst_tag`` is a port of ``rbb_top_engine``, so a miter of the engine
+       alone fails wherever the tag differs. A ``POLL``'s tag also leaves each
+       report node unchanged on ``out_tag`` and on ``pull_set`` and
+       ``pull_tap`` (with ``pull_valid`` low), and comes back to the engine as
+       ``return_lag``, so the claim needs the top with its eight partitions.
 
 .. list-table:: ``rbb_rx`` draw, both benches
    :header-rows: 1
@@ -224,16 +240,20 @@ only on partition inputs that the top never produces.
      - Why no run catches it
    * - 92
      - ``rbb_sts_correlator.sv:36``, the STS control clock gate always enabled
-     - No port difference, power alone. While the correlator is idle, every
-       register on the control clock holds by its own logic or feeds only
-       stages whose valid bits are 0, and ``STS_START`` clears or loads all of
-       them.
+     - Proved equivalent (``make mutant-proof-rx92_sts_gate``), so it costs
+       power alone. While the correlator is idle, every register on the
+       control clock holds by its own logic or feeds only stages whose valid
+       bits are 0, and ``STS_START`` clears or loads all of them. The proof
+       takes the clock gates as register enables.
    * - 93
      - ``rbb_accumulator.sv:162``, ``|slot`` dropped from ``busy``
-     - No port difference. A slot bit is set in the cycle of the sample's first
-       stage and cleared by the write that leaves the queue, so every slot is
-       also covered by ``stage_valid`` or the queue count. The only exception
-       is an overflow of the write queue, which is itself a failure (below).
+     - Proved equivalent (``make mutant-proof-rx93_accumulator_busy``) under
+       the accumulator's own assertions. A slot bit is set in the cycle of the
+       sample's first stage and cleared by the write that leaves the queue, so
+       every slot is also covered by ``stage_valid`` or the queue count. The
+       only exception is an overflow of the write queue, which is itself a
+       failure (below). Without the assertions the proof fails in 9 cycles
+       on exactly that: four writes in a row, then a stalled stream.
 
 .. list-table:: ``rbb_rx`` draw, caught by the partition testbench alone
    :header-rows: 1
@@ -307,6 +327,85 @@ only on partition inputs that the top never produces.
        CIR waits for the stream control in any case (seen in simulation).
        Samples stop only at an ADC reset, and at the top that also resets
        the partition's ingress and abandons the frame.
+
+Equivalence proofs
+==================
+
+``make mutant-proofs`` proves that a surviving mutant changes no output of the
+module that holds it. Each proof in ``scripts/mutant_proofs/`` has an edit
+(``NAME.edit``: the file, the line, the text and its replacement, which must
+occur exactly once on that line) and a SymbiYosys file. The target applies the
+edit to a copy under ``build/mutant_proofs/NAME/mutated/``, and ``miter.tcl``
+reads the module with its submodules twice, once from ``rtl/`` and once with the
+copy, and joins the two on the same inputs. The proof asks for equal outputs in
+every cycle after the first. A proof that ends in anything but PASS (FAIL,
+UNKNOWN, a time-out after 600 s or an error) fails the target.
+
+The miter assumes the following:
+
+- Both copies start from one arbitrary state. Every register of the copy reads
+  as its partner in the original in the first cycle, and reset is asserted in
+  that cycle. After it every input is free, reset included.
+- The module's own assertions are assumptions. The benches check them in every
+  run, so the proof holds wherever a run would pass.
+- A clock gate is the enable of the registers behind it, as in the sign-off
+  command's own proof. ``icg_model.sv`` gives the kit's gate as a latch and an
+  AND gate, which ``formalff -declockgate`` turns into enables, and leaves out
+  the test pin, because ``scan_en`` is 0 in functional mode.
+- A register that the mutation leaves without a load is removed from its copy,
+  and its partner then starts free. This widens the starts and cannot hide a
+  difference.
+
+None of the three modules holds an SRAM. The accumulator's bank data are
+already its inputs.
+
+Where abc pdr does not converge we use k-induction (smtbmc with yices) and a
+lemma module (``NAME_lemmas.sv``). Its inputs named ``equal_`` followed by a
+register's name are the register pairs that may differ, each with the condition
+under which it is read, and every other pair is asserted equal. The depth is one
+more than the induction needs, so that no induction window holds the first
+cycle, whose start is arbitrary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 16 38
+
+   * - Mutant
+     - Target (``make``)
+     - Engine
+     - Result, wall time
+   * - ``rbb_rx`` 93
+     - ``mutant-proof-rx93_accumulator_busy``
+     - abc pdr
+     - PASS, 6 s
+   * - ``rbb_rx`` 92
+     - ``mutant-proof-rx92_sts_gate``
+     - smtbmc, depth 5
+     - PASS, 53 s (induction needs 4 cycles)
+   * - ``rbb_top`` 96
+     - ``mutant-proof-top96_search_drain``
+     - abc pdr
+     - FAIL, counterexample at step 269 to 273, 75 s to 229 s in three runs
+   * - top 8, caught by dr01
+     - ``mutant-proof-rx93_accumulator_busy``
+       ``MUTANT_EDIT=tests/cases/checks_bad/mutant_forward.edit``
+     - abc pdr
+     - FAIL, counterexample at step 6, 1 s
+
+For 92 the original holds every control register while the correlator is idle,
+and the copy reloads them each cycle. The lemmas state that the stage registers
+(``a_``, ``b_``, ``c_``, ``d_term``, ``read_select``, ``scan_value`` and
+``lag_power``) are equal wherever their valid bit, ``clearing`` or the scan
+reads them, and that the stages are empty when the correlator is idle or four
+cycles into a scan. abc pdr alone ran out of time on this miter, with the lemmas
+and without.
+
+The times are SymbiYosys's own, on a shared machine, and ``make
+mutant-proofs`` took 61 s in all. It runs the two proofs that pass. The harness
+of 96 stays, so that its counterexample can be repeated. The mutant edits are
+written from the sign-off command's ``mutants.csv`` and, for 96, from its
+mutated netlist (``mutants/mutated.v``), which shows that the stuck net is the
+enable of the clear at ``last_chip`` for bank 3 alone.
 
 Known weaknesses
 ================

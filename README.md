@@ -131,7 +131,7 @@ Open (each stands in `signoff/pending` or below):
 - The central channel's cut demand: 75.7% at its worst in top-20 against 60%. The flow trial top-24 (branch `channel-cuts-trial`) routes with every cut at 51.9% or less, by putting the ADC pins of antennas 0 and 1 below their ports and the others on the notch's right edge, holding the ADC registers by antenna, and buffering the report chain hops in the gaps between partitions. On the merged band repeaters of this RTL the same scripts fail in placement (top-26, DPL-0017 in the top region's corner), and the cause is not known yet.
 - Static IR drop at default activity by `scripts/ir_split.tcl`: the partition 1.73% VDD and 1.83% VSS against its 1% share (the sign-off check, at workload activity, passes with 0.49%); the top 2.87% VDD and 2.75% VSS on top-20 against 2% (sign-off, at workload activity: 1.53%).
 - The partition is about 2.2 times its cell estimate and the top about 1.8 times, with `LANES` at its smallest accepted value. This is reported, not padded or cut.
-- Surviving mutants: six in the top's draw (6, 24, 92, 96, 98, 103) and two in the partition's (92, 93), each with its reason in `doc/verification.rst` and no test that catches it. malformed_cfg catches the top's 18 and 102 and the partition's 13, and dr02_phase, now at the late lane's double report, the top's 10 and the partition's 12.
+- Surviving mutants: six in the top's draw (6, 24, 92, 96, 98, 103) and two in the partition's (92, 93), each with its reason in `doc/verification.rst` and no test that catches it. The partition's 92 and 93 are proved equivalent at their modules by `make mutant-proofs` (93 under the accumulator's own assertions). The same harness finds a counterexample for the top's 96 at the ports of `rbb_search`, so that mutant needs a test. malformed_cfg catches the top's 18 and 102 and the partition's 13, and dr02_phase, now at the late lane's double report, the top's 10 and the partition's 12.
 - The rbb_rx mutant figures reach the bar only with the partition testbench, which counts as an extra bench and not at a release: the top-level testbench alone catches 26 of 30, at the first bar, and 13 of 20, one short of the second. `doc/verification.rst` gives, for each mutant that only the partition testbench catches, the reason the top does not reach it.
 - `adc_rst_n` asserted alone at a partition while a preamble set accumulates overflows the accumulator's write queue. The top never does this, and the interface specification forbids it; the RTL is unchanged. A probe delaying every FIFO pointer change of one antenna by a core cycle fires the same assertion.
 - Both late changes (saturation of the preamble accumulate, and the first-path threshold). The reserve for the first is there: the bank write stage has +464.10 ps of setup slack at SS from the accumulator's write register into the SRAM write-data pins on the routed partition, against 150 ps (`scripts/write_stage_slack.tcl` on rx-15; the +9.18 ps read before came from the search and window results, which take the other leg of the write-data mux).
@@ -146,10 +146,11 @@ with numpy.
 
 | command | what it does |
 |---|---|
-| `make check` | what CI runs, in four lanes: the mutant check of each level; the model self-test, four-state check, testbench and coverage at both levels through `signoff`; and `rbb_rx` through placement with its floorplan check and early sign-off of both levels |
+| `make check` | what CI runs, in four lanes: the mutant check of each level; the model self-test, four-state check, testbench and coverage at both levels through `signoff`, and the mutant proofs; and `rbb_rx` through placement with its floorplan check and early sign-off of both levels |
 | `make model` | model self-test, then regenerates every case in `tests/cases/` |
 | `make bench-rbb_top`, `make bench-rbb_rx` | the testbench runs through `signoff run --only lock,design,bench` |
 | `make xcheck` | four-state Icarus run: no one-bit output unknown after reset |
+| `make mutant-proofs` | SymbiYosys miter proofs that the partition's surviving mutants 92 and 93 change no output of their modules |
 | `make rx-place`, `make rx-route`, `make rx-gds`, `make rx-views` | `rbb_rx` to placement, routing, GDS, and its abstract and timing views from the routed database |
 | `make rx-route-eco`, `make top-route-eco` | repair on a routed database against its extracted wires: at the top, threshold swaps for setup and hold first, in the chain to the final database; the partition's stage is not in its chain |
 | `make top-place`, `make top-route`, `make top-gds` | `rbb_top` on the partition's views |
