@@ -495,6 +495,18 @@ level.
      -
      -
      - `top-23 <top-23.rst>`_
+   * - top-25
+     - rbb_top
+     - 8cdfa5c
+     - from synthesis on rx-15's files: route (0 violations), route_eco threshold swaps (212 to SLVT, 43 to RVT) leave FF hold at -1.21 ps on ADC pin registers; the buffer path's detailed route left 409 violations, so no final database
+     - 0.00 (SS, extracted, after swaps)
+     - 0
+     - -1.21 (FF, extracted, after swaps)
+     - 0
+     - 0 (router, before the repair)
+     - 35,982 at global route (11,039 buffers)
+     -
+     - `top-25 <top-25.rst>`_
    * - top-24
      - rbb_top
      - fdf6d1d
@@ -507,3 +519,27 @@ level.
      - 38,227 (13,026 buffers)
      -
      - `top-24 <top-24.rst>`_
+   * - top-26
+     - rbb_top
+     - 8cdfa5c
+     - top-24's flow (branch top26) on the merged band repeaters, from synthesis; failed in placement (DPL-0017 in the top region's corner)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `top-26 <top-26.rst>`_
+   * - top-27
+     - rbb_top
+     - 8cdfa5c
+     - top-25 from global route with the ADC pin registers' hold margin: route (0 violations), route_eco swaps and resizes, its detailed route 0 violations; final database, GDS, SPEF; flat setup at SS -23.6 ps; no sign-off run
+     - 0.00 (SS, extracted, after swaps)
+     - 0
+     - +5.20 (FF, extracted, after swaps)
+     - 0
+     - 0 (router, after the repair)
+     - 36,266 at global route (11,323 buffers)
+     -
+     - `top-27 <top-27.rst>`_
