@@ -798,6 +798,17 @@ is brought to the latest one's mean at SS by delay buffers (BUFx4 in RVT,
 LVT and SLVT) where it leaves the spine, each step taking the slowest cell
 that does not pass the target.
 
+The band repeaters of the request and boundary buses (``lower_ctl_*`` and
+``lower_bnd_*``, 83 registers, into which synthesis merges the upper band's)
+form a fourth group, balanced 50 ps before the others. They stand in the top
+region and drive every partition, antenna 0 about 670 um away, so their
+paths to antenna 0 cross the whole channel. In run top-27 flat timing read
+-23.6 ps at SS there, with the repeaters clocked 94 ps after antenna 0's
+registers, while the paths from the engine into the repeaters had 371 ps to
+spare and the nearest partitions' inputs 48 ps of hold at FF. The lead moves
+that margin to the far paths. Global route keeps the lead when it balances
+again.
+
 The window SRAM is treated as in the partition. Its clock pin is off the
 tree while it is built and then gets a buffer of its own beside the nearest
 leaf buffer, so the SRAM is clocked with the registers that write it. Port

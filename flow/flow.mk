@@ -241,19 +241,21 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/global_route.odb $(call content,rbb_top_rou
 
 # rbb_top: setup, slew and hold repair against the routed wires, extracted in a session of their own
 .PHONY: top-route-eco
-top-route-eco: $(TOP_BUILD)/route_eco.odb
+top-route-eco: $(TOP_BUILD)/route_slew.odb
 
 $(TOP_BUILD)/route_eco_in.spef: $(TOP_BUILD)/route.odb $(call content,rbb_top_route_eco_in_spef,$(RBB_ROOT)/flow/rbb_top/route_eco_extract.tcl $(RBB_ROOT)/flow/common/eco.tcl)
 	$(call run_stage,rbb_top,route_eco_extract)
 $(TOP_BUILD)/route_eco.odb: $(TOP_BUILD)/route_eco_in.spef $(call content,rbb_top_route_eco_odb,$(RBB_ROOT)/flow/rbb_top/route_eco.tcl $(RBB_ROOT)/flow/common/eco.tcl)
 	$(call run_stage,rbb_top,route_eco)
+$(TOP_BUILD)/route_slew.odb: $(TOP_BUILD)/route_eco.odb $(call content,rbb_top_route_slew_odb,$(RBB_ROOT)/flow/rbb_top/route_slew.tcl $(RBB_ROOT)/flow/common/eco.tcl)
+	$(call run_stage,rbb_top,route_slew)
 
 # rbb_top: fill, final database, DEF and netlist
 top-final: $(TOP_BUILD)/final.odb
 
-# The routed database that the final stage takes: route_eco, the repair on the extracted
+# The routed database that the final stage takes: route_slew, the repairs on the extracted
 # wires, or route (TOP_ROUTED=route) for the detailed route alone
-TOP_ROUTED ?= route_eco
+TOP_ROUTED ?= route_slew
 $(TOP_BUILD)/final.odb: export RBB_ROUTED_STAGE := $(TOP_ROUTED)
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/$(TOP_ROUTED).odb $(call content,rbb_top_final_odb,$(RBB_ROOT)/flow/rbb_top/final.tcl)
 	$(call run_stage,rbb_top,final)

@@ -153,11 +153,20 @@ proc remove_delay {clock group start target output} {
   return [list $mean $removed]
 }
 
+# Latency goal of a group: the bands group of the clock stage leads the others by band_lead
+set ::band_lead 50.0
+proc group_target {group target} {
+  if {$group eq "bands"} {
+    return [expr {$target - $::band_lead}]
+  }
+  return $target
+}
+
 # Taps and groups of one clock, by the names that the clock stage gave their buffers
 proc spine_groups {clock} {
   set groups {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp "^clkgrp_${clock}_(east|notch|channel|u_rx\[0-7\])\[0-9\]*\$" [$inst getName] -> group]} {
+    if {[regexp "^clkgrp_${clock}_(east|notch|channel|bands|u_rx\[0-7\])\[0-9\]*\$" [$inst getName] -> group]} {
       dict set groups $group [$inst getName]
     }
   }
@@ -208,21 +217,23 @@ proc balance_spine {means} {
     set taps [dict filter $groups key u_rx*]
     set target [tcl::mathfunc::max {*}[dict values $taps]]
     dict for {group mean} $groups {
-      if {[dict exists $taps $group] || $mean - $target <= 3.0} continue
+      set goal [group_target $group $target]
+      if {[dict exists $taps $group] || $mean - $goal <= 3.0} continue
       set output [dict get $buffers $group]/Y
-      lassign [remove_delay $clock $group $mean $target $output] now removed
+      lassign [remove_delay $clock $group $mean $goal $output] now removed
       dict set groups $group $now
       puts [format "clock: %s %s, mean %.1f ps at SS routed, %.1f ps after %d delay buffers out, partitions %.1f ps" \
         $clock $group $mean $now $removed $target]
     }
-    set target [tcl::mathfunc::max {*}[dict values $groups]]
+    set target [tcl::mathfunc::max {*}[dict values [dict remove $groups bands]]]
     dict for {group mean} $groups {
       set name [dict get $buffers $group]
       lassign [[[ord::get_db_block] findInst $name] getLocation] x y
       set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-      lassign [add_delay $clock $group $mean $target $name/Y $name/A $location] now added
+      set goal [group_target $group $target]
+      lassign [add_delay $clock $group $mean $goal $name/Y $name/A $location] now added
       puts [format "clock: %s %s, mean %.1f ps at SS routed, %.1f ps against %.1f ps after %d delay buffers in" \
-        $clock $group $mean $now $target $added]
+        $clock $group $mean $now $goal $added]
     }
   }
 }

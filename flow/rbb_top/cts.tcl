@@ -44,7 +44,9 @@ foreach inst [$block getInsts] {
 #            edges; channel: the central channel and the channels between partitions), each
 #            with a buffer at its centre, fed from the nearest point of the spine on repeaters,
 #            and a tree of its own from the tree builder
-# Each tap and group is then brought to one latency with delay buffers where it leaves the spine.
+#   bands    the band repeater registers of the request and boundary buses, a fourth group
+# Each tap and group is then brought to one latency with delay buffers where it leaves the spine,
+# and the bands group to that latency less band_lead.
 source flow/rbb_top/channels.tcl
 source flow/rbb_top/balance.tcl
 
@@ -54,10 +56,29 @@ set channel_east [list [expr {$lower_east + 6.0}] $channel_y]
 puts [format "clock: central channel at y %.2f um, ends at x %.2f and %.2f um; notch %.2f x %.2f um" \
   $channel_y [lindex $channel_west 0] [lindex $channel_east 0] $notch_x $notch_y]
 
+# Band repeaters launched early
+# The band repeaters stand in the top region and drive the request and boundary buses to
+# every partition, antenna 0 about 670 um away. Flat timing of top-27 read -23.6 ps at SS
+# there, with the repeaters clocked 94 ps after antenna 0's registers, while the paths into
+# the repeaters had 371 ps to spare and the nearest partition's inputs 48 ps of hold at FF.
+# Their group is balanced band_lead (balance.tcl) before the others. Synthesis merges the
+# upper band's repeaters into the lower band's, so both name patterns are looked for.
+set band_registers {}
+foreach inst [get_cells -quiet {lower_ctl_* upper_ctl_* lower_bnd_* upper_bnd_*}] {
+  dict set band_registers [get_full_name $inst] 1
+}
+if {![dict size $band_registers]} {
+  error "clock: no band repeater register found"
+}
+puts [format "clock: %d band repeater registers, %.0f ps lead" [dict size $band_registers] $::band_lead]
+
 proc sink_group {iterm} {
-  global lower_west lower_east upper_bottom upper_east
+  global lower_west lower_east upper_bottom upper_east band_registers
   if {[[[$iterm getInst] getMaster] isBlock]} {
     return [string map {\\ {}} [[$iterm getInst] getName]]
+  }
+  if {[dict exists $band_registers [string map {\\ {}} [[$iterm getInst] getName]]]} {
+    return bands
   }
   lassign [$iterm getAvgXY] found x y
   set x [ord::dbu_to_microns $x]
@@ -122,7 +143,7 @@ foreach clock {core_clk adc_clk} {
       set sum_y [expr {$sum_y + [ord::dbu_to_microns $y]}]
     }
     set centre [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
-    if {$group in {east notch channel}} {
+    if {$group in {east notch channel bands}} {
       set at [free_point $centre]
       set cell BUFx12f_ASAP7_75t_SL
     } else {
@@ -145,7 +166,7 @@ foreach clock {core_clk adc_clk} {
     dict set group_sinks $clock $group $pins
     dict set group_buffers $clock $group $name
     dict set group_heads $clock $group $head
-    if {$group in {east notch channel}} {
+    if {$group in {east notch channel bands}} {
       lappend tree_nets [driven_net $name]
     }
     puts [format "clock: %s %s, %d sinks about (%.1f, %.1f) um, buffer at (%.1f, %.1f) um, %.0f um along the spine, %d repeaters to it" \
@@ -223,7 +244,7 @@ detailed_placement
 # upper chain's halfway repeater hung on such a clone 400 ps before the rest of the channel
 # group (setup -342 ps, 1,376 hold buffers). Each clone is hung below its group buffer instead.
 foreach inst [$block getInsts] {
-  if {![regexp {^clone_[0-9]+_(clkgrp_[a-z_]+_(east|notch|channel)[0-9]+)$} [$inst getName] -> original]} continue
+  if {![regexp {^clone_[0-9]+_(clkgrp_[a-z_]+_(east|notch|channel|bands)[0-9]+)$} [$inst getName] -> original]} continue
   set group_output [[[$block findInst $original] findITerm Y] getNet]
   set input [$inst findITerm A]
   set old_net [$input getNet]
@@ -324,15 +345,16 @@ dict for {clock groups} $group_sinks {
   dict for {group pins} $groups {
     dict set means $group [group_mean $clock $pins ss]
   }
-  set target [tcl::mathfunc::max {*}[dict values $means]]
+  set target [tcl::mathfunc::max {*}[dict values [dict remove $means bands]]]
   dict for {group mean} $means {
     set output [dict get $group_buffers $clock $group]/Y
     set head [dict get $group_heads $clock $group]
     lassign [[[ord::get_db_block] findInst [lindex [split $head /] 0]] getLocation] x y
     set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    lassign [add_delay $clock $group $mean $target $output $head $location] mean added
+    set goal [group_target $group $target]
+    lassign [add_delay $clock $group $mean $goal $output $head $location] mean added
     puts [format "clock: %s %s, mean %.1f ps at SS against %.1f ps, %d delay buffers" \
-      $clock $group $mean $target $added]
+      $clock $group $mean $goal $added]
   }
 }
 detailed_placement

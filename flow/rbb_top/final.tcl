@@ -1,12 +1,12 @@
 # rbb_top fill, supply connections and the final database, DEF and netlist
 #
-# RBB_ROUTED_STAGE names the routed database: route_eco (the repair on the extracted
+# RBB_ROUTED_STAGE names the routed database: route_slew (the repairs on the extracted
 # wires), or route when the make variable TOP_ROUTED says so.
 set rbb_level rbb_top
 set ::clock_tree_built 1
 source flow/common/setup.tcl
 source flow/common/reports.tcl
-open_stage [expr {[info exists ::env(RBB_ROUTED_STAGE)] ? $::env(RBB_ROUTED_STAGE) : "route_eco"}]
+open_stage [expr {[info exists ::env(RBB_ROUTED_STAGE)] ? $::env(RBB_ROUTED_STAGE) : "route_slew"}]
 
 # ASAP7 has no antenna rules, so this finds nothing and no diode is placed
 check_antennas
