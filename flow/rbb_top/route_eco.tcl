@@ -48,11 +48,17 @@ foreach path [find_timing_paths -path_delay min -slack_max 2 -group_path_count 1
 }
 set over [eco_pins_over 120]
 
-# Buffers and resized drivers only where the swaps leave hold under 2 ps or a pin over the
-# slew limit. They cost a detailed route of the freed nets: on top-16's database, with 53
-# new or resized cells, it took 56 minutes on 4 threads and left 1,292 violations among
-# the ADC registers of the channel, unchanged over its last 60 passes, so the stage stops.
-if {[llength $short] || [llength $over]} {
+# Buffers and resized drivers only where the swaps leave hold under 2 ps. They cost a
+# detailed route of the freed nets: on top-16's database, with 53 new or resized cells, it
+# took 56 minutes on 4 threads and left 1,292 violations among the ADC registers of the
+# channel, unchanged over its last 60 passes, so the stage stops. A slew pin alone is left
+# to route_slew, which resizes only the drivers near the limit: in top-28 one pin over the
+# limit took this round to 56 resized drivers at 96 ps, 2,199 freed neighbour nets in the
+# top region, and 3,017 violations after the route.
+if {[llength $over] && ![llength $short]} {
+  puts "eco: [llength $over] slew pins left to route_slew, no hold endpoint"
+}
+if {[llength $short]} {
   puts "eco: [llength $short] hold endpoints and [llength $over] slew pins left after the swaps"
   set locked [eco_lock_placed]
   global_route -start_incremental
