@@ -543,3 +543,27 @@ level.
      - 36,266 at global route (11,323 buffers)
      -
      - `top-27 <top-27.rst>`_
+   * - top-28
+     - rbb_top
+     - 8cdfa5c
+     - top-25's placement with the band repeaters in a clock group 50 ps early: route 0 violations; route_eco's buffer path 3,017 violations, then route_slew 86 violations; stopped
+     - 0.00 (SS, global route)
+     - 0
+     - +10.13 (FF, global route)
+     - 0
+     - 86 (route_slew)
+     - 36,381 at global route (11,434 buffers)
+     -
+     - `top-28 <top-28.rst>`_
+   * - top-29
+     - rbb_top
+     - 8cdfa5c
+     - channel-cut flow with the fence fix, band repeaters 50 ps early, route_slew: routed 0 violations; sign-off FAIL on one slew pin only; flat timing met; every cut at 33.4% or less
+     - +13.75 (SS, sign-off)
+     - 0
+     - +7.92 (sign-off)
+     - 0
+     - 0 (router); sign-off drc passes
+     - 37,774 at global route (12,833 buffers)
+     - 5,384.1 cells (sign-off)
+     - `top-29 <top-29.rst>`_

@@ -12,29 +12,25 @@ at 1.1232 GHz as two levels: eight placements of the hardened receive partition
 
 ![rbb_top routed, run top-21 (top-20's layout with threshold swaps): five partitions across the upper band, three right of the notch in the lower band, the central channel between them and the top region at the east end](doc/images/rbb_top_final.png)
 
-**The partition is signed off, and the top was signed off on the RTL before
-its last change.** The partition passes a complete `signoff` run (SIGNOFF
-PASS) on run rx-15, which rebuilt it from synthesis and repeated the
-signed-off rx-14 line for line: setup +9.2 ps at SS, hold +5.1 ps at FF, no
-pin over 120 ps of slew. A second complete run on the cases of 0fa7333 passes
-too. The top passed complete `signoff` runs (SIGNOFF PASS) on runs top-20 and
-top-21, on the RTL of 418ad6b: setup +14.4 ps at SS, hold +6.3 ps at FF.
-
-Since then the top's engine waits for a late lane's second report after a
-backward slip (0fa7333), so the top's netlist must be built again. Run top-25
-does that on this RTL: it routed with 0 violations and meets setup at SS after
-the routed repair's threshold swaps, but hold at FF read -1.21 ps after them
-on ADC pin registers, and the repair's buffer path then left 409 routing
-violations. The top at this RTL is therefore not signed off (see Open).
-
-Flat timing of both levels, the project's own check, missed on top-21 by
-5.4 ps at SS on two `ctl_` inputs of antenna 0. Keeping the upper band's
-repeaters apart from the lower band's (top-22, top-23) did not help: the two
-buses then cross every central channel cut side by side and global route did
-not converge, so the change was reverted. A flow trial on a branch (top-24)
-keeps every channel cut under 60% on routed wires by holding the ADC
-registers by antenna and buffering the chain hops in the gaps between
-partitions; it is not in the main flow yet.
+**The partition is signed off; the top misses sign-off on one slew pin.**
+The partition passes a complete `signoff` run (SIGNOFF PASS) on rx-15, last
+repeated on 6c94302. The top's latest run, top-29 (flow of eaa707b on this
+RTL), fails a complete `signoff` run on `electrical` alone: one pin,
+`channel_place6035/A`, at 139.6 ps of slew against 120 ps, on a held channel
+repeater net. Every other check passes there, with setup +13.75 ps at SS and
+hold +7.92 ps. Flat timing of both levels now meets setup and hold in both
+modes at every corner (func SS +6.47 ps; top-27: -23.64 ps), because the band
+repeaters have their own clock group, 50 ps early. Every central channel cut
+is at 33.4% or less against 60% (top-27: 74.1%), with the channel-cut flow
+of top-24 now in the main flow after its placement failure (top-26) was
+traced to the top region's join rule. Open: the slew pin (a fix on branch
+`top29`, 4fac272, is not yet measured), the port-register clock check at FF
+(two misses caused by the band lead), IR drop at default activity, the
+top's scan flush on top-29, and the survivors listed below. The last SIGNOFF
+PASS of the top is top-20/top-21 on the RTL of 418ad6b. Records:
+[runs/top-29.rst](runs/top-29.rst), [runs/top-28.rst](runs/top-28.rst).
+The table below still gives earlier runs' figures where top-29 did not
+replace them.
 
 Figures come from the runs named beside them. rx-15 ran the stage scripts
 of commit 5b596d6 (the same as rx-14's signed-off run) on the RTL of
