@@ -10,7 +10,7 @@ at 1.1232 GHz as two levels: eight placements of the hardened receive partition
 
 ![rbb_rx routed, run rx-14: the logic above the row of eight SRAMs along the south edge, pins on the north edge](doc/images/rbb_rx_final.png)
 
-![rbb_top routed, run top-29: five partitions across the upper band, three right of the notch in the lower band, the central channel between them, the ADC repeat registers in the south margin, the chain hop buffers in the gaps and the top region at the east end](doc/images/rbb_top_final.png): five partitions across the upper band, three right of the notch in the lower band, the central channel between them and the top region at the east end](doc/images/rbb_top_final.png)
+![rbb_top routed, run top-29: five partitions across the upper band, three right of the notch in the lower band, the central channel between them, the ADC repeat registers in the south margin, the chain hop buffers in the gaps and the top region at the east end](doc/images/rbb_top_final.png)
 
 **The partition is signed off; the top misses sign-off on one slew pin.**
 The partition passes a complete `signoff` run (SIGNOFF PASS) on rx-15, last
