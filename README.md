@@ -44,15 +44,15 @@ with rx-14's figures; top-21).
 
 | target (requirements) | required | measured | source |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.1232 GHz (0.8903 ns), 5% OCV, 25 ps uncertainty | `rbb_rx` routed and extracted: +9.2 ps (rx-14 and rx-15 alike). `rbb_top`: +14.4 ps at SS in the complete sign-off run of top-20 (top-17: +11.1 ps); flat, see below | rx-15 sign-off; top-20 sign-off |
+| core clock, setup at SS 0.63 V 100 C | 1.1232 GHz (0.8903 ns), 5% OCV, 25 ps uncertainty | `rbb_rx` routed and extracted: +9.2 ps (rx-14 and rx-15 alike). `rbb_top`: +13.75 ps at SS in the complete sign-off run of top-29; flat, see below | rx-15 sign-off; top-29 sign-off |
 | hold at SS and FF | 8 ps uncertainty | `rbb_rx`: met, +5.1 ps at FF (rx-15). `rbb_top`: met, +25.6 ps at SS and +6.3 ps at FF (top-20), with 25 ps more hold margin at global route for the ADC repeat registers since top-19 (top-17: +3.6 ps at FF after 21 swaps to RVT) | rx-15 sign-off; top-20 sign-off |
-| flat timing of the hierarchy | setup and hold met across the boundary | top-21 with rx-15, final netlists and SPEF: **setup missed at SS, -5.4 ps** (TNS -7.5 ps) on two `ctl_` inputs of antenna 0, after the routed repair swapped the paths into the partitions to 40 ps (top-20: -16.2 ps on four `bnd_index` inputs); met at TT and FF, hold met at every corner, shift met | `scripts/flat_timing.tcl` on top-20, top-21 and rx-15 |
+| flat timing of the hierarchy | setup and hold met across the boundary | top-29 with rx-15, final netlists and SPEF: met in func and shift at SS, TT and FF; func SS setup +6.47 ps, hold +18.69 ps (top-27: -23.64 ps at SS on antenna 0's `ctl_` inputs, before the band repeaters' early clock group) | `scripts/flat_timing.tcl` on top-29 and rx-15 |
 | ADC clock, asynchronous | 499.2 MHz, 60 ps setup uncertainty | `rbb_rx`: met in every corner; top: not read out separately | rx-14 sign-off |
 | port-register skew and insertion | port registers at the mean arrival | `rbb_rx`: port skew 13.3 ps, insertion 236.9 ps at SS and clock-pin slew 38.4 ps at TT at sign-off (`clocks` passes; rx-14). `rbb_top` (top-20): `clocks` passes, port skew 5.8 ps on `core_clk` and 34.8 ps on `adc_clk` at SS, clock slew 35.4 ps. Flat, routed: no miss at SS; at FF one, the top registers beside antenna 0's core inputs 51.8 ps after it against 44.5 ps (top-17: 67.1 ps) | rx-14 sign-off; top-20 sign-off; `scripts/clock_check.tcl` on top-20 |
 | scan shift | 100 MHz, every chain flushes | `rbb_rx` final netlist: 7 chains, 9,430 flops, every bit out (rx-14); the top's final netlist with the partition's: 60 chains, 81,033 scan flops, every bit out (top-20 with rx-15, `scripts/scan_shift_check.py`, about an hour in Icarus for both levels; top-17 with rx-14 the same); shift mode met at sign-off of rx-15 and top-20 | rx-14, top-20; rx-15 and top-20 sign-off |
 | modes | functional and scan shift, full scan, clock gating | `rbb_rx`: 9,430 scan flops in 6 core chains and one ADC chain, 18 clock gates on `scan_en` (one per group of four lanes, per group of four STS lags, the STS control, the window register and each set's tap capture) | rx-14 sign-off |
 | top outline | 2:1 less a lower-left notch of W/3 by W/4 | 741.96 x 370.98 um less 247.32 x 185.49 um, from the rx-11 partition (top-8 to top-12: 732.24 x 366.12 um) | top-13, top-14 |
-| channels, central channel cut demand | at most 12 um; demand under 60% of M4 and M6 tracks | channels 11.96 and 12.00 um; routed cut demand in the main flow: top-20 75.7% (antennas 1-2), 70.7% (2-3) and 68.0% (7-6), three misses; the flow trial top-24 (branch `channel-cuts-trial`, 6 threads): every cut at 51.9% or less on routed wires, 0 routing violations | `scripts/channel_cuts.tcl` on the routed databases of top-20 and top-24 |
+| channels, central channel cut demand | at most 12 um; demand under 60% of M4 and M6 tracks | channels 11.96 and 12.00 um; routed cut demand on top-29: 33.4% at worst (antennas 2-3 and 3-4), every cut met (top-27, the earlier flow: 74.1%, three misses) | `scripts/channel_cuts.tcl` on the final database of top-29 |
 | partition utilization | 46% at the start on the standard-cell basis | 45.91% at the start, 53.02% routed | rx-11 at the start, rx-14 routed (`scripts/floorplan_check.tcl` on the placed and final databases) |
 | top region utilization | the top's own logic in its region | 62.6 x 164.7 um at the east end of the lower band, 41.71% at the start and 43.70% placed (top-20) | `scripts/floorplan_check.tcl` on top-20 |
 | layers | partition M2-M6, top M2-M7 | as required (`routing` passes on `rbb_rx` and on the top) | rx-14 sign-off; top-17 sign-off |
@@ -65,7 +65,7 @@ with rx-14's figures; top-21).
 | testbench | at most twelve runs, under 40 s together | twelve runs pass word for word at both levels, and on the synthesized and final netlists at both levels (`gatesim`). 24.2 s and 17.8 s together in two runs of the top's bench check with dr02_phase at the late lane's double report, 23.1 s and 15.7 s at the partition | `signoff --only lock,design,bench,coverage` with dr02_phase at the double report; rx-15 and top-20 sign-off |
 | coverage | 90% of lines and branches | `rbb_rx` 99.5% of lines and 99.5% of branches with both testbenches, 98.2% and 96.4% by the top-level testbench alone; `rbb_top` 96.9% and 94.5% | rx-15 sign-off; top-20 sign-off |
 | mutants | 26 of 30 and 14 of 20 caught | `rbb_top` 28/30 and 16/20 (before dr02_phase's double report: 27/30 and 16/20); `rbb_rx`: 30/30 and 18/20 with the partition testbench as an extra bench, 26/30 and 13/20 by the top-level testbench alone, under the bars that a release applies. Every survivor has its reason in `doc/verification.rst` | `signoff --only mutants` at both levels with dr02_phase at the double report |
-| sign-off at every level | SIGNOFF PASS | `rbb_rx`: SIGNOFF PASS on rx-15 (and rx-14), every check run, again on the cases of 0fa7333. `rbb_top`: SIGNOFF PASS on top-20 and top-21, every check run, on the RTL of 418ad6b; the top's netlist of this RTL (top-25) is not signed off yet | rx-15 sign-off; top-20 and top-21 sign-off |
+| sign-off at every level | SIGNOFF PASS | `rbb_rx`: SIGNOFF PASS on rx-15, repeated on 6c94302. `rbb_top`: top-29 SIGNOFF FAIL on `electrical` alone (one pin at 139.6 ps of slew against 120 ps); the last SIGNOFF PASS is top-20 and top-21 on the RTL of 418ad6b | rx-15 sign-off on 6c94302; top-29 sign-off |
 | late changes | saturation ECO, first-path threshold ECO | not started; the status bit is reserved, and the write stage that the saturation change uses has +464.10 ps of setup at SS against the 150 ps reserve (rx-15) | open; reserve `scripts/write_stage_slack.tcl` on rx-15 |
 
 ## RTL freeze
