@@ -117,14 +117,14 @@ Closed, on this commit:
 - The top's clock distributed along the channels: a spine per clock with a tap at each partition pin and three register groups, balanced at SS on placement estimates in the clock stage and again on global-route estimates.
 - The resizer's repeater chains across the lower band: rebuilt on free ground by `flow/rbb_top/channels.tcl`.
 - The project's own checks beyond `signoff`: floorplan and scan targets, SLVT share and region utilization (`scripts/floorplan_check.tcl`), flat timing (`scripts/flat_timing.tcl`), port-register arrival (`scripts/clock_check.tcl`), IR drop per level (`scripts/ir_split.tcl`), central channel cuts (`scripts/channel_cuts.tcl`), ADC depth per antenna (`scripts/adc_depth_check.py`) and the scan flush (`scripts/scan_shift_check.py`), and the bank write stage's slack (`scripts/write_stage_slack.tcl`), each seen to fail on a bad input kept in `tests/cases/checks_bad/`.
+- The central channel's cut demand: 33.4% at worst on the routed top-29 against 60% (top-27: 74.1%). The ADC pins sit on both notch edges by antenna, the ADC registers are held by antenna in the notch strips and the south margin, and the report chain hops are buffered in the gaps between partitions. The top region takes a cell into its fence only when the cell stands wholly inside, which cured the placement failure of top-26.
+- Flat timing of both levels: met in func and shift at SS, TT and FF on top-29 with rx-15 (func SS setup +6.47 ps, hold +18.69 ps).
 - Bench time and CI time: the twelve runs take 17.8 to 24.2 s together, and `.ci/run` passed in 771 s on commit 0598b7a, against the 20 minutes aimed at.
 
 Open (each stands in `signoff/pending` or below):
 
-- `rbb_top` at this RTL: run top-25 routed with 0 violations and meets setup at SS after the routed repair's threshold swaps, but hold at FF read -1.21 ps after them, on ADC pin registers fed straight from their input ports through hold buffers that are already RVT. The repair's buffer path then left 409 routing violations after two detailed routes, as on top-16, so top-25 has no final database and no sign-off run. The global-route stage gave the ADC repeat registers 25 ps more hold margin but not the pin registers; it now gives both. Run top-27 repeated top-25 from global route with that margin: hold +5.20 ps at FF and setup met at SS after the threshold swaps, and the repair's resize path routed with 0 violations; its final database, GDS and SPEF exist, flat timing in func mode misses setup at SS by 23.6 ps on antenna 0's `ctl_` inputs (TT and FF met, hold met), and no sign-off run has been made on it ([runs/top-25.rst](runs/top-25.rst), [runs/top-27.rst](runs/top-27.rst)).
-- Flat timing at SS: top-21 with rx-15 misses setup by 5.4 ps on two `ctl_` inputs of antenna 0 (TNS -7.5 ps), SLVT from end to end; every other corner and mode meets. Synthesis merges the upper band's `ctl_`, `bnd_` and `sts_` repeaters into the lower band's, so registers in the top region drive antenna 0 across the whole channel. Kept apart (top-22, top-23), the two buses overload the central channel, so that change was reverted; a repeater for the upper band needs the lower band's bus out of the channel first.
-- The port-register check misses once at FF: the notch group of `core_clk`, beside antenna 0's inputs, reaches its registers 51.8 ps after the partition against 44.5 ps (top-20; top-17: 67.1 ps), since its spine repeaters and wires lose less delay from SS to FF than the partitions' trees. The clock groups are balanced at SS only.
-- The central channel's cut demand: 75.7% at its worst in top-20 against 60%. The flow trial top-24 (branch `channel-cuts-trial`) routes with every cut at 51.9% or less, by putting the ADC pins of antennas 0 and 1 below their ports and the others on the notch's right edge, holding the ADC registers by antenna, and buffering the report chain hops in the gaps between partitions. On the merged band repeaters of this RTL the same scripts fail in placement (top-26, DPL-0017 in the top region's corner), and the cause is not known yet.
+- `rbb_top` at this RTL: run top-29 (the flow of eaa707b) fails its complete sign-off run on `electrical` alone, one pin (`channel_place6035/A`, 139.6 ps of slew against 120 ps at SS, 137 ps at TT and FF). The pin is the load of a channel repeater net that the flow holds from repair, and the routed slew stage was refused its halfway buffer (RSZ-3017). A change that releases such a net for the buffer (branch `top29`, 4fac272) is not yet measured. The top's scan flush and `final-checks` on top-29 were not finished at this commit.
+- The band repeaters' clock group leads the other groups by 50 ps at SS so that flat timing meets setup on the paths to antenna 0. Flat timing is now met everywhere (see the table), but the lead grows at FF, and `scripts/clock_check.tcl` misses twice there on top-29: the band repeaters beside the core inputs of antenna 0 (60.5 ps) and antenna 7 (45.6 ps) against 44.5 ps. Hold across those inputs is met flat.
 - Static IR drop at default activity by `scripts/ir_split.tcl`: the partition 1.73% VDD and 1.83% VSS against its 1% share (the sign-off check, at workload activity, passes with 0.49%); the top 2.87% VDD and 2.75% VSS on top-20 against 2% (sign-off, at workload activity: 1.53%).
 - The partition is about 2.2 times its cell estimate and the top about 1.8 times, with `LANES` at its smallest accepted value. This is reported, not padded or cut.
 - Surviving mutants: six in the top's draw (6, 24, 92, 96, 98, 103) and two in the partition's (92, 93), each with its reason in `doc/verification.rst` and no test that catches it. The partition's 92 and 93 are proved equivalent at their modules by `make mutant-proofs` (93 under the accumulator's own assertions). The same harness finds a counterexample for the top's 96 at the ports of `rbb_search`, so that mutant needs a test. malformed_cfg catches the top's 18 and 102 and the partition's 13, and dr02_phase, now at the late lane's double report, the top's 10 and the partition's 12.
