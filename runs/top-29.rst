@@ -59,8 +59,10 @@ Own checks (``make -k own-checks OWN=build/own/top-29``):
      u_rx0    core_clk in             410.9       471.4        60.5      44.5 MISS
      u_rx7    core_clk in             405.6       451.2        45.6      44.5 MISS
    ir_split: rbb_rx 2 misses, rbb_top 18 misses (default activity, as before)
-   adc_depth: pass; scan_shift rbb_rx: pass
-   scan_shift rbb_top and final-checks: not finished when this record was written
+   adc_depth: pass; scan_shift rbb_rx: pass; final-checks (floorplan_check on both final databases): 0 misses
+   scan_shift rbb_top: SCAN FAIL
+     chain 59 scan_in[59] -> scan_out[59]: 449 flops, true      (top-27: 450 flops)
+     chains hold 81033 flops but the netlist has 81034 scan flops
 
 Flat setup at SS went from -23.64 ps (top-27) to +6.47 ps, and every channel
 cut from 74.1% at worst to 33.4%. The FF clock check now misses on antenna
@@ -68,6 +70,15 @@ cut from 74.1% at worst to 33.4%. The FF clock check now misses on antenna
 lead that was struck at SS grows to about 60 ps at FF against antenna 0 at
 the far end of the spine, beyond the 5% of the period that the check allows.
 Hold across those inputs is met flat at FF.
+
+Chain 59 is the top's ADC chain, 450 flops long in the netlist (the floorplan
+check counts 450), but in the shift simulation a word comes out after 449
+shifts, so one flop of it passes its input through in the same edge. The ADC
+registers were moved in this flow (held by antenna along the notch and in the
+south margin), and their clock tree with them. Shift-mode hold is met in the
+sign-off run and flat at every corner, so a race between clock buffer stages
+of the zero-delay simulation is a likely cause, but that has not been shown,
+and the check stays failed.
 
 The slew pin is the load of a channel repeater net held from repair, a
 BUFx24 driving 100 um along the channel. route_slew now releases such a net

@@ -123,7 +123,7 @@ Closed, on this commit:
 
 Open (each stands in `signoff/pending` or below):
 
-- `rbb_top` at this RTL: run top-29 (the flow of eaa707b) fails its complete sign-off run on `electrical` alone, one pin (`channel_place6035/A`, 139.6 ps of slew against 120 ps at SS, 137 ps at TT and FF). The pin is the load of a channel repeater net that the flow holds from repair, and the routed slew stage was refused its halfway buffer (RSZ-3017). A change that releases such a net for the buffer (branch `top29`, 4fac272) is not yet measured. The top's scan flush and `final-checks` on top-29 were not finished at this commit.
+- `rbb_top` at this RTL: run top-29 (the flow of eaa707b) fails its complete sign-off run on `electrical` alone, one pin (`channel_place6035/A`, 139.6 ps of slew against 120 ps at SS, 137 ps at TT and FF). The pin is the load of a channel repeater net that the flow holds from repair, and the routed slew stage was refused its halfway buffer (RSZ-3017). A change that releases such a net for the buffer (branch `top29`, 4fac272) is not yet measured. `final-checks` passes on top-29, but the top's scan flush fails: the ADC chain (chain 59, 450 flops) shifts a word through in 449 clocks in the simulation, so one flop of it passes its input on in the same edge. Shift-mode hold is met in sign-off and flat; the cause is not found.
 - The band repeaters' clock group leads the other groups by 50 ps at SS so that flat timing meets setup on the paths to antenna 0. Flat timing is now met everywhere (see the table), but the lead grows at FF, and `scripts/clock_check.tcl` misses twice there on top-29: the band repeaters beside the core inputs of antenna 0 (60.5 ps) and antenna 7 (45.6 ps) against 44.5 ps. Hold across those inputs is met flat.
 - Static IR drop at default activity by `scripts/ir_split.tcl`: the partition 1.73% VDD and 1.83% VSS against its 1% share (the sign-off check, at workload activity, passes with 0.49%); the top 2.87% VDD and 2.75% VSS on top-20 against 2% (sign-off, at workload activity: 1.53%).
 - The partition is about 2.2 times its cell estimate and the top about 1.8 times, with `LANES` at its smallest accepted value. This is reported, not padded or cut.
