@@ -5,8 +5,8 @@
 # one register output whose loads had been resized, where the wires before the repair had
 # one pin over the limit elsewhere. This stage reads route_eco's own extraction after the
 # repair (route_eco_out.spef, written after its database was saved), resizes the drivers of
-# any pin still over the limit and routes their nets again. With none over, it saves the
-# database unchanged.
+# any pin still over the limit, buffers a net that resizing leaves over it, and routes
+# their nets again. With none over, it saves the database unchanged.
 set rbb_level rbb_top
 set ::clock_tree_built 1
 source flow/common/setup.tcl
@@ -27,8 +27,29 @@ if {[llength $over]} {
   set before [eco_net_pins]
   set locked [eco_lock_placed]
   global_route -start_incremental
+
+  # Channel repeater nets over the limit
+  # The place stage's channel repeaters and their nets are held from repair, and their
+  # drivers are the largest buffers, so a net of theirs over the limit can only take a buffer
+  # halfway. In top-29 one such net, 100 um along the channel from a BUFx24, read 139.6 ps at
+  # SS after this stage, and the held net had refused the buffer (RSZ-3017). Those nets are
+  # released for the repair and held again after it.
+  set released {}
+  foreach pin $over {
+    set net [get_nets -of_objects [get_pins $pin]]
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net isDoNotTouch] && [get_full_name $net] ni $released} {
+      unset_dont_touch $net
+      lappend released [get_full_name $net]
+    }
+  }
+  puts "slew: [llength $released] held nets released for the repair"
+
   # Drivers to 108 ps, 10% inside the limit: only their own nets change
   eco_repair_slew 108 BUFx4_ASAP7_75t_R
+  foreach name $released {
+    set_dont_touch [get_nets $name]
+  }
   report_check_types -max_slew -violators
   report_slacks $rbb_corners
 
