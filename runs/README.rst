@@ -567,3 +567,15 @@ level.
      - 37,774 at global route (12,833 buffers)
      - 5,384.1 cells (sign-off)
      - `top-29 <top-29.rst>`_
+   * - top-30
+     - rbb_top
+     - 8cdfa5c
+     - top-29 from route_slew with held channel nets released for a halfway buffer: 0 routing violations, no slew pin over the limit on the stage's extraction; flat func SS +5.90 ps
+     - 0.00 (SS, extracted)
+     - 0
+     - +6.59 (FF, extracted)
+     - 0
+     - 0 (router)
+     -
+     -
+     - `top-30 <top-30.rst>`_

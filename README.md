@@ -26,7 +26,7 @@ of top-24 now in the main flow after its placement failure (top-26) was
 traced to the top region's join rule. Open: the slew pin (a fix on branch
 `top29`, 4fac272, is not yet measured), the port-register clock check at FF
 (two misses caused by the band lead), IR drop at default activity, the
-top's scan flush on top-29, and the survivors listed below. The last SIGNOFF
+top's scan flush on top-29 (one flop short in the ADC chain), and the survivors listed below. The last SIGNOFF
 PASS of the top is top-20/top-21 on the RTL of 418ad6b. Records:
 [runs/top-29.rst](runs/top-29.rst), [runs/top-28.rst](runs/top-28.rst).
 The table below still gives earlier runs' figures where top-29 did not
