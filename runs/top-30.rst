@@ -22,5 +22,6 @@ A first attempt on 4 threads, beside top-29's sign-off run, was killed for
 memory after 9 minutes of detailed routing.
 
 ``scripts/flat_timing.tcl`` in func mode at SS on top-30 and rx-15: setup
-+5.90 ps, hold +18.69 ps, 0 misses. The other corners and modes, the clock
-check and the scan flush were not run on top-30.
++5.90 ps, hold +18.69 ps, 0 misses. ``scripts/clock_check.tcl`` at FF: the same two misses as top-29 (antenna 0
+60.5 ps, antenna 7 45.6 ps against 44.5 ps). The other flat corners and
+modes and the scan flush were not run on top-30.
