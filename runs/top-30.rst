@@ -25,3 +25,12 @@ memory after 9 minutes of detailed routing.
 +5.90 ps, hold +18.69 ps, 0 misses. ``scripts/clock_check.tcl`` at FF: the same two misses as top-29 (antenna 0
 60.5 ps, antenna 7 45.6 ps against 44.5 ps). The other flat corners and
 modes and the scan flush were not run on top-30.
+
+``signoff run signoff/rbb_top.toml -j 14 -D top=<top-30 build folder>`` on
+the configuration of 1bef432 (53 minutes, not recorded to runs/signoff.csv):
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        setup/func/SS +13.67 ps, hold/func/FF +7.92 ps
+   SIGNOFF PASS rbb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults

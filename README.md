@@ -12,25 +12,19 @@ at 1.1232 GHz as two levels: eight placements of the hardened receive partition
 
 ![rbb_top routed, run top-29: five partitions across the upper band, three right of the notch in the lower band, the central channel between them, the ADC repeat registers in the south margin, the chain hop buffers in the gaps and the top region at the east end](doc/images/rbb_top_final.png)
 
-**The partition is signed off; the top misses sign-off on one slew pin.**
-The partition passes a complete `signoff` run (SIGNOFF PASS) on rx-15, last
-repeated on 6c94302. The top's latest run, top-29 (flow of eaa707b on this
-RTL), fails a complete `signoff` run on `electrical` alone: one pin,
-`channel_place6035/A`, at 139.6 ps of slew against 120 ps, on a held channel
-repeater net. Every other check passes there, with setup +13.75 ps at SS and
-hold +7.92 ps. Flat timing of both levels now meets setup and hold in both
-modes at every corner (func SS +6.47 ps; top-27: -23.64 ps), because the band
-repeaters have their own clock group, 50 ps early. Every central channel cut
-is at 33.4% or less against 60% (top-27: 74.1%), with the channel-cut flow
-of top-24 now in the main flow after its placement failure (top-26) was
-traced to the top region's join rule. Open: the slew pin (a fix on branch
-`top29`, 4fac272, is not yet measured), the port-register clock check at FF
-(two misses caused by the band lead), IR drop at default activity, the
-top's scan flush on top-29 (one flop short in the ADC chain), and the survivors listed below. The last SIGNOFF
-PASS of the top is top-20/top-21 on the RTL of 418ad6b. Records:
-[runs/top-29.rst](runs/top-29.rst), [runs/top-28.rst](runs/top-28.rst).
-The table below still gives earlier runs' figures where top-29 did not
-replace them.
+**Both levels pass `signoff` on this RTL.** The partition passes a complete
+run (SIGNOFF PASS) on rx-15, last repeated on 6c94302. The top passes a
+complete run (SIGNOFF PASS, 30 checks) on top-30, the flow of 1bef432: setup
++13.67 ps at SS, hold +7.92 ps at FF, no slew pin over the limit
+([runs/top-30.rst](runs/top-30.rst)). top-29, the same run before the routed
+slew stage released held channel nets, failed on one slew pin alone. Flat
+timing of both levels meets setup and hold in both modes at every corner on
+top-29 (func SS +6.47 ps; top-30 func SS +5.90 ps), and every central
+channel cut is at 33.4% or less against 60%. Open: the port-register clock
+check at FF (two misses caused by the band repeaters' 50 ps lead), the top's
+scan flush (the ADC chain shifts through one flop short in simulation on
+top-29, cause not found; not run on top-30), IR drop at default activity,
+and the survivors listed below.
 
 Figures come from the runs named beside them. rx-15 ran the stage scripts
 of commit 5b596d6 (the same as rx-14's signed-off run) on the RTL of
@@ -123,7 +117,7 @@ Closed, on this commit:
 
 Open (each stands in `signoff/pending` or below):
 
-- `rbb_top` at this RTL: run top-29 (the flow of eaa707b) fails its complete sign-off run on `electrical` alone, one pin (`channel_place6035/A`, 139.6 ps of slew against 120 ps at SS, 137 ps at TT and FF). The pin is the load of a channel repeater net that the flow holds from repair, and the routed slew stage was refused its halfway buffer (RSZ-3017). A change that releases such a net for the buffer (branch `top29`, 4fac272) is not yet measured. `final-checks` passes on top-29, but the top's scan flush fails: the ADC chain (chain 59, 450 flops) shifts a word through in 449 clocks in the simulation, so one flop of it passes its input on in the same edge. Shift-mode hold is met in sign-off and flat; the cause is not found.
+- Resolved by top-30 (SIGNOFF PASS): run top-29 (the flow of eaa707b) failed its complete sign-off run on `electrical` alone, one pin (`channel_place6035/A`, 139.6 ps of slew against 120 ps at SS, 137 ps at TT and FF). The pin is the load of a channel repeater net that the flow holds from repair, and the routed slew stage was refused its halfway buffer (RSZ-3017). A change that releases such a net for the buffer (branch `top29`, 4fac272) is not yet measured. `final-checks` passes on top-29, but the top's scan flush fails: the ADC chain (chain 59, 450 flops) shifts a word through in 449 clocks in the simulation, so one flop of it passes its input on in the same edge. Shift-mode hold is met in sign-off and flat; the cause is not found.
 - The band repeaters' clock group leads the other groups by 50 ps at SS so that flat timing meets setup on the paths to antenna 0. Flat timing is now met everywhere (see the table), but the lead grows at FF, and `scripts/clock_check.tcl` misses twice there on top-29: the band repeaters beside the core inputs of antenna 0 (60.5 ps) and antenna 7 (45.6 ps) against 44.5 ps. Hold across those inputs is met flat.
 - Static IR drop at default activity by `scripts/ir_split.tcl`: the partition 1.73% VDD and 1.83% VSS against its 1% share (the sign-off check, at workload activity, passes with 0.49%); the top 2.87% VDD and 2.75% VSS on top-20 against 2% (sign-off, at workload activity: 1.53%).
 - The partition is about 2.2 times its cell estimate and the top about 1.8 times, with `LANES` at its smallest accepted value. This is reported, not padded or cut.
