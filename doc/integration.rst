@@ -27,8 +27,9 @@ asserted in any order. We recommend releasing ``core_rst_n`` first and
 ``adc_rst_n`` at least 20 ADC cycles later, because the sample index origin
 is defined by the ADC reset release with the core already running. Either
 reset alone abandons a frame, and only ``core_rst_n`` loses the
-configuration. The block accepts no configuration packet or STS word until a
-few cycles after both resets are released (Interface specification, Resets).
+configuration. ``cfg_tready`` and ``sts_ready`` stay 0 through the 18th
+``core_clk`` edge after both reset pins are high, and ``cfg_tready`` rises at
+the 19th (Interface specification, Resets).
 
 ADC buses
 =========

@@ -284,9 +284,8 @@ committed together. Partition writes go out on ``ctl_`` after the commit,
 one per cycle in address order (0x00, 0x01, 0x10 to 0x17), each register at
 most once per packet with the last value written to it.
 
-``cfg_tready`` is 0 while either reset is asserted and for 16 core cycles
-after both are released, as given under Resets. It also falls while the
-decoder's input buffer is full.
+``cfg_tready`` is 0 in the reset window given under Resets. It also falls
+while the decoder's input buffer is full.
 
 
 Result packets
@@ -1081,11 +1080,14 @@ arise only in a partition's own testbench, because at the top an
        configuration and the flags, returns to its reset value.
 
 ``cfg_tready`` and ``sts_ready`` are 0 from the 4th ``core_clk`` edge after
-either pin falls through the 16th ``core_clk`` edge after both pins are
-high, and ``res_tvalid`` is 0 in the same window of a core reset. At
-power-up the flops start unknown, so the window is judged from the 8th edge.
-A transfer offered from the first cycle after both pins are high waits and
-is accepted when ``cfg_tready`` or ``sts_ready`` rises. After each reset the
+either pin falls through the 18th ``core_clk`` edge after both pins are
+high, and ``res_tvalid`` is 0 in the same window of a core reset. This holds
+after every release, at power-up and after a core or an ADC reset.
+``cfg_tready`` is 1 again from the 19th edge, or one edge later when a pin
+rises close to an edge. At power-up the flops start unknown, so the window is
+judged from the 8th edge. A transfer offered from the first cycle after both
+pins are high waits and is accepted when ``cfg_tready`` or ``sts_ready``
+rises, a configuration word thus at the 20th edge. After each reset the
 index origin E is set again at the release, so a sample index counts from
 the first word captured after it.
 
