@@ -23,7 +23,9 @@ shift on the clock of their own domain (Interface specification, Top ports).
 In functional mode ``scan_en`` and ``test_mode`` must be held at 0.
 
 ``core_rst_n`` and ``adc_rst_n`` are asynchronous and active low, and may be
-asserted in any order. We recommend releasing ``core_rst_n`` first and
+asserted in any order. Each must stay low for at least two ``adc_clk``
+periods (4.0 ns) with both clocks running, because a shorter pulse can reset
+one clock domain alone. We recommend releasing ``core_rst_n`` first and
 ``adc_rst_n`` at least 20 ADC cycles later, because the sample index origin
 is defined by the ADC reset release with the core already running. Either
 reset alone abandons a frame, and only ``core_rst_n`` loses the

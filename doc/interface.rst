@@ -998,6 +998,14 @@ the two core-domain resets through two, so all partitions see each with equal
 latency. The top's own core logic takes the core resets after the first
 register, one core cycle ahead of the partitions.
 
+Each pin must stay low for at least two ``adc_clk`` periods (4.0 ns) while
+both clocks run, so that its synchronizers in both domains see it. Shorter
+pulses are not allowed, because they can reach one domain alone. A pulse on
+either pin that spans an ``adc_clk`` edge but no ``core_clk`` edge (500 ps,
+for example) restarts the ADC side and the sample indexes under a running
+frame without abandoning it, and a pulse of about 1 to 2 ns between two
+``adc_clk`` edges resets the core side alone.
+
 .. list-table::
    :header-rows: 1
    :widths: 26 12 62
