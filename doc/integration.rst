@@ -97,8 +97,10 @@ The block takes its supply from the chip's bump array through its own M7 to
 M9 straps, modeled as source points on M9 at a 50 um pitch for each rail. Of
 the 3% static IR-drop limit per rail, 2% belongs to the top and 1% to each
 partition. The SRAMs account for 163 mW (64 macros at 2.5 mW and one at 3
-mW). Logic power is not yet measured. The chip grid above the block must
-keep its own drop outside this 3%.
+mW). At the activity of the sustained workload run, the sign-off power check
+on the final netlist and its parasitics reads 71.3 mW for one partition (run
+rx-15) and 594.0 mW for the whole block (run top-20). The chip grid above the
+block must keep its own drop outside this 3%.
 
 Hand-off views
 ==============
