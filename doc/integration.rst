@@ -105,12 +105,19 @@ block must keep its own drop outside this 3%.
 Hand-off views
 ==============
 
-For each of the two revisions the hand-off holds GDS, LEF, Liberty, the
-netlist, SPEF and SDC of ``rbb_top``, and the abstract and timing model of
-``rbb_rx``, all built by the Makefile. The SDC has one file per mode
+The Makefile builds the hand-off views of the base revision.
+``make rx-views`` writes the abstract (LEF) and the timing model (Liberty at
+SS, TT and FF) of ``rbb_rx`` from its routed database and extracted
+parasitics. ``make rx-handoff`` collects the partition's GDS, netlist, LEF,
+Liberty, SPEF and SDC in ``build/rbb_rx/handoff``, and ``make top-handoff``
+collects the GDS, netlist, SPEF at the three corners and SDC of ``rbb_top``
+in ``build/rbb_top/handoff``, with the partition's set beside them. No LEF
+or Liberty of ``rbb_top`` itself is built yet. The SDC has one file per mode
 (``func`` and ``shift``), with clocks named after their ports. The routed
-base and ECO databases of both levels go with them. None of these views has
-been built yet. The partition abstract and timing model used so far were
-taken from a placed partition without a clock tree, for the top's own
-placement runs only. Until the block signs off at every level, the README
-says so and lists what is still open.
+databases of both levels (``build/*/final.odb``) go with the views.
+
+The partition's views come from run rx-15, and the top was placed, routed and
+signed off on them: run top-20 was built by ``make top-handoff`` from
+synthesis on rx-15's files, and run top-30 is the top's last complete
+sign-off run. The ECO revision is not built yet, since neither late change
+has been started, and the README lists what is still open.
