@@ -1069,8 +1069,8 @@ arise only in a partition's own testbench, because at the top an
        restart, then starts again at word 0, so no word from before the
        reset comes out. DC state and the power sum are kept. A reset
        shorter than 4 ADC cycles drops the first words after release, and
-       their indexes are not reused. It must not be asserted alone while a
-       preamble set accumulates. The writes of the last samples before the
+       their indexes are not reused. It must not be asserted alone while
+       either set accumulates. The writes of the last samples before the
        stop wait for later samples, and with more than three waiting the
        accumulator's write queue overflows and writes are lost (an
        assertion in the accumulator flags it). The top never asserts it
