@@ -966,8 +966,10 @@ delayed write.
 The top never points a pull at a set that is accumulating or being searched.
 If it does, a pull at an accumulating set returns the data read in that
 cycle when its bank is free, or 0 and sets the report collision flag when it
-is not. A pull at a set being searched (by a search or the final CIR)
-returns 0 and sets the report collision flag, and the search is not delayed.
+is not. A set counts as being searched by a search or the final CIR from its
+start through the cycle of its last result write, 2 cycles before ready flag
+6 or 3 rises. A pull at it in that time returns 0 and sets the report
+collision flag, and the search is not delayed. A later pull reads the data.
 A ``TAPREQ`` that meets such a busy bank completes at once with 0 in the
 holding register, ready flag 5 set and the report collision flag set.
 
