@@ -744,8 +744,8 @@ A lane moves to the next block's lag after it outputs, and after the last
 block returns to block 0. Lanes of the last block whose position would be
 128 or more still run but write nothing.
 
-A stream lane sums only from a chip 0 element after the tracking start
-sample and reports at chip 126 only then, so the window in flight at
+A stream lane sums only from a chip 0 element at or after the tracking
+start sample and reports at chip 126 only then, so the window in flight at
 ``TRACK_START`` is never reported and every result is a whole window. A
 window lane that moves to a new block's lag likewise ignores that lag's
 elements until its chip 0. The discriminator items are formed only when the
