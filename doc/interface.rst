@@ -674,7 +674,8 @@ requests, then forwarded partition writes.
      - FREQ
      - frequency word (signed)
      - apply index
-     - the rotator's frequency word changes after the sample at the index
+     - the sample at the index is rotated with the phase as it stands, and
+       the phase then grows by the new word
    * - 5
      - PHASE
      - phase[15:0]

@@ -356,8 +356,10 @@ table holds s[i] = round(127 sin(2 pi i / 256)) for i = 0 to 64. With q = p
 sat6((I cos + Q sin + 64) >>> 7) and Q' = sat6((Q cos - I sin + 64) >>> 7).
 After each sample, ph grows by the sign-extended 16-bit frequency word in
 units of 2^-24 cycle per sample. A frequency change at index i takes effect
-after the sample at i is rotated. A phase change at i sets ph to the 16-bit
-value followed by 8 zero bits before the sample at i is rotated.
+after the sample at i is rotated, so ph grows by the new word after that
+sample and by the old word after the one before. A phase change at i sets ph
+to the 16-bit value followed by 8 zero bits before the sample at i is
+rotated.
 
 The tap counter is 0 at the start index of an acquisition or of tracking and
 then counts modulo 1,016, one tap per sample. It keeps counting after an
