@@ -726,9 +726,9 @@ holding register in the partition, a new request replaces a pending one of
 the same kind, and the update is applied when the stream reaches its index.
 The top sends every tagged update at least 128 samples before its index.
 Starts, slips and the boundary take effect at the first sample whose index
-is at or after the given one, so a request that arrives late acts on the
-next sample. A new ``ACQ_START``, ``TRACK_START`` or ``SEARCH`` cancels
-whatever the partition is doing.
+is at or after the given one. A request that arrives after its index acts a
+few samples later (Requests that meet). A new ``ACQ_START``,
+``TRACK_START`` or ``SEARCH`` cancels whatever the partition is doing.
 
 The window lanes take W0 at the tracking start sample, so ``WINDOW`` may
 follow ``TRACK_START``. A ``WINDOW`` during tracking changes only the final
@@ -1123,8 +1123,10 @@ Requests that meet
      - Ignored, not an error. A READ there returns 0.
    * - two tagged updates of one kind pending in a partition
      - The later replaces the earlier.
-   * - a start, slip or boundary whose index the stream has passed
-     - Takes effect at the next sample.
+   * - a start, slip, boundary, ``FREQ`` or ``PHASE`` whose index the
+       stream has passed
+     - Takes effect at a sample a few samples after the request arrives.
+       Which sample is free.
    * - ``FREQ`` and ``PHASE`` at one index
      - Order free. The phase is set before the sample is rotated and the
        frequency changes after it.
