@@ -498,7 +498,7 @@ and broadcasts chip m of the STS once its sample time is at or after
 sts_base + 8m - 32. ``sts_ready`` is 1 only from ``STS_START`` until the
 ceil(N/32) words the STS needs have been taken, while the top's two-word
 buffer has room. A chip whose word comes late is still sent when the word
-arrives.
+arrives, and such a backlog goes out at one chip every 4 core cycles.
 
 Final result
 ------------
