@@ -500,6 +500,25 @@ ceil(N/32) words the STS needs have been taken, while the top's two-word
 buffer has room. A chip whose word comes late is still sent when the word
 arrives, and such a backlog goes out at one chip every 4 core cycles.
 
+``STS_START`` goes out once the top sample time has reached bnd + 256 and a
+first-path search that is running at the boundary has finished. The top
+first completes the result it is taking and finds Sb, so ``STS_START``
+reaches the partitions up to about 200 samples after the later of the two
+(280 to 336 samples after bnd in the test runs). A search that starts just
+after the strobe holds it until about 720 samples after bnd at ``FP_ITER``
+4, and 1,260 at ``FP_ITER`` 8, with ``SOF_LEAD`` 32 and all iterations
+run.
+
+The whole STS window, with the 32-sample lead of its first chip, lies after
+``STS_START`` when sts_base - 32 is at or after the time at which
+``STS_START`` reaches the partitions. sts_base - bnd can be as small as
+``STS_OFFSET`` - 1,016 (bnd on the last sample of a 1,017-sample symbol and
+(W0 + fp_prov - 8) mod 1016 = 0), so this holds in every frame when
+``STS_OFFSET`` is at least 1,048 samples more than that delay: 1,512 when no
+first-path search runs at the boundary, 1,770 with one at ``FP_ITER`` 4 and
+2,304 at ``FP_ITER`` 8. The reset values (``STS_OFFSET`` 2,032, ``FP_ITER``
+4) meet it.
+
 Final result
 ------------
 

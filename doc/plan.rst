@@ -509,8 +509,11 @@ STS window placement
 --------------------
 
 With the reset offset the STS can begin as little as one symbol (about 1,150
-cycles) after the boundary. The final CIR (six passes, about 1,540 cycles at
-24 lanes), its pull into the working window (about 300 cycles) and the
+cycles) after the boundary. ``STS_START`` leaves the top no earlier than 256
+samples after the boundary, and later when a first-path search is still
+running there, which sets the least ``STS_OFFSET`` (Interface
+specification, Boundary and STS). The final CIR (six passes, about 1,540
+cycles at 24 lanes), its pull into the working window (about 300 cycles) and the
 first-path search (740 cycles at four iterations as built) take about 2,600
 cycles *(estimate)*. The STS window therefore cannot wait for the final
 first path. The top places it at the boundary from the provisional first
