@@ -250,13 +250,15 @@ and [15:0] address.
      - Packet and action
    * - 1
      - WRITE
-     - n data words follow (n >= 1). Word i writes address + i. Target 8
-       writes top registers. Target 15 writes the registers of every partition.
-       Words to addresses without a register are ignored.
+     - n data words follow (n >= 1). Word i writes address + i, wrapping
+       at 16 bits (four words from 0xFFFE to target 8 write ``CTRL`` with
+       the third). Target 8 writes top registers. Target 15 writes the
+       registers of every partition. Words to addresses without a register
+       are ignored.
    * - 2
      - READ
      - Target 8 only, header alone. Returns a READ result packet with n
-       registers from address (n >= 1).
+       registers from address (n >= 1), wrapping at 16 bits like a WRITE.
    * - 3
      - COMMAND
      - Target 8 only, count ignored, header alone except for TAPREAD.
