@@ -300,7 +300,10 @@ reset and grows by 1 for every packet, wrapping at 12 bits. ``res_tvalid``
 and the word stay unchanged until ``res_tready`` is 1. Packets that are due
 at once go out in the order FRAME, STATUS, ACQ, READ, TAPS. An ACQ result is
 dropped when the previous ACQ packet has not gone out yet, and several
-abandons before a STATUS packet leaves give one STATUS packet.
+abandons before a STATUS packet leaves give one STATUS packet. Only an
+abandon (Resets) sends a STATUS packet. A malformed packet, an ignored
+strobe or a FRAME with a collision or underrun sets its ``STATUS`` bit
+without one.
 ``FRAME_COUNT`` counts a FRAME when its last word enters the output stage.
 
 .. list-table::
