@@ -269,7 +269,8 @@ and [15:0] address.
        one payload word with [31:29] antenna, [28] set (0 acquisition, 1
        preamble), [25:16] count 1 to 256, [9:0] first tap below 1,016.
        Returns a TAPS packet of the taps at (first + i) mod 1016. Address 3
-       ABORT: everything to idle. SEARCH and TAPREAD are accepted only
+       ABORT: everything to idle, with no ``STATUS`` bit set and no STATUS
+       packet sent. SEARCH and TAPREAD are accepted only
        while the top is idle. The decoder takes one command at a time, so a
        packet behind a SEARCH or a TAPREAD, an ABORT too, waits until that
        command has answered.
@@ -1143,6 +1144,8 @@ Requests that meet
        FIFO, so the change applies from the next such sample.
    * - a ``STATUS`` bit set and cleared in one cycle
      - The bit stays set.
+   * - an ABORT, in any state
+     - No ``STATUS`` bit is set and no STATUS packet is sent.
    * - a WRITE to an address without a register
      - Ignored, not an error. A READ there returns 0.
    * - two tagged updates of one kind pending in a partition
