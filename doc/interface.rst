@@ -1213,13 +1213,11 @@ Requests that meet
      - Returns 0 with the report collision flag. The search goes on.
    * - an STS chip missing when needed
      - Taken as +1 with the STS chip underrun flag.
-
-
-Open points
-===========
-
-These are not yet decided. Until they are, test cases avoid them.
-
-* A ``CODEj`` write during a search pass or a lane window. The top
-  forwards partition writes in any state, and the lanes' use of the code
-  in mid-window is not defined.
+   * - a ``CODEj`` write while a partition searches, tracks or runs the
+       final CIR
+     - ``CODE`` must be written only while the partitions are idle, because
+       the lanes read the code register as they step. The top forwards
+       partition writes in any state, and a write that changes the code at
+       another time leaves every partition result free until the next
+       ``ACQ_START``, ``TRACK_START`` or ``SEARCH``. A write of the value
+       that a ``CODEj`` already holds has no effect at any time.
