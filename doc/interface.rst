@@ -1187,8 +1187,8 @@ arise only in a partition's own testbench, because at the top an
 either pin falls through the 18th ``core_clk`` edge after both pins are
 high, and ``res_tvalid`` is 0 in the same window of a core reset. This holds
 after every release, at power-up and after a core or an ADC reset.
-``cfg_tready`` is 1 again from the 19th edge, or one edge later when a pin
-rises close to an edge. At power-up the flops start unknown, so the window is
+``cfg_tready`` rises at the 19th edge (one edge later when a pin rises close
+to an edge). At power-up the flops start unknown, so the window is
 judged from the 8th edge. A transfer offered from the first cycle after both
 pins are high waits and is accepted when ``cfg_tready`` or ``sts_ready``
 rises, a configuration word thus at the 20th edge. After each reset the
