@@ -23,12 +23,15 @@ shift on the clock of their own domain (Interface specification, Top ports).
 In functional mode ``scan_en`` and ``test_mode`` must be held at 0.
 
 ``core_rst_n`` and ``adc_rst_n`` are asynchronous and active low, and may be
-asserted in any order. We recommend releasing ``core_rst_n`` first and
+asserted in any order. Each must stay low for at least two ``adc_clk``
+periods (4.0 ns) with both clocks running, because a shorter pulse can reset
+one clock domain alone. We recommend releasing ``core_rst_n`` first and
 ``adc_rst_n`` at least 20 ADC cycles later, because the sample index origin
 is defined by the ADC reset release with the core already running. Either
 reset alone abandons a frame, and only ``core_rst_n`` loses the
-configuration. The block accepts no configuration packet or STS word until a
-few cycles after both resets are released (Interface specification, Resets).
+configuration. ``cfg_tready`` and ``sts_ready`` stay 0 through the 18th
+``core_clk`` edge after both reset pins are high, and ``cfg_tready`` rises at
+the 19th (Interface specification, Resets).
 
 ADC buses
 =========
@@ -94,18 +97,27 @@ The block takes its supply from the chip's bump array through its own M7 to
 M9 straps, modeled as source points on M9 at a 50 um pitch for each rail. Of
 the 3% static IR-drop limit per rail, 2% belongs to the top and 1% to each
 partition. The SRAMs account for 163 mW (64 macros at 2.5 mW and one at 3
-mW). Logic power is not yet measured. The chip grid above the block must
-keep its own drop outside this 3%.
+mW). At the activity of the sustained workload run, the sign-off power check
+on the final netlist and its parasitics reads 71.3 mW for one partition (run
+rx-15) and 594.0 mW for the whole block (run top-20). The chip grid above the
+block must keep its own drop outside this 3%.
 
 Hand-off views
 ==============
 
-For each of the two revisions the hand-off holds GDS, LEF, Liberty, the
-netlist, SPEF and SDC of ``rbb_top``, and the abstract and timing model of
-``rbb_rx``, all built by the Makefile. The SDC has one file per mode
+The Makefile builds the hand-off views of the base revision.
+``make rx-views`` writes the abstract (LEF) and the timing model (Liberty at
+SS, TT and FF) of ``rbb_rx`` from its routed database and extracted
+parasitics. ``make rx-handoff`` collects the partition's GDS, netlist, LEF,
+Liberty, SPEF and SDC in ``build/rbb_rx/handoff``, and ``make top-handoff``
+collects the GDS, netlist, SPEF at the three corners and SDC of ``rbb_top``
+in ``build/rbb_top/handoff``, with the partition's set beside them. No LEF
+or Liberty of ``rbb_top`` itself is built yet. The SDC has one file per mode
 (``func`` and ``shift``), with clocks named after their ports. The routed
-base and ECO databases of both levels go with them. None of these views has
-been built yet. The partition abstract and timing model used so far were
-taken from a placed partition without a clock tree, for the top's own
-placement runs only. Until the block signs off at every level, the README
-says so and lists what is still open.
+databases of both levels (``build/*/final.odb``) go with the views.
+
+The partition's views come from run rx-15, and the top was placed, routed and
+signed off on them: run top-20 was built by ``make top-handoff`` from
+synthesis on rx-15's files, and run top-30 is the top's last complete
+sign-off run. The ECO revision is not built yet, since neither late change
+has been started, and the README lists what is still open.

@@ -250,13 +250,15 @@ and [15:0] address.
      - Packet and action
    * - 1
      - WRITE
-     - n data words follow (n >= 1). Word i writes address + i. Target 8
-       writes top registers. Target 15 writes the registers of every partition.
-       Words to addresses without a register are ignored.
+     - n data words follow (n >= 1). Word i writes address + i, wrapping
+       at 16 bits (four words from 0xFFFE to target 8 write ``CTRL`` with
+       the third). Target 8 writes top registers. Target 15 writes the
+       registers of every partition. Words to addresses without a register
+       are ignored.
    * - 2
      - READ
      - Target 8 only, header alone. Returns a READ result packet with n
-       registers from address (n >= 1).
+       registers from address (n >= 1), wrapping at 16 bits like a WRITE.
    * - 3
      - COMMAND
      - Target 8 only, count ignored, header alone except for TAPREAD.
@@ -267,7 +269,8 @@ and [15:0] address.
        one payload word with [31:29] antenna, [28] set (0 acquisition, 1
        preamble), [25:16] count 1 to 256, [9:0] first tap below 1,016.
        Returns a TAPS packet of the taps at (first + i) mod 1016. Address 3
-       ABORT: everything to idle. SEARCH and TAPREAD are accepted only
+       ABORT: everything to idle, with no ``STATUS`` bit set and no STATUS
+       packet sent. SEARCH and TAPREAD are accepted only
        while the top is idle. The decoder takes one command at a time, so a
        packet behind a SEARCH or a TAPREAD, an ABORT too, waits until that
        command has answered.
@@ -284,9 +287,8 @@ committed together. Partition writes go out on ``ctl_`` after the commit,
 one per cycle in address order (0x00, 0x01, 0x10 to 0x17), each register at
 most once per packet with the last value written to it.
 
-``cfg_tready`` is 0 while either reset is asserted and for 16 core cycles
-after both are released, as given under Resets. It also falls while the
-decoder's input buffer is full.
+``cfg_tready`` is 0 in the reset window given under Resets. It also falls
+while the decoder's input buffer is full.
 
 
 Result packets
@@ -299,7 +301,10 @@ reset and grows by 1 for every packet, wrapping at 12 bits. ``res_tvalid``
 and the word stay unchanged until ``res_tready`` is 1. Packets that are due
 at once go out in the order FRAME, STATUS, ACQ, READ, TAPS. An ACQ result is
 dropped when the previous ACQ packet has not gone out yet, and several
-abandons before a STATUS packet leaves give one STATUS packet.
+abandons before a STATUS packet leaves give one STATUS packet. Only an
+abandon (Resets) sends a STATUS packet. A malformed packet, an ignored
+strobe or a FRAME with a collision or underrun sets its ``STATUS`` bit
+without one.
 ``FRAME_COUNT`` counts a FRAME when its last word enters the output stage.
 
 .. list-table::
@@ -499,7 +504,26 @@ and broadcasts chip m of the STS once its sample time is at or after
 sts_base + 8m - 32. ``sts_ready`` is 1 only from ``STS_START`` until the
 ceil(N/32) words the STS needs have been taken, while the top's two-word
 buffer has room. A chip whose word comes late is still sent when the word
-arrives.
+arrives, and such a backlog goes out at one chip every 4 core cycles.
+
+``STS_START`` goes out once the top sample time has reached bnd + 256 and a
+first-path search that is running at the boundary has finished. The top
+first completes the result it is taking and finds Sb, so ``STS_START``
+reaches the partitions up to about 200 samples after the later of the two
+(280 to 336 samples after bnd in the test runs). A search that starts just
+after the strobe holds it until about 720 samples after bnd at ``FP_ITER``
+4, and 1,260 at ``FP_ITER`` 8, with ``SOF_LEAD`` 32 and all iterations
+run.
+
+The whole STS window, with the 32-sample lead of its first chip, lies after
+``STS_START`` when sts_base - 32 is at or after the time at which
+``STS_START`` reaches the partitions. sts_base - bnd can be as small as
+``STS_OFFSET`` - 1,016 (bnd on the last sample of a 1,017-sample symbol and
+(W0 + fp_prov - 8) mod 1016 = 0), so this holds in every frame when
+``STS_OFFSET`` is at least 1,048 samples more than that delay: 1,512 when no
+first-path search runs at the boundary, 1,770 with one at ``FP_ITER`` 4 and
+2,304 at ``FP_ITER`` 8. The reset values (``STS_OFFSET`` 2,032, ``FP_ITER``
+4) meet it.
 
 Final result
 ------------
@@ -675,7 +699,8 @@ requests, then forwarded partition writes.
      - FREQ
      - frequency word (signed)
      - apply index
-     - the rotator's frequency word changes after the sample at the index
+     - the sample at the index is rotated with the phase as it stands, and
+       the phase then grows by the new word
    * - 5
      - PHASE
      - phase[15:0]
@@ -726,9 +751,9 @@ holding register in the partition, a new request replaces a pending one of
 the same kind, and the update is applied when the stream reaches its index.
 The top sends every tagged update at least 128 samples before its index.
 Starts, slips and the boundary take effect at the first sample whose index
-is at or after the given one, so a request that arrives late acts on the
-next sample. A new ``ACQ_START``, ``TRACK_START`` or ``SEARCH`` cancels
-whatever the partition is doing.
+is at or after the given one. A request that arrives after its index acts a
+few samples later (Requests that meet). A new ``ACQ_START``,
+``TRACK_START`` or ``SEARCH`` cancels whatever the partition is doing.
 
 The window lanes take W0 at the tracking start sample, so ``WINDOW`` may
 follow ``TRACK_START``. A ``WINDOW`` during tracking changes only the final
@@ -745,8 +770,8 @@ A lane moves to the next block's lag after it outputs, and after the last
 block returns to block 0. Lanes of the last block whose position would be
 128 or more still run but write nothing.
 
-A stream lane sums only from a chip 0 element after the tracking start
-sample and reports at chip 126 only then, so the window in flight at
+A stream lane sums only from a chip 0 element at or after the tracking
+start sample and reports at chip 126 only then, so the window in flight at
 ``TRACK_START`` is never reported and every result is a whole window. A
 window lane that moves to a new block's lag likewise ignores that lag's
 elements until its chip 0. The discriminator items are formed only when the
@@ -780,13 +805,81 @@ report overwrites the items of the first as follows.
      - power of the grid symbol that the repeated sample ends (1,017
        samples). The first report's item 5 may already cover it.
 
-A lane at lag 1,015 starts its window again on the repeated sample, as at
-any chip 0. Any other lane whose chip 0 or 126 lies on the skipped or
-repeated tap can have its window split or merged: a forward slip meets lags
-0 and 8, and a backward slip meets a window lane at lag 7 while its window
-runs. Test cases keep every such lane away from a slip. With P = 6, for example,
-window positions 90, 97 and 98 lie at lags 0, 7 and 8, so a case slips
-only backward and only where the window lane at lag 7 is not running.
+The other lanes whose chip 0 or chip 126 lies on the skipped or repeated
+tap are those at lags 0 and 8 for a forward slip and at lags 7 and 1,015 for
+a backward one. Their outcomes are given below. They arise in normal
+operation. The stream lanes meet them when P is 0, 1, 6 to 9, 1,014 or
+1,015. The window lanes cover lags P - 96 to P + 50, counting the last
+block's lanes that write nothing, so they meet them when P is 0 to 104 or
+966 to 1,015.
+
+.. list-table:: Slips at a lane's first or last chip
+   :header-rows: 1
+   :widths: 11 27 62
+
+   * - Slip
+     - Lane
+     - Outcome at the partition
+   * - forward
+     - early, prompt or late lane at lag 0 (P = 1, 0 or 1,015)
+     - The lane's sum is not cleared, so its window in the slipped symbol
+       adds chips 1 to 126 to the whole previous window. The result comes
+       at its usual time, and the items that the lane feeds (0 for the
+       early, 2 to 4 for the prompt, 1 for the late lane) take that sum in
+       13 bits, where it can wrap. A merged prompt is also the previous
+       prompt of the next result.
+   * - forward
+     - late lane at lag 8 (P = 7)
+     - The window never reaches chip 126, so no result is reported for it
+       and ready flag 0 does not rise. The lane starts again at its next
+       chip 0, and the next result takes the prompt of two windows before
+       as the previous prompt.
+   * - forward
+     - early or prompt lane at lag 8 (P = 9 or 8)
+     - That lane's window lacks chip 126. The result comes at its usual
+       time.
+   * - forward
+     - window lane at lag 0 before its window, or at lag 8 while its
+       window runs
+     - The lane runs the next symbol's window instead, so the result for
+       its position is a whole window, written one symbol late. The lane
+       stays one symbol behind the others until the next ``TRACK_START``,
+       so from then on blocks 0 to 5 become ready one symbol late, and
+       block 6 as well when the lane serves position 126 or 127.
+   * - backward
+     - late lane at lag 7 (P = 6)
+     - The lane reports twice, as described above.
+   * - backward
+     - early or prompt lane at lag 7 (P = 8 or 7)
+     - Chip 126 is summed twice in that lane's window. The result comes at
+       its usual time.
+   * - backward
+     - window lane at lag 7
+     - None. The window ends on the first of the two samples.
+   * - backward
+     - any lane at lag 1,015
+     - The window starts again on the repeated sample, as at any chip 0.
+
+The top cannot tell these reports from others. It takes each report as the
+next result and each rise of ready flag 1 as the next block. With P = 7 a
+forward slip therefore costs one result, and the top's result count and grid
+fall one symbol behind the late windows, so a correction applies one symbol
+after its window ends instead of two. After a second such slip a correction
+is due before the top has its result, so it acts late, as a request whose
+index has passed (Requests that meet), and a slip then no longer lands on a
+grid start. A window lane that runs one symbol late makes block 5 ready 2
+to 20 samples before block 6 in every sweep, unless it serves block 6.
+Ready flag 1 holds until ``CLEAR``, so when no ``POLL`` falls between the two
+the top counts one block, and its block count falls one further behind the
+partitions with each such sweep. It still reads each position's last window
+result, but it pulls the blocks and runs its first-path searches at other
+times, and fp_prov moves with them.
+
+The reference model flags these cases instead of following them, so test
+cases keep every such lane away from a slip, apart from the late lane that
+reports twice. With P = 6, for example, window positions 90, 97 and 98 lie
+at lags 0, 7 and 8, so a case slips only backward and only where the window
+lane at lag 7 is not running.
 
 
 Partition registers
@@ -967,8 +1060,10 @@ delayed write.
 The top never points a pull at a set that is accumulating or being searched.
 If it does, a pull at an accumulating set returns the data read in that
 cycle when its bank is free, or 0 and sets the report collision flag when it
-is not. A pull at a set being searched (by a search or the final CIR)
-returns 0 and sets the report collision flag, and the search is not delayed.
+is not. A set counts as being searched by a search or the final CIR from its
+start through the cycle of its last result write, 2 cycles before ready flag
+6 or 3 rises. A pull at it in that time returns 0 and sets the report
+collision flag, and the search is not delayed. A later pull reads the data.
 A ``TAPREQ`` that meets such a busy bank completes at once with 0 in the
 holding register, ready flag 5 set and the report collision flag set.
 
@@ -998,6 +1093,14 @@ synchronous resets to every partition, ``adc_rst_n`` through one register and
 the two core-domain resets through two, so all partitions see each with equal
 latency. The top's own core logic takes the core resets after the first
 register, one core cycle ahead of the partitions.
+
+Each pin must stay low for at least two ``adc_clk`` periods (4.0 ns) while
+both clocks run, so that its synchronizers in both domains see it. Shorter
+pulses are not allowed, because they can reach one domain alone. A pulse on
+either pin that spans an ``adc_clk`` edge but no ``core_clk`` edge (500 ps,
+for example) restarts the ADC side and the sample indexes under a running
+frame without abandoning it, and a pulse of about 1 to 2 ns between two
+``adc_clk`` edges resets the core side alone.
 
 .. list-table::
    :header-rows: 1
@@ -1062,8 +1165,8 @@ arise only in a partition's own testbench, because at the top an
        restart, then starts again at word 0, so no word from before the
        reset comes out. DC state and the power sum are kept. A reset
        shorter than 4 ADC cycles drops the first words after release, and
-       their indexes are not reused. It must not be asserted alone while a
-       preamble set accumulates. The writes of the last samples before the
+       their indexes are not reused. It must not be asserted alone while
+       either set accumulates. The writes of the last samples before the
        stop wait for later samples, and with more than three waiting the
        accumulator's write queue overflows and writes are lost (an
        assertion in the accumulator flags it). The top never asserts it
@@ -1081,11 +1184,14 @@ arise only in a partition's own testbench, because at the top an
        configuration and the flags, returns to its reset value.
 
 ``cfg_tready`` and ``sts_ready`` are 0 from the 4th ``core_clk`` edge after
-either pin falls through the 16th ``core_clk`` edge after both pins are
-high, and ``res_tvalid`` is 0 in the same window of a core reset. At
-power-up the flops start unknown, so the window is judged from the 8th edge.
-A transfer offered from the first cycle after both pins are high waits and
-is accepted when ``cfg_tready`` or ``sts_ready`` rises. After each reset the
+either pin falls through the 18th ``core_clk`` edge after both pins are
+high, and ``res_tvalid`` is 0 in the same window of a core reset. This holds
+after every release, at power-up and after a core or an ADC reset.
+``cfg_tready`` rises at the 19th edge (one edge later when a pin rises close
+to an edge). At power-up the flops start unknown, so the window is
+judged from the 8th edge. A transfer offered from the first cycle after both
+pins are high waits and is accepted when ``cfg_tready`` or ``sts_ready``
+rises, a configuration word thus at the 20th edge. After each reset the
 index origin E is set again at the release, so a sample index counts from
 the first word captured after it.
 
@@ -1106,12 +1212,16 @@ Requests that meet
        FIFO, so the change applies from the next such sample.
    * - a ``STATUS`` bit set and cleared in one cycle
      - The bit stays set.
+   * - an ABORT, in any state
+     - No ``STATUS`` bit is set and no STATUS packet is sent.
    * - a WRITE to an address without a register
      - Ignored, not an error. A READ there returns 0.
    * - two tagged updates of one kind pending in a partition
      - The later replaces the earlier.
-   * - a start, slip or boundary whose index the stream has passed
-     - Takes effect at the next sample.
+   * - a start, slip, boundary, ``FREQ`` or ``PHASE`` whose index the
+       stream has passed
+     - Takes effect at a sample a few samples after the request arrives.
+       Which sample is free.
    * - ``FREQ`` and ``PHASE`` at one index
      - Order free. The phase is set before the sample is rotated and the
        frequency changes after it.
@@ -1171,13 +1281,11 @@ Requests that meet
      - Returns 0 with the report collision flag. The search goes on.
    * - an STS chip missing when needed
      - Taken as +1 with the STS chip underrun flag.
-
-
-Open points
-===========
-
-These are not yet decided. Until they are, test cases avoid them.
-
-* A ``CODEj`` write during a search pass or a lane window. The top
-  forwards partition writes in any state, and the lanes' use of the code
-  in mid-window is not defined.
+   * - a ``CODEj`` write while a partition searches, tracks or runs the
+       final CIR
+     - ``CODE`` must be written only while the partitions are idle, because
+       the lanes read the code register as they step. The top forwards
+       partition writes in any state, and a write that changes the code at
+       another time leaves every partition result free until the next
+       ``ACQ_START``, ``TRACK_START`` or ``SEARCH``. A write of the value
+       that a ``CODEj`` already holds has no effect at any time.

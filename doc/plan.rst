@@ -356,8 +356,10 @@ table holds s[i] = round(127 sin(2 pi i / 256)) for i = 0 to 64. With q = p
 sat6((I cos + Q sin + 64) >>> 7) and Q' = sat6((Q cos - I sin + 64) >>> 7).
 After each sample, ph grows by the sign-extended 16-bit frequency word in
 units of 2^-24 cycle per sample. A frequency change at index i takes effect
-after the sample at i is rotated. A phase change at i sets ph to the 16-bit
-value followed by 8 zero bits before the sample at i is rotated.
+after the sample at i is rotated, so ph grows by the new word after that
+sample and by the old word after the one before. A phase change at i sets ph
+to the 16-bit value followed by 8 zero bits before the sample at i is
+rotated.
 
 The tap counter is 0 at the start index of an acquisition or of tracking and
 then counts modulo 1,016, one tap per sample. It keeps counting after an
@@ -507,8 +509,11 @@ STS window placement
 --------------------
 
 With the reset offset the STS can begin as little as one symbol (about 1,150
-cycles) after the boundary. The final CIR (six passes, about 1,540 cycles at
-24 lanes), its pull into the working window (about 300 cycles) and the
+cycles) after the boundary. ``STS_START`` leaves the top no earlier than 256
+samples after the boundary, and later when a first-path search is still
+running there, which sets the least ``STS_OFFSET`` (Interface
+specification, Boundary and STS). The final CIR (six passes, about 1,540
+cycles at 24 lanes), its pull into the working window (about 300 cycles) and the
 first-path search (740 cycles at four iterations as built) take about 2,600
 cycles *(estimate)*. The STS window therefore cannot wait for the final
 first path. The top places it at the boundary from the provisional first
@@ -1359,7 +1364,8 @@ carries the current of all eight partitions from the M9 points to their M6
 pins, while a partition only spreads its own current from M6 to its cells.
 The SRAMs are modeled at 2.5 mW per 256x32 macro and 3 mW for the 128x64
 macro, which is 20 mW per partition and 163 mW for the block in macros
-alone. Logic power is not yet measured. The sustained workload run gives the
+alone. The sign-off power check reads 71.3 mW for a partition (run rx-15)
+and 594.0 mW for the block (run top-20). The sustained workload run gives the
 activity for it.
 
 
