@@ -42,7 +42,7 @@ switch $rbb_level {
   }
   rbb_top {
     set top_signal_layer M7
-    set top_supply_layer M9
+    set top_supply_layer M7
   }
   default {
     error "floorplan_check: unknown level $rbb_level"

@@ -21,11 +21,8 @@ file mkdir $work
 read_db $db_file
 set block [ord::get_db_block]
 
-# Wire resistance: the platform's values, and the extraction rules' values for M8 and M9,
-# which the platform leaves without resistance
+# Wire resistance: the platform's values
 source $platform_dir/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 
 # Cell power from OpenSTA's default activity on the functional constraints, with the level's
 # extracted parasitics. RBB_SPEF=estimate takes them from placement instead, before routing.
@@ -89,22 +86,25 @@ if {$rbb_level eq "rbb_top" && $copies != 8} {
   error "ir_split: $copies partition copies in $db_file"
 }
 
-source scripts/bump_points.tcl
+source scripts/feed_points.tcl
+
+# A feed is the via array under a chip strap, taken as a square of the strap's width
+set feed_size 1.6
 
 # Drop of each rail, and at the top the drop at each copy's pins
 set drops {}
-foreach {net offset} $bump_offsets {
+foreach {net offset} $feed_offsets {
   set voltages $work/$rbb_level.$net.csv
   if {$rbb_level eq "rbb_top"} {
     set stream [open $work/rbb_top.$net.vsrc w]
     set points 0
-    foreach point [bump_points $block $net $offset] {
+    foreach point [feed_points $block $net $offset] {
       lassign $point x y
-      puts $stream [format "%.3f,%.3f,%.3f,%.3f" $x $y $pad_size [expr {$net eq "VDD" ? $supply : 0.0}]]
+      puts $stream [format "%.3f,%.3f,%.3f,%.3f" $x $y $feed_size [expr {$net eq "VDD" ? $supply : 0.0}]]
       incr points
     }
     close $stream
-    puts "$net: $points source points on M9"
+    puts "$net: $points feed points on M7"
     tee -variable report -quiet [list analyze_power_grid -net $net -vsrc $work/rbb_top.$net.vsrc -voltage_file $voltages]
   } else {
     # The partition is fed over its supply pins, which cover every M6 strap

@@ -1,6 +1,6 @@
 # rbb_top channel geometry, and repeaters on the routes that the channels allow
 #
-# The partitions take M2 to M6 and the grid M8 and M9, so a top wire crosses a partition
+# The partitions take M2 to M6 and the top routes no higher than M7, so a top wire crosses a partition
 # only vertically on M7, and every horizontal run lies in a channel, the central channel,
 # a margin or the top region. The repair commands place their buffers on a straight line
 # between the pins, and the legaliser moves a buffer that lands on a partition to its

@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
 }
 
 # Clock distribution
-# The partitions take M2 to M6 and the grid M8 and M9, so no horizontal wire crosses a
+# The partitions take M2 to M6 and the top routes no higher than M7, so no horizontal wire crosses a
 # partition, and a net with pins on two sides of one detours through the channels. Built as
 # one tree per clock over the whole die, the root sat between the partitions of the lower band,
 # its trunk and branches crossed them, and routed they came out twice their length: the top's

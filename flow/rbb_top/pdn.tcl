@@ -1,4 +1,4 @@
-# rbb_top power grid: M7 to M9 straps over everything, joined to the partitions' M6 grid
+# rbb_top power grid: M7 straps over everything, joined to the partitions' M6 grid
 set rbb_level rbb_top
 source flow/common/setup.tcl
 open_stage taps
@@ -8,8 +8,9 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Standard cells: M1 and M2 rails, M5 and M6 straps beside the partitions, M7 to M9 over all
-define_pdn_grid -name core -voltage_domains CORE -pins M9
+# Standard cells: M1 and M2 rails, M5 and M6 straps beside the partitions, M7 over all.
+# The grid ends at M7, where the chip's M8 straps feed it.
+define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width [dict get $m5_strap width] -spacing [dict get $m5_strap spacing] \
@@ -23,17 +24,11 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # in run top-17) and no width of an even number of 32 nm tracks (M7.W.3), so each rail now has
 # two 0.544 um straps every 5.4 um: the same metal, in a pair every 2.7 um.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 2.0
-# M8 and M9 carry no signals, so they are nearly a third metal for each rail. With straps
-# 25 um apart the top dropped 17.6% from one M9 point a bump (run top-5).
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# The deck wants the M6-M7 and M8-M9 cuts farther apart than pdngen puts them
+# The deck wants the M6-M7 cuts farther apart than pdngen puts them
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
-add_pdn_connect -grid core -layers {M7 M8}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Partitions: their M6 supply pins join the M7 straps that cross them
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells rbb_rx -grid_over_boundary
