@@ -71,8 +71,12 @@ module rbb_tap_counter (
   logic        start_reached;
   logic        slip_reached;
   logic        boundary_reached;
+  logic        skipped_zero;
 
   // Current sample
+  // A forward slip that skips tap 0 starts the symbol on its tap 1 sample
+  assign skipped_zero = !start_next && slip_next && slip_ahead && tap_plus1 == 10'd0;
+
   always_comb begin
     is_start = start_next;
     if (is_start)
@@ -96,7 +100,7 @@ module rbb_tap_counter (
     sample_first = count_now < 13'(TAPS);
     sample_repeat = !is_start && slip_next && !slip_ahead;
     sample_start = is_start;
-    symbol_start = early_valid && (running || is_start) && (sample_tap == 10'd0);
+    symbol_start = early_valid && (running || is_start) && (sample_tap == 10'd0 || skipped_zero);
   end
 
   // Tap arithmetic modulo 1016
