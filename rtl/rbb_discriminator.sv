@@ -16,7 +16,9 @@ module rbb_discriminator (
   input  logic [12:0] prompt_q,
   input  logic [12:0] late_i,
   input  logic [12:0] late_q,
-  input  logic [16:0] power_estimate,
+  input  logic        late_following,
+  input  logic [16:0] window_power,
+  input  logic [16:0] earlier_window_power,
 
   // Power unit
   output logic        request_valid,
@@ -79,7 +81,7 @@ module rbb_discriminator (
     if (capture) begin
       queued_late_i <= late_i;
       queued_late_q <= late_q;
-      queued_power <= power_estimate;
+      queued_power <= window_power;
     end
   end
 
@@ -131,11 +133,15 @@ module rbb_discriminator (
     end
   end
 
+  // The power snapshot of a window moves on when a repeated sample ends the window again,
+  // which happens before the first capture, so that capture takes the earlier snapshot.
   always_ff @(posedge clk) begin
     if (!rst_n)
       power <= 17'd0;
+    else if (launch_queued)
+      power <= queued_power;
     else if (launch)
-      power <= launch_queued ? queued_power : power_estimate;
+      power <= late_following ? earlier_window_power : window_power;
   end
 
   // Request sequence, with the item after the offered one kept ready for the operand select

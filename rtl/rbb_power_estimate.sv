@@ -6,7 +6,9 @@ module rbb_power_estimate (
   input  logic        symbol_mark,
   input  logic [5:0]  sample_i,
   input  logic [5:0]  sample_q,
-  output logic [16:0] estimate
+  input  logic        window_last,
+  output logic [16:0] window_estimate,
+  output logic [16:0] earlier_estimate
 );
 
   // Squares
@@ -55,8 +57,11 @@ module rbb_power_estimate (
   logic        overflow;
   logic [17:0] sum_next;
   logic        started;
+  logic [16:0] estimate;
+  logic [16:0] estimate_next;
 
   assign sum_next = {1'b0, sum} + {6'd0, power};
+  assign estimate_next = (power_mark && started) ? (overflow ? 17'h1FFFF : sum) : estimate;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -68,12 +73,31 @@ module rbb_power_estimate (
       sum <= {5'd0, power};
       overflow <= 1'b0;
       started <= 1'b1;
-      if (started) begin
-        estimate <= overflow ? 17'h1FFFF : sum;
-      end
+      estimate <= estimate_next;
     end else if (power_valid) begin
       sum <= sum_next[16:0];
       overflow <= overflow || sum_next[17];
+    end
+  end
+
+  // Window snapshot
+  // window_last marks the late window's last sample in this stage. The symbol that the
+  // next sample's mark closes is complete at that last sample, so we take the estimate
+  // as the next sample leaves it, whatever bubbles lie between. The snapshot before is
+  // kept for a window that ends again on a repeated sample one sample later.
+  logic window_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_armed <= 1'b0;
+      window_estimate <= '0;
+      earlier_estimate <= '0;
+    end else if (power_valid) begin
+      window_armed <= window_last;
+      if (window_armed) begin
+        window_estimate <= estimate_next;
+        earlier_estimate <= window_estimate;
+      end
     end
   end
 

@@ -133,7 +133,8 @@ module rbb_rx #(
   // Sample streams
   logic         early_valid;
   logic [31:0]  early_index;
-  logic [16:0]  power_estimate;
+  logic [16:0]  window_power;
+  logic [16:0]  earlier_window_power;
   logic [5:0]   dc_i;
   logic [5:0]   dc_q;
   logic         dc_valid;
@@ -204,6 +205,8 @@ module rbb_rx #(
   logic         block_ready;
   logic         result_lost;
   logic         disc_capture;
+  logic         late_last;
+  logic         late_following;
   logic         stream_busy;
   logic [15:0]  first_value;
   logic [5:0]   first_sample;
@@ -327,9 +330,11 @@ module rbb_rx #(
     .dc_enable          (dc_enable),
     .dc_shift           (dc_shift),
     .symbol_start       (symbol_start),
+    .window_last        (late_last),
     .early_valid        (early_valid),
     .early_index        (early_index),
-    .power_estimate     (power_estimate),
+    .window_power       (window_power),
+    .earlier_window_power (earlier_window_power),
     .dc_i               (dc_i),
     .dc_q               (dc_q),
     .dc_valid           (dc_valid),
@@ -555,6 +560,8 @@ module rbb_rx #(
     .result_grant          (window_result_grant),
     .block_ready           (block_ready),
     .result_lost           (result_lost),
+    .late_last             (late_last),
+    .late_following        (late_following),
     .discriminator_capture (disc_capture),
     .busy                  (stream_busy)
   );
@@ -603,7 +610,9 @@ module rbb_rx #(
     .prompt_q          (prompt_q),
     .late_i            (late_sum_i),
     .late_q            (late_sum_q),
-    .power_estimate    (power_estimate),
+    .late_following    (late_following),
+    .window_power      (window_power),
+    .earlier_window_power (earlier_window_power),
     .request_valid     (disc_valid),
     .request_item      (disc_item),
     .request_a         (disc_a),

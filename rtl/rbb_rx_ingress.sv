@@ -16,10 +16,12 @@ module rbb_rx_ingress (
   input  logic        dc_enable,
   input  logic [3:0]  dc_shift,
   input  logic        symbol_start,
+  input  logic        window_last,
 
   output logic        early_valid,
   output logic [31:0] early_index,
-  output logic [16:0] power_estimate,
+  output logic [16:0] window_power,
+  output logic [16:0] earlier_window_power,
   output logic [5:0]  dc_i,
   output logic [5:0]  dc_q,
   output logic        dc_valid,
@@ -126,13 +128,15 @@ module rbb_rx_ingress (
 
   // Power estimate
   rbb_power_estimate u_power (
-    .clk          (core_clk),
-    .rst_n        (read_rst_n),
-    .sample_valid (dc_valid),
-    .symbol_mark  (dc_mark),
-    .sample_i     (dc_i),
-    .sample_q     (dc_q),
-    .estimate     (power_estimate)
+    .clk              (core_clk),
+    .rst_n            (read_rst_n),
+    .sample_valid     (dc_valid),
+    .symbol_mark      (dc_mark),
+    .sample_i         (dc_i),
+    .sample_q         (dc_q),
+    .window_last      (window_last),
+    .window_estimate  (window_power),
+    .earlier_estimate (earlier_window_power)
   );
 
 endmodule

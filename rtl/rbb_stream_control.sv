@@ -48,6 +48,8 @@ module rbb_stream_control #(
   output logic                  block_ready,
   output logic                  result_lost,
 
+  output logic                  late_last,
+  output logic                  late_following,
   output logic                  discriminator_capture,
   output logic                  busy
 );
@@ -409,6 +411,11 @@ module rbb_stream_control #(
 
   assign push_position_next = 7'(push_block_next * 7'(WINDOW_LANES) + 7'(push_lane_next) - 7'd3);
 
+  // The late lane's last chip three cycles after the FIFO, in step with the power estimate
+  assign late_last = tag_valid[3] && prompt_select[3][2] && prompt_chip[3][LAST];
+
+  // A capture with another late end behind it is the first of a repeated report
+  assign late_following = |late_end[2:0];
   assign discriminator_capture = late_end[3];
 
   assign result_valid = queue_count != 2'd0;
