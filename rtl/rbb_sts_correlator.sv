@@ -77,49 +77,84 @@ module rbb_sts_correlator (
   end
 
   // Stage B: window position
+  // A window that the stream has passed when the start arrives ends at the first sample
+  // after its last one, so the run always finishes. The samples it missed set the flag.
+  logic              a_inside;
+  logic              a_beyond;
+  logic              a_ends;
   logic              b_valid;
+  logic              b_beyond;
   logic [2:0]        b_group;
+  logic [12:0]       b_chip_number;
   logic              b_chip_step;
   logic              b_chip_exists;
   logic              b_last;
+  logic              b_missed;
+  logic              sample_seen;
+  logic              end_seen;
   logic signed [5:0] b_i;
   logic signed [5:0] b_q;
+
+  assign a_inside = a_offset[31:16] == 16'd0 && a_offset[15:0] <= last_offset;
+  assign a_beyond = !a_offset[31] && !a_inside;
+  assign a_ends = a_beyond || (a_inside && a_offset[15:0] == last_offset);
 
   always_ff @(posedge control_clk) begin
     if (!rst_n || start) begin
       b_valid <= 1'b0;
+      b_beyond <= 1'b0;
+      b_last <= 1'b0;
+      b_missed <= 1'b0;
+      sample_seen <= 1'b0;
+      end_seen <= 1'b0;
     end else begin
-      b_valid <= a_valid && a_offset[31:16] == 16'd0 && a_offset[15:0] <= last_offset;
+      b_valid <= a_valid && a_inside;
+      b_beyond <= a_valid && a_beyond;
+      b_last <= a_valid && !end_seen && a_ends;
+      b_missed <= a_valid && !sample_seen && !a_offset[31] && a_offset != 32'd0;
+      if (a_valid) begin
+        sample_seen <= 1'b1;
+      end
+      if (a_valid && a_ends) begin
+        end_seen <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge control_clk) begin
     b_group <= a_offset[2:0];
+    b_chip_number <= a_offset[15:3];
     b_chip_step <= a_offset[2:0] == 3'd0;
     b_chip_exists <= a_offset[15:0] < chip_end;
-    b_last <= a_offset[15:0] == last_offset;
     b_i <= a_i;
     b_q <= a_q;
   end
 
   // Chip buffer
-  // Chip m is looked up by its number, so a chip that comes too late is skipped
-  // instead of shifting every later chip.
+  // Chip k waits in slot k mod 8 with its number, and a step reads the slot of its own
+  // chip number. A chip that was dropped or skipped therefore counts as missing, and
+  // never as the chip 8 before it that still sits in the slot.
   logic [7:0]  chip_store;
+  logic [7:0]  chip_held;
+  logic [8:0]  chip_round [8];
   logic [11:0] chips_received;
-  logic [11:0] chips_used;
-  logic [12:0] chips_ahead;
+  logic [12:0] chips_used;
+  logic [13:0] chips_ahead;
   logic        chip_accept;
   logic        chip_full;
+  logic        chip_late;
   logic        chip_present;
   logic        chip_take;
 
-  assign chips_ahead = {1'b0, chips_received} - {1'b0, chips_used};
-  assign chip_full = !chips_ahead[12] && chips_ahead[11:0] >= 12'd8;
+  assign chips_ahead = {2'b0, chips_received} - {1'b0, chips_used};
+  assign chip_late = chips_ahead[13];
+  assign chip_full = !chip_late && chips_ahead[12:0] >= 13'd8;
   assign chip_accept = chip_valid && collecting && chips_received < chip_total;
-  assign chip_present = chips_received > chips_used;
+  assign chip_present = chip_held[b_chip_number[2:0]] && chip_round[b_chip_number[2:0]] == b_chip_number[11:3];
   assign chip_take = b_valid && b_chip_step && b_chip_exists;
 
+  // The next chip in use follows the latest sample, which also skips the chips of samples
+  // that had passed before the start
   always_ff @(posedge control_clk) begin
     if (!rst_n || start) begin
       chips_received <= '0;
@@ -128,15 +163,26 @@ module rbb_sts_correlator (
       if (chip_accept) begin
         chips_received <= chips_received + 12'd1;
       end
-      if (chip_take) begin
-        chips_used <= chips_used + 12'd1;
+      if (b_valid) begin
+        chips_used <= b_chip_number + 13'd1;
+      end else if (b_beyond) begin
+        chips_used <= {1'b0, chip_total};
       end
     end
   end
 
   always_ff @(posedge control_clk) begin
-    if (chip_accept && !chip_full) begin
+    if (!rst_n || start) begin
+      chip_held <= '0;
+    end else if (chip_accept && !chip_full && !chip_late) begin
+      chip_held[chips_received[2:0]] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge control_clk) begin
+    if (chip_accept && !chip_full && !chip_late) begin
       chip_store[chips_received[2:0]] <= chip;
+      chip_round[chips_received[2:0]] <= chips_received[11:3];
     end
   end
 
@@ -154,20 +200,21 @@ module rbb_sts_correlator (
     if (!rst_n || start) begin
       window_valid <= '0;
       c_valid <= 1'b0;
+      c_last <= 1'b0;
     end else begin
       if (b_valid && b_chip_step) begin
         window_valid <= {window_valid[2:0], b_chip_exists};
       end
       c_valid <= b_valid;
+      c_last <= b_last;
     end
   end
 
   always_ff @(posedge control_clk) begin
     if (b_valid && b_chip_step) begin
-      window <= {window[2:0], chip_present && chip_store[chips_used[2:0]]};
+      window <= {window[2:0], chip_present && chip_store[b_chip_number[2:0]]};
     end
     c_group <= b_group;
-    c_last <= b_last;
     c_i <= b_i;
     c_q <= b_q;
   end
@@ -188,7 +235,7 @@ module rbb_sts_correlator (
       d_last <= 1'b0;
     end else begin
       d_valid <= c_valid;
-      d_last <= c_valid && c_last;
+      d_last <= c_last;
     end
   end
 
@@ -211,7 +258,7 @@ module rbb_sts_correlator (
   always_ff @(posedge control_clk) begin
     if (start) begin
       read_select <= '0;
-    end else if (d_valid && d_last) begin
+    end else if (d_last) begin
       read_select <= 8'd1;
     end else if (scanning) begin
       read_select <= 8'd1 << scan_lag_next[2:0];
@@ -327,10 +374,10 @@ module rbb_sts_correlator (
       scan_step <= '0;
     end else begin
       clearing <= 1'b0;
-      if ((chip_take && !chip_present) || (chip_accept && chip_full)) begin
+      if ((chip_take && !chip_present) || (chip_accept && chip_full) || b_missed) begin
         chip_underrun <= 1'b1;
       end
-      if (d_valid && d_last) begin
+      if (d_last) begin
         collecting <= 1'b0;
         scanning <= 1'b1;
       end
