@@ -159,3 +159,9 @@ def accumulate(taps, tap, sample, first):
 def next_tap(tap, slip):
     """Tap of the next sample; slip +1 skips a tap, -1 repeats the previous one."""
     return (tap + 1 + slip) % SYMBOL
+
+
+def starts_symbol(tap, slip):
+    """Whether the next sample starts a symbol of the power estimate: tap 0, or tap 1 when a
+    forward slip skips tap 0. A backward slip's repeated tap 1,015 ends the earlier symbol."""
+    return next_tap(tap, slip) == 0 or (slip > 0 and tap == SYMBOL - 1)

@@ -387,8 +387,9 @@ def late_lane_reports_twice():
     energy = (rotated ** 2).sum(axis=2)
     sim.energy = np.concatenate([np.zeros((ANTENNAS, 1), dtype=np.int64), np.cumsum(energy, axis=1)], axis=1)
     for d in range(count):
+        pulse = d == 0 or rx.starts_symbol(sim.tap, sim.slip_at.get(d, 0))
         sim.tap = 0 if d == 0 else rx.next_tap(sim.tap, sim.slip_at.get(d, 0))
-        if sim.tap == 0:
+        if pulse:
             if sim.last_pulse is not None:
                 sim.power_estimate = np.minimum(sim.energy[:, d] - sim.energy[:, sim.last_pulse], (1 << 17) - 1)
             sim.last_pulse = d
@@ -413,6 +414,25 @@ def late_lane_reports_twice():
     accumulator = [acc for _, _, acc in sim.timing_log]
     first = sim.disc_log[0][2] - sim.disc_log[0][3]
     assert accumulator[:2] == [first, first + e_power - l_power], accumulator
+
+
+@test
+def symbol_starts_across_slips():
+    # The power estimate's symbol starts on tap 0, or on tap 1 when a forward slip skips tap 0,
+    # so a symbol after a forward slip has 1,015 samples. A backward slip's repeated tap 1,015
+    # ends the earlier symbol, which then has 1,017.
+    def starts(slips, count):
+        tap, found = 0, [0]
+        for d in range(1, count):
+            slip = slips.get(d, 0)
+            if rx.starts_symbol(tap, slip):
+                found.append(d)
+            tap = rx.next_tap(tap, slip)
+        return found
+
+    assert starts({2 * SYMBOL: 1}, 4 * SYMBOL) == [0, SYMBOL, 2 * SYMBOL, 3 * SYMBOL - 1, 4 * SYMBOL - 1]
+    assert starts({2 * SYMBOL: -1}, 4 * SYMBOL) == [0, SYMBOL, 2 * SYMBOL + 1, 3 * SYMBOL + 1]
+    assert rx.starts_symbol(SYMBOL - 2, 1) and not rx.starts_symbol(0, 1)
 
 
 @test

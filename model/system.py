@@ -647,10 +647,9 @@ class Simulation:
             self.freq_history.append((apply, self.freq_word))
 
     def report_power(self, d):
-        """Item 5 of a report at d: a grid symbol counts from its last sample on, so a report on
-        tap 1015 takes the symbol that the next sample's tap 0 closes."""
-        following = (self.tap + 1 + self.slip_at.get(d + 1, 0)) % SYMBOL
-        if following != 0 or self.last_pulse is None:
+        """Item 5 of a report at d: a symbol counts from its last sample on, so a report whose
+        next sample starts a symbol takes the symbol that it closes."""
+        if not rx.starts_symbol(self.tap, self.slip_at.get(d + 1, 0)) or self.last_pulse is None:
             return self.power_estimate.copy()
         total = self.energy[:, d + 1] - self.energy[:, self.last_pulse]
         return np.minimum(total, (1 << 17) - 1)
@@ -810,6 +809,7 @@ class Simulation:
 
 
     def sample(self, d):
+        pulse = False
         if d >= self.rotated_until:
             self.rotate_ahead(d)
         x = self.rotated[:, d, :]
@@ -827,8 +827,10 @@ class Simulation:
             self.tap = 0
             self.mode_start = d
         elif self.mode != "idle":
-            self.tap = rx.next_tap(self.tap, self.pending_slip.pop(d, 0))
-        if self.mode != "idle" and self.tap == 0:
+            slip = self.pending_slip.pop(d, 0)
+            pulse = rx.starts_symbol(self.tap, slip)
+            self.tap = rx.next_tap(self.tap, slip)
+        if self.mode != "idle" and (self.tap == 0 or pulse):
             if self.last_pulse is not None:
                 total = self.energy[:, d] - self.energy[:, self.last_pulse]
                 self.power_estimate = np.minimum(total, (1 << 17) - 1)
