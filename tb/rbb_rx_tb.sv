@@ -97,6 +97,12 @@ module rbb_rx_tb;
   int     adc_words = 0;
   bit     adc_running = 1'b0;
   bit     adc_random = 1'b0;
+  bit     adc_narrow = 1'b0;
+  bit     adc_recording = 1'b0;
+  logic [23:0] adc_record [$];
+  int     plant_base = 0;
+  int     plant_chips = 0;
+  logic [15:0] plant_pattern = '0;
   logic [23:0] adc_constant = '0;
   logic [31:0] lfsr = 32'h1234_5678;
   int     returns = 0;
@@ -180,13 +186,46 @@ module rbb_rx_tb;
     if (adc_running) begin
       if (adc_random) begin
         lfsr = {lfsr[30:0], lfsr[31] ^ lfsr[21] ^ lfsr[1] ^ lfsr[0]};
-        adc_sample <= lfsr[23:0];
+        adc_sample <= planted(adc_narrow ? narrow_word(lfsr[23:0]) : lfsr[23:0], 2 * adc_record.size());
       end else begin
         adc_sample <= adc_constant;
       end
       adc_words++;
     end
   end
+
+  // Three random bits per rail, so that a symbol's power stays well below saturation
+  function automatic logic [23:0] narrow_word(logic [23:0] bits);
+    logic [23:0] word;
+    for (int rail = 0; rail < 4; rail++)
+      word[6*rail +: 6] = {{3{bits[6*rail+2]}}, bits[6*rail +: 3]};
+    return word;
+  endfunction
+
+  // An STS sequence at lag PLANT_LAG over the noise, so that the peak depends on every chip
+  localparam int PLANT_LAG = 5;
+
+  function automatic logic [23:0] planted(logic [23:0] word, int index);
+    for (int half = 0; half < 2; half++) begin
+      int offset;
+      offset = index + half - plant_base;
+      if (offset >= 0 && offset < 8 * plant_chips && offset % 8 == PLANT_LAG)
+        word[12*half +: 12] = plant_pattern[offset / 8] ? {6'd10, -6'sd20} : {-6'sd10, 6'd20};
+    end
+    return word;
+  endfunction
+
+  // Word w of the stream is the port value at the w-th rising edge with the ADC reset high
+  always @(posedge adc_clk) begin
+    if (adc_recording && adc_rst_n === 1'b1)
+      adc_record.push_back(adc_sample);
+  end
+
+  function automatic int recorded_rail(int index, bit q);
+    logic [23:0] word;
+    word = adc_record[index / 2];
+    return int'($signed(word[12 * (index % 2) + 6 * q +: 6]));
+  endfunction
 
   // Core-side helpers. Inputs change after a rising edge and are taken at the next one.
   task automatic cycles(int count);
@@ -1036,6 +1075,129 @@ module rbb_rx_tb;
              31 - (LANES - 3));
   endtask
 
+  // Run: item 5 of every result against the symbol powers of the recorded samples. The late
+  // window ends two samples before a symbol's end (P = 4) or on its last sample (P = 6), and the
+  // grid takes a forward slip, and with P = 4 also a backward one.
+  task automatic run_symbol_power();
+    adc_random = 1'b1;
+    adc_narrow = 1'b1;
+    adc_record.delete();
+    adc_recording = 1'b1;
+    reset_partition();
+    cycles(40);
+    for (int word = 0; word < 8; word++)
+      request(OP_WRITE, 16'(16'h10 + word), CODE[word]);
+    request(OP_WRITE, 16'h0000, 32'd0);
+    cycles(40);
+
+    check_symbol_power(4, 6, 1'b1);
+    check_symbol_power(6, 4, 1'b0);
+  endtask
+
+  task automatic check_symbol_power(int prompt, int results, bit backward);
+    int          origin;
+    int          forward_slip;
+    int          backward_slip;
+    int          first_count;
+    int          count;
+    int          taken;
+    int          checked;
+    int          wrong;
+    int          tap;
+    int          end_tap;
+    int          window_end [$];
+    int          symbol_start [$];
+    bit          backward_sent;
+    string       slips;
+    longint      start;
+    longint      expected;
+    logic [6:0]  flags;
+    logic [35:0] status;
+    logic [35:0] item;
+    logic [35:0] value [int];
+
+    origin = (sample_estimate() + 400) & ~1;
+    forward_slip = origin + 2 * SYMBOL;
+    backward_slip = origin + 4 * SYMBOL - 1;
+    request(OP_TRACK_START, 16'(prompt), 32'(origin));
+    request(OP_WINDOW, 16'd500, '0);
+    request(OP_FREQ, '0, 32'(origin));
+    request(OP_PHASE, '0, 32'(origin));
+    request(OP_SLIP, 16'd1, 32'(forward_slip));
+    cycles(100);
+    request(OP_CLEAR, 16'd1, '0);
+    slot(4'd2, status);
+    first_count = status[15:8];
+
+    // item 5 of each result, read as soon as flag 0 reports it
+    taken = 0;
+    backward_sent = 1'b0;
+    start = core_cycle;
+    while (taken < results && core_cycle - start < (results + 2) * 1200) begin
+      if (backward && !backward_sent && sample_estimate() > forward_slip + 100) begin
+        request(OP_SLIP, 16'd0, 32'(backward_slip));
+        backward_sent = 1'b1;
+      end
+      poll(flags);
+      if (flags[0]) begin
+        chain_word(KIND_SUM_DISC, 12'd5, '0, item);
+        slot(4'd2, status);
+        request(OP_CLEAR, 16'd1, '0);
+        count = (int'(status[15:8]) - first_count - 1) & 255;
+        value[count] = item;
+        taken = count + 1;
+      end
+      cycles(10);
+    end
+    if (taken < results)
+      fail($sformatf("P = %0d: %0d of %0d discriminator results seen", prompt, taken, results));
+
+    // late window ends and symbol starts of the tap grid from the origin
+    end_tap = (prompt + 1 + 8 * 126) % SYMBOL;
+    tap = 0;
+    symbol_start.push_back(origin);
+    for (int index = origin; window_end.size() < results || index <= window_end[$] + 1; index++) begin
+      if (index != origin) begin
+        int slip;
+        slip = (index == forward_slip) ? 1 : ((backward && index == backward_slip) ? -1 : 0);
+        if ((tap + 1 + slip) % SYMBOL == 0 || (slip == 1 && tap == SYMBOL - 1))
+          symbol_start.push_back(index);
+        tap = (tap + 1 + slip) % SYMBOL;
+      end
+      if (tap == end_tap)
+        window_end.push_back(index);
+    end
+
+    // the last symbol complete at the window's last sample, whose next sample starts a symbol
+    checked = 0;
+    wrong = 0;
+    for (int n = 0; n < results; n++) begin
+      int symbol;
+      symbol = -1;
+      for (int k = 0; k + 1 < symbol_start.size(); k++)
+        if (symbol_start[k + 1] <= window_end[n] + 1)
+          symbol = k;
+      if (symbol < 0 || !value.exists(n))
+        continue;
+      expected = 0;
+      for (int index = symbol_start[symbol]; index < symbol_start[symbol + 1]; index++)
+        expected += recorded_rail(index, 1'b0) * recorded_rail(index, 1'b0)
+                    + recorded_rail(index, 1'b1) * recorded_rail(index, 1'b1);
+      if (expected > 131071)
+        expected = 131071;
+      checked++;
+      if (value[n] !== 36'(expected)) begin
+        wrong++;
+        fail($sformatf("P = %0d: result %0d (late window ending at %0d) has item 5 = %0d, expected %0d, the power of [%0d, %0d)",
+                       prompt, n, window_end[n] - origin, value[n], expected, symbol_start[symbol] - origin,
+                       symbol_start[symbol + 1] - origin));
+      end
+    end
+    slips = backward ? "forward and backward slip" : "forward slip";
+    $display("[%s] P = %0d, %s: item 5 of %0d results checked, %0d differ", test_name, prompt, slips, checked,
+             wrong);
+  endtask
+
   // Words that the partition only forwards: slots for a later hop or already taken, an item
   // that does not exist, and a discriminator item above 5
   task automatic forwarding();
@@ -1106,6 +1268,112 @@ module rbb_rx_tb;
              peak[35:5]);
   endtask
 
+  // Run: STS chips against the recorded samples. All chips sent right after STS_START, so chips
+  // 8 and later are dropped and count as +1, then windows that the stream has partly or
+  // wholly passed when STS_START arrives.
+  task automatic run_sts_chips();
+    localparam int CHIPS = 16;
+    localparam logic [CHIPS-1:0] PATTERN = 16'b1011_0010_0110_1101;
+
+    adc_random = 1'b1;
+    adc_narrow = 1'b1;
+    adc_record.delete();
+    adc_recording = 1'b1;
+    reset_partition();
+    cycles(40);
+    request(OP_WRITE, 16'h0000, 32'd0);
+    cycles(40);
+
+    sts_window("eight ahead", CHIPS, PATTERN, 500, 1'b1, 0, 0);
+    sts_window("wholly passed", CHIPS, PATTERN, -600, 1'b0, CHIPS, CHIPS);
+    sts_window("wholly passed", CHIPS, PATTERN, -200, 1'b0, CHIPS, CHIPS);
+    sts_window("partly passed", CHIPS, PATTERN, -60, 1'b0, 5, 9);
+  endtask
+
+  // Peak of the chips from first on, with the chips from plus_from to plus_to - 1 taken as +1
+  function automatic void sts_peak(int base, int chips, logic [15:0] pattern, int first, int plus_from, int plus_to,
+                                   output int lag, output longint power);
+    lag = 0;
+    power = 0;
+    for (int d = 0; d < 32; d++) begin
+      int     sum_i;
+      int     sum_q;
+      longint lag_power;
+      sum_i = 0;
+      sum_q = 0;
+      for (int m = first; m < chips; m++) begin
+        int chip;
+        int rotated_i;
+        int rotated_q;
+        chip = (pattern[m] && !(m >= plus_from && m < plus_to)) ? -1 : 1;
+        rotate(0, recorded_rail(base + 8 * m + d, 1'b0), recorded_rail(base + 8 * m + d, 1'b1), rotated_i,
+               rotated_q);
+        sum_i += chip * rotated_i;
+        sum_q += chip * rotated_q;
+      end
+      lag_power = longint'(sum_i) * sum_i + longint'(sum_q) * sum_q;
+      if (lag_power > power) begin
+        power = lag_power;
+        lag = d;
+      end
+    end
+    power = power >> 9;
+  endfunction
+
+  // One correlation with its base placed ahead of (or behind) the stream. Chip m is sent 32
+  // samples before its first sample, at once when that has passed, or right after STS_START for
+  // a burst. Where the window has partly passed, any chip from first_low to first_high may be
+  // the first whose sample it sees, and that chip and the next can arrive after their sample.
+  task automatic sts_window(string what, int chips, logic [15:0] pattern, int ahead, bit burst, int first_low,
+                            int first_high);
+    int          base;
+    int          lag;
+    int          matched;
+    longint      power;
+    longint      waited;
+    logic [35:0] peak;
+    logic [35:0] status;
+
+    base = (sample_estimate() + ahead) & ~1;
+    plant_base = base;
+    plant_pattern = pattern;
+    plant_chips = chips;
+    request(OP_STS_START, 16'(chips), 32'(base));
+    for (int chip = 0; chip < chips; chip++) begin
+      while (!burst && sample_estimate() < base + 8 * chip - 32) begin
+        @(posedge core_clk);
+        sts_valid <= 1'b0;
+      end
+      @(posedge core_clk);
+      sts_valid <= 1'b1;
+      sts_chip <= pattern[chip];
+    end
+    @(posedge core_clk);
+    sts_valid <= 1'b0;
+    wait_flag(4, 2000, waited);
+    slot(4'd1, peak);
+    slot(4'd2, status);
+
+    matched = -1;
+    for (int first = first_low; first <= first_high; first++) begin
+      for (int late = 0; late <= ((first_high > first_low) ? 2 : 0); late++) begin
+        sts_peak(base, chips, pattern, first, burst ? 8 : first, burst ? chips : first + late, lag, power);
+        if (peak[4:0] == 5'(lag) && peak[35:5] == 31'(power) && matched < 0)
+          matched = first;
+      end
+    end
+    if (matched < 0) begin
+      sts_peak(base, chips, pattern, first_low, burst ? 8 : 0, burst ? chips : 0, lag, power);
+      fail($sformatf("STS %s (base %0d from the stream): peak lag %0d power %0d, expected lag %0d power %0d%s", what,
+                     ahead, peak[4:0], peak[35:5], lag, power,
+                     (first_high > first_low) ? " or that of a later first chip" : ""));
+    end
+    if (!status[3])
+      fail($sformatf("STS %s: status item %09h without the STS chip underrun flag", what, status));
+    $display("[%s] STS %s, base %0d from the stream: peak lag %0d power %0d as from chip %0d on, ready after %0d cycles",
+             test_name, what, ahead, peak[4:0], peak[35:5], matched, waited);
+  endtask
+
   task automatic finish_run();
     collect_check_errors();
     $display("[%s] %0d core cycles, %0d chain words returned", test_name, core_cycle, returns);
@@ -1131,7 +1399,9 @@ module rbb_rx_tb;
       "late_twice":     run_late_twice();
       "dc_step":        run_dc_step();
       "window_slip":    run_window_slip();
+      "symbol_power":   run_symbol_power();
       "sts":            run_sts();
+      "sts_chips":      run_sts_chips();
       "preamble_pulls": run_preamble_pulls();
       "reset_boundary": run_reset_boundary();
       default: begin
