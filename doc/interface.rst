@@ -777,8 +777,8 @@ report overwrites the items of the first as follows.
      - the prompt of the first report is the previous prompt, so item 3 is
        the prompt power and item 4 is 0
    * - 5
-     - power of the grid symbol that the repeated sample ends (1,017
-       samples). The first report's item 5 may already cover it.
+     - power of the symbol that the repeated sample ends (1,017 samples),
+       where the first report's item 5 is that of the symbol before
 
 A lane at lag 1,015 starts its window again on the repeated sample, as at
 any chip 0. Any other lane whose chip 0 or 126 lies on the skipped or
@@ -879,12 +879,22 @@ acts on it as follows.
    * - 4
      - Im(P_n conj(P_(n-1)))
    * - 5
-     - power estimate of the last complete grid symbol, 17 bits unsigned,
-       saturating at 131,071. A symbol is complete from its last sample
-       on, so with the late lane at lag 7 the item covers the symbol that
-       the late window ends.
+     - power estimate of the last symbol complete at the late window's last
+       sample: I^2 + Q^2 of the DC-removed samples summed over the symbol,
+       17 bits unsigned, saturating at 131,071
 
-Items are latched when the late lane finishes its window.
+Items are latched when the late lane finishes its window. Item 5 is fixed
+by sample index alone, whatever the cycle timing. A symbol runs from one
+symbol start to the next. A symbol starts on every sample with tap 0, and
+on the sample that a forward slip moves from tap 0 to tap 1, so a forward
+slip at grid start S_m gives the symbol [S_m, S_(m+1)) of 1,015 samples. A
+backward slip at S_m repeats tap 1,015 on the sample at S_m, which ends the
+earlier symbol. That symbol then has 1,017 samples, and the next one starts
+at S_m + 1. A symbol is complete from its last sample on. With the late
+lane at lag 7 its window ends on tap 1,015, so item 5 covers the symbol
+that the window ends. With the late lane at lag 5 the window ends on tap
+1,013, two samples before its symbol ends, so item 5 covers the symbol
+before.
 
 Inside the 8 cycles, a partition issues the bank read for a ``SUM_LAG`` in
 the cycle in which the word is in its input register, and ANDs its ready
@@ -983,11 +993,28 @@ both 1, chip 0 of a word in bit 0. The top broadcasts one chip at a time on
 Chip m counts as present if it arrived no later than the cycle after the
 rotated sample sts_base + 8m. A missing chip is taken as +1 and sets the STS
 chip underrun flag, and when it arrives later it is skipped, so chip m+1
-still pairs with sample sts_base + 8(m+1). A ninth chip ahead of use is
-dropped and also sets the flag. With N = 0 the peak is lag 0 with power 0.
-The peak is ready 672 cycles after the last sample (21 cycles per lag).
-``ABORT`` does not stop a correlation, and only ``STS_START`` or a reset
-does.
+still pairs with sample sts_base + 8(m+1). A chip that arrives while 8
+chips already wait ahead of use is dropped and also sets the flag, and it
+is then missing when its sample comes. For example, with N = 16 and every
+chip sent right after ``STS_START``, chips 0 to 7 are used with their
+values and chips 8 to 15 are taken as +1. With N = 0 the peak is lag 0
+with power 0. The peak is ready 672 cycles after the last sample (21 cycles
+per lag). ``ABORT`` does not stop a correlation, and only ``STS_START`` or
+a reset does.
+
+``STS_START`` can arrive after part or all of its window has passed the
+partition, for example with a small ``STS_OFFSET``. The correlation then
+starts at the next sample. Chip m takes part only if sample sts_base + 8m
+comes after ``STS_START``. The chips before it add nothing to any lag, and
+when they arrive they are skipped. The correlation ends at the first sample
+at or after sts_base + 8N + 23, so a window that has wholly passed ends at
+the next sample with every sum at 0, which gives lag 0 and power 0. The
+peak is ready 672 cycles after that sample. Whenever sample sts_base has
+passed before ``STS_START``, the STS chip underrun flag is set, so the
+FRAME packet has bit 4 of word 4 and ``STATUS[4]`` set. Bit 3 of word 4 is
+set as for any window when the top could not send a chip on time. With a
+passed window the chips already passed are due at once, so that depends on
+how soon the STS words arrive.
 
 
 Resets
@@ -1171,6 +1198,9 @@ Requests that meet
      - Returns 0 with the report collision flag. The search goes on.
    * - an STS chip missing when needed
      - Taken as +1 with the STS chip underrun flag.
+   * - ``STS_START`` whose window the stream has partly or wholly passed
+     - The samples still to come are correlated and the run ends, with the
+       STS chip underrun flag (STS chips).
 
 
 Open points

@@ -380,16 +380,21 @@ the acquisition set. The window lag of position p is (W0 + p) mod 1016.
 
 The discriminator items are formed when the late lane finishes, from the
 13-bit early, prompt and late sums. The power estimate is the sum of I^2 +
-Q^2 of the DC-removed samples of the last complete symbol of the tap grid,
-from one sample with t = 0 to the next. It can reach 2,080,768, so its 17
-bits saturate.
+Q^2 of the DC-removed samples of one symbol, taken for the last symbol
+complete at the late window's last sample. A symbol starts on tap 0, or on
+tap 1 where a forward slip skipped tap 0, and a backward slip's repeated tap
+1,015 ends the earlier symbol (Interface specification, Report chain, item
+5). A sample adds up to 2,048, far more than 17 bits hold over a symbol, so
+the sum saturates.
 
 The STS correlator sums A[d] = chip_m x x'[base + 8m + d] over the N chips
 of the sequence, for d = 0 to 31, where chip_m is -1 for a chip bit of 1 and
 +1 for 0. It takes the rotated samples, which the boundary does not squash.
 After the last sample (base + 8(N-1) + 31) the peak lag is the d with the
 largest A_I^2 + A_Q^2 (the lowest d on ties), and the reported power is that
-sum shifted right by 9, in 31 bits. Since N is at most 4,095, the magnitude
+sum shifted right by 9, in 31 bits. A window that had partly passed before
+``STS_START`` sums only the chips whose first sample came after it
+(Interface specification, STS chips). Since N is at most 4,095, the magnitude
 of A stays within 32 x 4,095 = 131,040, so 18 bits per rail hold every sum
 exactly.
 

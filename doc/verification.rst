@@ -27,12 +27,30 @@ Runs
        DR-04, DR-10 for each reset alone, the earliest and latest strobe,
        back-pressure and malformed configuration
    * - partition
-     - 10
+     - 12
      - rotation, search_hold, final_cir, cir_hold, late_twice, dc_step,
-       window_slip, sts, preamble_pulls, reset_boundary
+       window_slip, symbol_power, sts, sts_chips, preamble_pulls,
+       reset_boundary
 
-The three partition runs added last answer surviving mutants of the partition
-draw:
+Two partition runs check values that the top cannot read. The bench records
+every ADC word it drives, so both compare against sums over the samples
+themselves:
+
+- ``symbol_power`` reads item 5 of every result and compares it with the power
+  of the last symbol complete at the late window's last sample. It tracks with
+  P = 4, where the window ends two samples before its symbol does, across a
+  forward and a backward slip, and with P = 6, where the window ends on the
+  symbol's last sample, across a forward slip.
+- ``sts_chips`` plants an STS sequence over noise at lag 5 and checks the peak
+  and the underrun flag for N = 16 chips sent in a burst right after
+  ``STS_START`` (chips 8 to 15 taken as +1), for windows wholly passed by 600
+  and 200 samples, and for one partly passed by 60 samples. The bench does not
+  know the partition's latency to the sample, so for the partly passed window
+  it accepts any first chip from 5 to 9, with that chip and the next possibly
+  late.
+
+The three partition runs added before those answer surviving mutants of the
+partition draw:
 
 - ``cir_hold`` tracks for 24 symbols and then keeps acquisition bank 0 busy with
   pulls, so the final CIR holds five times. The held search must give the same
