@@ -130,7 +130,7 @@ module rbb_top_chip_feed (
       hold_off     <= 2'd3;
       chips_sent   <= '0;
       chip_bit     <= '0;
-      words_needed <= 8'((chip_count + 12'd31) >> 5);
+      words_needed <= 8'(({1'b0, chip_count} + 13'd31) >> 5);
       chip_valid   <= 1'b0;
     end else begin
       chip_valid <= send_chip;
