@@ -453,11 +453,15 @@ module rbb_top_engine (
 
   // Boundary from the strobe
   logic tracking_open;
+  logic frame_waiting;
   logic boundary_taken;
   logic strobe_accept;
   logic bnd_stage;
 
-  assign strobe_accept = sof && !frame_pending && tracking_open && !boundary_taken;
+  // The result port flags a FRAME a cycle after its request
+  assign frame_waiting = frame_request || frame_pending;
+
+  assign strobe_accept = sof && !frame_waiting && tracking_open && !boundary_taken;
 
   rbb_top_boundary u_boundary (
     .clk         (clk),
@@ -829,7 +833,7 @@ module rbb_top_engine (
       end
 
       // Strobe outcome
-      if (sof && frame_pending)
+      if (sof && frame_waiting)
         status_set[2] <= 1'b1;
       else if (sof && !strobe_accept)
         status_set[3] <= 1'b1;
@@ -909,7 +913,7 @@ module rbb_top_engine (
                   state          <= ENGINE_TAPS_REQUEST;
                 end
               end
-            end else if (ctrl_enable && ports_open && !ingress_reset && !frame_pending && !engine_ctl_valid) begin
+            end else if (ctrl_enable && ports_open && !ingress_reset && !frame_waiting && !engine_ctl_valid) begin
               diagnostic    <= 1'b0;
               freq_acquired <= freq_init;
               alu_a         <= {2'd0, sample_time};

@@ -52,7 +52,10 @@ module rbb_top_result (
     SEND_PAYLOAD
   } send_state_t;
 
-  // Pending packets
+  // Pending packets. frame_pending holds until the FRAME's last word has left the port,
+  // while frame_queued only waits for the sequencer.
+  logic frame_queued;
+  logic frame_left;
   logic status_pending;
   logic read_pending;
   logic read_valid_seen;
@@ -64,6 +67,7 @@ module rbb_top_result (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_pending   <= 1'b0;
+      frame_queued    <= 1'b0;
       acq_pending     <= 1'b0;
       status_pending  <= 1'b0;
       read_pending    <= 1'b0;
@@ -73,8 +77,12 @@ module rbb_top_result (
     end else begin
       read_valid_seen <= read_valid;
       if (frame_request)
-        frame_pending <= 1'b1;
+        frame_queued <= 1'b1;
       else if (packet_end && packet_type == TYPE_FRAME)
+        frame_queued <= 1'b0;
+      if (frame_request)
+        frame_pending <= 1'b1;
+      else if (frame_left)
         frame_pending <= 1'b0;
       if (acq_request)
         acq_pending <= 1'b1;
@@ -103,6 +111,7 @@ module rbb_top_result (
   logic        word_valid;
   logic [31:0] word_data;
   logic        word_last;
+  logic        word_frame_end;
   logic        skid_valid;
   logic        word_free;
 
@@ -150,7 +159,7 @@ module rbb_top_result (
       case (send_state)
         SEND_IDLE: begin
           payload_index <= '0;
-          if (frame_pending) begin
+          if (frame_queued) begin
             packet_type   <= TYPE_FRAME;
             payload_count <= 9'd18;
             send_state    <= SEND_HEADER;
@@ -199,19 +208,22 @@ module rbb_top_result (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      word_valid <= 1'b0;
-      word_last  <= 1'b0;
-      word_data  <= '0;
+      word_valid     <= 1'b0;
+      word_last      <= 1'b0;
+      word_frame_end <= 1'b0;
+      word_data      <= '0;
     end else if (word_free) begin
-      word_valid <= 1'b0;
+      word_valid     <= 1'b0;
+      word_frame_end <= 1'b0;
       if (send_state == SEND_HEADER) begin
         word_valid <= 1'b1;
         word_last  <= 1'b0;
         word_data  <= {packet_type, sequence_number, 7'd0, payload_count};
       end else if (send_state == SEND_PAYLOAD && payload_ready) begin
-        word_valid <= 1'b1;
-        word_last  <= payload_last;
-        word_data  <= payload_word;
+        word_valid     <= 1'b1;
+        word_last      <= payload_last;
+        word_frame_end <= frame_sent;
+        word_data      <= payload_word;
       end
     end
   end
@@ -220,32 +232,40 @@ module rbb_top_result (
   logic        res_taken;
   logic [31:0] skid_data;
   logic        skid_last;
+  logic        skid_frame_end;
+  logic        res_frame_end;
 
-  assign res_taken = res_tvalid && res_tready;
+  assign res_taken  = res_tvalid && res_tready;
+  assign frame_left = res_taken && res_frame_end;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      res_tvalid <= 1'b0;
-      res_tdata  <= '0;
-      res_tlast  <= 1'b0;
-      skid_valid <= 1'b0;
-      skid_data  <= '0;
-      skid_last  <= 1'b0;
+      res_tvalid     <= 1'b0;
+      res_tdata      <= '0;
+      res_tlast      <= 1'b0;
+      res_frame_end  <= 1'b0;
+      skid_valid     <= 1'b0;
+      skid_data      <= '0;
+      skid_last      <= 1'b0;
+      skid_frame_end <= 1'b0;
     end else if (!res_tvalid || res_taken) begin
       if (skid_valid) begin
-        res_tvalid <= 1'b1;
-        res_tdata  <= skid_data;
-        res_tlast  <= skid_last;
-        skid_valid <= 1'b0;
+        res_tvalid    <= 1'b1;
+        res_tdata     <= skid_data;
+        res_tlast     <= skid_last;
+        res_frame_end <= skid_frame_end;
+        skid_valid    <= 1'b0;
       end else begin
-        res_tvalid <= word_valid;
-        res_tdata  <= word_data;
-        res_tlast  <= word_last;
+        res_tvalid    <= word_valid;
+        res_tdata     <= word_data;
+        res_tlast     <= word_last;
+        res_frame_end <= word_valid && word_frame_end;
       end
     end else if (word_valid && !skid_valid) begin
-      skid_valid <= 1'b1;
-      skid_data  <= word_data;
-      skid_last  <= word_last;
+      skid_valid     <= 1'b1;
+      skid_data      <= word_data;
+      skid_last      <= word_last;
+      skid_frame_end <= word_frame_end;
     end
   end
 
