@@ -453,6 +453,7 @@ module rbb_top_engine (
 
   // Boundary from the strobe
   logic tracking_open;
+  logic track_start_reached;
   logic frame_waiting;
   logic boundary_taken;
   logic strobe_accept;
@@ -461,7 +462,7 @@ module rbb_top_engine (
   // The result port flags a FRAME a cycle after its request
   assign frame_waiting = frame_request || frame_pending;
 
-  assign strobe_accept = sof && !frame_waiting && tracking_open && !boundary_taken;
+  assign strobe_accept = sof && !frame_waiting && (tracking_open || track_start_reached) && !boundary_taken;
 
   rbb_top_boundary u_boundary (
     .clk         (clk),
@@ -663,6 +664,10 @@ module rbb_top_engine (
   logic        taps_active;
   logic        command_running;
   logic        window_busy;
+
+  // The sample time steps by 2 at most once a cycle, so it meets the even tracking
+  // start index exactly, and tracking opens in that cycle
+  assign track_start_reached = state == ENGINE_TRACK_WAIT && sample_time == track_origin;
 
   // Saturation to 20 bits
   function automatic logic [19:0] saturate_20(input logic [29:0] value);
@@ -1206,18 +1211,12 @@ module rbb_top_engine (
             end
           end
 
-          // Strobes count from the tracking start index on
+          // Strobes count from the tracking start index on. The subtraction issued at
+          // the start catches an index that the stream had already passed.
           ENGINE_TRACK_WAIT: begin
-            if (alu_ready) begin
-              if (!alu_sum[31]) begin
-                tracking_open <= 1'b1;
-                state         <= ENGINE_TRACK_POLL;
-              end else begin
-                alu_a     <= {2'd0, sample_time};
-                alu_b     <= ~{2'd0, track_origin};
-                alu_carry <= 1'b1;
-                alu_wait  <= ALU_WAIT;
-              end
+            if (track_start_reached || (alu_ready && !alu_sum[31])) begin
+              tracking_open <= 1'b1;
+              state         <= ENGINE_TRACK_POLL;
             end
           end
 
