@@ -10,7 +10,8 @@ from . import rx
 from . import signal
 from .case import Case, header, CFG, SOF, ADC_RESET, CORE_RESET, READY_LOW, STS_START, END
 from .code import PREAMBLE_CODE
-from .system import SYMBOL, ACQ_SYMBOLS, encode_code, Ambiguous, DISC_MARGIN, SWEEP_MARGIN, BLOCK_MARGIN, SEARCH_SAMPLES
+from .system import (SYMBOL, ACQ_SYMBOLS, encode_code, Ambiguous, DISC_MARGIN, SWEEP_MARGIN, BLOCK_MARGIN,
+                     SEARCH_SAMPLES, START_LEAD, ENABLE_LATE, CORE_PERIOD, ADC_PERIOD)
 from .fixed import ceil_multiple
 from .firstpath import first_path
 
@@ -22,6 +23,11 @@ TRACK_ORIGIN = ORIGIN + ACQ_SYMBOLS * SYMBOL
 # 1,600-sample margin fit; without, about three disc results and no complete sweep
 TRACK_SWEEP = 9000
 TRACK_SHORT = 3000
+
+# Tracked samples before the preamble ends when the strobe comes at the tracking start. In
+# dr10_core_reset the boundary then lies 728 samples into the first symbol, and this preamble end
+# gives P = 532, so every window lag of the final CIR is a tap that the new frame wrote.
+TRACK_START_STROBE = 1542
 
 SPARE_STS_WORD = 0x5A5AA5A5
 
@@ -99,6 +105,8 @@ class FramePlan:
         self.rx_control = None
         self.markers = ()
         self.boundary_skip = 0
+        self.strobe_at_start = False
+        self.threshold_from_preamble = False
         self.__dict__.update(options)
         if self.track is None:
             self.track = TRACK_SWEEP if self.sweep else TRACK_SHORT
@@ -187,6 +195,21 @@ def strobe_for(bnd, lead, line0=0):
         if ceil_multiple(x - 9 + lead, 8) == bnd == ceil_multiple(x - 3 + lead, 8):
             return x + 2 * line0
     raise GenerationError("no strobe index for boundary %d" % bnd)
+
+
+def start_boundary(sim, plan):
+    """Earliest boundary whose strobe comes when the top's sample time, 9 to 3 samples behind
+    the pins, has surely reached the tracking start."""
+    start = sim.track_origin
+    bnd = ceil_multiple(start + plan.sof_lead, 8)
+    while True:
+        try:
+            strobe = strobe_for(bnd, plan.sof_lead)
+        except GenerationError:
+            strobe = None
+        if strobe is not None and strobe - 9 >= start:
+            return choose_boundary(sim, bnd, bnd + 8, plan.sweep)
+        bnd += 8
 
 
 def lead_threshold(window, iterations):
@@ -293,12 +316,19 @@ def build_frame_once(name, summary, plan, extra=None, line0=0, fp_rule="half", e
         # one sample of timing error gives E - L of about the prompt power, and a slip acts three
         # symbols after its decision, so the threshold sits above three prompt powers
         prompt = [entry[4] for entry in sim.disc_log]
+        if plan.threshold_from_preamble:
+            # a long STS would otherwise supply most of the results, at a far lower prompt power
+            prompt = [entry[4] for entry in sim.disc_log if entry[1] < plan.sync_end - 2 * line0]
         timing = int(np.median(prompt) * plan.timing_scale)
 
     # place the boundary on the pass with the final loop settings
     sim, _, _ = assemble(acq_threshold, 0, 2032, loop_shift, timing, info).simulate()
     sync_end = plan.sync_end - 2 * line0
-    bnd = choose_boundary(sim, sync_end + plan.boundary_window[0], sync_end + plan.boundary_window[1], plan.sweep)
+    if plan.strobe_at_start:
+        bnd = start_boundary(sim, plan)
+    else:
+        bnd = choose_boundary(sim, sync_end + plan.boundary_window[0], sync_end + plan.boundary_window[1],
+                              plan.sweep)
     for _ in range(plan.boundary_skip):
         bnd = choose_boundary(sim, bnd + 8, sync_end + plan.boundary_window[1], plan.sweep)
     info["strobe"] = strobe_for(bnd, plan.sof_lead, line0)
@@ -500,11 +530,12 @@ def dr02_phase():
 def dr03_sts():
     # The first path lies 2.2 samples ahead of the main path, so it is found only through the
     # template subtraction at m - 2. The boundary is the fourth that clears the open decisions,
-    # which puts the final search at a different cycle phase from the provisional one.
-    plan = FramePlan(seed=41, sts_len=256, control=0x31, sweep=True, boundary_skip=3,
-                     paths=[(0.0, 0.7, 0.4, 25.0), (2.2, 1.0, 1.9, 25.0)])
-    built = build_frame_case("dr03_sts", "STS one symbol after the boundary, before the final CIR is done",
-                             plan, fp_rule="lead")
+    # which puts the final search at a different cycle phase from the provisional one. The STS
+    # has the largest STS_LEN, 4,095 chips in 128 words.
+    plan = FramePlan(seed=41, sts_len=4095, control=0x31, sweep=True, boundary_skip=3,
+                     threshold_from_preamble=True, paths=[(0.0, 0.7, 0.4, 25.0), (2.2, 1.0, 1.9, 25.0)])
+    built = build_frame_case("dr03_sts", "STS of 4,095 chips one symbol after the boundary, before the final "
+                             "CIR is done", plan, fp_rule="lead")
     frame_checks(built[0], plan)
     return built
 
@@ -544,7 +575,7 @@ def dr04_taps():
 
 
 def reset_case(name, summary, seed, code, reset_cycles, line_shift, reconfigure, reset_offset, shift, reads,
-               markers=(), sof_lead=64):
+               markers=(), sof_lead=64, strobe_at_start=False):
     # The reset falls in tracking after a reported detection, while a code write (the same values)
     # is in transfer. A configuration packet and an STS stream wait for the first cycle after the
     # release. The engine is then idle, because a core reset clears CTRL and the adc reset case
@@ -555,8 +586,10 @@ def reset_case(name, summary, seed, code, reset_cycles, line_shift, reconfigure,
     # that the stream has passed when the next frame starts.
     reset_at = TRACK_ORIGIN + reset_offset
     line0 = (reset_at >> 1) + line_shift
+    track = TRACK_START_STROBE if strobe_at_start else TRACK_SHORT
     plan = FramePlan(seed=seed, sync_symbols=60 + shift // SYMBOL, control=0x33, sof_lead=sof_lead,
-                     sync_end=2 * line0 + shift + TRACK_ORIGIN + TRACK_SHORT, markers=markers)
+                     sync_end=2 * line0 + shift + TRACK_ORIGIN + track, markers=markers,
+                     strobe_at_start=strobe_at_start)
     cut_boundary = ceil_multiple(reset_at + 300, 8)
 
     def extra(case, plan, info):
@@ -597,6 +630,12 @@ def reset_case(name, summary, seed, code, reset_cycles, line_shift, reconfigure,
     built[0].checks.append("window blocks before the reset: %s; disc results before it: %d"
                            % (", ".join("%d@%d" % (b, x) for x, b in blocks),
                               sum(1 for x in trace.get("discs", []) if x < reset_at)))
+    if strobe_at_start:
+        start = built[0].sim.track_origin + 2 * line0
+        strobe = built[0].info["strobe"]
+        built[0].checks.append("strobe of the frame at %d, tracking start %d: the top's sample time at the strobe "
+                               "is %d to %d samples past the tracking start"
+                               % (strobe, start, strobe - 9 - start, strobe - 3 - start))
     frame_checks(built[0], plan)
     return built
 
@@ -613,10 +652,12 @@ def dr10_adc_reset():
 
 @case
 def dr10_core_reset():
-    # Tap 0 of the acquisition set took the sample at which the acquisition start set the phase
+    # Tap 0 of the acquisition set took the sample at which the acquisition start set the phase.
+    # The new frame's strobe comes in the first samples of its tracking.
     return reset_case("dr10_core_reset", "core_rst_n alone in mid-tracking: configuration lost, acquisition taps "
-                      "read back, configuration set again, new frame", 71, CORE_RESET, 90, 4 * (90 // 9) + 2, True,
-                      500, 2 * 1024, [(0, 1015, 2)], markers=(ORIGIN,), sof_lead=720)
+                      "read back, configuration set again, new frame with its strobe in the first samples of "
+                      "tracking", 71, CORE_RESET, 90, 4 * (90 // 9) + 2, True, 500, 2 * 1024, [(0, 1015, 2)],
+                      markers=(ORIGIN,), sof_lead=720, strobe_at_start=True)
 
 
 @case
@@ -645,20 +686,34 @@ def sof_late():
 
 @case
 def backpressure():
-    plan = FramePlan(seed=101, control=0x31)
+    # ACQ packets are reported, so the acquisition that follows the held FRAME shows its O. The
+    # release is moved until every cycle at which the FRAME can leave gives the same O.
+    plan = FramePlan(seed=101, control=0x33)
 
     def extra(case, plan, info):
         if "frame" in info:
             hold_from = info["strobe"] + 200
             second_strobe = info["frame"]["latest"] + 200
             release = second_strobe + 400
-            case.event(hold_from, READY_LOW, int((release - hold_from) * 9 / 8))
+            while True:
+                cycles = int((release - hold_from) * 9 / 8)
+                held_until = hold_from + int(cycles * CORE_PERIOD / ADC_PERIOD * 2) + 2
+                origin = ceil_multiple(held_until - 9 + START_LEAD, 1024)
+                if origin == ceil_multiple(held_until + 60 + ENABLE_LATE + START_LEAD, 1024):
+                    break
+                release += 50
+            case.event(hold_from, READY_LOW, cycles)
             case.event(second_strobe, SOF)
             case.read_top(release + 200, 0x01, 1)
-            info["end"] = release + 200
+            info["restart"] = origin
+            info["end"] = origin + 8 * SYMBOL + SEARCH_SAMPLES
 
-    built = build_frame_case("backpressure", "res_tready low while a FRAME waits; a strobe meanwhile is ignored",
-                             plan, extra=extra)
+    built = build_frame_case("backpressure", "res_tready low while a FRAME waits; a strobe meanwhile is ignored, "
+                             "and the next acquisition starts after the FRAME has left", plan, extra=extra)
+    acquisitions = built[0].sim.trace["acq"]
+    if not acquisitions or acquisitions[-1][0] != built[0].info["restart"]:
+        raise GenerationError("no acquisition after the held FRAME at %d" % built[0].info["restart"])
+    built[0].checks.append("acquisition after the held FRAME from %d" % built[0].info["restart"])
     frame_checks(built[0], plan)
     return built
 
