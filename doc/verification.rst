@@ -48,6 +48,23 @@ draw:
   wait through the reset must reach the final CIR, so the taps and the 128
   results are checked exactly.
 
+Besides the word compare, the top-level testbench holds two rules of the
+Interface specification at the ports in every run:
+
+- a frame whose STS words are offered from its strobe on takes exactly
+  ceil(N/32) of them before its FRAME arrives (Boundary and STS). dr03_sts
+  uses the largest N, 4,095 chips in 128 words.
+- the first ACQ packet after a FRAME, for an O beyond that FRAME's boundary,
+  has O at or after the first multiple of 1,024 at or after X + 247, where X
+  is the pin sample index at which the FRAME's last word left. The top's
+  sample time is at most 9 samples behind the pins, and no acquisition starts
+  while a FRAME waits (Requests that meet). backpressure holds its FRAME and
+  then reports the acquisition that follows it.
+
+dr10_core_reset fires the strobe of its second frame 10 samples after the
+tracking start, where the top's sample time is 1 to 7 samples past that index,
+so the strobe must be taken (Boundary and STS).
+
 At the top, malformed_cfg answers two mutants of the ``rbb_top`` draw that act
 only when a ``TAPREQ`` meets a ``SUM_LAG`` on one bank. The top sends a
 ``TAPREQ`` only in a TAPREAD or after its own last pull of a frame, but an
@@ -447,6 +464,17 @@ Known weaknesses
 - A window lane at lag 1015 restarts its window on a repeated chip 0. In
   dr02_phase this happens to window position 89 at S_5, but block 4 is never
   pulled before the boundary, so no run compares the result.
+- dr10_core_reset's early strobe checks the opening of tracking only at the
+  pin-to-sample lag that the simulation happens to have there. With
+  ``SOF_LEAD`` 720 no earlier strobe has a single boundary for a sample time
+  surely past the tracking start, and with 1,023 (sof_early) the earliest such
+  strobe lies 3 to 9 samples past it. The final CIR of that frame covers 728
+  samples of one symbol, and the rest of the preamble set still holds search
+  results, so its first path and phases follow the channel less closely than
+  in the other frames, although they are compared word for word.
+- The long STS of dr03_sts and the acquisition after the held FRAME in
+  backpressure add about 52,000 core cycles to the twelve runs, which now take
+  about 611,000 together.
 - A register write at a partition in mid-stream cannot be tied to a sample at
   the top. malformed_cfg therefore changes ``DC_SHIFT`` only where the output
   saturates at every landing, and the gradual transient after a change, with

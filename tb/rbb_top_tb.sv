@@ -172,6 +172,7 @@ module rbb_top_tb;
   int     sts_end = 0;
   int     sts_accepted = 0;
   int     sts_frame_words = 0;
+  int     sts_stream_words = 0;
 
   // result stream
   bit          previous_valid = 1'b0;
@@ -208,6 +209,11 @@ module rbb_top_tb;
   longint      last_stall_cycle = -1;
   int          acq_timing_checks = 0;
   int          frames_with_sts_power = 0;
+  int          sts_count_checks = 0;
+  int          restart_checks = 0;
+  bit          frame_left = 1'b0;
+  logic [31:0] frame_left_sample = '0;
+  logic [31:0] frame_left_boundary = '0;
 
   // top registers as the bench wrote them
   logic [31:0] top_registers [13];
@@ -667,6 +673,8 @@ module rbb_top_tb;
     sof_windows_high.delete();
     strobes_open = 0;
     sts_frame_words = 0;
+    sts_stream_words = 0;
+    frame_left = 1'b0;
     reset_top_registers();
   endfunction
 
@@ -686,6 +694,8 @@ module rbb_top_tb;
     sof_windows_high.delete();
     strobes_open = 0;
     sts_frame_words = 0;
+    sts_stream_words = 0;
+    frame_left = 1'b0;
   endfunction
 
   // A reset counts as mid-frame after a reported detection and before its FRAME, and as
@@ -860,6 +870,18 @@ module rbb_top_tb;
         fail($sformatf("ACQ packet %0d for O = %0d arrives at sample %0d, after the next start %0d",
                        packets, payload[0], header_sample, payload[0] + 32'(ACQ_SYMBOLS * SYMBOL)));
     end
+    // No acquisition starts while a FRAME waits for the port, and O lies at least 256 samples
+    // ahead of the top's sample time, which is at most 9 samples behind the pins. An ACQ packet
+    // for an O before that FRAME's boundary is older than the FRAME and was only queued behind it.
+    if (frame_left && $signed(payload[0] - frame_left_boundary) > 0) begin
+      logic [31:0] earliest;
+      earliest = (frame_left_sample + 32'd247 + 32'd1023) & ~32'd1023;
+      restart_checks++;
+      frame_left = 1'b0;
+      if ($signed(payload[0] - earliest) < 0)
+        fail($sformatf("ACQ packet %0d: O = %0d, but the FRAME before it left at sample %0d, so O is %0d or later",
+                       packets, payload[0], frame_left_sample, earliest));
+    end
     if (payload[1][16]) begin
       acq_detected++;
       if (top_registers[0][0]) begin
@@ -929,6 +951,16 @@ module rbb_top_tb;
     logic signed [7:0] slips;
     int          tracked;
     bit          window_found;
+    int          sts_words_needed;
+
+    // Every STS word that the frame needs is taken before its FRAME when the stream offers them
+    sts_words_needed = (int'(top_registers[7][11:0]) + 31) / 32;
+    if (sts_words_needed > 0 && sts_stream_words >= sts_words_needed) begin
+      sts_count_checks++;
+      if (sts_frame_words != sts_words_needed)
+        fail($sformatf("FRAME %0d: %0d STS words taken, the STS of %0d chips needs %0d", frames + 1,
+                       sts_frame_words, top_registers[7][11:0], sts_words_needed));
+    end
 
     frames++;
     frames_since_reset++;
@@ -936,6 +968,11 @@ module rbb_top_tb;
     sts_frame_words = 0;
     frames_after_last_reset++;
     boundary = payload[0];
+    if (!core_pin_low && !adc_pin_low) begin
+      frame_left = 1'b1;
+      frame_left_sample = 32'(2 * (captured_line - index_base_line));
+      frame_left_boundary = boundary;
+    end
     timestamp = {payload[2][7:0], payload[1]};
     lambda = payload[2][25:16];
     slips = payload[3][15:8];
@@ -1162,6 +1199,7 @@ module rbb_top_tb;
         sts_held = 1'b0;
         sts_line = sts_held_start;
         sts_end = stream_end(sts_held_start);
+        sts_stream_words = sts_end - sts_held_start;
         sts_active = (sts_line < sts_end);
       end
 
@@ -1236,6 +1274,8 @@ module rbb_top_tb;
           if (frames_with_path == 0)
             fail("no FRAME with a first path");
         "dr03_sts": begin
+          if (sts_count_checks == 0)
+            fail("no FRAME with its STS words counted");
           if (frames_with_sts_power == 0)
             fail("no FRAME with STS power on every antenna");
           if (frames_with_underrun > 0)
@@ -1270,6 +1310,8 @@ module rbb_top_tb;
             fail("results were never held by res_tready");
           if (frames == 0)
             fail("no FRAME");
+          if (restart_checks == 0)
+            fail("no ACQ packet after the held FRAME, so the restart was not checked");
         end
         "malformed_cfg": begin
           if (malformed_sent == 0 && cfg_error_checks == 0)
@@ -1289,6 +1331,8 @@ module rbb_top_tb;
              core_reset_events, adc_reset_events);
     $display("[%s] checked: %0d boundaries against strobes, %0d tracked counts, %0d ACQ times, %0d CFG_ERRORS reads",
              test_name, boundary_checks, tracked_checks, acq_timing_checks, cfg_error_checks);
+    $display("[%s] checked: %0d STS word counts, %0d acquisition starts after a FRAME", test_name, sts_count_checks,
+             restart_checks);
     if (core_reset_events + adc_reset_events > 0)
       $display("[%s] resets mid-frame %0d, mid-traffic %0d, first-cycle offers cfg %0d sts %0d",
                test_name, resets_mid_frame, resets_mid_traffic, first_cycle_cfg, first_cycle_sts);
