@@ -77,7 +77,7 @@ the chains carry pulls:
   the cycle of the ``SUM_LAG`` for position 9, on the same bank (mutant 18).
 - in the search of a second acquisition, while pass 1 is pulled from the
   preamble sets. The ``TAPREQ`` for lag 7 of antenna 2 meets the ``SUM_LAG``
-  for lag 43, on the same bank (mutant 102, which also lets that request take
+  for lag 47, on the same bank (mutant 102, which also lets that request take
   acquisition bank 3).
 
 In both the ``SUM_LAG`` goes first, and the ``TAPREQ`` must wait a cycle and
@@ -239,7 +239,7 @@ partition inputs that the top never produces.
      - It sets only the partition's abandon flag on an ADC reset while idle,
        and the top does not read that flag.
    * - 103
-     - ``rbb_top_engine.sv:1868``, TAPREAD ``POLL`` burst tag load inverted
+     - ``rbb_top_engine.sv:1871``, TAPREAD ``POLL`` burst tag load inverted
      - No port difference. The tag is cleared in the settle cycles after each
        ``TAPREQ``, and the partitions ignore a ``POLL`` tag. Not proved.
        ``burst_tag`` is a port of ``rbb_top_engine``, so a miter of the engine

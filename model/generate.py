@@ -38,18 +38,18 @@ FADED_ANTENNAS = [1.0, 1.0, 1.0, FADED_GAIN, 1.0, 1.0, 1.0, 1.0]
 # malformed_cfg: ABORT points in samples after window block 0 ends and after the second
 # acquisition's last symbol, with the taps read behind them. The points were found by
 # simulating the design: there the TAPREQ reaches antenna 3 in the cycle of the SUM_LAG for
-# block position 9, and antenna 2 in the cycle of the SUM_LAG for search lag 43, each on the
+# block position 9, and antenna 2 in the cycle of the SUM_LAG for search lag 47, each on the
 # bank of the tap that is read.
 NOISE_SEED = 3
 NOISE_SAMPLES = 34000
-BLOCK_ABORT = 164
+BLOCK_ABORT = 160
 BLOCK_ANTENNA = 3
 BLOCK_TAP = 5
 BLOCK_PULL = 9
-SEARCH_ABORT = 588
+SEARCH_ABORT = 590
 SEARCH_ANTENNA = 2
 SEARCH_TAP = 7
-SEARCH_PULL = 43
+SEARCH_PULL = 47
 
 # malformed_cfg, second acquisition: every antenna's input is held at +31 for four symbols, so
 # the DC accumulator nears 31 << 10, and then at -32. DC_SHIFT 7 is written where its landing
