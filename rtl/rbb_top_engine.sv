@@ -453,11 +453,16 @@ module rbb_top_engine (
 
   // Boundary from the strobe
   logic tracking_open;
+  logic track_start_reached;
+  logic frame_waiting;
   logic boundary_taken;
   logic strobe_accept;
   logic bnd_stage;
 
-  assign strobe_accept = sof && !frame_pending && tracking_open && !boundary_taken;
+  // The result port flags a FRAME a cycle after its request
+  assign frame_waiting = frame_request || frame_pending;
+
+  assign strobe_accept = sof && !frame_waiting && (tracking_open || track_start_reached) && !boundary_taken;
 
   rbb_top_boundary u_boundary (
     .clk         (clk),
@@ -660,6 +665,10 @@ module rbb_top_engine (
   logic        command_running;
   logic        window_busy;
 
+  // The sample time steps by 2 at most once a cycle, so it meets the even tracking
+  // start index exactly, and tracking opens in that cycle
+  assign track_start_reached = state == ENGINE_TRACK_WAIT && sample_time == track_origin;
+
   // Saturation to 20 bits
   function automatic logic [19:0] saturate_20(input logic [29:0] value);
     if (value[29:19] == {11{value[29]}})
@@ -829,7 +838,7 @@ module rbb_top_engine (
       end
 
       // Strobe outcome
-      if (sof && frame_pending)
+      if (sof && frame_waiting)
         status_set[2] <= 1'b1;
       else if (sof && !strobe_accept)
         status_set[3] <= 1'b1;
@@ -909,7 +918,7 @@ module rbb_top_engine (
                   state          <= ENGINE_TAPS_REQUEST;
                 end
               end
-            end else if (ctrl_enable && ports_open && !ingress_reset && !frame_pending && !engine_ctl_valid) begin
+            end else if (ctrl_enable && ports_open && !ingress_reset && !frame_waiting && !engine_ctl_valid) begin
               diagnostic    <= 1'b0;
               freq_acquired <= freq_init;
               alu_a         <= {2'd0, sample_time};
@@ -1202,18 +1211,12 @@ module rbb_top_engine (
             end
           end
 
-          // Strobes count from the tracking start index on
+          // Strobes count from the tracking start index on. The subtraction issued at
+          // the start catches an index that the stream had already passed.
           ENGINE_TRACK_WAIT: begin
-            if (alu_ready) begin
-              if (!alu_sum[31]) begin
-                tracking_open <= 1'b1;
-                state         <= ENGINE_TRACK_POLL;
-              end else begin
-                alu_a     <= {2'd0, sample_time};
-                alu_b     <= ~{2'd0, track_origin};
-                alu_carry <= 1'b1;
-                alu_wait  <= ALU_WAIT;
-              end
+            if (track_start_reached || (alu_ready && !alu_sum[31])) begin
+              tracking_open <= 1'b1;
+              state         <= ENGINE_TRACK_POLL;
             end
           end
 
