@@ -445,7 +445,7 @@ enable of the clear at ``last_chip`` for bank 3 alone.
 Known weaknesses
 ================
 
-- ``adc_rst_n`` asserted alone at a partition while a preamble set accumulates
+- ``adc_rst_n`` asserted alone at a partition while either set accumulates
   leaves more writes waiting than the accumulator's three-entry write queue
   holds, and writes are lost (the assertion in ``rbb_accumulator.sv`` fails).
   The top never does this, because its ``adc_rst_n`` pin also asserts the
@@ -493,6 +493,27 @@ Known weaknesses
 - The long STS of dr03_sts and the acquisition after the held FRAME in
   backpressure add about 52,000 core cycles to the twelve runs, which now take
   about 611,000 together.
+- With P = 7 each forward slip costs the top one late-lane result. The RTL
+  read says that after two such slips in one frame the loop corrections reach
+  the partitions after their apply index, so a later slip lands off a grid
+  start. No run has P = 7 with forward slips, and this was not simulated.
+- A forward slip at a window lane at lag 0 or 8 leaves that lane one symbol
+  behind (Request bus), so block 5 becomes ready 2 to 20 samples before block
+  6. The RTL read says that when no ``POLL`` falls between the two, the top
+  counts one block and its block count drifts. This was not simulated at the
+  top.
+- A start, slip, ``FREQ`` or ``PHASE`` whose index the stream has passed took
+  effect 2 to 7 samples after it arrived in a partition simulation, which the
+  interface specification leaves free. No run of either testbench sends one.
+- The top testbench checks that ``cfg_tready`` stays 0 only through the 16th
+  ``core_clk`` edge after the reset release (``READY_HOLD_EDGES``), while the
+  interface specification gives the 18th.
+- The first report of a late lane's double report cannot be read at the
+  ports before the second replaces it, so no run checks that its item 5 is
+  the symbol before.
+- sts_chips accepts any first chip from 5 to 9 for its partly passed window,
+  because the testbench does not know the partition's exact latency, and the
+  power it compares is the coarse one of the slot item.
 - A register write at a partition in mid-stream cannot be tied to a sample at
   the top. malformed_cfg therefore changes ``DC_SHIFT`` only where the output
   saturates at every landing, and the gradual transient after a change, with
