@@ -93,8 +93,13 @@ finishes, and the block goes idle after its FRAME packet.
 Power and IR drop
 =================
 
-The block takes its supply from the chip's bump array through its own M7 to
-M9 straps, modeled as source points on M9 at a 50 um pitch for each rail. Of
+The block's grid ends at M7, whose straps (0.544 um, a VDD and VSS pair
+every 2.7 um over the whole outline) are its supply pins, and nothing of the
+block lies above M7. The chip feeds it from its own grid on M8, which must
+cross the block with a VDD and a VSS strap in every 10.8 um and drop a via
+array onto every M7 strap of their rail where they cross. Those crossings
+are the feed points of the sign-off IR check (``signoff/rbb_top.sources.toml``,
+written by ``scripts/feed_sources.tcl``). Of
 the 3% static IR-drop limit per rail, 2% belongs to the top and 1% to each
 partition. The SRAMs account for 163 mW (64 macros at 2.5 mW and one at 3
 mW). At the activity of the sustained workload run, the sign-off power check

@@ -771,7 +771,7 @@ partition's timing models carry these delays.
 Top clock tree
 --------------
 
-The partitions take M2 to M6 and the top's grid takes M8 and M9, so no
+The partitions take M2 to M6 and the top routes no higher than M7, so no
 horizontal wire crosses a partition: a net with pins on the two sides of one
 detours through the channels. Run top-8 built one tree per clock over the
 whole die, as the tool does by default. Its root sat at the centre of the
@@ -1320,8 +1320,9 @@ was among the slew misses of the placement estimate.
 Layers
 ------
 
-Partitions route on M2 to M6, and the top on M2 to M7. The top's straps use
-M7 to M9. Partition pins are on M5 along the pin edge. Top pins on the
+Partitions route on M2 to M6, and the top on M2 to M7. The supply grids end
+on the same layers, M6 in a partition and M7 at the top, so the chip keeps M8
+and above over the whole block. Partition pins are on M5 along the pin edge. Top pins on the
 notch's top edge are on M5, on the vertical edges on M4 and M6, and on the
 top and bottom edges over partitions on M7.
 
@@ -1332,11 +1333,10 @@ Power grid and IR drop
 The partition grid has M1 and M2 rails under the cells, M5 straps and M6
 straps, and ends at M6, where its supply pins are. The SRAMs take their
 supply from M4 stripes and connect to the M5 straps over them. The top adds
-M7, M8 and M9 straps over the whole outline, reaching the partitions' M6
-pins through M7. In the channels the top's cells take their supply from M1
-and M2 rails joined to the M7 straps by via stacks, so no strap runs along
-the channel on M4 or M6. The chip feeds the block from its bump array,
-modeled as bumps on M9 at a 50 um pitch for each rail.
+M7 straps over the whole outline, which reach the partitions' M6 pins and
+are its supply pins. In the channels the top's cells take their supply from
+M1 and M2 rails joined to the M7 straps by via stacks, so no strap runs
+along the channel on M4 or M6.
 
 M7 carries the top's vertical signals over the partitions, and it also feeds
 every partition pin. Its straps are 0.544 um wide, a VDD and VSS pair every
@@ -1347,25 +1347,23 @@ partition's own 1.38% included. Pairs of 0.544 um every 5.4 um read 3.47%,
 and pairs of 1.088 um every 5.4 um (runs top-11 to top-17) 3.16% and 2.8 to
 4.5%. The kit's deck allows M7 no wider than 0.64 um (M7.W.2, 273 markers
 on those straps in top-17's sign-off run) and no width of an even number
-of 32 nm tracks (M7.W.3), so from run top-18 each 1.088 um strap is two
-0.544 um straps, the same metal in a pair every 2.7 um. M8 and M9 carry no signals, and their
-straps are 1.6 um wide in pairs every 5.2 um, nearly a third of each layer for
-each rail. With pairs every 25 um the top dropped 17.6% from one M9 point a
-bump (run top-5). ``scripts/bump_sources.tcl`` writes the feed points of the
-sign-off configuration from the top's database: bumps 50 um apart for each
-rail, the VSS bumps half a pitch off the VDD bumps in both directions, each
-centred on the nearest M9 strap of its rail (85 VDD and 86 VSS bumps inside
-the outline). A bump lands on a pad 16 um square, which joins the three M9
-straps of its rail that run under it, so each bump is fed at points 2 um apart
-along those straps under the pad (27 points a bump, 2,295 for each rail).
-A single point on one strap would force a bump's whole current through one
-node of a 1.6 um strap and read that strap's spreading resistance as grid
-drop. The chip's bump map must give each bump at least that pad.
+of 32 nm tracks (M7.W.3), so each 1.088 um strap is two 0.544 um straps,
+the same metal in a pair every 2.7 um. Those figures were read with the
+block's own M8 and M9 straps above M7 and the chip's bumps on M9.
+
+The block now ends at M7, so the chip feeds it from its own grid on M8: a
+VDD and a VSS strap in every 10.8 um, running east to west across the block,
+with a via array onto every M7 strap of their rail where they cross. The
+chip's M8 straps must be at least that dense over the block. A feed point
+is such a crossing, 7,718 for VDD and 7,735 for VSS, and
+``scripts/feed_sources.tcl`` writes them into the sign-off configuration
+from the top's database. An M7 strap then carries current no farther than
+5.4 um to a feed.
 
 The static IR-drop limit is 3% per rail in total, and the drops of the two
 levels add. We give 1% to the inside of a partition and 2% to the top, which
 is 6.3 mV and 12.6 mV at 0.63 V. The top takes the larger share because it
-carries the current of all eight partitions from the M9 points to their M6
+carries the current of all eight partitions from the feed points to their M6
 pins, while a partition only spreads its own current from M6 to its cells.
 The SRAMs are modeled at 2.5 mW per 256x32 macro and 3 mW for the 128x64
 macro, which is 20 mW per partition and 163 mW for the block in macros
@@ -1635,13 +1633,13 @@ Static IR drop of each level
   final database at SS (0.63 V), with cell power from OpenSTA's default
   switching activity on the functional constraints and the level's extracted
   parasitics, and the SRAMs at 2.5 mW and 3 mW. The partition is fed at its M6 supply pins. The top is fed at
-  one point per rail on a 50 um pitch on M9, the VSS points half a pitch
-  from the VDD points, and each copy draws the partition's total at its
+  the crossings of the chip's M8 straps with its M7 straps
+  (``scripts/feed_points.tcl``), and each copy draws the partition's total at its
   pins. It judges the partition's worst drop against 1%, the top's against
   2%, and for every copy the top's drop at its pins plus the partition's own
   worst drop against 3%, on VDD and VSS. The sign-off command's ``ir``
   outputs were not used, because it judges each level alone and feeds the
-  top over all its M9 pins unless the configuration lists source points,
+  top over all its M7 pins unless the configuration lists source points,
   and because it needs a full power run of both levels first. The activity
   is vectorless, so the logic power is an estimate and not the workload's.
 

@@ -162,7 +162,7 @@ checkout beside a kept `build/` redoes only the stages whose inputs changed.
 | `tests/` | generated test cases, and the inputs of the project's own checks |
 | `constraints/` | SDC of both levels, one body per level and a file per mode (`flow`, `func`, `shift`) |
 | `flow/` | synthesis settings and the Tcl stages: floorplan, macros, pins, scan, taps, power grid, region, placement, clock tree, routing, routed repair, fill, GDS, parasitics, views |
-| `scripts/` | the project's own checks, and the generator of the top's bump feed points (`signoff/rbb_top.sources.toml`) |
+| `scripts/` | the project's own checks, and the generator of the top's feed points (`signoff/rbb_top.sources.toml`) |
 | `signoff/` | sign-off configurations and the locked limits of both levels |
 | `doc/` | specification (plan), interface specification, design review, integration notes, pictures |
 | `runs/` | table of runs and a record of each run that decided something |
