@@ -1269,7 +1269,8 @@ module rbb_rx_tb;
   endtask
 
   // Run: STS chips against the recorded samples. All chips sent right after STS_START, so chips
-  // 8 and later are dropped and count as +1, then windows that the stream has partly or
+  // 8 and later are dropped and count as +1, then chips 8 and later each sent after its first
+  // sample, so they are missing and count as +1, then windows that the stream has partly or
   // wholly passed when STS_START arrives.
   task automatic run_sts_chips();
     localparam int CHIPS = 16;
@@ -1285,6 +1286,7 @@ module rbb_rx_tb;
     cycles(40);
 
     sts_window("eight ahead", CHIPS, PATTERN, 500, 1'b1, 0, 0);
+    sts_window("eight late", CHIPS, PATTERN, 500, 1'b0, 0, 0, 24);
     sts_window("wholly passed", CHIPS, PATTERN, -600, 1'b0, CHIPS, CHIPS);
     sts_window("wholly passed", CHIPS, PATTERN, -200, 1'b0, CHIPS, CHIPS);
     sts_window("partly passed", CHIPS, PATTERN, -60, 1'b0, 5, 9);
@@ -1324,8 +1326,11 @@ module rbb_rx_tb;
   // samples before its first sample, at once when that has passed, or right after STS_START for
   // a burst. Where the window has partly passed, any chip from first_low to first_high may be
   // the first whose sample it sees, and that chip and the next can arrive after their sample.
+  // A delay sends chips 8 and later that many samples after their first sample. The sample
+  // estimate runs about 12 samples ahead of the correlator (seen in simulation), so a delay of
+  // 24 leaves each of them about 12 samples late.
   task automatic sts_window(string what, int chips, logic [15:0] pattern, int ahead, bit burst, int first_low,
-                            int first_high);
+                            int first_high, input int delay = 0);
     int          base;
     int          lag;
     int          matched;
@@ -1333,6 +1338,7 @@ module rbb_rx_tb;
     longint      waited;
     logic [35:0] peak;
     logic [35:0] status;
+    bit          eight_plus;
 
     base = (sample_estimate() + ahead) & ~1;
     plant_base = base;
@@ -1340,7 +1346,9 @@ module rbb_rx_tb;
     plant_chips = chips;
     request(OP_STS_START, 16'(chips), 32'(base));
     for (int chip = 0; chip < chips; chip++) begin
-      while (!burst && sample_estimate() < base + 8 * chip - 32) begin
+      int due;
+      due = (delay > 0 && chip >= 8) ? base + 8 * chip + delay : base + 8 * chip - 32;
+      while (!burst && sample_estimate() < due) begin
         @(posedge core_clk);
         sts_valid <= 1'b0;
       end
@@ -1354,16 +1362,17 @@ module rbb_rx_tb;
     slot(4'd1, peak);
     slot(4'd2, status);
 
+    eight_plus = burst || delay > 0;
     matched = -1;
     for (int first = first_low; first <= first_high; first++) begin
       for (int late = 0; late <= ((first_high > first_low) ? 2 : 0); late++) begin
-        sts_peak(base, chips, pattern, first, burst ? 8 : first, burst ? chips : first + late, lag, power);
+        sts_peak(base, chips, pattern, first, eight_plus ? 8 : first, eight_plus ? chips : first + late, lag, power);
         if (peak[4:0] == 5'(lag) && peak[35:5] == 31'(power) && matched < 0)
           matched = first;
       end
     end
     if (matched < 0) begin
-      sts_peak(base, chips, pattern, first_low, burst ? 8 : 0, burst ? chips : 0, lag, power);
+      sts_peak(base, chips, pattern, first_low, eight_plus ? 8 : 0, eight_plus ? chips : 0, lag, power);
       fail($sformatf("STS %s (base %0d from the stream): peak lag %0d power %0d, expected lag %0d power %0d%s", what,
                      ahead, peak[4:0], peak[35:5], lag, power,
                      (first_high > first_low) ? " or that of a later first chip" : ""));
