@@ -42,12 +42,19 @@ themselves:
   forward and a backward slip, and with P = 6, where the window ends on the
   symbol's last sample, across a forward slip.
 - ``sts_chips`` plants an STS sequence over noise at lag 5 and checks the peak
-  and the underrun flag for N = 16 chips sent in a burst right after
-  ``STS_START`` (chips 8 to 15 taken as +1), for windows wholly passed by 600
-  and 200 samples, and for one partly passed by 60 samples. The bench does not
-  know the partition's latency to the sample, so for the partly passed window
-  it accepts any first chip from 5 to 9, with that chip and the next possibly
-  late.
+  and the underrun flag for N = 16 chips in five windows. In the first two the
+  window starts 500 samples ahead of the stream, and chips 8 to 15 must be
+  taken as +1. In the first they are sent in a burst right after
+  ``STS_START``, so they are dropped. In the second each is sent 24 samples
+  after its first sample by the bench's count, so they are missing when needed
+  and skipped when they arrive. The bench's count runs about 12 samples ahead
+  of the correlator, and in simulation a delay of 12 samples still brought
+  every chip in time (power 250 where 62 is due), so the partition's latency
+  would have to grow by about 10 samples before this window fails. The other
+  three windows are wholly passed by 600 and 200 samples and partly passed by
+  60 samples. The bench does not know the partition's latency to the sample,
+  so for the partly passed window it accepts any first chip from 5 to 9, with
+  that chip and the next possibly late.
 
 The three partition runs added before those answer surviving mutants of the
 partition draw:
@@ -163,8 +170,9 @@ From ``signoff run`` at each level after dr02_phase was moved to the double
 report and the engine's wait was added: ``--only lock,design,bench,coverage -j
 3`` (``rbb_top``), ``--only lock,design,bench -j 3`` (``rbb_rx``) and ``--only
 mutants -j 3`` at each level, beside place-and-route jobs. The partition's
-coverage was not run again. The figures in brackets are those of the commit
-before.
+coverage was not run again. The partition's mutant figures come from a later
+``--only mutants -j 3`` run, after sts_chips gained its late chips. The figures
+in brackets are those of the commit before.
 
 .. list-table::
    :header-rows: 1
@@ -181,10 +189,10 @@ before.
      - 99.5%, 99.5% (both benches, not run again)
    * - mutants, all modules
      - 28 of 30 (27)
-     - 30 of 30 (26 by the top-level testbench alone, 25 before)
+     - 30 of 30 (29), 25 by the top-level testbench alone
    * - mutants, control logic
      - 16 of 20 (16)
-     - 18 of 20 (13 by the top-level testbench alone, 13 before)
+     - 18 of 20 (18), 13 by the top-level testbench alone
 
 dr02_phase now catches top mutant 10 and partition mutant 12. The times move
 with the load of the machine, so the totals do not compare directly.
@@ -192,10 +200,9 @@ malformed_cfg still meets its pulls at the two ABORT points, since the engine's
 tracking loop keeps its cycle timing whenever no double report is due.
 
 The bars are 26 of 30 and 14 of 20. On the top-level testbench alone the
-partition level now meets the first and still misses the second by one, so at
-a release it would fail on control logic. The mutants that only the partition
-testbench catches are listed below, with the reason why the top does not reach
-them.
+partition level misses each by one, so at a release it would fail. The mutants
+that only the partition testbench catches are listed below, with the reason why
+the top does not reach them.
 
 Surviving mutants
 =================
@@ -328,6 +335,14 @@ partition inputs that the top never produces.
      - ``rbb_rx_control.sv:311``, the search overrun flag inverted
      - The flag shows only in bit 2 of the status item, and the top reads
        bits 1 and 3 alone.
+   * - 29
+     - ``rbb_sts_correlator.sv:154``, ``chip_take`` stuck at 0, so a chip
+       missing at its first sample no longer sets the STS chip underrun flag
+     - The top sends each chip 32 samples ahead of its first sample, and every
+       case offers the STS words from the strobe on, so in the twelve runs no
+       chip reaches a partition late. A dropped chip and a passed window set
+       the flag by their own terms, so only a late chip shows the change
+       (sts_chips).
    * - 105
      - ``rbb_discriminator.sv:79``, the held late Q sum loaded in every
        cycle
