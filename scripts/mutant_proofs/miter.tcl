@@ -15,11 +15,13 @@ set others [lrange $argv 2 end]
 
 # Both copies, flattened, clock gates as register enables. The module's own assertions become
 # assumptions on its inputs, because every bench run already fails when one of them fails.
+# Registers stay out of the memories' read ports, so that each keeps its own name for the pairs
+# and the lemmas.
 foreach {copy source} [list gold $changed gate mutated/$changed] {
   read_slang --top $top $source {*}$others
   procs
   flatten
-  memory -nomap
+  memory -nomap -nordff
   memory_map
   formalff -declockgate
   async2sync

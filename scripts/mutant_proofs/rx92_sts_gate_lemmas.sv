@@ -8,7 +8,11 @@ module rx92_sts_gate_lemmas (
   input logic        scanning,
   input logic        a_valid,
   input logic        b_valid,
+  input logic        b_beyond,
+  input logic        b_last,
+  input logic        b_missed,
   input logic        c_valid,
+  input logic        c_last,
   input logic        d_valid,
   input logic        d_last,
   input logic [4:0]  scan_step,
@@ -21,13 +25,12 @@ module rx92_sts_gate_lemmas (
   input logic        equal_a_i,
   input logic        equal_a_q,
   input logic        equal_b_group,
+  input logic        equal_b_chip_number,
   input logic        equal_b_chip_step,
   input logic        equal_b_chip_exists,
-  input logic        equal_b_last,
   input logic        equal_b_i,
   input logic        equal_b_q,
   input logic        equal_c_group,
-  input logic        equal_c_last,
   input logic        equal_c_i,
   input logic        equal_c_q,
   input logic        equal_d_term_i_0,
@@ -39,7 +42,10 @@ module rx92_sts_gate_lemmas (
 
   logic stages_empty;
 
-  assign stages_empty = !a_valid && !b_valid && !c_valid && !d_valid && !d_last;
+  assign stages_empty = !a_valid
+                     && !b_valid && !b_beyond && !b_last && !b_missed
+                     && !c_valid && !c_last
+                     && !d_valid && !d_last;
 
   // The original holds the control registers while idle and the copy reloads them, so only
   // these stage registers may differ, each where nothing reads it
@@ -56,8 +62,8 @@ module rx92_sts_gate_lemmas (
 
       // Stage registers wherever they are read
       assert (!a_valid || (equal_a_offset && equal_a_i && equal_a_q));
-      assert (!b_valid || (equal_b_group && equal_b_chip_step && equal_b_chip_exists && equal_b_last && equal_b_i && equal_b_q));
-      assert (!c_valid || (equal_c_group && equal_c_last && equal_c_i && equal_c_q));
+      assert (!b_valid || (equal_b_group && equal_b_chip_number && equal_b_chip_step && equal_b_chip_exists && equal_b_i && equal_b_q));
+      assert (!c_valid || (equal_c_group && equal_c_i && equal_c_q));
       assert (!(d_valid || clearing) || (equal_d_term_i_0 && equal_d_term_q_0));
       assert (!(d_valid || clearing || scanning) || equal_read_select);
       assert (!(scanning && scan_step != 5'd0) || (equal_scan_value && equal_lag_power));
