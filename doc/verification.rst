@@ -372,9 +372,11 @@ module that holds it. Each proof in ``scripts/mutant_proofs/`` has an edit
 occur exactly once on that line) and a SymbiYosys file. The target applies the
 edit to a copy under ``build/mutant_proofs/NAME/mutated/``, and ``miter.tcl``
 reads the module with its submodules twice, once from ``rtl/`` and once with the
-copy, and joins the two on the same inputs. The proof asks for equal outputs in
-every cycle after the first. A proof that ends in anything but PASS (FAIL,
-UNKNOWN, a time-out after 600 s or an error) fails the target.
+copy, and joins the two on the same inputs. Registers are kept out of the
+memories' read ports, so every register pair has its name from the RTL. The
+proof asks for equal outputs in every cycle after the first. A proof that ends
+in anything but PASS (FAIL, UNKNOWN, a time-out after 600 s or an error) fails
+the target.
 
 The miter assumes the following:
 
@@ -412,31 +414,35 @@ cycle, whose start is arbitrary.
    * - ``rbb_rx`` 93
      - ``mutant-proof-rx93_accumulator_busy``
      - abc pdr
-     - PASS, 6 s
+     - PASS, 10 s to 26 s in two runs
    * - ``rbb_rx`` 92
      - ``mutant-proof-rx92_sts_gate``
      - smtbmc, depth 5
-     - PASS, 53 s (induction needs 4 cycles)
+     - PASS, 137 s to 227 s in two runs (induction needs 4 cycles)
    * - ``rbb_top`` 96
      - ``mutant-proof-top96_search_drain``
      - abc pdr
-     - FAIL, counterexample at step 269 to 273, 75 s to 229 s in three runs
+     - FAIL, counterexample at step 269 to 273, 75 s to 229 s in four runs
    * - top 8, caught by dr01
      - ``mutant-proof-rx93_accumulator_busy``
        ``MUTANT_EDIT=tests/cases/checks_bad/mutant_forward.edit``
      - abc pdr
-     - FAIL, counterexample at step 6, 1 s
+     - FAIL, counterexample at step 6, 5 s
 
 For 92 the original holds every control register while the correlator is idle,
 and the copy reloads them each cycle. The lemmas state that the stage registers
 (``a_``, ``b_``, ``c_``, ``d_term``, ``read_select``, ``scan_value`` and
 ``lag_power``) are equal wherever their valid bit, ``clearing`` or the scan
 reads them, and that the stages are empty when the correlator is idle or four
-cycles into a scan. abc pdr alone ran out of time on this miter, with the lemmas
+cycles into a scan. The flags that end a run (``b_beyond``, ``b_last``,
+``b_missed`` and ``c_last``) count as stages there. ``STS_START`` clears them
+and they are read in every cycle, so they must stay equal. ``b_chip_number`` may
+differ while ``b_valid`` is 0, because the chip buffer looks up its slot only
+for a valid sample. abc pdr alone ran out of time on this miter, with the lemmas
 and without.
 
 The times are SymbiYosys's own, on a shared machine, and ``make
-mutant-proofs`` took 61 s in all. It runs the two proofs that pass. The harness
+mutant-proofs`` took 167 s in all. It runs the two proofs that pass. The harness
 of 96 stays, so that its counterexample can be repeated. The mutant edits are
 written from the sign-off command's ``mutants.csv`` and, for 96, from its
 mutated netlist (``mutants/mutated.v``), which shows that the stuck net is the
