@@ -1591,6 +1591,31 @@ Changes after the freeze:
        dr02_phase at P = 6 showed the mismatch. The specification now makes
        it one result from the second report's items (Top operation), and
        dr02_phase runs through it on every antenna.
+   * - A forward slip's tap 1 sample also starts a power symbol, and item 5
+       is the last symbol complete at the late window's last sample, taken
+       by sample in the ingress (``rbb_power_estimate``) instead of at the
+       discriminator's capture.
+     - The partition testbench's symbol_power run: after a forward slip
+       item 5 summed two symbols (22,869 where 11,559 was due with P = 6),
+       and with P = 4 it was the symbol ending after the late window.
+   * - Each STS chip waits in its buffer slot with its chip number, and a
+       window whose end the stream has passed ends at the next sample.
+     - The partition testbench's sts_chips run: with more than eight chips
+       ahead of use the peak came from chip m - 8 (lag 29 power 9 where lag 5
+       power 62 was due), and with sts_base 200 or 600 samples behind the
+       stream ready flag 4 never rose.
+   * - The top counts a FRAME as waiting from its request until its last
+       word has been taken at ``res_tready``.
+     - backpressure: with the FRAME held at the port, the next acquisition
+       started before it had gone out (ACQ packet 3 with O = 27,648 after a
+       FRAME that left at sample 29,148).
+   * - Tracking opens in the cycle in which the top sample time reaches the
+       tracking start index.
+     - dr10_core_reset: a strobe 10 samples after the tracking start was
+       ignored, because tracking opened only after a looped subtraction.
+   * - The STS word count is formed in 13 bits.
+     - dr03_sts with ``STS_LEN`` 4,095: no STS word was taken, because
+       ``words_needed`` wrapped to 0 from 4,065 chips on.
 
 Own checks
 ==========

@@ -64,7 +64,7 @@ with rx-14's figures; top-21).
 
 ## RTL freeze
 
-The RTL was frozen at commit 3ee57cc. Five changes came after it, each for
+The RTL was frozen at commit 3ee57cc. The changes after it, each for
 a report of a run or a check, and each is listed with its reason in the specification
 (RTL freeze):
 
@@ -89,6 +89,21 @@ a report of a run or a check, and each is listed with its reason in the specific
   specification now makes that one result from the second report, where it
   counted two and the top took one from whichever report its pull met (a
   trial of dr02_phase at P = 6).
+
+- d9de48f, 95cb8fc: item 5 (the power of the last complete symbol) starts a
+  symbol on a forward slip's tap 1 sample and is taken by sample at the late
+  window's last sample, because the partition testbench's symbol_power run
+  found it summing two symbols after a forward slip and covering the symbol
+  after the late window with P = 4.
+- 4c0577d: STS chips keep their chip numbers in the buffer, and a window that
+  the stream has passed ends, because sts_chips found the peak of chip m - 8
+  with more than eight chips ahead, and no ready flag for a passed window.
+- 3f71b7c: no acquisition starts until the FRAME's last word has gone out,
+  because backpressure found one started while the FRAME waited.
+- a16157e: tracking opens in the cycle the sample time reaches the tracking
+  start, because dr10_core_reset found a strobe 10 samples after it ignored.
+- 6f06f8f: the STS word count is formed in 13 bits, because dr03_sts with
+  `STS_LEN` 4,095 found no STS word taken.
 
 The twelve runs of the testbench pass word for word on this RTL, and the
 four-state check passes. From here an RTL change still needs a reason from a
