@@ -1355,7 +1355,7 @@ The block now ends at M7, so the chip feeds it from its own grid on M8: a
 VDD and a VSS strap in every 10.8 um, running east to west across the block,
 with a via array onto every M7 strap of their rail where they cross. The
 chip's M8 straps must be at least that dense over the block. A feed point
-is such a crossing, 7,718 for VDD and 7,735 for VSS, and
+is such a crossing, 7,952 for VDD and 7,769 for VSS on run top-31, and
 ``scripts/feed_sources.tcl`` writes them into the sign-off configuration
 from the top's database. An M7 strap then carries current no farther than
 5.4 um to a feed.
