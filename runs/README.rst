@@ -579,3 +579,15 @@ level.
      -
      -
      - `top-30 <top-30.rst>`_
+   * - rx-16
+     - rbb_rx
+     - 0b59436
+     - repaired RTL (item 5 by sample, STS chips by number, passed STS window ends); complete sign-off SIGNOFF PASS on 72ae7b5
+     - +4.21 (SS, sign-off)
+     - 0
+     - +3.87 (FF, sign-off)
+     - 0
+     - 0 (router)
+     -
+     -
+     - `rx-16 <rx-16.rst>`_

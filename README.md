@@ -12,19 +12,21 @@ at 1.1232 GHz as two levels: eight placements of the hardened receive partition
 
 ![rbb_top routed, run top-29: five partitions across the upper band, three right of the notch in the lower band, the central channel between them, the ADC repeat registers in the south margin, the chain hop buffers in the gaps and the top region at the east end](doc/images/rbb_top_final.png)
 
-**Both levels pass `signoff` on this RTL.** The partition passes a complete
-run (SIGNOFF PASS) on rx-15, last repeated on 6c94302. The top passes a
-complete run (SIGNOFF PASS, 30 checks) on top-30, the flow of 1bef432: setup
-+13.67 ps at SS, hold +7.92 ps at FF, no slew pin over the limit
-([runs/top-30.rst](runs/top-30.rst)). top-29, the same run before the routed
-slew stage released held channel nets, failed on one slew pin alone. Flat
-timing of both levels meets setup and hold in both modes at every corner on
-top-29 (func SS +6.47 ps; top-30 func SS +5.90 ps), and every central
-channel cut is at 33.4% or less against 60%. Open: the port-register clock
-check at FF (two misses caused by the band repeaters' 50 ps lead), the top's
-scan flush (the ADC chain shifts through one flop short in simulation on
-top-29, cause not found; not run on top-30), IR drop at default activity,
-and the survivors listed below.
+**The partition passes `signoff` on this RTL; the top is not yet signed off
+on it.** Seven RTL faults were repaired after the freeze (listed below), each
+with a run of a testbench that failed before and passes now, and the top's
+supply grid now ends at M7, fed by the chip's M8 straps at every crossing
+(`scripts/feed_points.tcl`). The partition was laid out again as rx-16 and
+passes a complete run (SIGNOFF PASS, setup +4.21 ps at SS, hold +3.87 ps at
+FF, [runs/rx-16.rst](runs/rx-16.rst)) on commit 72ae7b5. The top's new
+layout, top-31, on rx-16's files and the grid within M7, was at global route
+when this commit landed; its sign-off, its IR drop with the M7 grid and the
+own checks have not run. The last top sign-off (top-30, SIGNOFF PASS) was on
+the RTL before the repairs and with M8 and M9 straps, so the figures of the
+top below describe that earlier layout. Open as well: the port-register
+clock check at FF, the top's scan flush (ADC chain one flop short in
+simulation on top-29), IR drop at default activity, and the points listed
+below.
 
 Figures come from the runs named beside them. rx-15 ran the stage scripts
 of commit 5b596d6 (the same as rx-14's signed-off run) on the RTL of
@@ -49,9 +51,9 @@ with rx-14's figures; top-21).
 | channels, central channel cut demand | at most 12 um; demand under 60% of M4 and M6 tracks | channels 11.96 and 12.00 um; routed cut demand on top-29: 33.4% at worst (antennas 2-3 and 3-4), every cut met (top-27, the earlier flow: 74.1%, three misses) | `scripts/channel_cuts.tcl` on the final database of top-29 |
 | partition utilization | 46% at the start on the standard-cell basis | 45.91% at the start, 53.02% routed | rx-11 at the start, rx-14 routed (`scripts/floorplan_check.tcl` on the placed and final databases) |
 | top region utilization | the top's own logic in its region | 62.6 x 164.7 um at the east end of the lower band, 41.71% at the start and 43.70% placed (top-20) | `scripts/floorplan_check.tcl` on top-20 |
-| layers | partition M2-M6, top M2-M7 | as required (`routing` passes on `rbb_rx` and on the top) | rx-14 sign-off; top-17 sign-off |
+| layers | partition M2-M6, top M2-M7, supply straps included | `rbb_rx`: signals and grid end at M6 (`routing` passes with `top_supply_layer` M6, rx-16). `rbb_top`: the grid now ends at M7 (M1/M2 rails, M5, M6 and M7 straps, supply pins on M7); not yet judged, because top-31 has not reached sign-off. The last top sign-off (top-30) had straps on M8 and M9 and did not meet this target | rx-16 sign-off; flow of a3150d5 |
 | SLVT share | at most 35% of cells | 15.6% in the routed `rbb_rx` (rx-15); 13.7% of the top's 35,972 cells, routed (top-20) | rx-15; top-20 |
-| static IR drop | 3% per rail: 1% partition, 2% top | `rbb_rx`: 0.49% VDD and 0.48% VSS at 71.3 mW of workload activity in the sign-off `ir` check (rx-15); `scripts/ir_split.tcl` at default activity reads 1.73% VDD and 1.83% VSS, over the 1% share. `rbb_top` sign-off: 1.53% VDD and 1.47% VSS, within the 2% share, at 594.0 mW (top-20); `scripts/ir_split.tcl` at default activity reads 2.87% VDD and 2.75% VSS on top-20 (top-17: 3.27% and 2.71%), over the 2% share | rx-15 and top-20 sign-off; `scripts/ir_split.tcl` on rx-15 and top-20 |
+| static IR drop | 3% per rail: 1% partition, 2% top | `rbb_rx`: 0.53% VDD and 0.54% VSS at 72.0 mW of workload activity in the sign-off `ir` check (rx-16); `scripts/ir_split.tcl` at default activity reads 2.84% VDD and 2.83% VSS at 116 mW, over the 1% share. `rbb_top` with the grid within M7: not yet measured (top-31 in progress). With M8 and M9 straps (top-20) the sign-off read 1.53% and `scripts/ir_split.tcl` 2.87% | rx-16 sign-off; `scripts/ir_split.tcl` on rx-16; top-20 |
 | partition cells | about 24,000 (`LANES` 24..48) | `LANES` = 24; 53,362 at synthesis, 63,941 placed and routed: about 2.2 times the estimate at synthesis (rx-7: 49,233; the step enables of the shared lane gates add about 4,100) | rx-14 sign-off |
 | top cells | about 15,000 | 27,333 of the top's own at synthesis (1.8 times); routed 35,972 (top-20) | top-20 sign-off |
 | whole block | about 207,000 cells, 65 SRAMs | about 454,200 cells at synthesis (8 x 53,362 + 27,333), 65 SRAMs; the top's sign-off run counts 416,269 cells over all levels (`all_levels_cells`) | rx-15 and top-20 sign-off |
@@ -59,7 +61,7 @@ with rx-14's figures; top-21).
 | testbench | at most twelve runs, under 40 s together | twelve runs pass word for word at both levels, and on the synthesized and final netlists at both levels (`gatesim`). 24.2 s and 17.8 s together in two runs of the top's bench check with dr02_phase at the late lane's double report, 23.1 s and 15.7 s at the partition | `signoff --only lock,design,bench,coverage` with dr02_phase at the double report; rx-15 and top-20 sign-off |
 | coverage | 90% of lines and branches | `rbb_rx` 99.5% of lines and 99.5% of branches with both testbenches, 98.2% and 96.4% by the top-level testbench alone; `rbb_top` 96.9% and 94.5% | rx-15 sign-off; top-20 sign-off |
 | mutants | 26 of 30 and 14 of 20 caught | `rbb_top` 28/30 and 16/20 (before dr02_phase's double report: 27/30 and 16/20); `rbb_rx`: 30/30 and 18/20 with the partition testbench as an extra bench, 26/30 and 13/20 by the top-level testbench alone, under the bars that a release applies. Every survivor has its reason in `doc/verification.rst` | `signoff --only mutants` at both levels with dr02_phase at the double report |
-| sign-off at every level | SIGNOFF PASS | `rbb_rx`: SIGNOFF PASS on rx-15, repeated on 6c94302. `rbb_top`: top-29 SIGNOFF FAIL on `electrical` alone (one pin at 139.6 ps of slew against 120 ps); the last SIGNOFF PASS is top-20 and top-21 on the RTL of 418ad6b | rx-15 sign-off on 6c94302; top-29 sign-off |
+| sign-off at every level | SIGNOFF PASS | `rbb_rx`: SIGNOFF PASS on rx-16 (commit 72ae7b5, the repaired RTL). `rbb_top`: not yet on the repaired RTL and the grid within M7 (top-31 in progress); top-30 passed on the RTL before the repairs | rx-16 sign-off; top-30 sign-off |
 | late changes | saturation ECO, first-path threshold ECO | not started; the status bit is reserved, and the write stage that the saturation change uses has +464.10 ps of setup at SS against the 150 ps reserve (rx-15) | open; reserve `scripts/write_stage_slack.tcl` on rx-15 |
 
 ## RTL freeze
@@ -132,6 +134,9 @@ Closed, on this commit:
 
 Open (each stands in `signoff/pending` or below):
 
+- The top's new layout (top-31: rx-16's files, the repaired top RTL, the grid within M7) and its complete sign-off, IR drop with the chip's M8 feed points, flat timing, clock check and scan flush. Until it passes, the layers target is not shown met at the top.
+- Read from the RTL and not simulated: with P = 7 two forward slips in one frame can make a later slip land off a grid start, and a window lane left one symbol behind by a forward slip can make the top's block count drift. `make top-handoff` builds no LEF or Liberty of `rbb_top`. These and the other weaknesses are listed in `doc/verification.rst` (Known weaknesses).
+- The twelve runs took 46 to 49 s together in the bench checks of this session, run beside layout work, against the 40 s aimed at (the sign-off command only notes it). They were 24.2 s on a quiet machine before the repairs added about 52,000 core cycles.
 - Resolved by top-30 (SIGNOFF PASS): run top-29 (the flow of eaa707b) failed its complete sign-off run on `electrical` alone, one pin (`channel_place6035/A`, 139.6 ps of slew against 120 ps at SS, 137 ps at TT and FF). The pin is the load of a channel repeater net that the flow holds from repair, and the routed slew stage was refused its halfway buffer (RSZ-3017). A change that releases such a net for the buffer (branch `top29`, 4fac272) is not yet measured. `final-checks` passes on top-29, but the top's scan flush fails: the ADC chain (chain 59, 450 flops) shifts a word through in 449 clocks in the simulation, so one flop of it passes its input on in the same edge. Shift-mode hold is met in sign-off and flat; the cause is not found.
 - The band repeaters' clock group leads the other groups by 50 ps at SS so that flat timing meets setup on the paths to antenna 0. Flat timing is now met everywhere (see the table), but the lead grows at FF, and `scripts/clock_check.tcl` misses twice there on top-29: the band repeaters beside the core inputs of antenna 0 (60.5 ps) and antenna 7 (45.6 ps) against 44.5 ps. Hold across those inputs is met flat.
 - Static IR drop at default activity by `scripts/ir_split.tcl`: the partition 1.73% VDD and 1.83% VSS against its 1% share (the sign-off check, at workload activity, passes with 0.49%); the top 2.87% VDD and 2.75% VSS on top-20 against 2% (sign-off, at workload activity: 1.53%).
