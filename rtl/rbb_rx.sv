@@ -150,6 +150,7 @@ module rbb_rx #(
   logic         sample_set;
   logic         sample_first;
   logic         sample_repeat;
+  logic         sample_skip;
   logic         sample_start;
   logic         symbol_start;
   logic         acquisition_done;
@@ -399,6 +400,7 @@ module rbb_rx #(
     .sample_set       (sample_set),
     .sample_first     (sample_first),
     .sample_repeat    (sample_repeat),
+    .sample_skip      (sample_skip),
     .sample_start     (sample_start),
     .symbol_start     (symbol_start),
     .acquisition_done (acquisition_done),
@@ -541,6 +543,7 @@ module rbb_rx #(
     .sample_set            (sample_set),
     .sample_start          (sample_start),
     .sample_repeat         (sample_repeat),
+    .sample_skip           (sample_skip),
     .element_value         (element_value),
     .element_sample        (element_sample),
     .prompt_lag            (prompt_lag),

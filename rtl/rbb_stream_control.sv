@@ -7,6 +7,8 @@
 // A window lane moves to the next block after its last chip and its result is queued for the
 // acquisition set. Lanes take I in one cycle and Q in the next, so a sample that repeats the
 // previous tap (backward slip) waits one cycle in a short issue queue before it is issued.
+// A forward slip skips a tap, so the lane whose chip 0 lay on it starts at chip 1, and the
+// lane whose chip 126 lay on it ends on the slip sample.
 module rbb_stream_control #(
   parameter int unsigned LANES = 24
 ) (
@@ -21,6 +23,7 @@ module rbb_stream_control #(
   input  logic                  sample_set,
   input  logic                  sample_start,
   input  logic                  sample_repeat,
+  input  logic                  sample_skip,
 
   // Written value and rotated sample, five cycles after the tap
   input  logic [31:0]           element_value,
@@ -60,6 +63,8 @@ module rbb_stream_control #(
   localparam int unsigned BLOCKS = (128 + WINDOW_LANES - 1) / WINDOW_LANES;
   localparam int unsigned ENTRIES = (BLOCKS * WINDOW_LANES + 7) / 8;
   localparam int unsigned LANE_WIDTH = $clog2(LANES);
+  localparam int unsigned POSITIONS = BLOCKS * WINDOW_LANES;
+  localparam int unsigned INDEX_WIDTH = (WINDOW_LANES > 1) ? $clog2(WINDOW_LANES) : 1;
 
   // Chip entry bits: nonzero, negative, first chip, last chip
   localparam int unsigned NONZERO = 3;
@@ -85,6 +90,7 @@ module rbb_stream_control #(
   // Stage registers, cycles after the sample leaves the FIFO
   logic [5:1]  tag_valid;
   logic [5:1]  tag_repeat;
+  logic [5:1]  tag_skip;
   logic [9:0]  prompt_distance;
   logic [9:0]  window_distance;
   logic [9:0]  tap_delayed;
@@ -152,6 +158,7 @@ module rbb_stream_control #(
     else
       tag_valid <= {tag_valid[4:1], early_valid && sample_write && sample_set};
     tag_repeat <= {tag_repeat[4:1], sample_repeat};
+    tag_skip <= {tag_skip[4:1], sample_skip};
   end
 
   always_ff @(posedge clk) begin
@@ -172,6 +179,60 @@ module rbb_stream_control #(
       prompt_chip[i] <= prompt_chip[i-1];
       window_phase[i] <= window_phase[i-1];
     end
+  end
+
+  // Lanes whose chip 0 or chip 126 lay on the tap that a forward slip skipped
+  logic [2:0]  skip_track_first [5:3];
+  logic [2:0]  skip_track_last [5:3];
+  logic        skip_window;
+  logic [9:0]  skip_first_position;
+  logic [9:0]  skip_last_position;
+  logic        skip_first_valid [5:4];
+  logic        skip_last_valid [5:4];
+  logic [2:0]  skip_first_block [5:4];
+  logic [2:0]  skip_last_block [5:4];
+  logic [INDEX_WIDTH-1:0] skip_first_lane [5:4];
+  logic [INDEX_WIDTH-1:0] skip_last_lane [5:4];
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 3; i++) begin
+      skip_track_first[3][i] <= tag_skip[2] && prompt_distance == 10'(i + 1);
+      skip_track_last[3][i] <= tag_skip[2] && prompt_distance == 10'(TAPS - 7 + i);
+    end
+    skip_window <= tag_skip[2];
+    skip_first_position <= wrap({1'b0, window_distance} - 11'd1);
+    skip_last_position <= (window_distance >= 10'(TAPS - 7)) ? window_distance - 10'(TAPS - 7) : window_distance + 10'd7;
+    for (int i = 4; i <= 5; i++) begin
+      skip_track_first[i] <= skip_track_first[i-1];
+      skip_track_last[i] <= skip_track_last[i-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    skip_first_valid[4] <= 1'b0;
+    skip_last_valid[4] <= 1'b0;
+    skip_first_block[4] <= 3'd0;
+    skip_last_block[4] <= 3'd0;
+    skip_first_lane[4] <= '0;
+    skip_last_lane[4] <= '0;
+    for (int b = 0; b < BLOCKS; b++) begin
+      if (skip_first_position >= 10'(b * WINDOW_LANES) && skip_first_position < 10'((b + 1) * WINDOW_LANES)) begin
+        skip_first_valid[4] <= skip_window;
+        skip_first_block[4] <= 3'(b);
+        skip_first_lane[4] <= INDEX_WIDTH'(skip_first_position - 10'(b * WINDOW_LANES));
+      end
+      if (skip_last_position >= 10'(b * WINDOW_LANES) && skip_last_position < 10'((b + 1) * WINDOW_LANES)) begin
+        skip_last_valid[4] <= skip_window;
+        skip_last_block[4] <= 3'(b);
+        skip_last_lane[4] <= INDEX_WIDTH'(skip_last_position - 10'(b * WINDOW_LANES));
+      end
+    end
+    skip_first_valid[5] <= skip_first_valid[4];
+    skip_last_valid[5] <= skip_last_valid[4];
+    skip_first_block[5] <= skip_first_block[4];
+    skip_last_block[5] <= skip_last_block[4];
+    skip_first_lane[5] <= skip_first_lane[4];
+    skip_last_lane[5] <= skip_last_lane[4];
   end
 
   // Window chip lookup, shared with the preload
@@ -214,7 +275,8 @@ module rbb_stream_control #(
   end
 
   // Issue queue: each written sample with its values, issued in order one per cycle
-  localparam int unsigned RECORD = 1 + 1 + 4 + 3 + 3 + 4 + 32 + 12;
+  localparam int unsigned SKIP = 3 + 3 + 2 * (1 + 3 + INDEX_WIDTH);
+  localparam int unsigned RECORD = 1 + 1 + 4 + 3 + 3 + 4 + SKIP + 32 + 12;
 
   logic [RECORD-1:0] record_in;
   logic [RECORD-1:0] record [2];
@@ -228,13 +290,25 @@ module rbb_stream_control #(
   logic [2:0]        head_phase;
   logic [2:0]        prompt_select_last;
   logic [3:0]        prompt_chip_last;
+  logic [2:0]        head_track_first;
+  logic [2:0]        head_track_last;
+  logic              head_first_valid;
+  logic              head_last_valid;
+  logic [2:0]        head_first_block;
+  logic [2:0]        head_last_block;
+  logic [INDEX_WIDTH-1:0] head_first_lane;
+  logic [INDEX_WIDTH-1:0] head_last_lane;
   logic [31:0]       head_value;
   logic [11:0]       head_sample;
   logic [3:0]        chip_view [ENTRIES];
 
   assign record_in = {tag_repeat[5], shift[5], new_entry[5], window_phase[5], prompt_select[5], prompt_chip[5],
+                      skip_track_first[5], skip_track_last[5], skip_first_valid[5], skip_first_block[5],
+                      skip_first_lane[5], skip_last_valid[5], skip_last_block[5], skip_last_lane[5],
                       element_value, element_sample};
   assign {head_repeat, head_shift, head_entry, head_phase, prompt_select_last, prompt_chip_last,
+          head_track_first, head_track_last, head_first_valid, head_first_block,
+          head_first_lane, head_last_valid, head_last_block, head_last_lane,
           head_value, head_sample} = record[0];
 
   // A repeat of the tap issued last cycle would meet its lanes in their Q cycle
@@ -315,17 +389,32 @@ module rbb_stream_control #(
     end
   end
 
+  // A lane whose chip 0 was skipped starts on its next element
+  logic [LANES-1:0] skip_start;
+  logic [LANES-1:0] restart;
+
+  always_ff @(posedge clk) begin
+    if (track_start)
+      restart <= '0;
+    else
+      restart <= (restart & ~stream_enable) | skip_start;
+  end
+
   // Early, prompt and late lanes
   for (genvar lane = 0; lane < 3; lane++) begin : g_tracking
-    assign stream_enable[lane] = issue && prompt_select_last[lane] && (prompt_chip_last[FIRST] || started[lane]);
-    assign stream_start[lane] = prompt_chip_last[FIRST];
+    assign skip_start[lane] = issue && head_track_first[lane];
+    assign stream_enable[lane] = issue && prompt_select_last[lane] && (prompt_chip_last[FIRST] || started[lane] || restart[lane]);
+    assign stream_start[lane] = prompt_chip_last[FIRST] || restart[lane];
     assign stream_negative[lane] = prompt_chip_last[NEGATIVE];
     assign stream_nonzero[lane] = prompt_chip_last[NONZERO];
   end
 
   // Window lanes
   logic [WINDOW_LANES-1:0] window_end;
-  logic [WINDOW_LANES-1:0] window_write;
+  logic [WINDOW_LANES-1:0] chip_end;
+  logic [WINDOW_LANES-1:0] skip_end;
+  logic [WINDOW_LANES-1:0] chip_write;
+  logic [WINDOW_LANES-1:0] skip_write;
 
   for (genvar lane = 0; lane < WINDOW_LANES; lane++) begin : g_window
     logic [3:0] entry;
@@ -345,12 +434,18 @@ module rbb_stream_control #(
       end
     end
 
-    assign stream_enable[lane+3] = issue && phase_match && (entry[FIRST] || started[lane+3]);
-    assign stream_start[lane+3] = entry[FIRST];
+    assign skip_start[lane+3] = issue && head_first_valid && head_first_lane == INDEX_WIDTH'(lane)
+                                && block[lane][head_first_block];
+    assign stream_enable[lane+3] = issue && phase_match && (entry[FIRST] || started[lane+3] || restart[lane+3]);
+    assign stream_start[lane+3] = entry[FIRST] || restart[lane+3];
     assign stream_negative[lane+3] = entry[NEGATIVE];
     assign stream_nonzero[lane+3] = entry[NONZERO];
-    assign window_end[lane] = stream_enable[lane+3] && entry[LAST] && started[lane+3];
-    assign window_write[lane] = window_end[lane] && in_window;
+    assign chip_end[lane] = stream_enable[lane+3] && entry[LAST] && started[lane+3];
+    assign skip_end[lane] = issue && head_last_valid && head_last_lane == INDEX_WIDTH'(lane)
+                            && block[lane][head_last_block] && started[lane+3];
+    assign window_end[lane] = chip_end[lane] || skip_end[lane];
+    assign chip_write[lane] = chip_end[lane] && in_window;
+    assign skip_write[lane] = skip_end[lane] && in_window;
 
     always_ff @(posedge clk) begin
       if (track_start)
@@ -368,18 +463,70 @@ module rbb_stream_control #(
       started <= (started | (stream_enable & stream_start)) & ~{window_end, 3'b000};
   end
 
-  // At most one window lane ends per sample, so the lane and block are ORed together
+  // At most one window lane ends on its last chip per sample, so the lane and block are ORed
+  // together. After a forward slip the lane whose last chip was skipped ends on the same sample.
+  // It goes first, as its window ended one tap earlier, and the other end waits a cycle.
+  logic                  chip_push;
+  logic                  skip_push;
+  logic [LANE_WIDTH-1:0] chip_lane;
+  logic [LANE_WIDTH-1:0] skip_lane;
+  logic [2:0]            chip_block;
+  logic [2:0]            skip_block;
+  logic [BLOCKS-1:0]     skip_block_hot;
+  logic                  held_valid;
+  logic [LANE_WIDTH-1:0] held_lane;
+  logic [2:0]            held_block;
+
   always_comb begin
-    push = |window_write;
-    push_lane = '0;
+    chip_push = |chip_write;
+    skip_push = |skip_write;
+    chip_lane = '0;
+    skip_lane = '0;
     push_block_hot = '0;
+    skip_block_hot = '0;
     for (int lane = 0; lane < WINDOW_LANES; lane++) begin
-      push_lane = push_lane | (window_write[lane] ? LANE_WIDTH'(lane + 3) : LANE_WIDTH'(0));
-      push_block_hot = push_block_hot | (window_write[lane] ? block[lane] : BLOCKS'(0));
+      chip_lane = chip_lane | (chip_write[lane] ? LANE_WIDTH'(lane + 3) : LANE_WIDTH'(0));
+      skip_lane = skip_lane | (skip_write[lane] ? LANE_WIDTH'(lane + 3) : LANE_WIDTH'(0));
+      push_block_hot = push_block_hot | (chip_write[lane] ? block[lane] : BLOCKS'(0));
+      skip_block_hot = skip_block_hot | (skip_write[lane] ? block[lane] : BLOCKS'(0));
     end
-    push_block = 3'd0;
-    for (int b = 0; b < BLOCKS; b++)
-      push_block = push_block | (push_block_hot[b] ? 3'(b) : 3'd0);
+    chip_block = 3'd0;
+    skip_block = 3'd0;
+    for (int b = 0; b < BLOCKS; b++) begin
+      chip_block = chip_block | (push_block_hot[b] ? 3'(b) : 3'd0);
+      skip_block = skip_block | (skip_block_hot[b] ? 3'(b) : 3'd0);
+    end
+
+    push = held_valid || skip_push || chip_push;
+    if (held_valid) begin
+      push_lane = held_lane;
+      push_block = held_block;
+    end else if (skip_push) begin
+      push_lane = skip_lane;
+      push_block = skip_block;
+    end else begin
+      push_lane = chip_lane;
+      push_block = chip_block;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      held_valid <= 1'b0;
+    else
+      held_valid <= (held_valid && (skip_push || chip_push)) || (skip_push && chip_push);
+    if (held_valid && skip_push) begin
+      held_lane <= skip_lane;
+      held_block <= skip_block;
+    end else begin
+      held_lane <= chip_lane;
+      held_block <= chip_block;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_key == 16'hC3A5)
+      assert (!(held_valid && skip_push && chip_push));
   end
 
   // The lane holds its sum until its next first chip, so the queue keeps only its number
@@ -391,7 +538,8 @@ module rbb_stream_control #(
     end else begin
       push_delayed <= {push_delayed[1:0], push};
       push_next <= push_delayed[2];
-      late_end <= {late_end[2:0], stream_enable[2] && prompt_chip_last[LAST] && (&started[2:0])};
+      late_end <= {late_end[2:0], ((stream_enable[2] && prompt_chip_last[LAST]) || (issue && head_track_last[2]))
+                                  && (&started[2:0])};
     end
   end
 
@@ -412,7 +560,7 @@ module rbb_stream_control #(
   assign push_position_next = 7'(push_block_next * 7'(WINDOW_LANES) + 7'(push_lane_next) - 7'd3);
 
   // The late lane's last chip three cycles after the FIFO, in step with the power estimate
-  assign late_last = tag_valid[3] && prompt_select[3][2] && prompt_chip[3][LAST];
+  assign late_last = tag_valid[3] && ((prompt_select[3][2] && prompt_chip[3][LAST]) || skip_track_last[3][2]);
 
   // A capture with another late end behind it is the first of a repeated report
   assign late_following = |late_end[2:0];
@@ -421,7 +569,8 @@ module rbb_stream_control #(
   assign result_valid = queue_count != 2'd0;
   assign result_lane = queue_lane[0];
   assign result_position = queue_position[0];
-  assign busy = result_valid || (|push_delayed) || push_next || (|tag_valid) || record_count != 2'd0 || issued || (|issued_delayed);
+  assign busy = result_valid || held_valid || (|push_delayed) || push_next || (|tag_valid) || record_count != 2'd0
+                || issued || (|issued_delayed);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

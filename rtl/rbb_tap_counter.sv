@@ -26,6 +26,7 @@ module rbb_tap_counter (
   output logic        sample_set,
   output logic        sample_first,
   output logic        sample_repeat,
+  output logic        sample_skip,
   output logic        sample_start,
   output logic        symbol_start,
   output logic        acquisition_done,
@@ -99,6 +100,7 @@ module rbb_tap_counter (
     sample_set = set_now;
     sample_first = count_now < 13'(TAPS);
     sample_repeat = !is_start && slip_next && !slip_ahead;
+    sample_skip = !is_start && slip_next && slip_ahead;
     sample_start = is_start;
     symbol_start = early_valid && (running || is_start) && (sample_tap == 10'd0 || skipped_zero);
   end
