@@ -11,8 +11,9 @@ switch $rbb_level {
     set macro_masters {fakeram7_256x32}
     set signal_layers M2-M6
     set clock_layers M4-M6
-    # M5 straps of the grid, a VDD and VSS pair from the core's west edge, which the pins avoid
-    set m5_strap {offset 0.300 width 0.120 spacing 0.072 pitch 5.400}
+    # M5 straps of the grid, a VDD and VSS pair every half M6 pitch, spread evenly over the
+    # core (the offset comes from m5_strap_offset). The pins avoid them.
+    set m5_strap {width 0.120 spacing 0.072 pitch 2.700}
   }
   rbb_top {
     set macro_masters {fakeram7_128x64}
@@ -20,6 +21,19 @@ switch $rbb_level {
     set clock_layers M4-M7
     set m5_strap {offset 0.300 width 0.120 spacing 0.072 pitch 5.400}
   }
+}
+
+# Offset of the first M5 pair from the core's west edge. Without a fixed offset the pairs are
+# spread so that the rails beyond the outermost pair at either edge are about equally long,
+# since a rail fed from one side only sees the worst drop of the block.
+proc m5_strap_offset {} {
+  global m5_strap
+  if {[dict exists $m5_strap offset]} {
+    return [dict get $m5_strap offset]
+  }
+  set core_width [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] dx]]
+  set pair [expr {2 * [dict get $m5_strap width] + [dict get $m5_strap spacing]}]
+  return [expr {fmod($core_width - $pair, [dict get $m5_strap pitch]) / 2}]
 }
 
 source $platform_dir/liberty_suppressions.tcl

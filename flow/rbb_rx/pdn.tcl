@@ -13,7 +13,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width [dict get $m5_strap width] -spacing [dict get $m5_strap spacing] \
-  -pitch [dict get $m5_strap pitch] -offset [dict get $m5_strap offset]
+  -pitch [dict get $m5_strap pitch] -offset [m5_strap_offset]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -26,5 +26,28 @@ add_pdn_connect -grid sram -layers {M4 M5}
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# Rails beyond the outermost M5 pairs, at most 0.6 of the strap pitch
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set strap_x0 {}
+set strap_x1 {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+        lappend strap_x0 [$box xMin]
+        lappend strap_x1 [$box xMax]
+      }
+    }
+  }
+}
+set west_gap [ord::dbu_to_microns [expr {[tcl::mathfunc::min {*}$strap_x0] - [$core xMin]}]]
+set east_gap [ord::dbu_to_microns [expr {[$core xMax] - [tcl::mathfunc::max {*}$strap_x1]}]]
+puts [format "pdn: M5 pairs every %.2f um, rails beyond them %.3f um west and %.3f um east" \
+  [dict get $m5_strap pitch] $west_gap $east_gap]
+if {max($west_gap, $east_gap) > 0.6 * [dict get $m5_strap pitch]} {
+  error "pdn: rails run more than 0.6 of the M5 pitch beyond the outermost pair"
+}
 
 save_stage pdn

@@ -51,8 +51,9 @@ if {$pin_count != $signal_ports} {
 }
 
 # M5 tracks over the core that keep clear of the grid's M5 straps
-set strap_x0 [expr {[dict get $m5_strap offset] - 0.1}]
-set strap_x1 [expr {[dict get $m5_strap offset] + 2 * [dict get $m5_strap width] + [dict get $m5_strap spacing] + 0.1}]
+set strap_offset [m5_strap_offset]
+set strap_x0 [expr {$strap_offset - 0.1}]
+set strap_x1 [expr {$strap_offset + 2 * [dict get $m5_strap width] + [dict get $m5_strap spacing] + 0.1}]
 set pitch [dict get $m5_strap pitch]
 set tracks {}
 for {set x [expr {0.012 + 0.048 * ceil(($core_x0 + 0.5) / 0.048)}]} {$x < $core_x1 - 0.5} {set x [expr {$x + 0.048}]} {
