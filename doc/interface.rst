@@ -750,10 +750,11 @@ requests, then forwarded partition writes.
 holding register in the partition, a new request replaces a pending one of
 the same kind, and the update is applied when the stream reaches its index.
 The top sends every tagged update at least 128 samples before its index.
-Starts, slips and the boundary take effect at the first sample whose index
-is at or after the given one. A request that arrives after its index acts a
-few samples later (Requests that meet). A new ``ACQ_START``,
-``TRACK_START`` or ``SEARCH`` cancels whatever the partition is doing.
+Starts, slips, the boundary, ``FREQ`` and ``PHASE`` take effect at the
+sample with the given index, or at a later sample when the request reaches
+the partition too close to that index or after it (Requests that meet). A
+new ``ACQ_START``, ``TRACK_START`` or ``SEARCH`` cancels whatever the
+partition is doing.
 
 The window lanes take W0 at the tracking start sample, so ``WINDOW`` may
 follow ``TRACK_START``. A ``WINDOW`` during tracking changes only the final
@@ -1245,10 +1246,20 @@ Requests that meet
      - Ignored, not an error. A READ there returns 0.
    * - two tagged updates of one kind pending in a partition
      - The later replaces the earlier.
-   * - a start, slip, boundary, ``FREQ`` or ``PHASE`` whose index the
-       stream has passed
-     - Takes effect at a sample a few samples after the request arrives.
-       Which sample is free.
+   * - a start, slip, boundary, ``FREQ`` or ``PHASE`` that reaches a
+       partition close to or after its index
+     - Counted from sample s, the one that leaves the partition's FIFO
+       (Mahanadi-RBB specification, FIFO output to bank write) in the cycle
+       in which ``ctl_valid`` or ``bnd_valid`` is 1 at the partition's
+       port, or the last one before it when none leaves in that cycle. A
+       start, slip or boundary with index s+4 or later takes effect at its
+       index. With index s+3 it takes effect at sample s+3, s+6 or s+7,
+       and with an earlier index at s+5 or s+6. A ``FREQ`` or ``PHASE``
+       with index s+2 or later takes effect at its index, and with an
+       earlier index at s+2. The sample where a request takes effect gets
+       the action given for the sample at its index (Request bus). Within
+       these ranges the sample depends on where the cycles without a
+       sample fall, and is free.
    * - ``FREQ`` and ``PHASE`` at one index
      - Order free. The phase is set before the sample is rotated and the
        frequency changes after it.

@@ -523,9 +523,11 @@ Known weaknesses
   6. The RTL read says that when no ``POLL`` falls between the two, the top
   counts one block and its block count drifts. This was not simulated at the
   top.
-- A start, slip, ``FREQ`` or ``PHASE`` whose index the stream has passed took
-  effect 2 to 7 samples after it arrived in a partition simulation, which the
-  interface specification leaves free. No run of either testbench sends one.
+- A start, slip, boundary, ``FREQ`` or ``PHASE`` that reaches a partition
+  after its index takes effect within the bound that the interface
+  specification gives (Requests that meet). The bound was read from the RTL
+  and seen in a partition simulation outside the testbenches, and no run of
+  either testbench sends such a request.
 - The top testbench checks that ``cfg_tready`` stays 0 only through the 16th
   ``core_clk`` edge after the reset release (``READY_HOLD_EDGES``), while the
   interface specification gives the 18th.
