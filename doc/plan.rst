@@ -419,7 +419,10 @@ the lower. The top issues a word every other cycle and sends each lower word
 cycles of each other and are added. The upper words leave the top region
 through two repeater registers, halfway along the central channel and beside
 antenna 0, since that run crosses most of the die, so the chain master issues
-each lower word 17 cycles after its upper twin and the partitions still see 15. At 24 lanes, pulling the first 42 passes
+each lower word 17 cycles after its upper twin and the partitions still see
+15. The repeater beside antenna 0 has no reset of its own and clears from the
+halfway stage a cycle into reset, because a reset net from the top region
+would not reach it within the cycle. At 24 lanes, pulling the first 42 passes
 of a search (1,008 lags) thus takes about 2,000 cycles spread over the
 passes, and the service of each pass ends about 180 cycles after its ready
 flag, before the next pass's drain begins. Nothing overlaps the last pass,
@@ -1013,7 +1016,7 @@ next module. On the same RTL, hierarchical synthesis gave 55,620 cells and
 flat synthesis 49,315 (run rx-4). Run rx-4 placed the flat netlist in a core
 of 120.53 x 156.60 um, a die of 124.85 x 160.92 um, at 48.86% after repair,
 with 52,993 cells (7,601 buffers) and an SLVT share of 14.7%. The step
-enables of the shared lane gates (RTL freeze, below) add about 4,100 cells,
+enables of the shared lane gates (Scan and clock gating) add about 4,100 cells,
 and run rx-11 places the partition in a core of 123.01 x 160.38 um, a die
 of 127.33 x 164.70 um.
 
@@ -1548,74 +1551,9 @@ from runs: every assertion waits for a reset, because gate-level runs from a
 random start fired one at time 0, and the partitions' core resets pass a
 register stage of their own, because run top-5 missed setup on that net by
 up to 165 ps after the clock tree. From here an RTL change needs a reason
-from a report, a review finding or a failing test.
+from a report, a review finding or a failing test, and its commit message
+gives that reason.
 
-Changes after the freeze:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Change
-     - Reason
-   * - The upper report chain passes two head repeater registers, one halfway
-       along the central channel and one at antenna 0's report inputs, and
-       the chain master issues lower words 17 cycles after their upper twins
-       instead of 15, so both chains reach their partitions as before and the
-       returns pair as before.
-     - Run top-6: the chain head in the top region reached ``u_rx0/rpt_in_data``
-       166.5 ps late after the top's clock tree, a run of most of the die's
-       width against the partition's input budget. With one repeater at
-       antenna 0 the run from the region still took 957 ps at placement
-       (run top-7), more than a cycle. The stage at antenna 0 has no reset of
-       its own and clears from the halfway stage a cycle into reset, because
-       the reset net from the top region took 915 ps to reach it (run top-7).
-   * - Each group of four lanes shares one clock gate, and the lane's sum and
-       result registers take step enables, instead of four gates in every
-       lane (term, lower part, upper part and result). Every register that a
-       lane output reads loads in the same cycles as before (Scan and clock
-       gating above), and the partition keeps 18 gates instead of 108.
-     - The bench check: the twelve runs took 77.6 s together against the
-       40 s allowed. A profile of the workload run put most of the time in the
-       evaluation of the 864 gated clocks, 768 of them in the lanes, and a
-       copy of the RTL without gates in the lanes ran the twelve runs in
-       30 s. With the shared gates they take 26.3 s and pass word for word
-       (``signoff run signoff/rbb_top.toml --only lock,design,bench``).
-   * - After a backward slip with P = 6, the engine leaves ready flag 0 set
-       and pulls no discriminator items until its sample time is 256
-       samples past the grid start of the slip (``report_wait`` in
-       ``rbb_top_engine.sv``). Otherwise the poll loop's cycles are
-       unchanged.
-     - The late lane reports twice there, and the second report overwrites
-       the items. The interface specification counted two results, while
-       the top took one, from whichever report its pull met. A trial of
-       dr02_phase at P = 6 showed the mismatch. The specification now makes
-       it one result from the second report's items (Top operation), and
-       dr02_phase runs through it on every antenna.
-   * - A forward slip's tap 1 sample also starts a power symbol, and item 5
-       is the last symbol complete at the late window's last sample, taken
-       by sample in the ingress (``rbb_power_estimate``) instead of at the
-       discriminator's capture.
-     - The partition testbench's symbol_power run: after a forward slip
-       item 5 summed two symbols (22,869 where 11,559 was due with P = 6),
-       and with P = 4 it was the symbol ending after the late window.
-   * - Each STS chip waits in its buffer slot with its chip number, and a
-       window whose end the stream has passed ends at the next sample.
-     - The partition testbench's sts_chips run: with more than eight chips
-       ahead of use the peak came from chip m - 8 (lag 29 power 9 where lag 5
-       power 62 was due), and with sts_base 200 or 600 samples behind the
-       stream ready flag 4 never rose.
-   * - The top counts a FRAME as waiting from its request until its last
-       word has been taken at ``res_tready``.
-     - backpressure: with the FRAME held at the port, the next acquisition
-       started before it had gone out (ACQ packet 3 with O = 27,648 after a
-       FRAME that left at sample 29,148).
-   * - Tracking opens in the cycle in which the top sample time reaches the
-       tracking start index.
-     - dr10_core_reset: a strobe 10 samples after the tracking start was
-       ignored, because tracking opened only after a looped subtraction.
-   * - The STS word count is formed in 13 bits.
-     - dr03_sts with ``STS_LEN`` 4,095: no STS word was taken, because
-       ``words_needed`` wrapped to 0 from 4,065 chips on.
 
 Own checks
 ==========

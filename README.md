@@ -66,46 +66,16 @@ with rx-14's figures; top-21).
 
 ## RTL freeze
 
-The RTL was frozen at commit 3ee57cc. The changes after it, each for
-a report of a run or a check, and each is listed with its reason in the specification
-(RTL freeze):
-
-- 0a9faa6, ff6cf05: the upper report chain passes two head repeaters, one
-  halfway along the central channel and one at antenna 0, because the chain
-  head reached antenna 0 166.5 ps late after the top's clock tree (top-6)
-  and a single repeater still took 957 ps from the region at placement
-  (top-7). Lower words follow their upper twins 17 cycles later instead of 15.
-- e9b23b7: the repeater at antenna 0 clears from the halfway stage, because
-  the reset net from the top region took 915 ps to reach it (top-7).
-- 418ad6b: each group of four lanes shares one clock gate, which opens for a
-  member's step and the two cycles in which the step lands, and the lanes'
-  sum and result registers take their own step enables, because the bench
-  check found the twelve runs at 77.6 s against 40 s, most of it in the 768
-  gated lane clocks. Every register that a lane output reads loads in the
-  same cycles as before. The partition keeps 18 clock gates instead of 108
-  and grows from 49,233 to 53,362 cells at synthesis.
-- 0fa7333: after a backward slip with P = 6 the engine waits until its
-  sample time is 256 samples past the slip's grid start before it clears
-  ready flag 0 and pulls the items, because the late lane reports twice
-  there and the second report overwrites the first. The interface
-  specification now makes that one result from the second report, where it
-  counted two and the top took one from whichever report its pull met (a
-  trial of dr02_phase at P = 6).
-
-- d9de48f, 95cb8fc: item 5 (the power of the last complete symbol) starts a
-  symbol on a forward slip's tap 1 sample and is taken by sample at the late
-  window's last sample, because the partition testbench's symbol_power run
-  found it summing two symbols after a forward slip and covering the symbol
-  after the late window with P = 4.
-- 4c0577d: STS chips keep their chip numbers in the buffer, and a window that
-  the stream has passed ends, because sts_chips found the peak of chip m - 8
-  with more than eight chips ahead, and no ready flag for a passed window.
-- 3f71b7c: no acquisition starts until the FRAME's last word has gone out,
-  because backpressure found one started while the FRAME waited.
-- a16157e: tracking opens in the cycle the sample time reaches the tracking
-  start, because dr10_core_reset found a strobe 10 samples after it ignored.
-- 6f06f8f: the STS word count is formed in 13 bits, because dr03_sts with
-  `STS_LEN` 4,095 found no STS word taken.
+The RTL was frozen at commit 3ee57cc. These commits have changed it since,
+each for a report of a run, a check or a failing test, and their messages give
+the reasons: 0a9faa6, ff6cf05 and e9b23b7 (upper report chain head repeaters),
+418ad6b (one clock gate per group of four lanes), 0fa7333 (a late lane's
+double report), 6f06f8f, 3f71b7c and a16157e (the top's STS word count, FRAME
+wait and tracking start), and d9de48f, 95cb8fc and 4c0577d (item 5 and the STS
+chips in the partition). `git log 3ee57cc.. -- rtl` lists them, together with
+a `(* keep *)` on the band repeaters that fdf6d1d added and 8cdfa5c removed.
+The specification and the interface specification describe the RTL as it now
+is.
 
 The twelve runs of the testbench pass word for word on this RTL, and the
 four-state check passes. From here an RTL change still needs a reason from a
