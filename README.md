@@ -71,8 +71,9 @@ each for a report of a run, a check or a failing test, and their messages give
 the reasons: 0a9faa6, ff6cf05 and e9b23b7 (upper report chain head repeaters),
 418ad6b (one clock gate per group of four lanes), 0fa7333 (a late lane's
 double report), 6f06f8f, 3f71b7c and a16157e (the top's STS word count, FRAME
-wait and tracking start), and d9de48f, 95cb8fc and 4c0577d (item 5 and the STS
-chips in the partition). `git log 3ee57cc.. -- rtl` lists them, together with
+wait and tracking start), d9de48f, 95cb8fc and 4c0577d (item 5 and the STS
+chips in the partition), and ef38671 (lanes whose chip 0 or chip 126 a forward
+slip skips). `git log 3ee57cc.. -- rtl` lists them, together with
 a `(* keep *)` on the band repeaters that fdf6d1d added and 8cdfa5c removed.
 The specification and the interface specification describe the RTL as it now
 is.
