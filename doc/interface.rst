@@ -823,18 +823,12 @@ block's lanes that write nothing, so they meet them when P is 0 to 104 or
      - Outcome at the partition
    * - forward
      - early, prompt or late lane at lag 0 (P = 1, 0 or 1,015)
-     - The lane's sum is not cleared, so its window in the slipped symbol
-       adds chips 1 to 126 to the whole previous window. The result comes
-       at its usual time, and the items that the lane feeds (0 for the
-       early, 2 to 4 for the prompt, 1 for the late lane) take that sum in
-       13 bits, where it can wrap. A merged prompt is also the previous
-       prompt of the next result.
+     - The lane starts its window on chip 1, so the window lacks chip 0.
+       The result comes at its usual time.
    * - forward
      - late lane at lag 8 (P = 7)
-     - The window never reaches chip 126, so no result is reported for it
-       and ready flag 0 does not rise. The lane starts again at its next
-       chip 0, and the next result takes the prompt of two windows before
-       as the previous prompt.
+     - The window ends on the slip sample, without chip 126, and the result
+       comes at its usual time.
    * - forward
      - early or prompt lane at lag 8 (P = 9 or 8)
      - That lane's window lacks chip 126. The result comes at its usual
@@ -842,11 +836,8 @@ block's lanes that write nothing, so they meet them when P is 0 to 104 or
    * - forward
      - window lane at lag 0 before its window, or at lag 8 while its
        window runs
-     - The lane runs the next symbol's window instead, so the result for
-       its position is a whole window, written one symbol late. The lane
-       stays one symbol behind the others until the next ``TRACK_START``,
-       so from then on blocks 0 to 5 become ready one symbol late, and
-       block 6 as well when the lane serves position 126 or 127.
+     - The window lacks that chip. A lane at lag 0 starts on chip 1, and a
+       lane at lag 8 ends on the slip sample and queues its result there.
    * - backward
      - late lane at lag 7 (P = 6)
      - The lane reports twice, as described above.
@@ -861,20 +852,11 @@ block's lanes that write nothing, so they meet them when P is 0 to 104 or
      - any lane at lag 1,015
      - The window starts again on the repeated sample, as at any chip 0.
 
-The top cannot tell these reports from others. It takes each report as the
-next result and each rise of ready flag 1 as the next block. With P = 7 a
-forward slip therefore costs one result, and the top's result count and grid
-fall one symbol behind the late windows, so a correction applies one symbol
-after its window ends instead of two. After a second such slip a correction
-is due before the top has its result, so it acts late, as a request whose
-index has passed (Requests that meet), and a slip then no longer lands on a
-grid start. A window lane that runs one symbol late makes block 5 ready 2
-to 20 samples before block 6 in every sweep, unless it serves block 6.
-Ready flag 1 holds until ``CLEAR``, so when no ``POLL`` falls between the two
-the top counts one block, and its block count falls one further behind the
-partitions with each such sweep. It still reads each position's last window
-result, but it pulls the blocks and runs its first-path searches at other
-times, and fp_prov moves with them.
+Every lane therefore reports once for each symbol across a forward slip,
+so the top's result count and grid stay in step with the late windows. When
+the lane that ends on the slip sample and the lane whose last chip that
+sample carries are both window lanes, the second result is queued one cycle
+later.
 
 The reference model flags these cases instead of following them, so test
 cases keep every such lane away from a slip, apart from the late lane that
