@@ -416,6 +416,164 @@ def late_lane_reports_twice():
     assert accumulator[:2] == [first, first + e_power - l_power], accumulator
 
 
+def tracking_run(prompt, slipped, symbols, seed):
+    """Tracks random rotated samples from index 0 with forward slips at the grid starts S_m, m in
+    slipped. Returns the simulation, the samples and the grid starts."""
+    from .system import Simulation, TOP_RESET, ANTENNAS
+    sim = Simulation.__new__(Simulation)
+    sim.registers = dict(TOP_RESET)
+    sim.code = PREAMBLE_CODE
+    sim.pre_set = np.zeros((ANTENNAS, SYMBOL, 2), dtype=np.int64)
+    sim.acq_set = np.zeros_like(sim.pre_set)
+    sim.power_estimate = np.zeros(ANTENNAS, dtype=np.int64)
+    sim.boundary = None
+    sim.notes = []
+    sim.trace = {}
+    sim.line0 = 0
+    sim.phantom_lanes = True
+    sim.origin = 0
+    sim.last_pulse = None
+    sim.track_setup(prompt, 0)
+    starts = [0]
+    for m in range(symbols):
+        starts.append(starts[-1] + SYMBOL - (1 if m in slipped else 0))
+    for m in slipped:
+        sim.slip_at[starts[m]] = 1
+    count = starts[symbols]
+    rotated = np.random.default_rng(seed).integers(-10, 11, (ANTENNAS, count, 2))
+    energy = (rotated ** 2).sum(axis=2)
+    sim.energy = np.concatenate([np.zeros((ANTENNAS, 1), dtype=np.int64), np.cumsum(energy, axis=1)], axis=1)
+    for d in range(count):
+        pulse = d == 0 or rx.starts_symbol(sim.tap, sim.slip_at.get(d, 0))
+        sim.tap = 0 if d == 0 else rx.next_tap(sim.tap, sim.slip_at.get(d, 0))
+        if pulse:
+            if sim.last_pulse is not None:
+                sim.power_estimate = np.minimum(sim.energy[:, d] - sim.energy[:, sim.last_pulse], (1 << 17) - 1)
+            sim.last_pulse = d
+        sim.track_sample(d, rotated[:, d, :])
+    return sim, rotated, starts
+
+
+def chip_samples(starts, slipped, lag, symbol):
+    """Sample of each chip of the window at lag that starts in symbol, None where a forward slip
+    skips the chip's tap. A slipped symbol begins on tap 1."""
+    samples = []
+    for k in range(rx.CHIPS):
+        tap = lag + 8 * k
+        m = symbol + tap // SYMBOL
+        tap %= SYMBOL
+        if m not in slipped:
+            samples.append(starts[m] + tap)
+        else:
+            samples.append(None if tap == 0 else starts[m] + tap - 1)
+    return samples
+
+
+def window_span(starts, slipped, lag, symbol):
+    """First and last sample of a window. Without chip 126 the window ends on the slip sample."""
+    chips = chip_samples(starts, slipped, lag, symbol)
+    present = [d for d in chips if d is not None]
+    last = present[-1] if chips[-1] is not None else starts[symbol + (lag + 8 * 126) // SYMBOL]
+    return present[0], last, chips
+
+
+@test
+def forward_slip_at_stream_lane_edges():
+    # A forward slip at S_2 skips tap 0. With P = 0 the prompt lane loses chip 0 of symbol 2, with
+    # P = 1015 the late lane does, and with P = 7 the late lane loses chip 126 of symbol 1 and
+    # ends on the slip sample. Every result must still despread its own symbol without the
+    # skipped chip, one result per late window, reported where that window ends.
+    slipped = {2}
+    for prompt in (0, 1015, 7):
+        sim, rotated, starts = tracking_run(prompt, slipped, 5, 11)
+        # with the early lane at lag 1014 or 1015 the first late window ends before it starts
+        assert set(sim.notes) <= {"L lane output without E and P"}, (prompt, sim.notes)
+        count = starts[-1]
+        lags = {"E": (prompt - 1) % SYMBOL, "P": prompt, "L": (prompt + 1) % SYMBOL}
+        spans = {kind: [window_span(starts, slipped, lag, m) for m in range(len(starts) - 1)]
+                 for kind, lag in lags.items()}
+
+        def despread(chips):
+            total = np.zeros((rotated.shape[0], 2), dtype=np.int64)
+            for k, d in enumerate(chips):
+                if d is not None:
+                    total += PREAMBLE_CODE[k] * rotated[:, d, :]
+            return total
+
+        expected = []
+        previous = np.zeros((rotated.shape[0], 2), dtype=np.int64)
+        for first, last, chips in spans["L"]:
+            if last >= count or any(spans[kind][0][0] > last for kind in "EP"):
+                continue
+            early = despread(max((s for s in spans["E"] if s[1] <= last), key=lambda s: s[1])[2])
+            current = despread(max((s for s in spans["P"] if s[1] <= last), key=lambda s: s[1])[2])
+            late = despread(chips)
+            real = int((current[:, 0] * previous[:, 0] + current[:, 1] * previous[:, 1]).sum())
+            closed = max(m for m in range(len(starts) - 1) if starts[m + 1] <= last + 1)
+            power = int(np.minimum(sim.energy[:, starts[closed + 1]] - sim.energy[:, starts[closed]],
+                                   (1 << 17) - 1).sum())
+            expected.append((last, int((early ** 2).sum()), int((late ** 2).sum()), int((current ** 2).sum()),
+                             real, power))
+            previous = current
+        seen = [(d, e, l, p, real, power) for _, d, e, l, p, real, _, power in sim.disc_log]
+        assert len(expected) >= 3 and seen == expected, (prompt, seen, expected)
+        if prompt == 7:
+            assert starts[2] in [entry[0] for entry in seen], "no result on the slip sample"
+
+
+@test
+def forward_slip_at_window_lane_edges():
+    # W0 = 993: window position 23 waits at lag 0 when the slip at S_2 skips its chip 0, so it
+    # starts at chip 1, and position 31 runs at lag 8 when the slip at S_3 skips its chip 126, so
+    # it ends on that slip sample. Every position written holds its own window of the written
+    # taps, and each block completes with its last position.
+    slipped = {2, 3}
+    sim, rotated, starts = tracking_run(73, slipped, 5, 12)
+    assert not sim.notes, sim.notes
+    count = starts[-1]
+    base = sim.window_base
+    assert base == 993
+    written = np.zeros_like(rotated)
+    taps = np.zeros((rotated.shape[0], SYMBOL, 2), dtype=np.int64)
+    tap = 0
+    for d in range(count):
+        if d:
+            tap = rx.next_tap(tap, 1 if d in [starts[m] for m in slipped] else 0)
+        taps[:, tap, :] = rotated[:, d, :] if d < SYMBOL else wrap(taps[:, tap, :] + rotated[:, d, :], 16)
+        written[:, d, :] = taps[:, tap, :]
+
+    lanes, blocks = rx.WINDOW_LANES, rx.WINDOW_BLOCKS
+    results = {}
+    block_ends = {}
+    edges = set()
+    for j in range(lanes):
+        block, after = 0, -1
+        while True:
+            lag = (base + block * lanes + j) % SYMBOL
+            m = 0
+            while starts[m] + max(lag - (1 if m in slipped else 0), 0) <= after:
+                m += 1
+            if m + 2 >= len(starts):
+                break
+            first, last, chips = window_span(starts, slipped, lag, m)
+            if last >= count:
+                break
+            position = block * lanes + j
+            if chips[0] is None or chips[-1] is None:
+                edges.add((position, m, chips[0] is None))
+            if position < 128:
+                total = sum(PREAMBLE_CODE[k] * written[:, d, :] for k, d in enumerate(chips) if d is not None)
+                results[position] = rx.store_word(total)
+                block_ends.setdefault(block, []).append(last)
+            after, block = last, (block + 1) % blocks
+    assert (23, 2, True) in edges and (31, 2, False) in edges, edges
+    for position, value in results.items():
+        assert np.array_equal(sim.acq_set[:, position, :], value), position
+    complete = [max(ends) for block, ends in sorted(block_ends.items())
+                if len(ends) == len(rx.block_positions(block))]
+    assert len(complete) >= 3 and sim.block_times[:len(complete)] == complete, (sim.block_times, complete)
+
+
 @test
 def symbol_starts_across_slips():
     # The power estimate's symbol starts on tap 0, or on tap 1 when a forward slip skips tap 0,

@@ -513,6 +513,8 @@ class Simulation:
             return
         t = self.tap
         self.check_slip_lanes(d)
+        if self.slip_at.get(d, 0) > 0 and t == 1:
+            self.forward_slip_lanes(d)
         new = rx.accumulate(self.pre_set, t, x, d - self.track_origin < SYMBOL)
         code = self.code
         for lane in self.lanes:
@@ -530,20 +532,25 @@ class Simulation:
                 self.lane_output(lane, d)
 
     def check_slip_lanes(self, d):
-        """A slip at d+1 skips tap 0 or repeats tap 1015. A lane that would miss its chip 0 there
-        (lag 0), or whose running window ends on that tap (lag 8 or 7), is left open by the
-        specification, except the late lane at lag 7, which reports twice."""
-        direction = self.slip_at.get(d + 1, 0)
-        if not direction or self.tap != SYMBOL - 1:
+        """A backward slip at d+1 repeats tap 1015. An early, prompt or window lane whose running
+        window ends on that tap (lag 7) is left open by the specification. The late lane there
+        reports twice (discriminator)."""
+        if self.slip_at.get(d + 1, 0) >= 0 or self.tap != SYMBOL - 1:
             return
         for lane in self.lanes:
-            if direction > 0:
-                open_lane = lane.lag == 0 or (lane.lag == 8 and lane.armed)
-            else:
-                open_lane = lane.lag == 7 and lane.armed and lane.kind != "L"
-            if open_lane:
-                self.note("a slip at %d meets the first or last chip of a %s lane at lag %d"
-                          % (d + 1, lane.kind, lane.lag))
+            if lane.lag == 7 and lane.armed and lane.kind != "L":
+                self.note("a slip at %d meets the last chip of a %s lane at lag 7" % (d + 1, lane.kind))
+
+    def forward_slip_lanes(self, d):
+        """Sample d of a forward slip takes tap 1 instead of tap 0. A running window at lag 8 loses
+        chip 126 and ends here with chips 0 to 125, and a lane at lag 0 loses chip 0 and starts its
+        window at chip 1, so every lane still gives one result per symbol at its usual time."""
+        for lane in self.lanes:
+            if lane.lag == 8 and lane.armed:
+                self.lane_output(lane, d)
+            elif lane.lag == 0:
+                lane.total = np.zeros((ANTENNAS, 2), dtype=np.int64)
+                lane.armed = True
 
     def lane_output(self, lane, d):
         if lane.kind in ("E", "P"):
