@@ -186,7 +186,8 @@ module rbb_rx_tb;
     if (adc_running) begin
       if (adc_random) begin
         lfsr = {lfsr[30:0], lfsr[31] ^ lfsr[21] ^ lfsr[1] ^ lfsr[0]};
-        adc_sample <= planted(adc_narrow ? narrow_word(lfsr[23:0]) : lfsr[23:0], 2 * adc_record.size());
+        adc_sample <= code_planted(planted(adc_narrow ? narrow_word(lfsr[23:0]) : lfsr[23:0], 2 * adc_record.size()),
+                                   2 * adc_record.size());
       end else begin
         adc_sample <= adc_constant;
       end
@@ -1198,6 +1199,564 @@ module rbb_rx_tb;
              wrong);
   endtask
 
+  // Run: forward slips at a lane's first or last chip. Each track sends SLIP about 300 samples
+  // ahead of a grid start, CLEARs and pulls items 0 to 5 after every rise of ready flag 0, and
+  // notes every rise of ready flag 1. The results are then compared with the windows of each
+  // symbol without the skipped chip, one per symbol and reported where the window ends.
+  localparam int EDGE_SYMBOLS = 12;
+  localparam int WINDOW_LANES = LANES - 3;
+  localparam int BLOCKS = (128 + WINDOW_LANES - 1) / WINDOW_LANES;
+  localparam int PLANT_STEP = 15;
+
+  // A flag counts for a window when the bench sees it this many samples after the window's
+  // last sample. In simulation at 24 lanes it was seen 25 to 45 samples after, and a pull of six
+  // items or a tap read can delay the next poll by about 100.
+  localparam int SEEN_EARLIEST = 0;
+  localparam int SEEN_LATEST = 200;
+
+  int grid [EDGE_SYMBOLS + 1];
+  bit slipped [EDGE_SYMBOLS + 1];
+  bit code_plant = 1'b0;
+
+  typedef struct {
+    int position;
+    int block;
+    int sweep;
+    int lag;
+    int symbol;
+    int first;
+    int last;
+    bit head_skipped;
+    bit tail_skipped;
+  } window_t;
+
+  typedef struct {
+    int          seen;
+    logic [35:0] item [6];
+  } report_t;
+
+  // Grid starts from origin, with a forward slip at S_m for first <= m < first + count
+  function automatic void set_grid(int origin, int first, int count);
+    grid[0] = origin;
+    for (int m = 0; m <= EDGE_SYMBOLS; m++) begin
+      slipped[m] = m >= first && m < first + count;
+      if (m < EDGE_SYMBOLS)
+        grid[m + 1] = grid[m] + SYMBOL - int'(slipped[m]);
+    end
+  endfunction
+
+  // A slipped symbol starts on tap 1, so its tap 0 has no sample (-1)
+  function automatic int tap_sample(int m, int tap);
+    if (slipped[m])
+      return (tap == 0) ? -1 : grid[m] + tap - 1;
+    return grid[m] + tap;
+  endfunction
+
+  function automatic int sample_tap(int index);
+    for (int m = EDGE_SYMBOLS; m >= 0; m--)
+      if (index >= grid[m])
+        return index - grid[m] + int'(slipped[m]);
+    return -1;
+  endfunction
+
+  function automatic string grid_place(int index);
+    for (int m = EDGE_SYMBOLS; m >= 0; m--)
+      if (index >= grid[m])
+        return $sformatf("S_%0d + %0d", m, index - grid[m]);
+    return $sformatf("S_0 - %0d", grid[0] - index);
+  endfunction
+
+  // Samples of the chips of the window at lag that starts in symbol m (-1 where a slip skips
+  // the tap). Without chip 126 the window ends on the slip sample.
+  function automatic void window_of(int lag, int m, output int chips [127], output window_t window);
+    window.lag = lag;
+    window.symbol = m;
+    window.first = -1;
+    for (int k = 0; k < 127; k++) begin
+      int tap;
+      tap = lag + 8 * k;
+      chips[k] = tap_sample(m + tap / SYMBOL, tap % SYMBOL);
+      if (window.first < 0)
+        window.first = chips[k];
+    end
+    window.last = (chips[126] >= 0) ? chips[126] : grid[m + (lag + 8 * 126) / SYMBOL];
+    window.head_skipped = chips[0] < 0;
+    window.tail_skipped = chips[126] < 0;
+  endfunction
+
+  // Windows of a stream lane, one from each symbol, that end by latest
+  function automatic void stream_windows(int lag, int latest, ref window_t windows [$]);
+    windows.delete();
+    for (int m = 0; m + 1 < EDGE_SYMBOLS; m++) begin
+      window_t window;
+      int      chips [127];
+      window_of(lag, m, chips, window);
+      if (window.last > latest)
+        break;
+      windows.push_back(window);
+    end
+  endfunction
+
+  // Windows of the window lanes that end by latest. A lane moves to its next block's lag after
+  // each window and starts at that lag's next chip 0, or at chip 1 where a slip skips chip 0.
+  function automatic void window_lane_windows(int base, int latest, ref window_t windows [$]);
+    windows.delete();
+    for (int lane = 0; lane < WINDOW_LANES; lane++) begin
+      int after;
+      after = -1;
+      for (int visit = 0; ; visit++) begin
+        window_t window;
+        int      chips [127];
+        int      m;
+        int      block;
+        block = visit % BLOCKS;
+        for (m = 0; m + 1 < EDGE_SYMBOLS; m++) begin
+          window_of((base + block * WINDOW_LANES + lane) % SYMBOL, m, chips, window);
+          if (window.first > after)
+            break;
+        end
+        if (m + 1 >= EDGE_SYMBOLS || window.last > latest)
+          break;
+        window.block = block;
+        window.sweep = visit / BLOCKS;
+        window.position = block * WINDOW_LANES + lane;
+        windows.push_back(window);
+        after = window.last;
+      end
+    end
+  endfunction
+
+  function automatic void despread(window_t window, ref int values_i [], ref int values_q [], input int origin,
+                                   output longint sum_i, output longint sum_q);
+    int chips [127];
+    window_t again;
+    window_of(window.lag, window.symbol, chips, again);
+    sum_i = 0;
+    sum_q = 0;
+    for (int k = 0; k < 127; k++) begin
+      if (chips[k] >= 0) begin
+        sum_i += code_chip(k) * values_i[chips[k] - origin];
+        sum_q += code_chip(k) * values_q[chips[k] - origin];
+      end
+    end
+  endfunction
+
+  // The code on the taps that carry chip 0 of lags 0 and 8, so that the window lanes at both
+  // lags sum about 64 x PLANT_STEP per symbol on I and stand out from the noise
+  function automatic logic [23:0] code_planted(logic [23:0] word, int index);
+    for (int half = 0; half < 2; half++) begin
+      int tap;
+      tap = sample_tap(index + half);
+      if (code_plant && tap >= 0 && tap % 8 == 0) begin
+        int chip;
+        chip = tap / 8;
+        word[12 * half +: 6] = 6'(PLANT_STEP * (code_chip(chip) + code_chip((chip + 126) % 127)));
+      end
+    end
+    return word;
+  endfunction
+
+  // One track: prompt lag, window base, forward slips at S_first onwards, the code planted or not
+  task automatic slip_track(string what, int prompt, int base, int first_slip, int slips, bit plant,
+                            bit stream_edge, bit window_edge);
+    int          origin;
+    int          watch_end;
+    int          abort_seen;
+    int          recorded_end;
+    int          next_slip;
+    int          values_i [];
+    int          values_q [];
+    int          written_i [];
+    int          written_q [];
+    int          taps_i [SYMBOL];
+    int          taps_q [SYMBOL];
+    window_t     windows [$];
+    window_t     edges [$];
+    report_t     reports [$];
+    int          block_seen [$];
+    int          edge_seen [$];
+    logic [31:0] edge_value [$];
+    bit          edge_read [$];
+    bit          quiet;
+
+    origin = (sample_estimate() + 400) & ~1;
+    set_grid(origin, first_slip, slips);
+
+    // Stop in a gap between window ends, so the sets hold no write in flight at the ABORT
+    watch_end = grid[first_slip + slips + 3] + 300;
+    do begin
+      quiet = 1'b1;
+      window_lane_windows(base, watch_end + 400, windows);
+      foreach (windows[w])
+        if (windows[w].last > watch_end - 150 && windows[w].last < watch_end + 300)
+          quiet = 1'b0;
+      if (!quiet)
+        watch_end += 50;
+    end while (!quiet);
+    window_lane_windows(base, watch_end, windows);
+    foreach (windows[w])
+      if (windows[w].position < 128 && (windows[w].head_skipped || windows[w].tail_skipped))
+        edges.push_back(windows[w]);
+    foreach (edges[e]) begin
+      edge_read.push_back(1'b0);
+      edge_seen.push_back(0);
+      edge_value.push_back('0);
+    end
+
+    code_plant = plant;
+    request(OP_TRACK_START, 16'(prompt), 32'(origin));
+    request(OP_WINDOW, 16'(base), '0);
+    request(OP_FREQ, '0, 32'(origin));
+    request(OP_PHASE, '0, 32'(origin));
+    request(OP_CLEAR, 16'h000F, '0);
+
+    next_slip = first_slip;
+    while (sample_estimate() < watch_end) begin
+      logic [6:0] flags;
+      if (next_slip < first_slip + slips && sample_estimate() >= grid[next_slip] - 300) begin
+        request(OP_SLIP, 16'd1, 32'(grid[next_slip]));
+        next_slip++;
+      end
+
+      // a window lane's position at a slip, read soon after its window ends
+      foreach (edges[e]) begin
+        if (!edge_read[e] && sample_estimate() >= edges[e].last + 200) begin
+          edge_seen[e] = sample_estimate();
+          read_tap(1'b0, edges[e].position, edge_value[e]);
+          edge_read[e] = 1'b1;
+        end
+      end
+
+      poll(flags);
+      if (flags[0] || flags[1]) begin
+        int seen;
+        seen = sample_estimate();
+        request(OP_CLEAR, {14'd0, flags[1], flags[0]}, '0);
+        if (flags[1])
+          block_seen.push_back(seen);
+        if (flags[0]) begin
+          report_t report;
+          report.seen = seen;
+          for (int index = 0; index < 6; index++)
+            chain_word(KIND_SUM_DISC, 12'(index), '0, report.item[index]);
+          reports.push_back(report);
+        end
+      end
+      cycles(4);
+    end
+    request(OP_ABORT, '0, '0);
+    abort_seen = sample_estimate();
+    code_plant = 1'b0;
+    if (next_slip != first_slip + slips)
+      fail($sformatf("%s: %0d of %0d slips sent", what, next_slip - first_slip, slips));
+
+    // Rotated samples (phase 0) and the preamble taps as written, from the recorded stream
+    recorded_end = abort_seen + 100;
+    while (2 * adc_record.size() <= recorded_end)
+      cycles(10);
+    values_i = new[recorded_end - origin + 1];
+    values_q = new[recorded_end - origin + 1];
+    written_i = new[recorded_end - origin + 1];
+    written_q = new[recorded_end - origin + 1];
+    for (int index = origin; index <= recorded_end; index++) begin
+      int tap;
+      rotate(0, recorded_rail(index, 1'b0), recorded_rail(index, 1'b1), values_i[index - origin],
+             values_q[index - origin]);
+      tap = sample_tap(index);
+      if (index - origin < SYMBOL) begin
+        taps_i[tap] = values_i[index - origin];
+        taps_q[tap] = values_q[index - origin];
+      end else begin
+        taps_i[tap] = int'($signed(16'(taps_i[tap] + values_i[index - origin])));
+        taps_q[tap] = int'($signed(16'(taps_q[tap] + values_q[index - origin])));
+      end
+      written_i[index - origin] = taps_i[tap];
+      written_q[index - origin] = taps_q[tap];
+    end
+
+    check_reports(what, prompt, watch_end, values_i, values_q, origin, stream_edge, reports);
+    check_blocks(what, base, watch_end, block_seen);
+
+    // Edge positions soon after their window, then every position after the ABORT
+    if (window_edge) begin
+      int heads;
+      int tails;
+      heads = 0;
+      tails = 0;
+      foreach (edges[e]) begin
+        heads += int'(edges[e].head_skipped && edges[e].lag == 0);
+        tails += int'(edges[e].tail_skipped && edges[e].lag == 8);
+      end
+      if (heads == 0 || tails == 0)
+        fail($sformatf("%s: W0 %0d puts no written window lane at lag 0 and at lag 8 on a slip", what, base));
+    end
+    foreach (edges[e]) begin
+      logic [31:0] expected;
+      longint      sum_i;
+      longint      sum_q;
+      despread(edges[e], written_i, written_q, origin, sum_i, sum_q);
+      expected = {16'(sum_q >>> 7), 16'(sum_i >>> 7)};
+      if (!edge_read[e]) begin
+        fail($sformatf("%s: position %0d (lag %0d) not read after its window", what, edges[e].position, edges[e].lag));
+      end else if (edge_value[e] !== expected) begin
+        string skipped;
+        skipped = edges[e].head_skipped ? "chip 0" : "chip 126";
+        fail($sformatf("%s: window position %0d at lag %0d, window without %s ending at %s: read %08h at %s, expected %08h",
+                       what, edges[e].position, edges[e].lag, skipped, grid_place(edges[e].last), edge_value[e],
+                       grid_place(edge_seen[e]), expected));
+      end
+    end
+    if (plant)
+      check_positions(what, base, abort_seen, windows, written_i, written_q, origin);
+    $display("[%s] %s: P = %0d, W0 = %0d, %0d forward slips from S_%0d, %0d reports, %0d blocks ready, %0d window lanes at a slip checked",
+             test_name, what, prompt, base, slips, first_slip, reports.size(), block_seen.size(), edges.size());
+  endtask
+
+  typedef struct {
+    int     last;
+    bit     meets_slip;
+    bit     whole;
+    longint item [6];
+  } expected_t;
+
+  // Discriminator results: every late window ends one result, with the early and prompt windows
+  // that ended last before it, once all three lanes have started
+  task automatic check_reports(string what, int prompt, int watch_end, ref int values_i [], ref int values_q [],
+                               input int origin, input bit stream_edge, ref report_t reports [$]);
+    window_t   early [$];
+    window_t   middle [$];
+    window_t   late [$];
+    expected_t expected [$];
+    longint    previous_i;
+    longint    previous_q;
+    bit        taken [$];
+    int        edges;
+    int        lowest;
+    int        highest;
+
+    stream_windows((prompt + SYMBOL - 1) % SYMBOL, watch_end + 2 * SYMBOL, early);
+    stream_windows(prompt, watch_end + 2 * SYMBOL, middle);
+    stream_windows((prompt + 1) % SYMBOL, watch_end + 100, late);
+    previous_i = 0;
+    previous_q = 0;
+    foreach (late[n]) begin
+      expected_t result;
+      int        e;
+      int        p;
+      longint    sums [6];
+      int        symbol;
+      if (early[0].first > late[n].last || middle[0].first > late[n].last)
+        continue;
+      e = -1;
+      p = -1;
+      foreach (early[k])
+        if (early[k].last <= late[n].last)
+          e = k;
+      foreach (middle[k])
+        if (middle[k].last <= late[n].last)
+          p = k;
+      if (e < 0 || p < 0 || (e + 1 < early.size() && early[e + 1].first <= late[n].last)
+          || (p + 1 < middle.size() && middle[p + 1].first <= late[n].last)) begin
+        fail($sformatf("%s: an early or prompt window runs at the end of the late window at %s", what,
+                       grid_place(late[n].last)));
+        continue;
+      end
+      despread(early[e], values_i, values_q, origin, sums[0], sums[1]);
+      despread(middle[p], values_i, values_q, origin, sums[2], sums[3]);
+      despread(late[n], values_i, values_q, origin, sums[4], sums[5]);
+      foreach (sums[k])
+        if (sums[k] >= 4096 || sums[k] < -4096)
+          fail($sformatf("%s: a lane sum of %0d leaves 13 bits, so the stimulus is too strong", what, sums[k]));
+      result.last = late[n].last;
+      result.meets_slip = early[e].head_skipped || early[e].tail_skipped || middle[p].head_skipped
+                    || middle[p].tail_skipped || late[n].head_skipped || late[n].tail_skipped;
+      result.item[0] = sums[0] * sums[0] + sums[1] * sums[1];
+      result.item[1] = sums[4] * sums[4] + sums[5] * sums[5];
+      result.item[2] = sums[2] * sums[2] + sums[3] * sums[3];
+      result.item[3] = sums[2] * previous_i + sums[3] * previous_q;
+      result.item[4] = sums[3] * previous_i - sums[2] * previous_q;
+      previous_i = sums[2];
+      previous_q = sums[3];
+
+      // The last symbol complete at the late window's last sample. Before the tracking start it
+      // has no grid here, so that item is not compared.
+      symbol = -1;
+      for (int m = 0; m < EDGE_SYMBOLS; m++)
+        if (grid[m + 1] <= late[n].last + 1)
+          symbol = m;
+      result.whole = symbol >= 0;
+      result.item[5] = 0;
+      for (int index = grid[(symbol < 0) ? 0 : symbol]; symbol >= 0 && index < grid[symbol + 1]; index++)
+        result.item[5] += recorded_rail(index, 1'b0) * recorded_rail(index, 1'b0)
+                          + recorded_rail(index, 1'b1) * recorded_rail(index, 1'b1);
+      if (result.item[5] > 131071)
+        result.item[5] = 131071;
+      expected.push_back(result);
+    end
+
+    // each result reported once, where its late window ends
+    foreach (reports[r])
+      taken.push_back(1'b0);
+    edges = 0;
+    lowest = SEEN_LATEST;
+    highest = SEEN_EARLIEST;
+    foreach (expected[n])
+      edges += int'(expected[n].meets_slip);
+    foreach (expected[n]) begin
+      int    found;
+      string differ;
+      found = -1;
+      foreach (reports[r])
+        if (found < 0 && !taken[r] && reports[r].seen >= expected[n].last + SEEN_EARLIEST
+            && reports[r].seen <= expected[n].last + SEEN_LATEST)
+          found = r;
+      if (found < 0) begin
+        if (expected[n].last + SEEN_LATEST <= watch_end)
+          fail($sformatf("%s: no report for the late window ending at %s", what, grid_place(expected[n].last)));
+        continue;
+      end
+      taken[found] = 1'b1;
+      lowest = (reports[found].seen - expected[n].last < lowest) ? reports[found].seen - expected[n].last : lowest;
+      highest = (reports[found].seen - expected[n].last > highest) ? reports[found].seen - expected[n].last : highest;
+      differ = "";
+      for (int index = 0; index < (expected[n].whole ? 6 : 5); index++)
+        if (reports[found].item[index] !== 36'(expected[n].item[index]))
+          differ = {differ, $sformatf(", item %0d = %0d, expected %0d", index, $signed(reports[found].item[index]),
+                                      expected[n].item[index])};
+      if (differ != "")
+        fail($sformatf("%s: result of the late window ending at %s%s", what, grid_place(expected[n].last), differ));
+    end
+    foreach (reports[r])
+      if (!taken[r])
+        fail($sformatf("%s: ready flag 0 seen at %s, with no late window ending before it", what,
+                       grid_place(reports[r].seen)));
+    if (stream_edge && edges == 0)
+      fail($sformatf("%s: no checked result has a window that meets the slip", what));
+    $display("[%s] %s: %0d results expected, seen %0d to %0d samples after their late window", test_name, what,
+             expected.size(), lowest, highest);
+  endtask
+
+  // Block ready: each block of each sweep once its last written position has its window
+  task automatic check_blocks(string what, int base, int watch_end, ref int block_seen [$]);
+    window_t windows [$];
+    int      complete [$];
+    bit      taken [$];
+    int      lowest;
+    int      highest;
+
+    window_lane_windows(base, watch_end + 2 * SYMBOL, windows);
+    for (int sweep = 0; sweep < 4; sweep++) begin
+      for (int block = 0; block < BLOCKS; block++) begin
+        int size;
+        int count;
+        int last;
+        size = (128 - block * WINDOW_LANES < WINDOW_LANES) ? 128 - block * WINDOW_LANES : WINDOW_LANES;
+        count = 0;
+        last = 0;
+        foreach (windows[w]) begin
+          if (windows[w].sweep == sweep && windows[w].block == block && windows[w].position < 128) begin
+            count++;
+            last = (windows[w].last > last) ? windows[w].last : last;
+          end
+        end
+        if (count == size && last <= watch_end + 100)
+          complete.push_back(last);
+      end
+    end
+
+    foreach (block_seen[b])
+      taken.push_back(1'b0);
+    lowest = SEEN_LATEST;
+    highest = SEEN_EARLIEST;
+    foreach (complete[c]) begin
+      int found;
+      found = -1;
+      foreach (block_seen[b])
+        if (found < 0 && !taken[b] && block_seen[b] >= complete[c] + SEEN_EARLIEST
+            && block_seen[b] <= complete[c] + SEEN_LATEST)
+          found = b;
+      if (found < 0) begin
+        if (complete[c] + SEEN_LATEST <= watch_end)
+          fail($sformatf("%s: block %0d not ready after its last window, which ends at %s", what, c % BLOCKS,
+                         grid_place(complete[c])));
+        continue;
+      end
+      taken[found] = 1'b1;
+      lowest = (block_seen[found] - complete[c] < lowest) ? block_seen[found] - complete[c] : lowest;
+      highest = (block_seen[found] - complete[c] > highest) ? block_seen[found] - complete[c] : highest;
+    end
+    foreach (block_seen[b])
+      if (!taken[b])
+        fail($sformatf("%s: ready flag 1 seen at %s, with no block complete before it", what,
+                       grid_place(block_seen[b])));
+    $display("[%s] %s: %0d blocks expected, seen %0d to %0d samples after their last window", test_name, what,
+             complete.size(), lowest, highest);
+  endtask
+
+  // After the ABORT every position holds the last window that its lanes wrote
+  task automatic check_positions(string what, int base, int abort_seen, ref window_t windows [$],
+                                 ref int written_i [], ref int written_q [], input int origin);
+    int          wrong;
+    int          checked;
+    logic [31:0] value;
+
+    wrong = 0;
+    checked = 0;
+    for (int position = 0; position < 128; position++) begin
+      int      newest;
+      longint  sum_i;
+      longint  sum_q;
+      logic [31:0] expected;
+      newest = -1;
+      foreach (windows[w]) begin
+        if (windows[w].position == position) begin
+          if (windows[w].last > abort_seen - 150 && windows[w].last < abort_seen + 40)
+            fail($sformatf("%s: position %0d has a window ending at %s, too close to the ABORT", what, position,
+                           grid_place(windows[w].last)));
+          else if (windows[w].last <= abort_seen - 150)
+            newest = w;
+        end
+      end
+      if (newest < 0)
+        continue;
+      despread(windows[newest], written_i, written_q, origin, sum_i, sum_q);
+      expected = {16'(sum_q >>> 7), 16'(sum_i >>> 7)};
+      read_tap(1'b0, position, value);
+      checked++;
+      if (value !== expected) begin
+        wrong++;
+        if (wrong <= 5)
+          fail($sformatf("%s: after the ABORT position %0d holds %08h, expected %08h from its window ending at %s",
+                         what, position, value, expected, grid_place(windows[newest].last)));
+      end
+    end
+    if (wrong > 0)
+      fail($sformatf("%s: %0d of %0d window positions differ after the ABORT", what, wrong, checked));
+    $display("[%s] %s: %0d window positions checked after the ABORT", test_name, what, checked);
+  endtask
+
+  task automatic run_slip_edges();
+    adc_random = 1'b1;
+    adc_narrow = 1'b1;
+    adc_record.delete();
+    adc_recording = 1'b1;
+    reset_partition();
+    cycles(40);
+    for (int word = 0; word < 8; word++)
+      request(OP_WRITE, 16'(16'h10 + word), CODE[word]);
+    request(OP_WRITE, 16'h0000, 32'd0);
+    cycles(40);
+
+    slip_track("early lane at lag 0", 1, 500, 2, 1, 1'b0, 1'b1, 1'b0);
+    slip_track("prompt lane at lag 0", 0, 500, 2, 1, 1'b0, 1'b1, 1'b0);
+    slip_track("late lane at lag 0", 1015, 500, 2, 1, 1'b0, 1'b1, 1'b0);
+    slip_track("early lane at lag 8", 9, 500, 2, 1, 1'b0, 1'b1, 1'b0);
+    slip_track("prompt lane at lag 8", 8, 500, 2, 1, 1'b0, 1'b1, 1'b0);
+    slip_track("late lane at lag 8", 7, 500, 2, 1, 1'b0, 1'b1, 1'b0);
+    // positions WINDOW_LANES + 2 and + 10 lie at lags 0 and 8, in block 1, which runs across S_2 and S_3
+    slip_track("window lanes at lags 0 and 8", 300, 1014 - WINDOW_LANES, 2, 2, 1'b1, 1'b0, 1'b1);
+  endtask
+
   // Words that the partition only forwards: slots for a later hop or already taken, an item
   // that does not exist, and a discriminator item above 5
   task automatic forwarding();
@@ -1413,6 +1972,7 @@ module rbb_rx_tb;
       "sts_chips":      run_sts_chips();
       "preamble_pulls": run_preamble_pulls();
       "reset_boundary": run_reset_boundary();
+      "slip_edges":     run_slip_edges();
       default: begin
         fail({"unknown test ", test_name});
         finish_run();
