@@ -858,11 +858,11 @@ the lane that ends on the slip sample and the lane whose last chip that
 sample carries are both window lanes, the second result is queued one cycle
 later.
 
-The reference model flags these cases instead of following them, so test
-cases keep every such lane away from a slip, apart from the late lane that
-reports twice. With P = 6, for example, window positions 90, 97 and 98 lie
-at lags 0, 7 and 8, so a case slips only backward and only where the window
-lane at lag 7 is not running.
+The reference model follows the forward cases and the late lane that
+reports twice, and flags an early, prompt or window lane at lag 7 at a
+backward slip, so test cases keep such lanes away from a backward slip. With
+P = 6, for example, window position 97 lies at lag 7, so a case slips
+backward only where the window lane at lag 7 is not running.
 
 
 Partition registers

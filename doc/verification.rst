@@ -27,12 +27,12 @@ Runs
        DR-04, DR-10 for each reset alone, the earliest and latest strobe,
        back-pressure and malformed configuration
    * - partition
-     - 12
+     - 13
      - rotation, search_hold, final_cir, cir_hold, late_twice, dc_step,
        window_slip, symbol_power, sts, sts_chips, preamble_pulls,
-       reset_boundary
+       reset_boundary, slip_edges
 
-Two partition runs check values that the top cannot read. The bench records
+Three partition runs check values that the top cannot read. The bench records
 every ADC word it drives, so both compare against sums over the samples
 themselves:
 
@@ -55,6 +55,16 @@ themselves:
   60 samples. The bench does not know the partition's latency to the sample,
   so for the partly passed window it accepts any first chip from 5 to 9, with
   that chip and the next possibly late.
+- ``slip_edges`` sends a forward ``SLIP`` about 300 samples ahead of a grid
+  start where it skips a lane's chip 0 or chip 126: the early, prompt and late
+  lane at lag 0 (P = 1, 0 and 1,015) and at lag 8 (P = 9, 8 and 7), and window
+  positions at lags 0 and 8 (W0 = 1,014 - (``LANES`` - 3), slips at S_2 and
+  S_3, with the code planted on those lags' taps). After every rise of ready
+  flag 0 it clears and pulls items 0 to 5. It despreads each window of its own
+  symbol without the skipped chip and checks one report per late window, the
+  six items, each rise of ready flag 0 and 1 within 200 samples of its
+  window's end (25 to 46 seen), the window results at the slip and all 128
+  positions after an ``ABORT``.
 
 The three partition runs added before those answer surviving mutants of the
 partition draw:
@@ -514,15 +524,18 @@ Known weaknesses
 - The long STS of dr03_sts and the acquisition after the held FRAME in
   backpressure add about 52,000 core cycles to the twelve runs, which now take
   about 611,000 together.
-- With P = 7 each forward slip costs the top one late-lane result. The RTL
-  read says that after two such slips in one frame the loop corrections reach
-  the partitions after their apply index, so a later slip lands off a grid
-  start. No run has P = 7 with forward slips, and this was not simulated.
-- A forward slip at a window lane at lag 0 or 8 leaves that lane one symbol
-  behind (Request bus), so block 5 becomes ready 2 to 20 samples before block
-  6. The RTL read says that when no ``POLL`` falls between the two, the top
-  counts one block and its block count drifts. This was not simulated at the
-  top.
+- ``slip_edges`` accepts a report or a ready block up to 200 samples after
+  its window ends, so a result about 155 samples later than usual would pass.
+  A result one symbol late fails. Item 5 of the first result of its P = 1
+  track is not compared, because that symbol begins before the tracking
+  start. The run stops at 20 errors.
+- The partition testbench runs at ``LANES`` 24, as the RTL is configured.
+  At 48 lanes ``slip_edges`` and the other runs were built and run once
+  outside the repository, and window_slip's position loop there covers no
+  position, so it checks nothing at that width.
+- No top-level case slips forward at a lane's chip 0 or chip 126. The
+  reference model follows such slips, but the twelve cases were generated
+  while it still refused them, and none has one.
 - A start, slip, boundary, ``FREQ`` or ``PHASE`` that reaches a partition
   after its index takes effect within the bound that the interface
   specification gives (Requests that meet). The bound was read from the RTL

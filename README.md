@@ -106,7 +106,7 @@ Closed, on this commit:
 Open (each stands in `signoff/pending` or below):
 
 - The top's new layout (top-31: rx-16's files, the repaired top RTL, the grid within M7) and its complete sign-off, IR drop with the chip's M8 feed points, flat timing, clock check and scan flush. Until it passes, the layers target is not shown met at the top.
-- Read from the RTL and not simulated: with P = 7 two forward slips in one frame can make a later slip land off a grid start, and a window lane left one symbol behind by a forward slip can make the top's block count drift. `make top-handoff` builds no LEF or Liberty of `rbb_top`. These and the other weaknesses are listed in `doc/verification.rst` (Known weaknesses).
+- Forward slips at a lane's chip 0 or chip 126 are checked by the partition testbench (`slip_edges`) and not by any top-level case. `make top-handoff` builds no LEF or Liberty of `rbb_top`. These and the other weaknesses are listed in `doc/verification.rst` (Known weaknesses).
 - The twelve runs took 46 to 49 s together in the bench checks of this session, run beside layout work, against the 40 s aimed at (the sign-off command only notes it). They were 24.2 s on a quiet machine before the repairs added about 52,000 core cycles.
 - Resolved by top-30 (SIGNOFF PASS): run top-29 (the flow of eaa707b) failed its complete sign-off run on `electrical` alone, one pin (`channel_place6035/A`, 139.6 ps of slew against 120 ps at SS, 137 ps at TT and FF). The pin is the load of a channel repeater net that the flow holds from repair, and the routed slew stage was refused its halfway buffer (RSZ-3017). A change that releases such a net for the buffer (branch `top29`, 4fac272) is not yet measured. `final-checks` passes on top-29, but the top's scan flush fails: the ADC chain (chain 59, 450 flops) shifts a word through in 449 clocks in the simulation, so one flop of it passes its input on in the same edge. Shift-mode hold is met in sign-off and flat; the cause is not found.
 - The band repeaters' clock group leads the other groups by 50 ps at SS so that flat timing meets setup on the paths to antenna 0. Flat timing is now met everywhere (see the table), but the lead grows at FF, and `scripts/clock_check.tcl` misses twice there on top-29: the band repeaters beside the core inputs of antenna 0 (60.5 ps) and antenna 7 (45.6 ps) against 44.5 ps. Hold across those inputs is met flat.
