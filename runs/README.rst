@@ -591,3 +591,15 @@ level.
      -
      -
      - `rx-16 <rx-16.rst>`_
+   * - top-31
+     - rbb_top
+     - 0b59436
+     - grid within M7 on rx-16's files: detailed route 0 violations, route_eco met on extracted wires, stopped in route_slew with 54 violations; ir_split 1.58% VDD and 1.80% VSS against the 2% share
+     - 0.00 (SS, extracted)
+     - 0
+     - +5.63 (FF, extracted)
+     - 0
+     - 54 (route_slew)
+     - 38,180
+     -
+     - `top-31 <top-31.rst>`_
