@@ -58,8 +58,9 @@ themselves:
 - ``slip_edges`` sends a forward ``SLIP`` about 300 samples ahead of a grid
   start where it skips a lane's chip 0 or chip 126: the early, prompt and late
   lane at lag 0 (P = 1, 0 and 1,015) and at lag 8 (P = 9, 8 and 7), and window
-  positions at lags 0 and 8 (W0 = 1,014 - (``LANES`` - 3), slips at S_2 and
-  S_3, with the code planted on those lags' taps). After every rise of ready
+  positions at lags 0 and 8 in block 1 (W0 = 1,014 - (``LANES`` - 3), slips at
+  S_2 and S_3) and in each of blocks 2 to 5 (W0 = 1,014 - b (``LANES`` - 3),
+  slips at S_(b+1) and S_(b+2)), with the code planted on those lags' taps. After every rise of ready
   flag 0 it clears and pulls items 0 to 5. It despreads each window of its own
   symbol without the skipped chip and checks one report per late window, the
   six items, each rise of ready flag 0 and 1 within 200 samples of its

@@ -1755,6 +1755,11 @@ module rbb_rx_tb;
     slip_track("late lane at lag 8", 7, 500, 2, 1, 1'b0, 1'b1, 1'b0);
     // positions WINDOW_LANES + 2 and + 10 lie at lags 0 and 8, in block 1, which runs across S_2 and S_3
     slip_track("window lanes at lags 0 and 8", 300, 1014 - WINDOW_LANES, 2, 2, 1'b1, 1'b0, 1'b1);
+    // the same in the later blocks, whose skipped first and last positions the control decodes
+    // block by block; block b runs across S_(b+1) and S_(b+2)
+    for (int block = 2; block <= 5 && block < BLOCKS; block++)
+      slip_track($sformatf("window lanes of block %0d at lags 0 and 8", block), 300,
+                 1014 - block * WINDOW_LANES, block + 1, 2, 1'b1, 1'b0, 1'b1);
   endtask
 
   // Words that the partition only forwards: slots for a later hop or already taken, an item
