@@ -95,7 +95,47 @@ proc add_delay {clock group start target output head location} {
   set base [pin_arrival $clock $output]
   set mean $start
   set added 0
+  # Gain of one slowest delay cell in the chain, and whether batches may still be tried
+  set step 0.0
+  set batching 1
+  # Set while a buffer taken out has left the estimate behind the netlist
+  set stale 0
   while {$target - $mean > 3.0 && $added < 80} {
+    # Each full estimate and timing update takes seconds, so once a cell's gain is known,
+    # several of the slowest cell go in at once while they stay short of the target with
+    # a quarter to spare. The arrival grows with every cell, so each of them would have
+    # been kept one at a time, and the chain is the same. A batch that passes the target
+    # comes out again, and the group goes on one cell at a time.
+    if {$batching && $step > 0.0} {
+      set batch [expr {min(80 - $added, int(floor(($target + 3.0 - $mean) / (1.25 * $step))) - 1)}]
+      if {$batch >= 2} {
+        set cell [lindex $delay_cells 0]
+        set inserted {}
+        set batch_head $head
+        for {set count 0} {$count < $batch} {incr count} {
+          set net [[[sta::sta_to_db_pin [get_pins $batch_head]] getNet] getName]
+          set delay [get_full_name [insert_buffer -buffer_cell $cell -net [get_nets $net] -load_pins [get_pins $batch_head] \
+            -location $location -buffer_name clkdly_${clock}_$group -net_name clkdly_${clock}_${group}_net]]
+          mark_clock_net $delay
+          lappend inserted $delay
+          set batch_head $delay/A
+        }
+        estimate_parasitics -placement
+        set now [expr {$start + [pin_arrival $clock $output] - $base}]
+        if {$now <= $target + 3.0} {
+          set step [expr {($now - $mean) / $batch}]
+          set mean $now
+          set head $batch_head
+          incr added $batch
+          continue
+        }
+        foreach delay [lreverse $inserted] {
+          unbuffer $delay
+        }
+        set stale 1
+        set batching 0
+      }
+    }
     set passed {}
     set kept 0
     foreach cell $delay_cells {
@@ -105,17 +145,25 @@ proc add_delay {clock group start target output head location} {
         -location $location -buffer_name clkdly_${clock}_$group -net_name clkdly_${clock}_${group}_net]]
       mark_clock_net $delay
       estimate_parasitics -placement
+      set stale 0
       set now [expr {$start + [pin_arrival $clock $output] - $base}]
       if {$now <= $target + 3.0} {
+        # The first cell takes over the group buffer's input load and gains more than the
+        # cells after it, each of which drives one delay cell
+        if {$cell eq [lindex $delay_cells 0] && $added > 0} {
+          set step [expr {$now - $mean}]
+        }
         set mean $now
         set head $delay/A
         set kept 1
         incr added
         break
       }
+      # No estimate after taking it out: the next step estimates the whole block again before
+      # it reads an arrival, and the estimate depends only on the netlist and the placement
       lappend passed [list [expr {$now - $target}] $cell]
       unbuffer $delay
-      estimate_parasitics -placement
+      set stale 1
     }
     if {$kept} continue
     lassign [lindex [lsort -real -index 0 $passed] 0] over cell
@@ -125,10 +173,14 @@ proc add_delay {clock group start target output head location} {
         -location $location -buffer_name clkdly_${clock}_$group -net_name clkdly_${clock}_${group}_net]]
       mark_clock_net $delay
       estimate_parasitics -placement
+      set stale 0
       set mean [expr {$start + [pin_arrival $clock $output] - $base}]
       incr added
     }
     break
+  }
+  if {$stale} {
+    estimate_parasitics -placement
   }
   return [list $mean $added]
 }
