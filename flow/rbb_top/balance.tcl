@@ -98,8 +98,6 @@ proc add_delay {clock group start target output head location} {
   # Gain of one slowest delay cell in the chain, and whether batches may still be tried
   set step 0.0
   set batching 1
-  # Set while a buffer taken out has left the estimate behind the netlist
-  set stale 0
   while {$target - $mean > 3.0 && $added < 80} {
     # Each full estimate and timing update takes seconds, so once a cell's gain is known,
     # several of the slowest cell go in at once while they stay short of the target with
@@ -132,7 +130,7 @@ proc add_delay {clock group start target output head location} {
         foreach delay [lreverse $inserted] {
           unbuffer $delay
         }
-        set stale 1
+        estimate_parasitics -placement
         set batching 0
       }
     }
@@ -145,7 +143,6 @@ proc add_delay {clock group start target output head location} {
         -location $location -buffer_name clkdly_${clock}_$group -net_name clkdly_${clock}_${group}_net]]
       mark_clock_net $delay
       estimate_parasitics -placement
-      set stale 0
       set now [expr {$start + [pin_arrival $clock $output] - $base}]
       if {$now <= $target + 3.0} {
         # The first cell takes over the group buffer's input load and gains more than the
@@ -159,11 +156,11 @@ proc add_delay {clock group start target output head location} {
         incr added
         break
       }
-      # No estimate after taking it out: the next step estimates the whole block again before
-      # it reads an arrival, and the estimate depends only on the netlist and the placement
+      # Each cell taken out is followed by an estimate: insert_buffer stops with EST-0104
+      # (inconsistent parasitics state) when the estimate still holds the destroyed net
       lappend passed [list [expr {$now - $target}] $cell]
       unbuffer $delay
-      set stale 1
+      estimate_parasitics -placement
     }
     if {$kept} continue
     lassign [lindex [lsort -real -index 0 $passed] 0] over cell
@@ -173,14 +170,10 @@ proc add_delay {clock group start target output head location} {
         -location $location -buffer_name clkdly_${clock}_$group -net_name clkdly_${clock}_${group}_net]]
       mark_clock_net $delay
       estimate_parasitics -placement
-      set stale 0
       set mean [expr {$start + [pin_arrival $clock $output] - $base}]
       incr added
     }
     break
-  }
-  if {$stale} {
-    estimate_parasitics -placement
   }
   return [list $mean $added]
 }
