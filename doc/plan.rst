@@ -1334,7 +1334,11 @@ Power grid and IR drop
 ======================
 
 The partition grid has M1 and M2 rails under the cells, M5 straps and M6
-straps, and ends at M6, where its supply pins are. The SRAMs take their
+straps, and ends at M6, where its supply pins are. The M5 straps are 0.120 um
+wide, a VDD and VSS pair every 2.7 um, spread evenly over the core so that no
+rail runs more than 0.6 of that pitch beyond the outermost pair, with one
+more pair over the middle of each of the four pin channels between SRAMs.
+The M6 straps are 0.288 um wide, a pair every 5.4 um. The SRAMs take their
 supply from M4 stripes and connect to the M5 straps over them. The top adds
 M7 straps over the whole outline, which reach the partitions' M6 pins and
 are its supply pins. In the channels the top's cells take their supply from
@@ -1358,7 +1362,7 @@ The block now ends at M7, so the chip feeds it from its own grid on M8: a
 VDD and a VSS strap in every 10.8 um, running east to west across the block,
 with a via array onto every M7 strap of their rail where they cross. The
 chip's M8 straps must be at least that dense over the block. A feed point
-is such a crossing, 7,952 for VDD and 7,769 for VSS on run top-31, and
+is such a crossing, 7,987 for VDD and 7,803 for VSS on run top-32, and
 ``scripts/feed_sources.tcl`` writes them into the sign-off configuration
 from the top's database. An M7 strap then carries current no farther than
 5.4 um to a feed.

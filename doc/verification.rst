@@ -181,9 +181,11 @@ From ``signoff run`` at each level after dr02_phase was moved to the double
 report and the engine's wait was added: ``--only lock,design,bench,coverage -j
 3`` (``rbb_top``), ``--only lock,design,bench -j 3`` (``rbb_rx``) and ``--only
 mutants -j 3`` at each level, beside place-and-route jobs. The partition's
-coverage was not run again. The partition's mutant figures come from a later
-``--only mutants -j 3`` run, after sts_chips gained its late chips. The figures
-in brackets are those of the commit before.
+mutant figures come from the complete sign-off run of rx-17 (``signoff run
+signoff/rbb_rx.toml -j 6 --record`` on commit 6326ccb), whose draw also holds
+one mutant that the command proved equivalent; the partition's coverage in the
+README comes from the same run. The figures in brackets are those of the
+commit before.
 
 .. list-table::
    :header-rows: 1
@@ -200,10 +202,10 @@ in brackets are those of the commit before.
      - 99.5%, 99.5% (both benches, not run again)
    * - mutants, all modules
      - 28 of 30 (27)
-     - 30 of 30 (29), 25 by the top-level testbench alone
+     - 30 of 30, 25 by the top-level testbench alone (rx-17's draw)
    * - mutants, control logic
      - 16 of 20 (16)
-     - 18 of 20 (18), 13 by the top-level testbench alone
+     - 18 of 20, 14 by the top-level testbench alone (rx-17's draw)
 
 dr02_phase now catches top mutant 10 and partition mutant 12. The times move
 with the load of the machine, so the totals do not compare directly.
@@ -315,10 +317,16 @@ partition inputs that the top never produces.
    * - Number
      - Change
      - Why the top-level testbench does not catch it
-   * - 0, 99, 109
+   * - 0
+     - ``rbb_stream_control.sv:224``, the block decode of a slip's skipped
+       last window position stuck at 0 for block 4, so a window lane of
+       block 4 whose chip 126 a forward slip skips does not end its window
+     - Caught by ``slip_edges`` (block 4 at lags 0 and 8). No top-level run
+       caught it in the sign-off draw of rx-17; which window positions the
+       top's runs put at lags 0 to 8 across a forward slip was not read out.
+   * - 1, 100
      - ``rbb_accumulator_sets.sv:115``, a bank enabled in every cycle.
-       ``rbb_search.sv:143``, ``pass[3]`` cleared or ``priming`` set in a
-       cycle without a read
+       ``rbb_search.sv:143``, ``pass[3]`` stuck at 0 where a pass issues
      - Each acts only while a search holds (``cir_hold``, ``search_hold``). A
        hold needs a pass's result drain to wait until the next pass's last
        chip step, about 250 cycles, and only pulls and ``TAPREQ`` words on
@@ -342,22 +350,16 @@ partition inputs that the top never produces.
        lost in its negative value
      - The set lookup serves only the ``PHASE`` request, and the top sends
        every ``PHASE`` with 0 (Top operation, Acquisition), whose sine is 0.
-   * - 27
+   * - 30
      - ``rbb_rx_control.sv:311``, the search overrun flag inverted
      - The flag shows only in bit 2 of the status item, and the top reads
        bits 1 and 3 alone.
-   * - 29
-     - ``rbb_sts_correlator.sv:154``, ``chip_take`` stuck at 0, so a chip
-       missing at its first sample no longer sets the STS chip underrun flag
-     - The top sends each chip 32 samples ahead of its first sample, and every
-       case offers the STS words from the strobe on, so in the twelve runs no
-       chip reaches a partition late. A dropped chip and a passed window set
-       the flag by their own terms, so only a late chip shows the change
-       (sts_chips).
-   * - 105
-     - ``rbb_discriminator.sv:79``, the held late Q sum loaded in every
-       cycle
-     - It differs only when the second report of a double report starts
+   * - 106
+     - ``rbb_discriminator.sv:81``, the capture of the held sums stuck at 1,
+       so they load in every cycle
+     - The reason below was read for the earlier draw's mutant 105 (the held
+       late Q sum alone loaded in every cycle) and not read again for this
+       one. It differs only when the second report of a double report starts
        after the late lane has begun its next window, 8 samples on. That
        takes a window block pulled across the grid start, and in dr02_phase
        the second report starts 6 cycles after its capture. Block 3's ready

@@ -603,3 +603,15 @@ level.
      - 38,180
      -
      - `top-31 <top-31.rst>`_
+   * - rx-17
+     - rbb_rx
+     - ef38671
+     - forward-slip lane repair, M5 pairs every 2.7 um and one over each SRAM pin channel; complete sign-off SIGNOFF PASS on 6326ccb; ir_split 0.69% VDD and 0.70% VSS against the 1% share
+     - +6.64 (SS, sign-off)
+     - 0
+     - +3.37 (FF, sign-off)
+     - 0
+     - 0 (router)
+     - 55,288 (synthesis), 66,330 routed
+     - 21,544 die
+     - `rx-17 <rx-17.rst>`_
