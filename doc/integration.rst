@@ -103,8 +103,9 @@ written by ``scripts/feed_sources.tcl``). Of
 the 3% static IR-drop limit per rail, 2% belongs to the top and 1% to each
 partition. The SRAMs account for 163 mW (64 macros at 2.5 mW and one at 3
 mW). At the activity of the sustained workload run, the sign-off power check
-on the final netlist and its parasitics reads 71.3 mW for one partition (run
-rx-15) and 594.0 mW for the whole block (run top-20). The chip grid above the
+on the final netlist and its parasitics reads 72.5 mW for one partition (run
+rx-17) and 594.0 mW for the whole block (run top-20, on the partition of
+rx-15 and the RTL before the repairs). The chip grid above the
 block must keep its own drop outside this 3%.
 
 Hand-off views
@@ -121,8 +122,9 @@ or Liberty of ``rbb_top`` itself is built yet. The SDC has one file per mode
 (``func`` and ``shift``), with clocks named after their ports. The routed
 databases of both levels (``build/*/final.odb``) go with the views.
 
-The partition's views come from run rx-15, and the top was placed, routed and
-signed off on them: run top-20 was built by ``make top-handoff`` from
-synthesis on rx-15's files, and run top-30 is the top's last complete
-sign-off run. The ECO revision is not built yet, since neither late change
+The partition's views come from run rx-17, which passes a complete sign-off
+run on the final RTL. The top on them, run top-32, is not yet built to its
+hand-off. The top's last complete sign-off run, top-30, was on rx-15's
+files, the RTL before the repairs and a grid with M8 and M9 straps, so its
+hand-off does not match the current partition. The ECO revision is not built yet, since neither late change
 has been started, and the README lists what is still open.
