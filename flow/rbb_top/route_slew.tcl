@@ -16,6 +16,62 @@ open_stage route_eco
 eco_rename_net_named_instances
 file mkdir $build_dir/reports
 
+# The signal nets named at the router's markers and those of the cells within 0.5 um of a
+# marker lose their wires and keep their guides. Returns how many nets lost wires.
+proc slew_free_markers {report} {
+  set block [ord::get_db_block]
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set boxes {}
+  set number {([-0-9.]+)}
+  foreach {- x0 y0 x1 y1} [regexp -all -inline \
+      "bbox = \\(\\s*$number,\\s*$number\\s*\\) - \\(\\s*$number,\\s*$number\\s*\\)" $text] {
+    set margin 0.5
+    lappend boxes [list [ord::microns_to_dbu [expr {$x0 - $margin}]] [ord::microns_to_dbu [expr {$y0 - $margin}]] \
+      [ord::microns_to_dbu [expr {$x1 + $margin}]] [ord::microns_to_dbu [expr {$y1 + $margin}]]]
+  }
+  if {[llength $boxes] != [eco_violations $report]} {
+    error "slew: [llength $boxes] marker boxes read from $report, which lists [eco_violations $report] violations"
+  }
+  set nets {}
+  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet [string map {\\ {}} $name]]
+    if {$net eq "NULL"} {
+      set net [$block findNet $name]
+    }
+    if {$net ne "NULL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        foreach term [$inst getITerms] {
+          set net [$term getNet]
+          if {$net ne "NULL"} {
+            dict set nets [$net getName] $net
+          }
+        }
+        break
+      }
+    }
+  }
+  set freed 0
+  dict for {name net} $nets {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr freed
+    }
+  }
+  return $freed
+}
+
 foreach corner $rbb_corners {
   read_spef -corner $corner $build_dir/route_eco_out.spef
 }
@@ -60,9 +116,20 @@ if {[llength $over]} {
   global_route -end_incremental
   eco_free_neighbours $moved
   eco_detailed_route $build_dir/reports/route_slew_drc.rpt $build_dir/logs/route_slew.log
+
+  # Markers that the route leaves: their nets and the nets of the cells under them lose their
+  # wires and are routed again. In top-31 this route left 54 markers (shorts and end-of-line
+  # spacing on M2 beside the changed cells), and a second route over the same wires went
+  # from 45 to 12 and stayed there, since the router keeps the wires that it did not route.
+  set left [eco_violations $build_dir/reports/route_slew_drc.rpt]
+  for {set round 1} {$left > 0 && $round <= 3} {incr round} {
+    set freed [slew_free_markers $build_dir/reports/route_slew_drc.rpt]
+    puts "slew: round $round, $left violations, $freed nets lose their wires"
+    eco_detailed_route $build_dir/reports/route_slew_drc.rpt $build_dir/logs/route_slew.log
+    set left [eco_violations $build_dir/reports/route_slew_drc.rpt]
+  }
   eco_unlock $locked
 
-  set left [eco_violations $build_dir/reports/route_slew_drc.rpt]
   if {$left > 0} {
     write_db $build_dir/route_slew_failed.odb
     error "slew: detailed route left $left violations (database in route_slew_failed.odb)"
