@@ -111,7 +111,7 @@ Closed, on this commit:
 
 Open (each stands in `signoff/pending` or below):
 
-- The top's new layout (top-32: rx-17's files, the repaired top RTL, the grid within M7) and its complete sign-off, IR drop with the chip's M8 feed points by the sign-off check and by `scripts/ir_split.tcl`, flat timing, clock check and scan flush. Until it passes, the layers target is not shown met at the top. Its routed slew stage may stop again as top-31's did (54 router violations on M2 beside the cells it changed); a second detailed route on top-31's failed database went from 45 to 12 violations and stayed there.
+- The top's new layout (top-32: rx-17's files, the repaired top RTL, the grid within M7) and its complete sign-off, IR drop with the chip's M8 feed points by the sign-off check and by `scripts/ir_split.tcl`, flat timing, clock check and scan flush. Until it passes, the layers target is not shown met at the top. top-31's routed slew stage stopped with 54 router violations on M2 beside the cells it changed, and a second detailed route over the same wires went from 45 to 12 and stayed there; the stage now frees the nets at each marker and routes again up to three times (a2cbf96), not yet run on a top layout. The top's clock balance now inserts its delay cells in batches (8055ab2, the same chain in a test on the partition's clock tree), and top-32 is the first run with it.
 - Forward slips at a lane's chip 0 or chip 126 are checked by the partition testbench (`slip_edges`) and not by any top-level case. `make top-handoff` builds no LEF or Liberty of `rbb_top`. These and the other weaknesses are listed in `doc/verification.rst` (Known weaknesses).
 - The twelve runs took 40 s together in rx-17's sign-off run beside the top's build, at the 40 s aimed at, and 46 to 49 s in earlier bench checks beside layout work (the sign-off command only notes it). They were 24.2 s on a quiet machine before the repairs added about 52,000 core cycles.
 - Resolved by top-30 (SIGNOFF PASS): run top-29 (the flow of eaa707b) failed its complete sign-off run on `electrical` alone, one pin (`channel_place6035/A`, 139.6 ps of slew against 120 ps at SS, 137 ps at TT and FF). The pin is the load of a channel repeater net that the flow holds from repair, and the routed slew stage was refused its halfway buffer (RSZ-3017). A change that releases such a net for the buffer (branch `top29`, 4fac272) is not yet measured. `final-checks` passes on top-29, but the top's scan flush fails: the ADC chain (chain 59, 450 flops) shifts a word through in 449 clocks in the simulation, so one flop of it passes its input on in the same edge. Shift-mode hold is met in sign-off and flat; the cause is not found.
