@@ -31,3 +31,8 @@ and the run went on from the placed database.
 Synthesis counts 27,523 cells with the nine macros (eight partitions and the
 window SRAM). With the batched balance the clock stage took 39 minutes on
 the placed database; global route with its rebalance and repair took 31.
+
+Detailed route ended with 0 violations (``[INFO DRT-0199]   Number of
+violations = 0.``), from 01:45 on the session clock after about 1 h 40 min. The
+routed repair stages, final database, GDS, SPEF and the sign-off had not run
+when this record was written.

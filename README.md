@@ -20,9 +20,9 @@ setup +6.64 ps at SS, hold +3.37 ps at FF, static IR drop at default
 activity 0.69% VDD and 0.70% VSS against its 1% share;
 [runs/rx-17.rst](runs/rx-17.rst)). The top's new layout on rx-17's files,
 top-32, with its supply grid within M7 and fed by the chip's M8 straps at
-every crossing (`scripts/feed_points.tcl`), was in its clock stage when this
-commit landed; its sign-off, its IR drop and the own checks on it have not
-run. The previous layout with the grid within M7, top-31 on rx-16's files,
+every crossing (`scripts/feed_points.tcl`), had routed with 0 violations
+(detailed route) and was in its routed repair stages when this commit
+landed; its sign-off, its IR drop and the own checks on it have not run. The previous layout with the grid within M7, top-31 on rx-16's files,
 routed clean and read 1.58% VDD and 1.80% VSS against the top's 2% share
 (`scripts/ir_split.tcl` on extracted wires), but stopped in its routed slew
 repair with 54 router violations ([runs/top-31.rst](runs/top-31.rst)). The
