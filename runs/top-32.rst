@@ -33,6 +33,7 @@ window SRAM). With the batched balance the clock stage took 39 minutes on
 the placed database; global route with its rebalance and repair took 31.
 
 Detailed route ended with 0 violations (``[INFO DRT-0199]   Number of
-violations = 0.``), from 01:45 on the session clock after about 1 h 40 min. The
-routed repair stages, final database, GDS, SPEF and the sign-off had not run
-when this record was written.
+violations = 0.``) after 71 minutes of routing (``elapsed time = 01:11:07``).
+When this record was written the routed repair on extracted wires had saved
+its database and the slew stage was running; the final database, GDS, SPEF
+and the sign-off had not run.
