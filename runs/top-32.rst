@@ -37,3 +37,15 @@ violations = 0.``) after 71 minutes of routing (``elapsed time = 01:11:07``).
 When this record was written the routed repair on extracted wires had saved
 its database and the slew stage was running; the final database, GDS, SPEF
 and the sign-off had not run.
+
+``route_eco`` met setup and hold on the extracted wires with threshold swaps
+alone (no net changed). ``route_slew`` found one pin over 120 ps, resized 13
+drivers and buffered one net (one more refused, RSZ-3017), and routed 19
+changed nets and 169 neighbouring nets again: the router went from 612 to 0
+violations within its own iterations, so the new rounds that free the nets
+at its markers were not needed.
+
+.. code-block:: text
+
+   timing: ss setup WNS 0.00 ps, TNS 0.0 ps, hold worst 19.75 ps   (route_slew, extracted)
+   timing: ff setup WNS 0.00 ps, TNS 0.0 ps, hold worst 5.82 ps
