@@ -10,7 +10,7 @@ at 1.1232 GHz as two levels: eight placements of the hardened receive partition
 
 ![rbb_rx routed, run rx-17: the logic above the row of eight SRAMs along the south edge, pins on the north edge](doc/images/rbb_rx_final.png)
 
-![rbb_top routed, run top-29: five partitions across the upper band, three right of the notch in the lower band, the central channel between them, the ADC repeat registers in the south margin, the chain hop buffers in the gaps and the top region at the east end](doc/images/rbb_top_final.png)
+![rbb_top routed, run top-32: five partitions across the upper band, three right of the notch in the lower band, the central channel between them, the ADC repeat registers in the south margin, the chain hop buffers in the gaps and the top region at the east end](doc/images/rbb_top_final.png)
 
 **The partition passes `signoff` on the final RTL; the top is not yet signed
 off on it.** The partition was laid out again as rx-17, on the RTL with the
