@@ -60,8 +60,8 @@ reason = "adc_rst_n is asynchronous at the pin and enters each domain through it
 # Top sample time: ADC word count into core_clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_timebase.word_gray"]
-reason = "Gray-coded ADC word count, one rbb_sync_2ff per bit; one bit changes per ADC word"
+from = ["u_timebase.word_gray", "u_timebase.word_count[30]"]
+reason = "Gray-coded ADC word count, one rbb_sync_2ff per bit; one bit changes per ADC word. The Gray count's bit 30 equals the binary count's bit 30, with the same reset value, so synthesis keeps one flop for both under the name word_count[30]"
 
 # Scan inputs in the functional mode
 [[crossing]]
