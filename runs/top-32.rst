@@ -49,3 +49,41 @@ at its markers were not needed.
 
    timing: ss setup WNS 0.00 ps, TNS 0.0 ps, hold worst 19.75 ps   (route_slew, extracted)
    timing: ff setup WNS 0.00 ps, TNS 0.0 ps, hold worst 5.82 ps
+
+Sign-off and own checks
+=======================
+
+``signoff run signoff/rbb_top.toml -j 13 --record`` on commit 16891ed (the
+configuration before 0f6ddb2), beside the own checks. Checks passed as they
+finished: lock, size, design, equiv, structure, bench, coverage, gatesim,
+grid, mutants, placement, power, lvs, macros, electrical, parasitics, slack,
+corners and rtl. ``crossings`` failed on one unlisted crossing:
+
+.. code-block:: text
+
+   FAIL  crossings    5 of 6 items passed, 376 s
+           fail unlisted/func: 1 crossings with no [[crossing]] entry: u_timebase.word_count[30] (adc_clk)
+           to u_timebase.g_sync[30].u_sync.sync_ff1 (core_clk).
+
+The Gray count's bit 30 and the binary count's bit 30 reset to 1 and load the
+same bit, so synthesis keeps one flop for both, named ``word_count[30]``. With
+that name added to the Gray crossing's entry (0f6ddb2), ``signoff run
+--only lock,design,crossings`` passes crossings (6 of 6). A complete run
+with that entry has not been made, so the top is not signed off.
+
+Own checks on top-32 with rx-17's files:
+
+.. code-block:: text
+
+   VDD worst drop, rbb_top                  1.89% (11.9 mV)  at most 2.0%     ok   (scripts/ir_split.tcl)
+   VSS worst drop, rbb_top                  1.70% (10.7 mV)  at most 2.0%     ok
+   partition pins plus own drop             1.97% to 2.43%   at most 3%       ok   (all eight, both rails)
+   channel_cuts: 0 misses
+   floorplan_check: 0 misses (top: SLVT 13.1% of 38,068 cells, top region 42.02% at the start)
+   flat_timing func ss: 0 misses            (setup worst 6.64 ps, hold worst 13.31 ps)
+   flat_timing shift ss: 0 misses
+   clock_check ss: 1 misses                 (u_rx4 core_clk in, 49.1 ps against 44.5 ps)
+   clock_check ff: 2 misses                 (u_rx0 core_clk in 70.7 ps, u_rx7 56.5 ps, against 44.5 ps)
+
+The flat timing runs at TT and FF and in shift at those corners, the ADC depth
+check and the scan flush had not finished when this record was written.

@@ -20,12 +20,15 @@ setup +6.64 ps at SS, hold +3.37 ps at FF, static IR drop at default
 activity 0.69% VDD and 0.70% VSS against its 1% share;
 [runs/rx-17.rst](runs/rx-17.rst)). The top's new layout on rx-17's files,
 top-32, with its supply grid within M7 and fed by the chip's M8 straps at
-every crossing (`scripts/feed_points.tcl`), had routed with 0 violations
-(detailed route) and was in its routed repair stages when this commit
-landed; its sign-off, its IR drop and the own checks on it have not run. The previous layout with the grid within M7, top-31 on rx-16's files,
-routed clean and read 1.58% VDD and 1.80% VSS against the top's 2% share
-(`scripts/ir_split.tcl` on extracted wires), but stopped in its routed slew
-repair with 54 router violations ([runs/top-31.rst](runs/top-31.rst)). The
+every crossing (`scripts/feed_points.tcl`), is built to its hand-off: routed clean, setup and hold
+met on extracted wires, and `scripts/ir_split.tcl` reads 1.89% VDD and
+1.70% VSS against the top's 2% share (1.97% to 2.43% with each partition's
+own drop, against 3%). Its complete sign-off run failed one check,
+`crossings`: synthesis keeps one flop for bit 30 of the ADC word count's
+Gray and binary forms, named after the binary one, which the Gray crossing's
+entry did not name. The entry now names it (0f6ddb2) and `crossings` passes
+alone; the complete run again is still to do, so the top is not signed off
+([runs/top-32.rst](runs/top-32.rst)). The
 last top sign-off (top-30, SIGNOFF PASS) was on the RTL before the repairs
 and with M8 and M9 straps, so the top's figures below describe that earlier
 layout. Open as well: the port-register clock check at FF, the top's scan
