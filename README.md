@@ -58,9 +58,9 @@ sign-off run of each level (rx-17; top-21).
 | channels, central channel cut demand | at most 12 um; demand under 60% of M4 and M6 tracks | channels 11.96 and 12.00 um; routed cut demand on top-29: 33.4% at worst (antennas 2-3 and 3-4), every cut met (top-27, the earlier flow: 74.1%, three misses) | `scripts/channel_cuts.tcl` on the final database of top-29 |
 | partition utilization | 46% at the start on the standard-cell basis | 45.97% at the start, 48.30% placed, 53.13% routed | rx-17 (`scripts/floorplan_check.tcl` on the placed and final databases) |
 | top region utilization | the top's own logic in its region | 62.6 x 164.7 um at the east end of the lower band, 41.71% at the start and 43.70% placed (top-20) | `scripts/floorplan_check.tcl` on top-20 |
-| layers | partition M2-M6, top M2-M7, supply straps included | `rbb_rx`: signals and grid end at M6 (M1/M2 rails, M5 and M6 straps, supply pins on M6; `routing` passes with `top_supply_layer` M6, rx-17). `rbb_top`: the grid ends at M7 (M1/M2 rails, M5, M6 and M7 straps, supply pins on M7), fed by the chip's M8 straps; top-31 routed clean with it, but no top layout with it has reached sign-off, so the target is not yet shown met at the top. The last top sign-off (top-30) had straps on M8 and M9 and did not meet this target | rx-17 sign-off; top-31 |
+| layers | partition M2-M6, top M2-M7, supply straps included | `rbb_rx`: signals and grid end at M6 (M1/M2 rails, M5 and M6 straps, supply pins on M6; `routing` passes with `top_supply_layer` M6, rx-17). `rbb_top`: the grid ends at M7 (M1/M2 rails, M5, M6 and M7 straps, supply pins on M7), fed by the chip's M8 straps; top-32 routed clean with it, but its complete sign-off run has not passed (crossings, above), so the target is not yet shown met by the sign-off command at the top. The last top sign-off (top-30) had straps on M8 and M9 and did not meet this target | rx-17 sign-off; top-32 |
 | SLVT share | at most 35% of cells | 17.0% of the routed `rbb_rx`'s 66,330 cells (rx-17); 13.7% of the top's 35,972 cells, routed (top-20) | rx-17; top-20 |
-| static IR drop | 3% per rail: 1% partition, 2% top | `rbb_rx`: met, 0.31% VDD and 0.29% VSS at 72.5 mW of workload activity in the sign-off `ir` check, and 0.69% VDD and 0.70% VSS at default activity by `scripts/ir_split.tcl` (rx-17; rx-16: 2.84% and 2.83%). `rbb_top` with the grid within M7: 1.58% VDD and 1.80% VSS by `scripts/ir_split.tcl` on top-31 (rx-16's files, extracted wires), within the 2% share; not yet measured on top-32 nor by the sign-off check. With M8 and M9 straps (top-20) the sign-off read 1.53% and `scripts/ir_split.tcl` 2.87% | rx-17 sign-off; `scripts/ir_split.tcl` on rx-17 and top-31; top-20 |
+| static IR drop | 3% per rail: 1% partition, 2% top | `rbb_rx`: met, 0.31% VDD and 0.29% VSS at 72.5 mW of workload activity in the sign-off `ir` check, and 0.69% VDD and 0.70% VSS at default activity by `scripts/ir_split.tcl` (rx-17; rx-16: 2.84% and 2.83%). `rbb_top` with the grid within M7: 1.89% VDD and 1.70% VSS by `scripts/ir_split.tcl` on top-32 (rx-17's files, extracted wires), within the 2% share, and 1.97% to 2.43% at the partition pins with their own drop, within 3%; the sign-off `ir` check on top-32 is part of the run still to pass. With M8 and M9 straps (top-20) the sign-off read 1.53% and `scripts/ir_split.tcl` 2.87% | rx-17 sign-off; `scripts/ir_split.tcl` on rx-17 and top-32; top-20 |
 | partition cells | about 24,000 (`LANES` 24..48) | `LANES` = 24; 55,288 at synthesis, 66,330 placed and routed: about 2.3 times the estimate at synthesis (rx-7: 49,233; the step enables of the shared lane gates add about 4,100, and the repairs since rx-14 about 1,900) | rx-17 sign-off and flow |
 | top cells | about 15,000 | 27,333 of the top's own at synthesis (1.8 times); routed 35,972 (top-20) | top-20 sign-off |
 | whole block | about 207,000 cells, 65 SRAMs | about 469,800 cells at synthesis (8 x 55,288 + the top's own 27,514 in top-32's synthesis), 65 SRAMs; the last top sign-off run (top-20, on rx-15) counted 416,269 cells over all levels (`all_levels_cells`) | rx-17 sign-off; top-32 synthesis; top-20 sign-off |
@@ -68,7 +68,7 @@ sign-off run of each level (rx-17; top-21).
 | testbench | at most twelve runs, under 40 s together | twelve runs pass word for word at both levels, and on the synthesized and final netlists at both levels (`gatesim`). 40 s together in the partition's complete sign-off run of rx-17, beside the top's build on 8 threads; 24.2 s and 17.8 s in two runs of the top's bench check before the repairs | rx-17 sign-off; `signoff --only lock,design,bench,coverage` with dr02_phase at the double report |
 | coverage | 90% of lines and branches | `rbb_rx` 99.52% of lines and 99.70% of branches with both testbenches, 98.1% and 97.6% by the top-level testbench alone; `rbb_top` 96.9% and 94.5% (before the repairs) | rx-17 sign-off; top-20 sign-off |
 | mutants | 26 of 30 and 14 of 20 caught | `rbb_top` 28/30 and 16/20 (before dr02_phase's double report: 27/30 and 16/20); `rbb_rx` (rx-17's draw): 30/30, with one more mutant proved equivalent by the command, and 18/20 with the partition testbench as an extra bench; 25/30 (83.3%) and 14/20 (70.0%) by the top-level testbench alone, one short of the first bar that a release applies. Every survivor has its reason in `doc/verification.rst` | rx-17 sign-off; `signoff --only mutants` at the top with dr02_phase at the double report |
-| sign-off at every level | SIGNOFF PASS | `rbb_rx`: SIGNOFF PASS on rx-17 (the final RTL, run on commit 6326ccb). `rbb_top`: not yet on the repaired RTL and the grid within M7 (top-32 in progress); top-30 passed on the RTL before the repairs | rx-17 sign-off; top-30 sign-off |
+| sign-off at every level | SIGNOFF PASS | `rbb_rx`: SIGNOFF PASS on rx-17 (the final RTL, run on commit 6326ccb). `rbb_top`: not yet on the repaired RTL and the grid within M7: top-32's complete run failed `crossings` alone among the checks that had finished (entry fixed in 0f6ddb2, to run again); top-30 passed on the RTL before the repairs | rx-17 sign-off; top-30 sign-off |
 | late changes | saturation ECO, first-path threshold ECO | not started; the status bit is reserved, and the write stage that the saturation change uses has +388.13 ps of setup at SS against the 150 ps reserve (rx-17) | open; reserve `scripts/write_stage_slack.tcl` on rx-17 |
 
 ## RTL freeze
@@ -119,7 +119,7 @@ Open (each stands in `signoff/pending` or below):
 - The twelve runs took 40 s together in rx-17's sign-off run beside the top's build, at the 40 s aimed at, and 46 to 49 s in earlier bench checks beside layout work (the sign-off command only notes it). They were 24.2 s on a quiet machine before the repairs added about 52,000 core cycles.
 - Resolved by top-30 (SIGNOFF PASS): run top-29 (the flow of eaa707b) failed its complete sign-off run on `electrical` alone, one pin (`channel_place6035/A`, 139.6 ps of slew against 120 ps at SS, 137 ps at TT and FF). The pin is the load of a channel repeater net that the flow holds from repair, and the routed slew stage was refused its halfway buffer (RSZ-3017). A change that releases such a net for the buffer (branch `top29`, 4fac272) is not yet measured. `final-checks` passes on top-29, but the top's scan flush fails: the ADC chain (chain 59, 450 flops) shifts a word through in 449 clocks in the simulation, so one flop of it passes its input on in the same edge. Shift-mode hold is met in sign-off and flat; the cause is not found.
 - The band repeaters' clock group leads the other groups by 50 ps at SS so that flat timing meets setup on the paths to antenna 0. Flat timing is now met everywhere (see the table), but the lead grows at FF, and `scripts/clock_check.tcl` misses twice there on top-29: the band repeaters beside the core inputs of antenna 0 (60.5 ps) and antenna 7 (45.6 ps) against 44.5 ps. Hold across those inputs is met flat.
-- Static IR drop of the top with its grid within M7: 1.58% VDD and 1.80% VSS by `scripts/ir_split.tcl` on top-31 (rx-16's files) against its 2% share; not yet measured on top-32 or by the sign-off check.
+- Static IR drop of the top with its grid within M7 by the sign-off check: part of top-32's complete run still to pass (`scripts/ir_split.tcl`: 1.89% VDD and 1.70% VSS against the 2% share).
 - The partition is about 2.3 times its cell estimate and the top about 1.8 times, with `LANES` at its smallest accepted value. This is reported, not padded or cut.
 - Surviving mutants: six in the top's draw (6, 24, 92, 96, 98, 103) and two in the partition's (92, 93), each with its reason in `doc/verification.rst` and no test that catches it. The partition's 92 and 93 are proved equivalent at their modules by `make mutant-proofs` (93 under the accumulator's own assertions). The same harness finds a counterexample for the top's 96 at the ports of `rbb_search`, so that mutant needs a test. malformed_cfg catches the top's 18 and 102 and the partition's 13, and dr02_phase, now at the late lane's double report, the top's 10 and the partition's 12.
 - The rbb_rx mutant figures reach the bar only with the partition testbench, which counts as an extra bench and not at a release: in rx-17's draw the top-level testbench alone catches 25 of 30, one short of the first bar, and 14 of 20, at the second. `doc/verification.rst` gives, for each mutant that only the partition testbench catches, the reason the top does not reach it.
