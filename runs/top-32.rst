@@ -57,7 +57,9 @@ Sign-off and own checks
 configuration before 0f6ddb2), beside the own checks. Checks passed as they
 finished: lock, size, design, equiv, structure, bench, coverage, gatesim,
 grid, mutants, placement, power, lvs, macros, electrical, parasitics, slack,
-corners and rtl. ``crossings`` failed on one unlisted crossing:
+corners, rtl, exceptions, clocks, constrained and sdc. Routing, drc, ir,
+levels and the rest had not finished 70 minutes into the run, when this
+record was last written. ``crossings`` failed on one unlisted crossing:
 
 .. code-block:: text
 
