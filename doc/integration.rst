@@ -4,8 +4,9 @@ Integration notes
 
 ``rbb_top`` is one hard block of W by W/2 less a notch of W/3 by W/4 at its
 lower left, which the RF front end fills. W is about 567 um at the planned
-sizes, and the first placement of the top (run top-1) took 741.96 um, with
-the partition and the top's own logic both well above their planned sizes. W
+sizes; the signed-off top (run top-32) is 748.44 by 374.22 um less a notch of
+249.48 by 187.11 um, with the partition and the top's own logic both well
+above their planned sizes. W
 is fixed once the partition size settles (Mahanadi-RBB specification, Top
 outline). Everything it exchanges with the rest of the chip is listed in the
 Interface specification. These notes cover what the chip team has to arrange
@@ -104,9 +105,12 @@ the 3% static IR-drop limit per rail, 2% belongs to the top and 1% to each
 partition. The SRAMs account for 163 mW (64 macros at 2.5 mW and one at 3
 mW). At the activity of the sustained workload run, the sign-off power check
 on the final netlist and its parasitics reads 72.5 mW for one partition (run
-rx-17) and 594.0 mW for the whole block (run top-20, on the partition of
-rx-15 and the RTL before the repairs). The chip grid above the
-block must keep its own drop outside this 3%.
+rx-17) and 604.6 mW for the whole block (run top-32). With ideal supplies at
+the feed points, the sign-off IR check reads 0.91% on VDD and 0.90% on VSS
+for the top (top-32) and 0.31% and 0.29% for the partition (rx-17). At
+default activity ``scripts/ir_split.tcl`` reads 1.89% and 1.70% for the top
+and 0.69% and 0.70% for the partition. The chip grid above the block must
+keep its own drop outside this 3%.
 
 Hand-off views
 ==============
@@ -122,9 +126,7 @@ or Liberty of ``rbb_top`` itself is built yet. The SDC has one file per mode
 (``func`` and ``shift``), with clocks named after their ports. The routed
 databases of both levels (``build/*/final.odb``) go with the views.
 
-The partition's views come from run rx-17, which passes a complete sign-off
-run on the final RTL. The top on them, run top-32, is not yet built to its
-hand-off. The top's last complete sign-off run, top-30, was on rx-15's
-files, the RTL before the repairs and a grid with M8 and M9 straps, so its
-hand-off does not match the current partition. The ECO revision is not built yet, since neither late change
+The partition's views come from run rx-17 and the top's from run top-32,
+built on rx-17's views; each passes a complete sign-off run on the final
+RTL. The ECO revision is not built yet, since neither late change
 has been started, and the README lists what is still open.

@@ -110,10 +110,10 @@ the chains carry pulls:
 
 - while window block 0 of a tracking on noise is pulled from the acquisition
   sets. The ``TAPREQ`` for position 5 of antenna 3 reaches that partition in
-  the cycle of the ``SUM_LAG`` for position 9, on the same bank (mutant 18).
+  the cycle of the ``SUM_LAG`` for position 9, on the same bank (mutant 19).
 - in the search of a second acquisition, while pass 1 is pulled from the
   preamble sets. The ``TAPREQ`` for lag 7 of antenna 2 meets the ``SUM_LAG``
-  for lag 47, on the same bank (mutant 102, which also lets that request take
+  for lag 47, on the same bank (mutant 106, which also lets that request take
   acquisition bank 3).
 
 In both the ``SUM_LAG`` goes first, and the ``TAPREQ`` must wait a cycle and
@@ -162,7 +162,7 @@ reaches the FRAME in two ways:
 - ``TIMING_THRESH`` equals the size of the accumulator after result 4, so the
   loop stands exactly on the threshold there. Any loss in E or gain in L in the
   second report sends a second backward slip, which the FRAME's net slips
-  count. Top mutant 10 never loads antenna 7's held early I, so the second
+  count. Top mutant 11 never loads antenna 7's held early I, so the second
   report takes the register's start value instead of 79, and the FRAME shows
   net slips -2 (``f2cefe00`` where ``f2ceff00`` is due).
 - the array power word is the second report's item 5. Antenna 0's value there,
@@ -177,15 +177,15 @@ ports cannot place one there.
 Results
 =======
 
-From ``signoff run`` at each level after dr02_phase was moved to the double
-report and the engine's wait was added: ``--only lock,design,bench,coverage -j
-3`` (``rbb_top``), ``--only lock,design,bench -j 3`` (``rbb_rx``) and ``--only
-mutants -j 3`` at each level, beside place-and-route jobs. The partition's
-mutant figures come from the complete sign-off run of rx-17 (``signoff run
-signoff/rbb_rx.toml -j 6 --record`` on commit 6326ccb), whose draw also holds
-one mutant that the command proved equivalent; the partition's coverage in the
-README comes from the same run. The figures in brackets are those of the
-commit before.
+From the complete sign-off runs of each level on the final RTL. ``rbb_top``:
+``signoff run signoff/rbb_top.toml -j 12 --record`` on top-32 (commit 5141447),
+beside the project's own checks.
+``rbb_rx``: ``signoff run signoff/rbb_rx.toml -j 6 --record`` on rx-17
+(commit 6326ccb), whose draw also holds one mutant that the command proved
+equivalent. The figures in brackets are those of the runs before the
+repairs of the RTL (``rbb_top``: ``signoff --only`` runs with dr02_phase at
+the double report). The draws changed with the RTL, so a mutant's number is
+that of its own draw.
 
 .. list-table::
    :header-rows: 1
@@ -195,25 +195,29 @@ commit before.
      - ``rbb_top``
      - ``rbb_rx``
    * - twelve runs of the top-level testbench
-     - 24.2 s and 17.8 s in two runs (22.5 s)
-     - 23.1 s and 15.7 s as the bench of antenna 0 (20.1 s)
+     - 39.2 s, beside the project's own checks (24.2 s and 17.8 s)
+     - 40 s as the bench of antenna 0, beside the top's build
    * - lines, branches
-     - 96.9%, 94.5% (96.7%, 94.0%)
-     - 99.5%, 99.5% (both benches, not run again)
+     - 96.8%, 94.5% (96.9%, 94.5%)
+     - 99.5%, 99.7% (both benches)
    * - mutants, all modules
-     - 28 of 30 (27)
-     - 30 of 30, 25 by the top-level testbench alone (rx-17's draw)
+     - 28 of 30 (28)
+     - 30 of 30, 25 by the top-level testbench alone
    * - mutants, control logic
-     - 16 of 20 (16)
-     - 18 of 20, 14 by the top-level testbench alone (rx-17's draw)
+     - 14 of 20 (16)
+     - 18 of 20, 14 by the top-level testbench alone
 
-dr02_phase now catches top mutant 10 and partition mutant 12. The times move
+dr02_phase now catches top mutant 11 and partition mutant 12. The times move
 with the load of the machine, so the totals do not compare directly.
 malformed_cfg still meets its pulls at the two ABORT points, since the engine's
 tracking loop keeps its cycle timing whenever no double report is due.
 
-The bars are 26 of 30 and 14 of 20. On the top-level testbench alone the
-partition level misses each by one, so at a release it would fail. The mutants
+The bars are 26 of 30 and 14 of 20. The top meets the second exactly: its
+new survivors 90 and 102 act only at a forward slip over a window position's
+chip 126 and after the stream has passed an STS window, which only the
+partition testbench drives (below). On the top-level testbench alone the
+partition level misses the first bar by one and meets the second exactly, so
+at a release it would fail. The mutants
 that only the partition testbench catches are listed below, with the reason why
 the top does not reach them.
 
@@ -223,18 +227,18 @@ Surviving mutants
 Every survivor was run against every case and read in the RTL. Two of them are
 proved equivalent by ``make mutant-proofs`` (Equivalence proofs, below), and
 for a third the same harness found a counterexample. The other reasons are not
-proofs. "No port difference" means that we found no sequence of inputs under
+proofs. "No port difference" means that no sequence of inputs was found under
 which an output changes, "outside the top" that the change acts only on
 partition inputs that the top never produces.
 
-.. list-table:: ``rbb_top`` draw
+.. list-table:: ``rbb_top`` draw (top-32's complete sign-off run)
    :header-rows: 1
    :widths: 6 34 60
 
    * - Number
      - Change
      - Why no run catches it
-   * - 6
+   * - 7
      - ``rbb_ingress_fifo.sv:90``, antenna 7 FIFO ``write_pointer_seen[1]``
        stuck at 0
      - Antenna 7's reader sees the Gray pointer late, so some words leave its
@@ -254,15 +258,26 @@ partition inputs that the top never produces.
      - The top reads antenna 7's ready flag 6 only together with antennas 6
        and 5, after the upper chain has already found antenna 0 complete, and
        the partitions search in lock step.
-   * - 92
+   * - 90
+     - ``rbb_stream_control.sv:444``, antenna 1, window lane 0's compare with
+       the lane of a forward slip's skipped last position stuck at 1, so lane
+       0 also ends its window when a slip skips chip 126 of another lane of
+       its block
+     - It acts only at a forward slip that skips the chip-126 tap of a window
+       position, that is with a window position at lag 0 to 8. In all twelve
+       runs no forward slip skips a window position's chip 0 or chip 126 on
+       any antenna (the skip flags at the lanes' issue never rose, seen in
+       simulation with a probe on every partition). ``slip_edges`` in the
+       partition testbench runs such slips (Known weaknesses).
+   * - 93
      - ``rbb_rx_control.sv:206``, antenna 7 ``track_running`` stuck at 1
      - Outside the top. It changes only a ``WINDOW`` sent after
        ``TRACK_START``, and the engine always sends ``WINDOW`` first.
-   * - 96
+   * - 97
      - ``rbb_search.sv:251``, antenna 7, the enable of bank 3's
        ``drain_pointer`` clear at ``last_chip`` stuck at 1, so the pointer is
        cleared in every cycle in which it does not step
-     - Not equivalent. ``make mutant-proof-top96_search_drain`` gives a
+     - Not equivalent. ``make mutant-proof-top97_search_drain`` gives a
        counterexample at the ports of ``rbb_search`` after about 270 cycles:
        bank 3 writes its first result of a pass, is refused the grant in the
        next cycle and its pointer returns to 0 (``drain_select`` 0 where 1 is
@@ -271,12 +286,24 @@ partition inputs that the top never produces.
        No run brings such a refusal to a port. A test needs a pull or
        ``TAPREQ`` on antenna 7's bank 3 while a pass drains, with that
        search's results checked exactly.
-   * - 98
+   * - 99
      - ``rbb_rx_control.sv:207``, antenna 6 reset state ``FINAL`` instead of
        ``IDLE``
      - It sets only the partition's abandon flag on an ADC reset while idle,
        and the top does not read that flag.
-   * - 103
+   * - 102
+     - ``rbb_sts_correlator.sv:102``, antenna 3, ``b_beyond`` stuck at 0, so
+       the count of chips used is not set to the STS length when the stream
+       passes the window
+     - The count only limits the chips taken while the correlator collects,
+       and the top sends every chip of an STS before the stream reaches the
+       window's end. In the twelve runs the stream passed the window in 88 of
+       the 96 partition STS runs, with the count at 67 where the STS length
+       was 64, and no chip was taken after that point on any antenna (seen in
+       simulation with a probe on every partition). The count matters where
+       the window ends or was passed before all chips arrive, which only the
+       partition testbench drives.
+   * - 107
      - ``rbb_top_engine.sv:1871``, TAPREAD ``POLL`` burst tag load inverted
      - No port difference. The tag is cleared in the settle cycles after each
        ``TAPREQ``, and the partitions ignore a ``POLL`` tag. Not proved.
@@ -447,11 +474,11 @@ cycle, whose start is arbitrary.
      - ``mutant-proof-rx92_sts_gate``
      - smtbmc, depth 5
      - PASS, 137 s to 227 s in two runs (induction needs 4 cycles)
-   * - ``rbb_top`` 96
-     - ``mutant-proof-top96_search_drain``
+   * - ``rbb_top`` 97
+     - ``mutant-proof-top97_search_drain``
      - abc pdr
      - FAIL, counterexample at step 269 to 273, 75 s to 229 s in four runs
-   * - top 8, caught by dr01
+   * - top 9, caught by dr01
      - ``mutant-proof-rx93_accumulator_busy``
        ``MUTANT_EDIT=tests/cases/checks_bad/mutant_forward.edit``
      - abc pdr
@@ -471,8 +498,8 @@ and without.
 
 The times are SymbiYosys's own, on a shared machine, and ``make
 mutant-proofs`` took 167 s in all. It runs the two proofs that pass. The harness
-of 96 stays, so that its counterexample can be repeated. The mutant edits are
-written from the sign-off command's ``mutants.csv`` and, for 96, from its
+of 97 stays, so that its counterexample can be repeated. The mutant edits are
+written from the sign-off command's ``mutants.csv`` and, for 97, from its
 mutated netlist (``mutants/mutated.v``), which shows that the stuck net is the
 enable of the clear at ``last_chip`` for bank 3 alone.
 
@@ -493,7 +520,7 @@ Known weaknesses
   ``core_rst_n`` alone, and no access in the first cycle after one. The top's
   DR-10 runs cover both resets as the top drives them.
 - No run checks that the eight partitions have equal latency except through
-  the STS peaks of dr02_phase, so a change in latency alone, as mutant 6,
+  the STS peaks of dr02_phase, so a change in latency alone, as top mutant 7,
   goes unseen.
 - malformed_cfg meets the pulls only at the two ABORT points found in
   simulation, because the specification does not fix the cycle in which a
@@ -509,7 +536,7 @@ Known weaknesses
   report latency, which the interface specification does not bound. The
   latency was measured in simulation only, in dr02_phase, without a window
   block pulled at the time.
-- dr02_phase catches top mutant 10 and partition mutant 12 only because its
+- dr02_phase catches top mutant 11 and partition mutant 12 only because its
   threshold sits exactly on the accumulator and its noise seed leaves bit 9 of
   antenna 0's power clear. The generator keeps the threshold, but a new seed or
   channel could lose the second.

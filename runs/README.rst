@@ -615,3 +615,15 @@ level.
      - 55,288 (synthesis), 66,330 routed
      - 21,544 die
      - `rx-17 <rx-17.rst>`_
+   * - top-32
+     - rbb_top
+     - ef38671
+     - on rx-17's files; grid within M7, fed by the chip's M8 straps at every crossing; batched clock balance; complete sign-off SIGNOFF PASS on 5141447; IR 0.91% VDD and 0.90% VSS at sign-off, ir_split 1.89% and 1.70% against the 2% share
+     - +10.01 (SS, sign-off)
+     - 0
+     - +7.71 (FF, sign-off)
+     - 0
+     - 0 (router)
+     - 27,514 (synthesis), 38,068 routed
+     - 280,081 die
+     - `top-32 <top-32.rst>`_

@@ -34,9 +34,6 @@ the placed database; global route with its rebalance and repair took 31.
 
 Detailed route ended with 0 violations (``[INFO DRT-0199]   Number of
 violations = 0.``) after 71 minutes of routing (``elapsed time = 01:11:07``).
-When this record was written the routed repair on extracted wires had saved
-its database and the slew stage was running; the final database, GDS, SPEF
-and the sign-off had not run.
 
 ``route_eco`` met setup and hold on the extracted wires with threshold swaps
 alone (no net changed). ``route_slew`` found one pin over 120 ps, resized 13
@@ -50,16 +47,14 @@ at its markers were not needed.
    timing: ss setup WNS 0.00 ps, TNS 0.0 ps, hold worst 19.75 ps   (route_slew, extracted)
    timing: ff setup WNS 0.00 ps, TNS 0.0 ps, hold worst 5.82 ps
 
+The final database, GDS, SPEF at three corners and the hand-off folder
+followed; the final database holds 38,068 cells.
+
 Sign-off and own checks
 =======================
 
-``signoff run signoff/rbb_top.toml -j 13 --record`` on commit 16891ed (the
-configuration before 0f6ddb2), beside the own checks. Checks passed as they
-finished: lock, size, design, equiv, structure, bench, coverage, gatesim,
-grid, mutants, placement, power, lvs, macros, electrical, parasitics, slack,
-corners, rtl, exceptions, clocks, constrained and sdc. Routing, drc, ir,
-levels and the rest had not finished 70 minutes into the run, when this
-record was last written. ``crossings`` failed on one unlisted crossing:
+The first complete run, ``signoff run signoff/rbb_top.toml -j 13 --record``
+on commit 16891ed, failed ``crossings`` on one unlisted crossing:
 
 .. code-block:: text
 
@@ -68,12 +63,44 @@ record was last written. ``crossings`` failed on one unlisted crossing:
            to u_timebase.g_sync[30].u_sync.sync_ff1 (core_clk).
 
 The Gray count's bit 30 and the binary count's bit 30 reset to 1 and load the
-same bit, so synthesis keeps one flop for both, named ``word_count[30]``. With
-that name added to the Gray crossing's entry (0f6ddb2), ``signoff run
---only lock,design,crossings`` passes crossings (6 of 6). A complete run
-with that entry has not been made, so the top is not signed off.
+same bit, so synthesis keeps one flop for both, named ``word_count[30]``.
+0f6ddb2 adds that name to the Gray crossing's entry. The session stopped
+before that run's routing, drc, ir and levels had finished.
 
-Own checks on top-32 with rx-17's files:
+The second complete run, ``signoff run signoff/rbb_top.toml -j 12 --record``
+on commit 5141447 (session of 2026-12-25, 100 minutes beside the project's
+own checks), with ``levels`` reading rx-17's run:
+
+.. code-block:: text
+
+   PASS  crossings    6 of 6 items passed, 196 s
+   PASS  mutants      2 of 2 items passed, 823 s      (28 of 30, 14 of 20)
+   PASS  slack        36 of 36 items passed, 2526 s
+   PASS  routing      6 of 6 items passed, 4383 s     (top_layer and top_supply_layer: 0 nets above M7)
+   PASS  ir           2 of 2 items passed, 5218 s
+   PASS  drc          3 of 3 items passed, 5956 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS rbb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+   setup/func/SS   +10.01 ps  u_chain.count[3] to u_engine.burst_tag[4]
+   hold/func/FF     +7.75 ps  u_engine.power_last[14] to u_engine.power_last[16]/SI
+   hold/shift/FF    +7.71 ps  scan_in[58] to u_cordic.y_operand[19]/SI
+   hold/func/SS    +24.23 ps  u_rx5/rpt_out_data[24] to u_chain.lower_data_q[24]
+   drop/VDD         0.91357 % (at most 2), 6.39 mV at u_rx7
+   drop/VSS         0.89814 % (at most 2), 6.29 mV at u_rx6
+   power            604.6 mW on the run test=workload, mode func, corner TT
+   coverage         lines 96.788 %, branches 94.452 %
+   size             24892 cells (at most 45000), buffers and ties aside; synthesis 27,514
+   all_levels_cells 429,860
+   clocks           port skew 7.7 ps core_clk, 66.2 ps adc_clk at SS; clock slew 46.8 ps at TT
+   bench            twelve runs 39.2 s together
+
+The top's draw has eight survivors (7, 24, 90, 93, 97, 99, 102, 107); the
+reasons are in the verification document (Surviving mutants). Its numbers
+differ from the draw before the repairs, since the draw follows the RTL.
+
+Own checks on top-32 with rx-17's files (``make own-checks`` targets, run one
+by one):
 
 .. code-block:: text
 
@@ -83,9 +110,29 @@ Own checks on top-32 with rx-17's files:
    channel_cuts: 0 misses
    floorplan_check: 0 misses (top: SLVT 13.1% of 38,068 cells, top region 42.02% at the start)
    flat_timing func ss: 0 misses            (setup worst 6.64 ps, hold worst 13.31 ps)
-   flat_timing shift ss: 0 misses
+   flat_timing func tt: 0 misses            (setup worst 125.86 ps, hold worst 12.12 ps)
+   flat_timing func ff: 0 misses            (setup worst 164.59 ps, hold worst 3.37 ps)
+   flat_timing shift ss: 0 misses           (setup worst 386.62 ps, hold worst 12.96 ps)
+   flat_timing shift tt: 0 misses           (setup worst 485.64 ps, hold worst 13.53 ps)
+   flat_timing shift ff: 0 misses           (setup worst 549.60 ps, hold worst 7.75 ps)
    clock_check ss: 1 misses                 (u_rx4 core_clk in, 49.1 ps against 44.5 ps)
    clock_check ff: 2 misses                 (u_rx0 core_clk in 70.7 ps, u_rx7 56.5 ps, against 44.5 ps)
 
-The flat timing runs at TT and FF and in shift at those corners, the ADC depth
-check and the scan flush had not finished when this record was written.
+The flat timing at every corner in both modes is from the session of
+2026-12-25 (``scripts/flat_timing.tcl``, one run per corner and mode, on the
+final netlists and SPEF of top-32 and rx-17).
+
+Scan flush and ADC depth (``make scan-flush adc-depth``), the same session:
+
+.. code-block:: text
+
+   SCAN PASS: 7 chains, 9708 scan flops, all shifted through                 (rbb_rx)
+   SCAN PASS: 60 chains, 83263 scan flops, all shifted through               (rbb_top with rbb_rx)
+   ADC DEPTH PASS: every antenna 2 registers at the top and 1 in the partition   (synthesized and final)
+
+The clock check's misses were read on a flat load at FF: the top registers
+that drive antenna 0's and antenna 7's core inputs are mostly the band
+repeaters (``lower_ctl_``, ``lower_bnd_``), which clock at about 392 ps,
+while the partitions' registers clock at 444 to 473 ps; the report chain and
+STS registers on the same inputs clock at 430 to 450 ps. Antenna 0's clock
+pin is at 327.9 ps, 10 to 27 ps later than the other seven.
