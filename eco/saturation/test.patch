@@ -155,66 +155,154 @@ diff -ruN a/model/system.py b/model/system.py
 diff -ruN a/tb/rbb_rx_tb.sv b/tb/rbb_rx_tb.sv
 --- a/tb/rbb_rx_tb.sv
 +++ b/tb/rbb_rx_tb.sv
-@@ -868,6 +868,187 @@
+@@ -94,6 +94,7 @@
+   string  test_name = "";
+   int     failures = 0;
+   longint core_cycle = 0;
++  longint watchdog_limit = WATCHDOG_CYCLES;
+   int     adc_words = 0;
+   bit     adc_running = 1'b0;
+   bit     adc_random = 1'b0;
+@@ -137,7 +138,7 @@
+ 
+   always @(posedge core_clk) begin
+     core_cycle++;
+-    if (core_cycle > WATCHDOG_CYCLES) begin
++    if (core_cycle > watchdog_limit) begin
+       fail("watchdog");
+       finish_run();
+     end
+@@ -868,6 +869,266 @@
      check_boundary(origin, origin - 1, origin + 2 * SYMBOL + 300, sample_i, sample_q);
    endtask
  
-+  // Run: the saturating preamble accumulate. After the first symbol the bench writes taps near
-+  // the limits straight into the preamble banks, then lets three more symbols and a backward
-+  // slip at S_3 accumulate on them. Even samples carry I 31 and Q -32, odd samples the opposite
-+  // signs, so a tap meets one sign per rail until the slip and the other after it. The checked
-+  // values come from the recorded samples.
-+  localparam int SATURATION_TAPS = 10;
++  // Run: the saturating preamble accumulate, reached through the ports alone. Even samples carry
++  // I 31 and Q -32 and odd samples the opposite signs, so with DC removal off and phase 0 every
++  // tap moves by a fixed step per rail and symbol until it reaches the limits. In the symbol after
++  // that, two backward slips and three pattern switches turn the sign that each tap meets, so
++  // taps stay at the limit, leave it, and take a repeated sample on a clamped sum. The expected
++  // taps come from the recorded samples.
 +  localparam int TAP_LIMIT = 32767;
-+  localparam int PRELOAD_MARGIN = 200;
 +
-+  // Tap t of a set lives in bank t mod 4 at word t/4, and set 1 is the preamble set. The stream
-+  // must not be near the word, because a read-modify-write in flight would write over it.
-+  task automatic preload_tap(int tap, int value_i, int value_q);
-+    logic [31:0] word;
-+    word = tap_word(value_i, value_q);
-+    case (tap % 4)
-+      0: dut.u_sets.g_set[1].g_bank[0].u_bank.u_ram.memory[tap / 4] = word;
-+      1: dut.u_sets.g_set[1].g_bank[1].u_bank.u_ram.memory[tap / 4] = word;
-+      2: dut.u_sets.g_set[1].g_bank[2].u_bank.u_ram.memory[tap / 4] = word;
-+      default: dut.u_sets.g_set[1].g_bank[3].u_bank.u_ram.memory[tap / 4] = word;
-+    endcase
++  task automatic note_case(ref int seen [string], input string name);
++    if (seen.exists(name))
++      seen[name]++;
++    else
++      seen[name] = 1;
 +  endtask
 +
-+  // Tap of a sample with a backward slip at index slip
-+  function automatic int slipped_tap(int origin, int slip, int index);
-+    if (index < origin)
-+      return -1;
-+    if (index < slip)
-+      return (index - origin) % SYMBOL;
-+    return (index - origin - 1) % SYMBOL;
-+  endfunction
++  // Stream wait, coarse steps first
++  task automatic wait_sample(int index);
++    while (sample_estimate() < index - 200)
++      cycles(100);
++    while (sample_estimate() < index)
++      cycles(1);
++  endtask
++
++  // Preamble taps summed from origin to the boundary with backward slips at slips, each rail held
++  // within +/-TAP_LIMIT. Every clamp, hold and release is counted in seen by rail and side.
++  task automatic saturating_sums(int origin, int slips [2], int switches [$], int boundary,
++                                 ref int sums [SYMBOL][2], ref int seen [string]);
++    string rail_name [2] = '{"I", "Q"};
++    string clamped [2];
++    int    tap;
++
++    tap = 0;
++    clamped = '{"", ""};
++    for (int index = origin; index < boundary; index++) begin
++      int  step [2];
++      bit  repeated;
++      repeated = index == slips[0] || index == slips[1];
++      if (index != origin && !repeated)
++        tap = (tap + 1) % SYMBOL;
++      rotate(0, recorded_rail(index, 1'b0), recorded_rail(index, 1'b1), step[0], step[1]);
++
++      if (index - origin < SYMBOL) begin
++        sums[tap] = step;
++        continue;
++      end
++
++      for (int rail = 0; rail < 2; rail++) begin
++        int    value;
++        int    sum;
++        string side;
++        value = sums[tap][rail];
++        sum = value + step[rail];
++        side = (sum > TAP_LIMIT) ? "high" : ((sum < -TAP_LIMIT) ? "low" : "");
++        if (side != "")
++          note_case(seen, {rail_name[rail], " clamp ", side});
++        if (sum == -TAP_LIMIT - 1)
++          note_case(seen, {rail_name[rail], " exact -32,768"});
++
++        // At the limit: held, or back off it after the latest slip or pattern switch
++        if (value == TAP_LIMIT || value == -TAP_LIMIT) begin
++          string limit;
++          limit = (value > 0) ? "high" : "low";
++          if (side == limit) begin
++            note_case(seen, {rail_name[rail], " held ", limit});
++          end else begin
++            int latest_slip;
++            int latest_switch;
++            latest_slip = -1;
++            latest_switch = -1;
++            foreach (slips[k])
++              if (slips[k] <= index && slips[k] > latest_slip)
++                latest_slip = slips[k];
++            foreach (switches[k])
++              if (switches[k] <= index && switches[k] > latest_switch)
++                latest_switch = switches[k];
++            note_case(seen, {rail_name[rail], " off ", limit, " after a ",
++                             (latest_switch > latest_slip) ? "pattern switch" : "slip"});
++          end
++        end
++
++        // The repeated sample adds to the sum that the sample before it formed
++        if (repeated && clamped[rail] != "")
++          note_case(seen, {rail_name[rail], " repeated on clamped ", clamped[rail]});
++
++        clamped[rail] = side;
++        sums[tap][rail] = (sum > TAP_LIMIT) ? TAP_LIMIT : ((sum < -TAP_LIMIT) ? -TAP_LIMIT : sum);
++      end
++    end
++  endtask
 +
 +  task automatic run_saturation();
 +    int          origin;
-+    int          slip;
++    int          step_up;
++    int          step_down;
++    int          clamp_symbols;
++    int          last_start;
++    int          slips [2];
++    int          switches [$];
 +    int          boundary;
-+    int          cut;
++    int          wrong;
 +    longint      waited;
-+    int          high [2];
-+    int          low [2];
-+    int          exact [2];
-+    int          held;
-+    int          released;
-+    int          repeated;
-+    int          checked [$];
-+    int          preloaded_taps [SATURATION_TAPS] = '{600, 601, 602, 603, 604, 605, 606, 607, 608, 1015};
-+    int          preload_i [SATURATION_TAPS] = '{32757, -32757, 32767, -32704, -32767, 32767, 32705, -32703,
-+                                                 32737, -32727};
-+    int          preload_q [SATURATION_TAPS] = '{-32757, 32757, -32704, 32767, 32767, -32767, -32703, 32705,
-+                                                 -32737, 32727};
-+    string       cases;
++    longint      started;
++    int          sums [SYMBOL][2];
++    int          seen [string];
++    string       required [$];
++    string       missing;
++    string       counts;
++    string       rail_names [2] = '{"I", "Q"};
++    string       sides [2] = '{"high", "low"};
++    logic [31:0] taps [SYMBOL];
 +    localparam int PROMPT = 300;
 +    localparam int BASE = 701;
 +    localparam int POSITIVE = 31;
 +    localparam int NEGATIVE = -32;
++    localparam logic [23:0] PATTERN = {6'(POSITIVE), 6'(NEGATIVE), 6'(NEGATIVE), 6'(POSITIVE)};
++    localparam logic [23:0] SWAPPED = {6'(NEGATIVE), 6'(POSITIVE), 6'(POSITIVE), 6'(NEGATIVE)};
++    localparam int FIRST_SLIP = 150;
++    localparam int SECOND_SLIP = 750;
++    localparam int SWITCH_AT [3] = '{300, 450, 600};
 +
-+    adc_constant = {6'(POSITIVE), 6'(NEGATIVE), 6'(NEGATIVE), 6'(POSITIVE)};
++    // Steps per symbol from the rotator at phase 0, and the symbols until both pass the limit
++    rotate(0, POSITIVE, NEGATIVE, step_up, step_down);
++    clamp_symbols = TAP_LIMIT / step_up + 1;
++    if (TAP_LIMIT / -step_down + 1 > clamp_symbols)
++      clamp_symbols = TAP_LIMIT / -step_down + 1;
++
++    adc_constant = PATTERN;
 +    adc_record.delete();
 +    adc_recording = 1'b1;
 +    reset_partition();
@@ -224,126 +312,134 @@ diff -ruN a/tb/rbb_rx_tb.sv b/tb/rbb_rx_tb.sv
 +    request(OP_WRITE, 16'h0000, 32'd0);
 +    cycles(40);
 +
++    // The repeated taps are 149 (odd) and 748 (even), so they meet both limits on both rails
 +    origin = (sample_estimate() + 400) & ~1;
-+    slip = origin + 3 * SYMBOL;
-+    boundary = origin + 4 * SYMBOL + 800;
++    last_start = origin + clamp_symbols * SYMBOL;
++    slips = '{last_start + FIRST_SLIP, last_start + SECOND_SLIP};
++    boundary = last_start + SYMBOL + 2;
++
++    // The watchdog allows for the long stream, at nine core cycles per eight samples
++    watchdog_limit = core_cycle + WATCHDOG_CYCLES + longint'(boundary - sample_estimate()) * 9 / 8;
++    started = core_cycle;
 +    request(OP_TRACK_START, 16'(PROMPT), 32'(origin));
 +    request(OP_WINDOW, 16'(BASE), '0);
 +    request(OP_FREQ, '0, 32'(origin));
 +    request(OP_PHASE, '0, 32'(origin));
-+    request(OP_SLIP, 16'd0, 32'(slip));
++    request(OP_SLIP, 16'd0, 32'(slips[0]));
++    $display("[%s] steps %0d and %0d per symbol, %0d symbols to pass the limits, last symbol from %0d", test_name,
++             step_up, step_down, clamp_symbols, last_start);
 +
-+    // Preload in symbol 1, with the stream near tap 300
-+    while (sample_estimate() < origin + SYMBOL + 300)
-+      cycles(1);
-+    cut = sample_estimate();
-+    for (int index = cut - PRELOAD_MARGIN; index <= cut + PRELOAD_MARGIN; index++)
-+      foreach (preloaded_taps[k])
-+        if (slipped_tap(origin, slip, index) == preloaded_taps[k])
-+          fail($sformatf("preload of tap %0d at sample %0d, but sample %0d uses that tap", preloaded_taps[k], cut,
-+                         index));
-+    foreach (preloaded_taps[k])
-+      preload_tap(preloaded_taps[k], preload_i[k], preload_q[k]);
-+    $display("[%s] %0d preamble taps preloaded at about sample %0d (S_1 + %0d), backward slip at S_3", test_name,
-+             SATURATION_TAPS, cut, cut - origin - SYMBOL);
++    // Sign changes in the last symbol
++    foreach (SWITCH_AT[k]) begin
++      wait_sample(last_start + SWITCH_AT[k]);
++      adc_constant = (k % 2 == 0) ? SWAPPED : PATTERN;
++      if (k == 0)
++        request(OP_SLIP, 16'd0, 32'(slips[1]));
++    end
 +
-+    while (sample_estimate() < boundary - 200)
-+      cycles(50);
++    wait_sample(boundary - 200);
 +    @(posedge core_clk);
 +    bnd_valid <= 1'b1;
 +    bnd_index <= 32'(boundary);
 +    @(posedge core_clk);
 +    bnd_valid <= 1'b0;
 +    wait_flag(3, 6 * PASS_CYCLES + 2000, waited);
++    $display("[%s] %0d samples accumulated in %0d core cycles", test_name, boundary - origin, core_cycle - started);
 +
-+    // The preloaded taps, their neighbours in each bank, and the taps around the slip
-+    for (int tap = 596; tap <= 612; tap++)
-+      checked.push_back(tap);
-+    for (int tap = 1008; tap < SYMBOL; tap++)
-+      checked.push_back(tap);
-+    for (int tap = 0; tap < 4; tap++)
-+      checked.push_back(tap);
++    // Switch indexes as the port carried them
++    for (int word = origin / 2 + 1; word < boundary / 2; word++)
++      if (adc_record[word] != adc_record[word - 1])
++        switches.push_back(2 * word);
++    if (switches.size() != 3)
++      fail($sformatf("%0d pattern switches in the recorded stream, expected 3", switches.size()));
++    saturating_sums(origin, slips, switches, boundary, sums, seen);
 +
-+    high = '{0, 0};
-+    low = '{0, 0};
-+    exact = '{0, 0};
-+    held = 0;
-+    released = 0;
-+    repeated = 0;
-+    foreach (checked[c]) begin
-+      int          tap;
-+      int          preload;
-+      int          value [2];
-+      int          pushes;
-+      string       added;
++    // Every tap by TAPREQ
++    wrong = 0;
++    for (int tap = 0; tap < SYMBOL; tap++) begin
 +      logic [31:0] expected;
-+      logic [31:0] word;
-+      tap = checked[c];
-+      preload = -1;
-+      foreach (preloaded_taps[k])
-+        if (preloaded_taps[k] == tap)
-+          preload = k;
-+      value = '{0, 0};
-+      pushes = 0;
-+      added = "";
-+      for (int index = origin; index < boundary; index++) begin
-+        int sample [2];
-+        if (slipped_tap(origin, slip, index) != tap)
-+          continue;
-+        rotate(0, recorded_rail(index, 1'b0), recorded_rail(index, 1'b1), sample[0], sample[1]);
-+        if (index - origin < SYMBOL) begin
-+          value = sample;
-+          continue;
-+        end
-+        if (preload >= 0 && index < cut)
-+          continue;
-+        if (preload >= 0 && pushes == 0)
-+          value = '{preload_i[preload], preload_q[preload]};
-+        pushes++;
-+        added = {added, $sformatf(" (%0d, %0d)", sample[0], sample[1])};
-+        if (index == slip)
-+          added = {added, " repeated"};
-+        for (int rail = 0; rail < 2; rail++) begin
-+          int sum;
-+          bit at_limit;
-+          sum = value[rail] + sample[rail];
-+          at_limit = value[rail] == TAP_LIMIT || value[rail] == -TAP_LIMIT;
-+          high[rail] += int'(sum > TAP_LIMIT);
-+          low[rail] += int'(sum < -TAP_LIMIT);
-+          exact[rail] += int'(sum == -TAP_LIMIT - 1);
-+          held += int'(at_limit && (sum > TAP_LIMIT || sum < -TAP_LIMIT));
-+          released += int'(at_limit && sum <= TAP_LIMIT && sum >= -TAP_LIMIT);
-+          repeated += int'(at_limit && index == slip);
-+          value[rail] = (sum > TAP_LIMIT) ? TAP_LIMIT : ((sum < -TAP_LIMIT) ? -TAP_LIMIT : sum);
-+        end
++      read_tap(1'b1, tap, taps[tap]);
++      expected = tap_word(sums[tap][0], sums[tap][1]);
++      if (taps[tap] !== expected) begin
++        wrong++;
++        if (wrong <= 5)
++          fail($sformatf("preamble tap %0d is %08h (%0d, %0d), expected %08h (%0d, %0d)", tap, taps[tap],
++                         $signed(taps[tap][15:0]), $signed(taps[tap][31:16]), expected, sums[tap][0],
++                         sums[tap][1]));
 +      end
-+
-+      expected = tap_word(value[0], value[1]);
-+      read_tap(1'b1, tap, word);
-+      if (preload >= 0)
-+        $display("[%s] tap %0d preloaded (%0d, %0d), added%s: reads (%0d, %0d), expected (%0d, %0d)", test_name, tap,
-+                 preload_i[preload], preload_q[preload], added, $signed(word[15:0]), $signed(word[31:16]), value[0],
-+                 value[1]);
-+      if (word !== expected)
-+        fail($sformatf("preamble tap %0d is %08h (%0d, %0d), expected %08h (%0d, %0d)", tap, word,
-+                       $signed(word[15:0]), $signed(word[31:16]), expected, value[0], value[1]));
 +    end
++    if (wrong > 0)
++      fail($sformatf("%0d of %0d preamble taps differ", wrong, SYMBOL));
++    foreach (slips[k]) begin
++      int tap;
++      tap = (k == 0) ? FIRST_SLIP - 1 : SECOND_SLIP - 2;
++      $display("[%s] repeated tap %0d reads (%0d, %0d), expected (%0d, %0d)", test_name, tap,
++               $signed(taps[tap][15:0]), $signed(taps[tap][31:16]), sums[tap][0], sums[tap][1]);
++    end
++    $display("[%s] tap 0 reads (%0d, %0d), tap 1 (%0d, %0d), tap 500 (%0d, %0d), tap 1015 (%0d, %0d)", test_name,
++             $signed(taps[0][15:0]), $signed(taps[0][31:16]), $signed(taps[1][15:0]), $signed(taps[1][31:16]),
++             $signed(taps[500][15:0]), $signed(taps[500][31:16]), $signed(taps[1015][15:0]),
++             $signed(taps[1015][31:16]));
 +
-+    // every case must still be in the stimulus
-+    cases = {$sformatf("high clamp I %0d Q %0d, low clamp I %0d Q %0d, exact -32,768 I %0d Q %0d, ", high[0], high[1],
-+                       low[0], low[1], exact[0], exact[1]),
-+             $sformatf("held at the limit %0d, back off the limit %0d, repeated tap on a clamped value %0d", held,
-+                       released, repeated)};
-+    if (high[0] == 0 || high[1] == 0 || low[0] == 0 || low[1] == 0 || exact[0] == 0 || exact[1] == 0 || held == 0
-+        || released == 0 || repeated == 0)
-+      fail({"the stimulus misses a case: ", cases});
-+    $display("[%s] %0d preamble taps checked; %s", test_name, checked.size(), cases);
++    // Every tap's power by SUM_LAG pulls, back to back
++    recorded.delete();
++    recording = 1'b1;
++    for (int tap = 0; tap < SYMBOL; tap++) begin
++      @(posedge core_clk);
++      rpt_in_valid <= 1'b1;
++      rpt_in_kind <= KIND_SUM_LAG;
++      rpt_in_tag <= {1'b1, 1'b0, 10'(tap)};
++      rpt_in_data <= '0;
++    end
++    @(posedge core_clk);
++    rpt_in_valid <= 1'b0;
++    cycles(HOP + 2);
++    recording = 1'b0;
++    wrong = 0;
++    if (recorded.size() != SYMBOL)
++      fail($sformatf("%0d pulls at the frozen preamble set, %0d words returned", SYMBOL, recorded.size()));
++    foreach (recorded[tap]) begin
++      longint power;
++      power = longint'(sums[tap][0]) * sums[tap][0] + longint'(sums[tap][1]) * sums[tap][1];
++      if (recorded[tap] !== 36'(power)) begin
++        wrong++;
++        if (wrong <= 5)
++          fail($sformatf("pull at preamble tap %0d added %0d, expected the power %0d", tap, recorded[tap], power));
++      end
++    end
++    if (wrong > 0)
++      fail($sformatf("%0d of %0d pulls differ", wrong, SYMBOL));
++
++    check_results(0, 128, taps, "final CIR of the saturated set", 1'b0, BASE);
++
++    // Every case must be in the stimulus
++    foreach (rail_names[rail]) begin
++      required.push_back({rail_names[rail], " exact -32,768"});
++      foreach (sides[side]) begin
++        required.push_back({rail_names[rail], " clamp ", sides[side]});
++        required.push_back({rail_names[rail], " held ", sides[side]});
++        required.push_back({rail_names[rail], " off ", sides[side], " after a pattern switch"});
++        required.push_back({rail_names[rail], " off ", sides[side], " after a slip"});
++        required.push_back({rail_names[rail], " repeated on clamped ", sides[side]});
++      end
++    end
++    missing = "";
++    counts = "";
++    foreach (seen[name])
++      counts = (counts.len() > 0) ? $sformatf("%s, %s %0d", counts, name, seen[name])
++                                  : $sformatf("%s %0d", name, seen[name]);
++    foreach (required[k])
++      if (!seen.exists(required[k]))
++        missing = (missing.len() > 0) ? {missing, ", ", required[k]} : required[k];
++    if (missing != "")
++      fail({"the stimulus misses ", missing});
++    $display("[%s] %0d taps read and pulled, final CIR checked; cases %s", test_name, SYMBOL, counts);
 +  endtask
 +
    // Run: adc_rst_n alone just after the boundary. The reset falls once the bench has driven
    // stop_word words, and the reader's last sample before it is 2 stop_word - 3, so the boundary
    // sample and three after it leave the FIFO. The writes of the two samples before the boundary then
-@@ -1978,6 +2159,7 @@
+@@ -1978,6 +2239,7 @@
        "preamble_pulls": run_preamble_pulls();
        "reset_boundary": run_reset_boundary();
        "slip_edges":     run_slip_edges();
