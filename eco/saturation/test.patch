@@ -172,7 +172,7 @@ diff -ruN a/tb/rbb_rx_tb.sv b/tb/rbb_rx_tb.sv
        fail("watchdog");
        finish_run();
      end
-@@ -868,6 +869,266 @@
+@@ -868,6 +869,269 @@
      check_boundary(origin, origin - 1, origin + 2 * SYMBOL + 300, sample_i, sample_q);
    endtask
  
@@ -312,7 +312,10 @@ diff -ruN a/tb/rbb_rx_tb.sv b/tb/rbb_rx_tb.sv
 +    request(OP_WRITE, 16'h0000, 32'd0);
 +    cycles(40);
 +
-+    // The repeated taps are 149 (odd) and 748 (even), so they meet both limits on both rails
++    // The repeated taps are 149 (odd) and 748 (even), so they meet both limits on both rails.
++    // Whether a repeat takes the sum just formed or the one registered after a cycle without a
++    // sample depends on where those cycles fall, which the ports do not show. At 0.8903 ns the
++    // first slip takes the registered sum and the second the new one.
 +    origin = (sample_estimate() + 400) & ~1;
 +    last_start = origin + clamp_symbols * SYMBOL;
 +    slips = '{last_start + FIRST_SLIP, last_start + SECOND_SLIP};
@@ -439,7 +442,7 @@ diff -ruN a/tb/rbb_rx_tb.sv b/tb/rbb_rx_tb.sv
    // Run: adc_rst_n alone just after the boundary. The reset falls once the bench has driven
    // stop_word words, and the reader's last sample before it is 2 stop_word - 3, so the boundary
    // sample and three after it leave the FIFO. The writes of the two samples before the boundary then
-@@ -1978,6 +2239,7 @@
+@@ -1978,6 +2242,7 @@
        "preamble_pulls": run_preamble_pulls();
        "reset_boundary": run_reset_boundary();
        "slip_edges":     run_slip_edges();
