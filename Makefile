@@ -44,6 +44,7 @@ xcheck:
 
 # Implementation flow of both levels
 include flow/flow.mk
+include eco/eco.mk
 
 # Constraints and taps before routing
 early-rbb_rx: rx-place

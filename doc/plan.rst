@@ -596,7 +596,19 @@ Saturation (first late change)
   formed beside the adder from the top bits of the old value and the
   sample, and one mux level lands in the registered write stage. That stage
   must keep at least 150 ps of setup slack at SS after routing in the base
-  design. Clamping I and Q separately bends the phase of a clamped tap, so
+  design.
+
+  As built (the ECO revision in ``eco/saturation``), each rail has a low and
+  a high select. Only a tap whose bits 15 to 6 read 511 or -512 can pass a
+  limit. With t the sum of the old value's bits 5 to 0 and the sample, the
+  high select needs t of 64 or more (the adder's carry into bit 6) and the
+  low select t of 0 or less (no carry, or sum bits 5 to 0 all zero), which
+  also turns an exact -32,768 into -32,767. Both settle with the low bits
+  of the adder. The four selects are queued with the sum (twelve flops) and
+  the clamp mux sits between queue entry 0 and the bank write muxes. The
+  slip forward and ``element_value`` take the clamped sum through one more
+  AND-OR level on the sum bits. Where both selects of a rail are set, the
+  high clamp wins. Clamping I and Q separately bends the phase of a clamped tap, so
   with the 4,096-symbol option two paths at 10 and 40 degrees read about 23
   and 45 degrees. We accept that as a known limitation of the option,
   because the requirement states per-rail saturation.

@@ -32,6 +32,18 @@ Runs
        window_slip, symbol_power, sts, sts_chips, preamble_pulls,
        reset_boundary, slip_edges
 
+The saturation change (``eco/saturation``) adds a fourteenth partition run,
+``saturation``, in its patched copy of the testbench, and a model switch
+(``RBB_REVISION=eco``) whose self-test checks the clamp. With DC removal off
+and PHASE 0 the run streams alternating samples of +31 and -32 for 1,059
+symbols, so that taps reach both limits through the ports (an exact -32,768
+reads -32,767), stay there, leave them after three switches of the pattern
+and after two backward slips, and two repeated taps land on clamped sums. It
+then reads all 1,016 taps and compares them with its own sums of the samples
+it sent. It takes 1,244,347 core cycles, about 9 s. It fails on the base RTL
+and on copies of the ECO RTL that forward the raw sum. The twelve top-level
+runs pass unchanged on the ECO RTL, since no case brings a tap beyond 255.
+
 Three partition runs check values that the top cannot read. The bench records
 every ADC word it drives, so both compare against sums over the samples
 themselves:

@@ -18,3 +18,43 @@ eco-saturation-src:
 eco-saturation-selftest: eco-saturation-src
 	cd $(ECO_SATURATION)/src && $(PYTHON) -m model.selftest
 	cd $(ECO_SATURATION)/src && RBB_REVISION=eco $(PYTHON) -m model.selftest
+
+# Saturation change on the signed-off partition: synthesis of the patched RTL for the
+# equivalence check, the change itself on the base's final database, GDS and parasitics
+ECO_SAT_SRC := $(RBB_ROOT)/build/eco_saturation/src
+ECO_SAT_BUILD := $(RBB_ROOT)/build/rbb_rx_saturation
+
+.PHONY: eco-saturation
+eco-saturation: $(ECO_SAT_BUILD)/synth.v $(ECO_SAT_BUILD)/final.gds $(ECO_SAT_BUILD)/rbb_rx_ss.spef
+
+$(ECO_SAT_BUILD)/synth.v: $(call content,eco_saturation_synth_v,$(addprefix $(RBB_ROOT)/rtl/,$(RX_RTL)) $(RBB_ROOT)/eco/saturation/rtl.patch $(RBB_ROOT)/flow/rbb_rx/config.mk)
+	cd $(RBB_ROOT) && $(MAKE) eco-saturation-src
+	@mkdir -p $(ECO_SAT_BUILD)/logs
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(RBB_ROOT)/flow/rbb_rx/config.mk \
+	  WORK_HOME=$(ECO_SAT_BUILD)/orfs RBB_ROOT=$(RBB_ROOT) RX_RTL="$(RX_RTL)" \
+	  VERILOG_FILES="$(addprefix $(ECO_SAT_SRC)/rtl/,$(RX_RTL))" \
+	  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	  $(ECO_SAT_BUILD)/orfs/results/asap7/rbb_rx/base/1_2_yosys.v \
+	  > $(ECO_SAT_BUILD)/logs/synth.log 2>&1 || { tail -n 30 $(ECO_SAT_BUILD)/logs/synth.log; exit 1; }
+	cp $(ECO_SAT_BUILD)/orfs/results/asap7/rbb_rx/base/1_2_yosys.v $@
+
+$(ECO_SAT_BUILD)/final.odb: $(RX_BUILD)/final.odb $(call content,eco_saturation_final_odb,$(RBB_ROOT)/flow/rbb_rx/eco_saturation.tcl $(RBB_ROOT)/flow/common/eco.tcl)
+	@mkdir -p $(ECO_SAT_BUILD)/logs
+	cd $(RBB_ROOT) && $(OPENROAD) flow/rbb_rx/eco_saturation.tcl > $(ECO_SAT_BUILD)/logs/eco_saturation.log 2>&1 \
+	  || { tail -n 30 $(ECO_SAT_BUILD)/logs/eco_saturation.log; exit 1; }
+	@grep -E '^eco' $(ECO_SAT_BUILD)/logs/eco_saturation.log || true
+$(ECO_SAT_BUILD)/final.def $(ECO_SAT_BUILD)/final.v: $(ECO_SAT_BUILD)/final.odb ;
+
+$(ECO_SAT_BUILD)/final.gds: $(ECO_SAT_BUILD)/final.def
+	@mkdir -p $(ECO_SAT_BUILD)/gds $(ECO_SAT_BUILD)/logs
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $(ECO_SAT_BUILD)/gds/klayout.lyt --lef-files $(RX_GDS_LEFS) --reference-dir $(ECO_SAT_BUILD)
+	cd $(ECO_SAT_BUILD) && GDS_ALLOW_EMPTY=fakeram7_256x32 klayout -zz -rd design_name=rbb_rx -rd in_def=final.def \
+	  -rd in_files="$(RX_GDS_CELLS)" -rd seal_file="" -rd out_file=final.gds -rd tech_file=gds/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > logs/gds.log 2>&1 || { tail -n 30 logs/gds.log; exit 1; }
+
+$(ECO_SAT_BUILD)/rbb_rx_ss.spef: $(ECO_SAT_BUILD)/final.odb $(call content,eco_saturation_spef,$(RBB_ROOT)/flow/rbb_rx/eco_extract.tcl)
+	cd $(RBB_ROOT) && RBB_ECO=saturation $(OPENROAD) flow/rbb_rx/eco_extract.tcl > $(ECO_SAT_BUILD)/logs/extract.log 2>&1 \
+	  || { tail -n 30 $(ECO_SAT_BUILD)/logs/extract.log; exit 1; }
+	@grep -E '^timing' $(ECO_SAT_BUILD)/logs/extract.log || true
+$(ECO_SAT_BUILD)/rbb_rx_tt.spef $(ECO_SAT_BUILD)/rbb_rx_ff.spef: $(ECO_SAT_BUILD)/rbb_rx_ss.spef ;

@@ -627,3 +627,15 @@ level.
      - 27,514 (synthesis), 38,068 routed
      - 280,081 die
      - `top-32 <top-32.rst>`_
+   * - rx-17s
+     - rbb_rx
+     - ef38671 with eco/saturation
+     - saturation change on rx-17's final database, placement and clock tree locked; 224 cells added; equiv and rtl pass before routing
+     - +90.57 (SS, placement estimate)
+     -
+     -
+     -
+     -
+     - 66,554
+     - 21,544 die
+     - `rx-17s <rx-17s.rst>`_

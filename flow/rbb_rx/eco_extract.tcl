@@ -1,0 +1,23 @@
+# Extracted parasitics of an ECO revision of rbb_rx, one file a corner as for the base
+#
+#   RBB_ECO=saturation openroad -exit flow/rbb_rx/eco_extract.tcl
+set rbb_level rbb_rx
+set ::clock_tree_built 1
+source flow/common/setup.tcl
+source flow/common/reports.tcl
+set build_dir build/rbb_rx_$::env(RBB_ECO)
+open_stage final
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+foreach corner {ss tt ff} {
+  write_spef $build_dir/rbb_rx_$corner.spef
+}
+
+# Setup and hold on the extracted wires, for the run record
+foreach corner $rbb_corners {
+  read_spef -corner $corner $build_dir/rbb_rx_$corner.spef
+}
+report_slacks $rbb_corners
+report_checks -path_delay max -corner ss -through [get_pins eco_sat_*/*] -group_path_count 5 -format end
+report_checks -path_delay min -corner ff -through [get_pins eco_sat_*/*] -group_path_count 5 -format end

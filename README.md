@@ -24,8 +24,10 @@ static IR drop 0.91% VDD and 0.90% VSS against the 2% share, no net above
 M7; [runs/top-32.rst](runs/top-32.rst)), with `levels` reading rx-17's run.
 Flat timing across both levels meets setup and hold at SS, TT and FF in both
 modes. Open: the port-register clock check, the project's own limit on the
-skew across a partition boundary, misses once at SS and twice at FF; both
-late changes; and the points listed below.
+skew across a partition boundary, misses once at SS and twice at FF; the
+saturation change, built on rx-17's database and not yet signed off
+([runs/rx-17s.rst](runs/rx-17s.rst)); the first-path threshold change, not
+started; and the points listed below.
 
 Figures come from the runs named beside them. rx-17 ran the stage scripts of
 commit 8055ab2 for the partition (unchanged since e00f051) on the RTL of
@@ -61,7 +63,7 @@ each level (rx-17; top-32).
 | coverage | 90% of lines and branches | `rbb_rx` 99.52% of lines and 99.70% of branches with both testbenches, 98.1% and 97.6% by the top-level testbench alone; `rbb_top` 96.79% and 94.45% | rx-17 and top-32 sign-off |
 | mutants | 26 of 30 and 14 of 20 caught | `rbb_top` 28/30 and 14/20 (top-32's draw); `rbb_rx` (rx-17's draw): 30/30, with one more mutant proved equivalent by the command, and 18/20 with the partition testbench as an extra bench; 25/30 (83.3%) and 14/20 (70.0%) by the top-level testbench alone, one short of the first bar that a release applies. Every survivor has its reason in `doc/verification.rst` | rx-17 and top-32 sign-off |
 | sign-off at every level | SIGNOFF PASS | met on the final RTL: `rbb_rx` on rx-17 (run on commit 6326ccb), `rbb_top` on top-32 with `levels` reading rx-17's run (run on commit 5141447) | rx-17 and top-32 sign-off |
-| late changes | saturation ECO, first-path threshold ECO | not started; the status bit is reserved, and the write stage that the saturation change uses has +388.13 ps of setup at SS against the 150 ps reserve (rx-17) | open; reserve `scripts/write_stage_slack.tcl` on rx-17 |
+| late changes | saturation ECO, first-path threshold ECO | saturation: built as rx-17s on rx-17's database, 224 cells added and no cell moved; bench (with the partition run `saturation`), coverage, mutants, `equiv` and `rtl` pass in its own configuration; its complete sign-off run has not been made. First-path threshold: not started, the status bit is reserved | rx-17s (`signoff/rbb_rx_saturation.toml`, runs named in its record) |
 
 ## RTL freeze
 
@@ -114,7 +116,8 @@ Open (each stands in `signoff/pending` or below):
 - Surviving mutants: eight in top-32's draw (7, 24, 90, 93, 97, 99, 102, 107), so the top meets the control bar of 14 of 20 exactly, and two in rx-17's (92, 93), each with its reason in `doc/verification.rst` and no test that catches it. The top's 90 acts only at a forward slip over a window position's chip 126 and its 102 only where chips come after the stream has passed an STS window; no top-level case drives either, and the partition testbench drives both. The partition's 92 and 93 are proved equivalent at their modules by `make mutant-proofs` (93 under the accumulator's own assertions). The same harness finds a counterexample for the top's 97 at the ports of `rbb_search`, so that mutant needs a test. malformed_cfg catches the top's 19 and 106 and the partition's 13, and dr02_phase, now at the late lane's double report, the top's 11 and the partition's 12.
 - The rbb_rx mutant figures reach the bar only with the partition testbench, which counts as an extra bench and not at a release: in rx-17's draw the top-level testbench alone catches 25 of 30, one short of the first bar, and 14 of 20, at the second. `doc/verification.rst` gives, for each mutant that only the partition testbench catches, the reason the top does not reach it.
 - `adc_rst_n` asserted alone at a partition while either set (preamble or acquisition) accumulates overflows the accumulator's write queue. The top never does this, and the interface specification forbids it; the RTL is unchanged. A probe delaying every FIFO pointer change of one antenna by a core cycle fires the same assertion.
-- Both late changes (saturation of the preamble accumulate, and the first-path threshold). The reserve for the first is there: the bank write stage has +388.13 ps of setup slack at SS from the accumulator's write register into the SRAM write-data pins on the routed partition, against 150 ps (`scripts/write_stage_slack.tcl` on rx-17).
+- The saturation change (first late change): `eco/saturation` holds its RTL and test patches, `make eco-saturation` builds it on rx-17's final database (`flow/rbb_rx/eco_saturation.tcl`), and `signoff/rbb_rx_saturation.toml` signs it off with the locked limits, a `[frozen]` table and a goal of at most 300 added or moved cells. Its complete sign-off run, the top on its views, and its hand-off views are still to do. The partition run `saturation` takes about 9 s alone, since 1,058 symbols are needed to reach the limit through the ports.
+- The first-path threshold change (second late change) is not started. The reserve for the first change was +388.13 ps of setup slack at SS in the bank write stage on rx-17 (`scripts/write_stage_slack.tcl`), against 150 ps.
 - The partition's routed repair stage (`make rx-route-eco`, `flow/rbb_rx/route_eco.tcl`) is not in its chain, because the partition's routed database meets timing without it; it stays in the tree outside the build and CI, and last ran at commit d1adbd7 (rx-12), before its procedures moved to `flow/common/eco.tcl`. The top's stage adds buffers and a detailed route only where the swaps leave a miss; on top-16's database that path left 1,292 routing violations among the channel's ADC registers after 56 minutes, and on top-25 it left 409.
 
 ## Using the repository
@@ -135,6 +138,7 @@ with numpy.
 | `make rx-route-eco`, `make top-route-eco` | repair on a routed database against its extracted wires: at the top, threshold swaps for setup and hold first, in the chain to the final database; the partition's stage is not in its chain |
 | `make top-place`, `make top-route`, `make top-gds` | `rbb_top` on the partition's views |
 | `make rx-handoff`, `make top-handoff` | hand-off views in `build/*/handoff/`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
+| `make eco-saturation-src`, `make eco-saturation` | the saturation change: the patched copy of the sources in `build/eco_saturation/src`, then its synthesis for the equivalence check, the change on rx-17's final database, GDS and parasitics in `build/rbb_rx_saturation` |
 | `make own-checks` | the project's own checks on the final files of both levels |
 | `make signoff` | from a clean checkout: both levels to GDS, `signoff` at each level, then the own checks |
 
