@@ -631,11 +631,11 @@ level.
      - rbb_rx
      - ef38671 with eco/saturation
      - saturation change on rx-17's final database, placement and clock tree locked; 224 cells added; equiv and rtl pass before routing
-     - +90.57 (SS, placement estimate)
-     -
-     -
-     -
-     -
+     - -8.79 (SS, extracted)
+     - -12.9
+     - +4.11 (FF)
+     - 0
+     - 0 (router)
      - 66,554
      - 21,544 die
      - `rx-17s <rx-17s.rst>`_

@@ -64,4 +64,28 @@ on a database written by the script up to placement, before routing.
    ``equiv`` 6 of 6 and ``rtl`` 6 of 6 pass; placement estimates read
    +90.57 ps at SS on ``read_delayed[14]`` and no setup or hold miss.
 
-The routed run of the third version and its sign-off are below.
+Routed run of the third version
+===============================
+
+``flow/rbb_rx/eco_saturation.tcl`` then ``flow/rbb_rx/eco_extract.tcl``, 8
+threads, session of 2026-12-25. The script lets only the new cells move and
+frees the nets of every cell within 1 um of them, so the router reworked
+3,482 neighbouring nets besides the 383 changed ones. Detailed route ended
+with 0 violations after about 60 minutes.
+
+.. code-block:: text
+
+   eco_saturation: 224 cells added
+   eco_saturation: 383 nets changed and routed again
+   eco: 2816 cells beside the new and resized ones, 3482 more nets lose their wires
+   [INFO DRT-0199]   Number of violations = 0.
+   utilization: 66554 cells (15293 buffers), SLVT 17.2% of cells
+   timing: ss setup WNS -8.79 ps, TNS -12.9 ps, hold worst 14.68 ps     (extracted)
+   timing: ff setup WNS 0.00 ps, TNS 0.0 ps, hold worst 4.11 ps
+   worst setup through the new cells at SS: +66.16 ps (wd_in[14] of bank 1); read_delayed[14] +73.87 ps
+
+Setup misses at SS by 8.79 ps on a path that does not pass the new cells;
+the path was not read when this record was written. It is most likely one
+of the reworked neighbouring nets. Not run yet: the frozen, timing and
+layout checks of the configuration, the complete sign-off run, GDS from
+this database, and the partition's views for the top.
