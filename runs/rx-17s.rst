@@ -84,8 +84,10 @@ with 0 violations after about 60 minutes.
    timing: ff setup WNS 0.00 ps, TNS 0.0 ps, hold worst 4.11 ps
    worst setup through the new cells at SS: +66.16 ps (wd_in[14] of bank 1); read_delayed[14] +73.87 ps
 
-Setup misses at SS by 8.79 ps on a path that does not pass the new cells;
-the path was not read when this record was written. It is most likely one
-of the reworked neighbouring nets. Not run yet: the frozen, timing and
+Setup misses at SS at two endpoints, neither behind a new cell:
+``u_control.collision`` D by 8.79 ps and ``ce_in`` of preamble bank 3 by
+4.12 ps. Their paths were not read further. Both are most likely among the
+reworked neighbouring nets, and a threshold swap on the routed database, as
+the top's ``route_eco`` does, is the next step. Not run yet: the frozen, timing and
 layout checks of the configuration, the complete sign-off run, GDS from
 this database, and the partition's views for the top.

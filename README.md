@@ -63,7 +63,7 @@ each level (rx-17; top-32).
 | coverage | 90% of lines and branches | `rbb_rx` 99.52% of lines and 99.70% of branches with both testbenches, 98.1% and 97.6% by the top-level testbench alone; `rbb_top` 96.79% and 94.45% | rx-17 and top-32 sign-off |
 | mutants | 26 of 30 and 14 of 20 caught | `rbb_top` 28/30 and 14/20 (top-32's draw); `rbb_rx` (rx-17's draw): 30/30, with one more mutant proved equivalent by the command, and 18/20 with the partition testbench as an extra bench; 25/30 (83.3%) and 14/20 (70.0%) by the top-level testbench alone, one short of the first bar that a release applies. Every survivor has its reason in `doc/verification.rst` | rx-17 and top-32 sign-off |
 | sign-off at every level | SIGNOFF PASS | met on the final RTL: `rbb_rx` on rx-17 (run on commit 6326ccb), `rbb_top` on top-32 with `levels` reading rx-17's run (run on commit 5141447) | rx-17 and top-32 sign-off |
-| late changes | saturation ECO, first-path threshold ECO | saturation: built as rx-17s on rx-17's database, 224 cells added and no cell moved, routed with 0 violations; on extracted wires setup misses by 8.79 ps at SS (TNS -12.9 ps) on a path outside the new cells (worst through them +66.16 ps), hold +4.11 ps at FF; bench (with the partition run `saturation`), coverage, mutants, `equiv` and `rtl` pass in its own configuration; its complete sign-off run has not been made. First-path threshold: not started, the status bit is reserved | rx-17s (`signoff/rbb_rx_saturation.toml`, runs named in its record) |
+| late changes | saturation ECO, first-path threshold ECO | saturation: built as rx-17s on rx-17's database, 224 cells added and no cell moved, routed with 0 violations; on extracted wires setup misses by 8.79 ps at SS (TNS -12.9 ps) at `u_control.collision` and preamble bank 3's `ce_in` (-4.12 ps), outside the new cells (worst through them +66.16 ps), hold +4.11 ps at FF; bench (with the partition run `saturation`), coverage, mutants, `equiv` and `rtl` pass in its own configuration; its complete sign-off run has not been made. First-path threshold: not started, the status bit is reserved | rx-17s (`signoff/rbb_rx_saturation.toml`, runs named in its record) |
 
 ## RTL freeze
 
