@@ -128,5 +128,7 @@ databases of both levels (``build/*/final.odb``) go with the views.
 
 The partition's views come from run rx-17 and the top's from run top-32,
 built on rx-17's views; each passes a complete sign-off run on the final
-RTL. The ECO revision is not built yet, since neither late change
-has been started, and the README lists what is still open.
+RTL. The ECO revision has no hand-off views yet. The saturation change
+is built on rx-17's database (run rx-17s, ``make eco-saturation``) and has
+not passed a complete sign-off run, and the first-path threshold change
+is not started. The README lists what is still open.
