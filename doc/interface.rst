@@ -1029,6 +1029,15 @@ STS chip underrun flag holds until the next ``STS_START``.
    * - 7 to 35
      - 1
 
+A discriminator result or window block that a cancel cuts (``ABORT``,
+``SEARCH``, ``ACQ_START``, ``TRACK_START`` or the ingress reset) can still be
+finished after it. A result finishes a few samples later, and a block's last
+write can wait until the next ``TRACK_START``. Neither raises flag 0 or 1.
+From a cancel until the stream reaches the next tracking start index, the
+partition raises neither flag, so the ``CLEAR`` that opens the next
+acquisition leaves both clear until the new tracking's own results. A cut
+result that finishes still counts in the sequence number.
+
 Bank access
 -----------
 
@@ -1254,6 +1263,10 @@ Requests that meet
    * - a new ``ACQ_START``, ``TRACK_START`` or ``SEARCH`` while a partition
        is busy
      - The new request cancels the running one.
+   * - a cancel while a discriminator result or window block is being
+       formed
+     - The cut work raises no ready flag, whenever it finishes, so the
+       next frame counts only its own results and blocks (Ready flags).
    * - a strobe outside tracking
      - Ignored, ``STATUS[3]`` set.
    * - ``CTRL.enable`` cleared during a frame

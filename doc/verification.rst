@@ -161,6 +161,30 @@ partition's mutant 13 does this and now fails malformed_cfg with Q sums 63
 too high in the TAPS packet (``0049fff5`` where ``000afff5`` is due, at tap
 767).
 
+sof_late and dr03_outside each abort their first tracking where a partition
+is finishing work that the ABORT cuts, and then acquire again and send a FRAME
+that is compared word for word (Interface specification, Ready flags):
+
+- sof_late sends the ABORT 10 samples after the model's end of result 0's late
+  window. The ABORT reaches the partitions before the discriminator has
+  finished that result, and the result finishes after the top's ``CLEAR``.
+  With a partition that still raised flag 0 for it, the engine's
+  ``walk_origin_kept`` assertion fired, and without assertions the FRAME
+  differed in words 2, 4 and 9 to 17. Of the ABORT points
+  from 80 samples before that end to 200 after it, in steps of 2, the seven
+  from 4 to 16 failed on that RTL.
+- dr03_outside sends the ABORT 12 samples after the model's end of window
+  block 0. The window result queue then still holds the block's last write,
+  which is made only when the next ``TRACK_START`` opens the stream, 3 cycles
+  after it. A partition that raised flag 1 for it, or one that dropped the
+  flags only until the ``TRACK_START`` request, gave wrong STS peaks and first
+  path. Of the points from 40 samples before the block's end to 240 after it,
+  the one at 12 failed this way. Those from 80 to 92 failed too, and at 86,
+  the one traced, the ABORT had cut result 0, whose flag 0 rose after the
+  ``CLEAR``.
+
+On the RTL with the repair every one of those points passes.
+
 dr02_phase brings every partition to the late lane's double report, which the
 top must take as one result from the second report (Top operation, Tracking).
 The main path at 6.8 samples with the clock 40 ppm slow gives P = 6, so the late
@@ -539,6 +563,12 @@ Known weaknesses
   ``TAPREQ`` reaches a partition. A change in the engine's or the decoder's
   timing can move the ``TAPREQ`` off its ``SUM_LAG``, and the run would then
   still pass without testing the wait.
+- sof_late and dr03_outside cut the partitions' work only at the ABORT points
+  found in simulation. The window at which a cut result or block could outlive
+  the ``CLEAR`` was 14 samples wide for a result and 2 for a block, so a change
+  in the engine's, the decoder's or the partition's timing can move the ABORT
+  off it, and the runs would then still pass without testing the repair. No
+  run aborts with ``SEARCH`` or the ingress reset at such a point.
 - An ABORT cannot cut a TAPREAD or a SEARCH command. The configuration decoder
   takes the next packet only when the command has answered, so an ABORT sent
   behind a SEARCH acts only after the search has finished (seen in

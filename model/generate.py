@@ -61,6 +61,15 @@ DC_HIGH_SYMBOLS = 4
 DC_TAP = 760
 DC_SHIFT_LATE = 7
 
+# ABORT in a first tracking, in samples after the model's end of result 0's late-lane window or
+# of window block 0. The points were found by simulating the design: the ABORT then reaches the
+# partitions while the discriminator still finishes that result, or while the window result queue
+# still holds the block's last write. The preamble runs on through a second acquisition and
+# tracking, about 22 symbols later, which give the FRAME.
+ABORT_PREFIX = 22 * SYMBOL
+LATE_ABORT = 10
+BLOCK_END_ABORT = 12
+
 # Sample forced at an acquisition start, where the rotator phase is set: a Q of -32 has the
 # largest negative multiplier digit, so a wrong sine of the set phase moves I' by 4
 MARKER = (0, -32)
@@ -107,11 +116,14 @@ class FramePlan:
         self.boundary_skip = 0
         self.strobe_at_start = False
         self.threshold_from_preamble = False
+        self.abort = None
         self.__dict__.update(options)
         if self.track is None:
             self.track = TRACK_SWEEP if self.sweep else TRACK_SHORT
         if self.sync_end is None:
             self.sync_end = TRACK_ORIGIN + self.track
+            if self.abort is not None:
+                self.sync_end += ABORT_PREFIX
 
     def channel(self, faded=True):
         rng = np.random.default_rng(self.seed + 100)
@@ -255,6 +267,21 @@ def provisional_of(sim, bnd, threshold, iterations):
     return fp, used[-1][3]
 
 
+def abort_point(sim, plan):
+    """Event index of the ABORT in the first tracking, with a clear start index after it."""
+    kind, offset = plan.abort
+    if kind == "late":
+        points = sim.trace.get("discs", [])
+    else:
+        points = [x for x, _ in sim.trace.get("blocks", [])]
+    for point in points:
+        x = point + offset
+        x -= x & 1
+        if ceil_multiple(x - 9 + START_LEAD, 1024) == ceil_multiple(x + ENABLE_LATE + START_LEAD, 1024):
+            return x
+    raise GenerationError("no %s point in the first tracking gives a clear start index after the ABORT" % kind)
+
+
 def build_frame_case(name, summary, plan, **options):
     """Retries the frame with later preamble ends until every open decision is clear of the boundary."""
     base = plan.sync_end
@@ -293,6 +320,8 @@ def build_frame_once(name, summary, plan, extra=None, line0=0, fp_rule="half", e
             case.write_rx(0, 0x00, plan.rx_control)
         configure(case, 0, plan, acq_threshold, fp_threshold, sts_offset, loop_shift, timing_threshold)
         case.write_top(ENABLE_AT, 0x00, [plan.control])
+        if "abort" in info:
+            case.cfg(info["abort"], [header(3, 8, 0, 3)])
         if "strobe" in info:
             case.event(info["strobe"], SOF)
             case.event(info["strobe"], STS_START, 0)
@@ -305,6 +334,9 @@ def build_frame_once(name, summary, plan, extra=None, line0=0, fp_rule="half", e
 
     info = {}
     timing = plan.timing_threshold if plan.timing_threshold is not None else 0x7FFFFFFF
+    if plan.abort is not None:
+        sim, _, _ = assemble(plan.acq_threshold or 1, 0, 2032, 8, timing, info).simulate()
+        info["abort"] = abort_point(sim, plan)
     sim, _, _ = assemble(plan.acq_threshold or 1, 0, 2032, 8, timing, info).simulate()
     detections = [entry for entry in sim.trace["acq"] if entry[3]]
     if not detections:
@@ -542,9 +574,12 @@ def dr03_sts():
 
 @case
 def dr03_outside():
-    plan = FramePlan(seed=43, paths=[(0.0, 0.35, 0.1, 10.0), (14.0, 1.0, 1.4, 10.0)], control=0x31, sweep=True)
-    built = build_frame_case("dr03_outside", "first path found only in the final CIR, outside the STS window",
+    plan = FramePlan(seed=43, paths=[(0.0, 0.35, 0.1, 10.0), (14.0, 1.0, 1.4, 10.0)], control=0x31, sweep=True,
+                     abort=("block", BLOCK_END_ABORT))
+    built = build_frame_case("dr03_outside", "ABORT as the first tracking's window block 0 is written, then a "
+                             "frame whose first path is found only in the final CIR, outside the STS window",
                              plan, fp_rule="between")
+    abort_checks(built[0])
     frame_checks(built[0], plan)
     if not built[0].frame_info[-1]["outside"]:
         raise GenerationError("the first path stayed inside the STS window")
@@ -675,11 +710,20 @@ def sof_early():
     return built
 
 
+def abort_checks(case):
+    sim = case.sim
+    origin, lag, _, _ = sim.trace["acq"][0]
+    case.checks.append("first tracking from %d at lag %d, ABORT at %d, next acquisition from %d"
+                       % (origin + ACQ_SYMBOLS * SYMBOL, lag, case.info["abort"], sim.trace["acq"][1][0]))
+
+
 @case
 def sof_late():
     plan = FramePlan(seed=91, sof_lead=32, control=0x31, quiet=640, rx_control=[0x1, 7],
-                     paths=[(0.0, 0.7, 0.4, 25.0), (2.2, 1.0, 1.9, 25.0)])
-    built = build_frame_case("sof_late", "smallest SOF_LEAD the model accepts (32 samples)", plan, fp_rule="lead")
+                     paths=[(0.0, 0.7, 0.4, 25.0), (2.2, 1.0, 1.9, 25.0)], abort=("late", LATE_ABORT))
+    built = build_frame_case("sof_late", "ABORT as the first tracking's result 0 is formed, then a frame with "
+                             "the smallest SOF_LEAD the model accepts (32 samples)", plan, fp_rule="lead")
+    abort_checks(built[0])
     frame_checks(built[0], plan)
     return built
 

@@ -386,6 +386,11 @@ class Simulation:
                                                                        self.phase_log[d:self.rotated_until])
 
     def abort(self, d):
+        # The engine drops the loop updates that it has not sent, and the partitions drop a
+        # pending slip. A frequency update already sent is replaced by the next acquisition's
+        # FREQ or applies while idle, so it never reaches a sample that is used.
+        self.pending_frequency = {index: word for index, word in self.pending_frequency.items() if index <= d}
+        self.pending_slip = {}
         self.mode = "idle"
         self.state = "idle"
         if self.registers[0x00] & 1:

@@ -134,6 +134,7 @@ module rbb_rx_control (
   logic        abandoned;
   logic        collision;
   logic        overrun;
+  logic        work_cancelled;
 
   assign request_write = ctl_valid && ctl_op == OP_WRITE;
   assign request_acquire = ctl_valid && ctl_op == OP_ACQ_START;
@@ -307,6 +308,20 @@ module rbb_rx_control (
     end
   end
 
+  // Cancelled tracking work
+  // Work cut by a cancel still finishes: the discriminator's a few samples later, after the
+  // top's next CLEAR, and the window result queue's only when the next TRACK_START opens the
+  // stream. Their flags are dropped until the stream reaches the next tracking start, where
+  // the discriminator and the block count restart, so they cannot count in the next frame.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !ingress_rst_n)
+      work_cancelled <= 1'b1;
+    else if (request_abort || request_search || request_acquire || request_track)
+      work_cancelled <= 1'b1;
+    else if (track_started)
+      work_cancelled <= 1'b0;
+  end
+
   // Ready flags
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -320,9 +335,9 @@ module rbb_rx_control (
       collision <= 1'b0;
       overrun <= 1'b0;
     end else begin
-      if (disc_ready)
+      if (disc_ready && !work_cancelled)
         disc_flag <= 1'b1;
-      if (block_ready)
+      if (block_ready && !work_cancelled)
         block_flag <= 1'b1;
       if (pass_done && state == SEARCH) begin
         pass_flag <= 1'b1;
