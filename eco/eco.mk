@@ -38,11 +38,21 @@ $(ECO_SAT_BUILD)/synth.v: $(call content,eco_saturation_synth_v,$(addprefix $(RB
 	  > $(ECO_SAT_BUILD)/logs/synth.log 2>&1 || { tail -n 30 $(ECO_SAT_BUILD)/logs/synth.log; exit 1; }
 	cp $(ECO_SAT_BUILD)/orfs/results/asap7/rbb_rx/base/1_2_yosys.v $@
 
-$(ECO_SAT_BUILD)/final.odb: $(RX_BUILD)/final.odb $(call content,eco_saturation_final_odb,$(RBB_ROOT)/flow/rbb_rx/eco_saturation.tcl $(RBB_ROOT)/flow/common/eco.tcl)
+$(ECO_SAT_BUILD)/routed.odb: $(RX_BUILD)/final.odb $(call content,eco_saturation_routed_odb,$(RBB_ROOT)/flow/rbb_rx/eco_saturation.tcl $(RBB_ROOT)/flow/common/eco.tcl)
 	@mkdir -p $(ECO_SAT_BUILD)/logs
 	cd $(RBB_ROOT) && $(OPENROAD) flow/rbb_rx/eco_saturation.tcl > $(ECO_SAT_BUILD)/logs/eco_saturation.log 2>&1 \
 	  || { tail -n 30 $(ECO_SAT_BUILD)/logs/eco_saturation.log; exit 1; }
 	@grep -E '^eco' $(ECO_SAT_BUILD)/logs/eco_saturation.log || true
+
+# Threshold swaps on the routed change's extracted wires, extracted in a session of its own
+$(ECO_SAT_BUILD)/routed.spef: $(ECO_SAT_BUILD)/routed.odb $(call content,eco_saturation_routed_spef,$(RBB_ROOT)/flow/rbb_rx/eco_extract.tcl)
+	cd $(RBB_ROOT) && RBB_ECO=saturation RBB_ECO_STAGE=routed $(OPENROAD) flow/rbb_rx/eco_extract.tcl \
+	  > $(ECO_SAT_BUILD)/logs/extract_routed.log 2>&1 || { tail -n 30 $(ECO_SAT_BUILD)/logs/extract_routed.log; exit 1; }
+	@grep -E '^timing' $(ECO_SAT_BUILD)/logs/extract_routed.log || true
+$(ECO_SAT_BUILD)/final.odb: $(ECO_SAT_BUILD)/routed.spef $(call content,eco_saturation_final_odb,$(RBB_ROOT)/flow/rbb_rx/eco_saturation_swap.tcl $(RBB_ROOT)/flow/common/eco.tcl)
+	cd $(RBB_ROOT) && $(OPENROAD) flow/rbb_rx/eco_saturation_swap.tcl > $(ECO_SAT_BUILD)/logs/eco_saturation_swap.log 2>&1 \
+	  || { tail -n 30 $(ECO_SAT_BUILD)/logs/eco_saturation_swap.log; exit 1; }
+	@grep -E '^(eco|timing)' $(ECO_SAT_BUILD)/logs/eco_saturation_swap.log || true
 $(ECO_SAT_BUILD)/final.def $(ECO_SAT_BUILD)/final.v: $(ECO_SAT_BUILD)/final.odb ;
 
 $(ECO_SAT_BUILD)/final.gds: $(ECO_SAT_BUILD)/final.def

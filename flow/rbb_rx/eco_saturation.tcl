@@ -480,7 +480,6 @@ filler_placement $fill_masters
 global_connect
 check_placement -verbose
 
-write_db $eco_dir/final.odb
-write_def $eco_dir/final.def
-write_verilog -remove_cells [concat $fill_masters TAPCELL_ASAP7_75t_L] $eco_dir/final.v
+# Threshold swaps on the extracted wires follow in eco_saturation_swap.tcl
+write_db $eco_dir/routed.odb
 report_cells
