@@ -19,6 +19,24 @@ eco-saturation-selftest: eco-saturation-src
 	cd $(ECO_SATURATION)/src && $(PYTHON) -m model.selftest
 	cd $(ECO_SATURATION)/src && RBB_REVISION=eco $(PYTHON) -m model.selftest
 
+# ECO revision with both late changes, the saturation patches first
+ECO_FIRST_PATH := build/eco_first_path
+ECO_FIRST_PATH_PATCHES := $(ECO_SATURATION_PATCHES) eco/first_path/rtl.patch eco/first_path/test.patch
+
+.PHONY: eco-first-path-src eco-first-path-selftest
+
+eco-first-path-src:
+	rm -rf $(ECO_FIRST_PATH)/src
+	mkdir -p $(ECO_FIRST_PATH)/src
+	cp -r rtl tb model tests $(ECO_FIRST_PATH)/src/
+	for patch in $(ECO_FIRST_PATH_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch --batch --fuzz=0 -d $(ECO_FIRST_PATH)/src < $$patch || exit 1; \
+	done
+
+eco-first-path-selftest: eco-first-path-src
+	cd $(ECO_FIRST_PATH)/src && $(PYTHON) -m model.selftest
+	cd $(ECO_FIRST_PATH)/src && RBB_REVISION=eco $(PYTHON) -m model.selftest
+
 # Saturation change on the signed-off partition: synthesis of the patched RTL for the
 # equivalence check, the change itself on the base's final database, GDS and parasitics
 ECO_SAT_SRC := $(RBB_ROOT)/build/eco_saturation/src
