@@ -37,8 +37,8 @@ diff -ruN a/rtl/rbb_first_path.sv b/rtl/rbb_first_path.sv
  
 +  // Leading-edge test
 +  logic [1:0]  ratio_held;
-+  logic [31:0] best_original;
 +  logic [29:0] peak_floor;
++  logic        best_above;
 +  logic        ratio_accept;
 +  logic [6:0]  base_position;
 +
@@ -53,19 +53,32 @@ diff -ruN a/rtl/rbb_first_path.sv b/rtl/rbb_first_path.sv
        best_value <= '0;
        best_index <= '0;
      end
-@@ -175,6 +183,22 @@
+@@ -175,6 +183,35 @@
        best_index <= read_index;
      end
  
-+    // Position 0 stands as the candidate when every residual is 0, so its original is taken too
-+    if ((state == COPY || state == SCAN) && read_loaded && (read_value > best_value || read_index == 7'd0))
-+      best_original <= read_original;
++    // Candidate's original above the floor. Position 0 stands as the candidate when every
++    // residual is 0, so it is compared too.
++    if (state == SCAN && read_loaded && (read_value > best_value || read_index == 7'd0))
++      best_above <= read_original > {2'b00, peak_floor};
 +
-+    if (state == COPY && sweep_drained)
-+      peak_floor <= 30'(best_value >> (3'd2 + 3'(ratio_held)));
++    // Peak >> (2 + ratio)
++    if (state == COPY && sweep_drained) begin
++      case (ratio_held)
++        2'd0:    peak_floor <= best_value[31:2];
++        2'd1:    peak_floor <= {1'b0, best_value[31:3]};
++        2'd2:    peak_floor <= {2'b00, best_value[31:4]};
++        default: peak_floor <= {3'b000, best_value[31:5]};
++      endcase
++    end
 +
-+    if (state == CHECK)
-+      ratio_accept <= best_original > {2'b00, peak_floor};
++    // The first candidate is the peak, which passes unless it is 0
++    if (state == CHECK) begin
++      if (iteration_count == 4'd0)
++        ratio_accept <= best_value != '0;
++      else
++        ratio_accept <= best_above;
++    end
 +
 +    // First path without the leading-edge test
 +    if (state == COPY && sweep_drained)
@@ -76,7 +89,7 @@ diff -ruN a/rtl/rbb_first_path.sv b/rtl/rbb_first_path.sv
      if (state == DECIDE)
        neighbor_address <= {1'b0, best_index} - 8'd2;
  
-@@ -259,9 +283,11 @@
+@@ -259,9 +296,11 @@
  
          DECIDE: begin
            if (candidate_accept) begin
@@ -91,7 +104,7 @@ diff -ruN a/rtl/rbb_first_path.sv b/rtl/rbb_first_path.sv
              iteration_count <= iteration_count + 4'd1;
              neighbor <= '0;
              neighbor_phase <= '0;
-@@ -299,5 +325,6 @@
+@@ -299,5 +338,6 @@
    end
  
    assign busy = state != IDLE;
