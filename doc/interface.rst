@@ -555,7 +555,9 @@ is pk and the no-path bit is set.
 The second late change adds one condition for recording m, which this
 revision does not apply: W[m] must exceed the peak value W[pk] divided by 4,
 8 or 16, as ``CTRL.fp_ratio`` 0, 1 or 2 selects (W[pk] >> (2 +
-fp_ratio)). The value 3 is reserved. When that condition moves fp, the
+fp_ratio)). The value 3 is reserved, and the change takes it as W[pk] >> 5.
+Each search takes fp_ratio as it stands at its start, and provisional
+searches apply it too. When the condition moves the final search's fp, the
 change sets ``STATUS[5]`` and bit [2] of FRAME word 4, which read 0 here.
 
 CORDIC
