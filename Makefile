@@ -149,8 +149,11 @@ final-checks:
 	RBB_LEVEL=rbb_top RBB_PLACED=build/rbb_top/final.odb openroad -no_init -threads 1 -exit scripts/floorplan_check.tcl
 
 # Full sign-off of every level from a clean checkout: both levels to GDS with
-# their parasitics and views, the command at each level, then the own checks
+# their parasitics and views, the command at each level, then the own checks, then
+# the saturation change on the partition's final database
 signoff: rx-handoff top-handoff
 	$(SIGNOFF) run signoff/rbb_rx.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/rbb_top.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) own-checks
+	$(MAKE) eco-saturation
+	$(SIGNOFF) run signoff/rbb_rx_saturation.toml -j $(SIGNOFF_JOBS)

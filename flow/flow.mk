@@ -100,9 +100,11 @@ $(RX_BUILD)/route_eco.odb: $(RX_BUILD)/route_eco_in.spef $(call content,rbb_rx_r
 # rbb_rx: fill, final database, DEF and netlist
 rx-final: $(RX_BUILD)/final.odb
 
-# The routed database that the final stage takes: route, or route_eco for the repair on
-# the extracted wires once that has routed clean
-RX_ROUTED ?= route
+# The routed database that the final stage takes: route_eco, the threshold swaps (and
+# only if needed buffers) on the extracted wires, or route (RX_ROUTED=route) for the
+# detailed route alone. rx-18's route read -0.53 ps of setup at SS and +0.07 ps of hold
+# at FF once extracted.
+RX_ROUTED ?= route_eco
 $(RX_BUILD)/final.odb: export RBB_ROUTED_STAGE := $(RX_ROUTED)
 $(RX_BUILD)/final.odb: $(RX_BUILD)/$(RX_ROUTED).odb $(call content,rbb_rx_final_odb,$(RBB_ROOT)/flow/rbb_rx/final.tcl)
 	$(call run_stage,rbb_rx,final)

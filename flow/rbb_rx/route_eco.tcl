@@ -3,8 +3,9 @@
 # Detours in detailed routing load some nets beyond what global routing estimated,
 # so their slews pass the 120 ps limit once extracted (run rx-7: 75 pins at SS, worst
 # 233.7 ps), and one scan input's hold at FF moved by a few ps (-1.87 ps). This stage
-# reads the routed wires' parasitics, repairs slew and hold on them, lets
-# only the new and resized cells move, and routes again the nets whose pins changed.
+# reads the routed wires' parasitics and swaps threshold flavours for setup and hold.
+# Only where a slew or hold miss is left does it resize drivers and add hold buffers, let
+# only the new and resized cells move, and route again the nets whose pins changed.
 # The procedures are shared with the top's repair stage (flow/common/eco.tcl).
 set rbb_level rbb_rx
 set ::clock_tree_built 1
@@ -27,8 +28,30 @@ report_slacks $rbb_corners
 
 set masters [eco_masters]
 set before [eco_net_pins]
-set locked [eco_lock_placed]
 
+# Threshold swaps first, to 5 ps of setup at SS and 8 ps of hold: they move neither a pin
+# nor a wire, so the extracted parasitics still hold after them. Buffers and resized
+# drivers follow only where a slew pin is over the limit or hold stays under 2 ps.
+eco_repair_setup 5 ss 3
+eco_repair_hold_swap 8 ss 30
+report_slacks $rbb_corners
+set short {}
+foreach path [find_timing_paths -path_delay min -slack_max 2 -group_path_count 1000 -endpoint_path_count 1] {
+  lappend short [get_full_name [$path pin]]
+}
+set over [eco_pins_over 120]
+if {![llength $short] && ![llength $over]} {
+  set changed [eco_free_changed $before]
+  if {[llength $changed]} {
+    error "eco: [llength $changed] nets changed by threshold swaps alone"
+  }
+  puts "eco: threshold swaps alone, no net changed and no routing needed"
+  save_stage route_eco
+  exit
+}
+puts "eco: [llength $short] hold endpoints and [llength $over] slew pins left after the swaps"
+
+set locked [eco_lock_placed]
 global_route -start_incremental
 # Slew to 96 ps, 20% inside the limit
 eco_repair_slew 96 BUFx4_ASAP7_75t_R
