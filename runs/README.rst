@@ -639,3 +639,15 @@ level.
      - 66,554
      - 21,544 die
      - `rx-17s <rx-17s.rst>`_
+   * - rx-18
+     - rbb_rx
+     - 6856aae
+     - flags of cancelled work dropped until the next tracking start; route_eco swaps (17 to SLVT, 8 to RVT, no net changed) in the chain; complete sign-off SIGNOFF PASS on 83a225e; ir_split 0.94% VDD and 0.67% VSS against the 1% share
+     - +8.29 (SS, sign-off)
+     - 0
+     - +4.48 (FF, sign-off)
+     - 0
+     - 0 (router)
+     - 54,987 (synthesis), 65,941 routed
+     - 21,429 die
+     - `rx-18 <rx-18.rst>`_

@@ -91,3 +91,23 @@ reworked neighbouring nets, and a threshold swap on the routed database, as
 the top's ``route_eco`` does, is the next step. Not run yet: the frozen, timing and
 layout checks of the configuration, the complete sign-off run, GDS from
 this database, and the partition's views for the top.
+
+Threshold swaps on this database
+================================
+
+``flow/rbb_rx/eco_saturation_swap.tcl`` was tried on this run's routed
+database, with its wires extracted in a session of their own
+(``RBB_ECO_STAGE=routed``). It swapped 36 cells to SLVT for the three setup
+endpoints under 5 ps at SS and 2 cells to RVT for the two hold endpoints
+under 5 ps, and changed no net:
+
+.. code-block:: text
+
+   timing: ss setup WNS -8.79 ps, TNS -12.9 ps, hold worst 14.68 ps     (before the swaps)
+   timing: ss setup WNS 0.00 ps, TNS 0.0 ps, hold worst 14.68 ps        (after)
+   timing: ff setup WNS 0.00 ps, TNS 0.0 ps, hold worst 5.21 ps
+
+The stage is in the chain to the change's final database from then on. The
+partition was laid out again as rx-18 for the repair of flags from cancelled
+work, and the change was made again on rx-18's database (run rx-18s), so
+this database was not signed off.
