@@ -1386,26 +1386,26 @@ carries the current of all eight partitions from the feed points to their M6
 pins, while a partition only spreads its own current from M6 to its cells.
 The SRAMs are modeled at 2.5 mW per 256x32 macro and 3 mW for the 128x64
 macro, which is 20 mW per partition and 163 mW for the block in macros
-alone. The sign-off power check reads 72.5 mW for a partition (run rx-17)
+alone. The sign-off power check reads 72.5 mW for a partition (run rx-18)
 and 604.6 mW for the block (run top-32). The sustained workload run gives the
-activity for it. At that activity the sign-off IR check reads 0.31% VDD and
-0.29% VSS inside the partition (rx-17) and 0.91% and 0.90% at the top
-(top-32); at default activity ``scripts/ir_split.tcl`` reads 0.69% and 0.70%
-(rx-17) and 1.89% and 1.70% (top-32).
+activity for it. At that activity the sign-off IR check reads 0.24% VDD and
+0.24% VSS inside the partition (rx-18) and 0.91% and 0.90% at the top
+(top-32); at default activity ``scripts/ir_split.tcl`` reads 0.94% and 0.67%
+(rx-18) and 1.89% and 1.70% (top-32).
 
 
 Timing status
 =============
 
-The routed partition (run rx-17) meets setup at SS (+6.64 ps) and hold at
-FF (+3.37 ps) with extracted parasitics at sign-off, and no pin exceeds the
-120 ps transition limit. In run rx-11, 21 pins had exceeded
+The routed partition (run rx-18) meets setup at SS (+8.29 ps) and hold at
+FF (+4.48 ps) with extracted parasitics at sign-off, after threshold swaps on
+its extracted wires, and no pin exceeds the 120 ps transition limit. In run rx-11, 21 pins had exceeded
 it, because the setup repair at global route took buffers out after the slew
 repair. The global route stage now repairs setup without taking buffers
 out and repairs slew again after hold.
 
-The routed top of run top-32 meets setup at SS (+10.01 ps) and hold at FF
-(+7.71 ps) at sign-off, and flat timing of top-32 with rx-17 meets setup
+The routed top of run top-32, on rx-17's views, meets setup at SS (+10.01 ps)
+and hold at FF (+7.71 ps) at sign-off, and flat timing of top-32 with rx-17 meets setup
 and hold at SS, TT and FF in both modes (func SS setup +6.64 ps). Hold at FF
 had been the top's last miss (top-16 -8.8 ps,
 top-18 -13.7 ps), between two groups of ADC registers whose clocks are

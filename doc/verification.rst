@@ -216,9 +216,10 @@ Results
 From the complete sign-off runs of each level on the final RTL. ``rbb_top``:
 ``signoff run signoff/rbb_top.toml -j 12 --record`` on top-32 (commit 5141447),
 beside the project's own checks.
-``rbb_rx``: ``signoff run signoff/rbb_rx.toml -j 6 --record`` on rx-17
-(commit 6326ccb), whose draw also holds one mutant that the command proved
-equivalent. The figures in brackets are those of the runs before the
+``rbb_rx``: ``signoff run signoff/rbb_rx.toml -j 6 --record`` on rx-18
+(commit 83a225e), whose draw also holds one mutant that the command proved
+equivalent. The ``rbb_top`` column is top-32's, on the RTL before the repair
+of flags from cancelled work. The figures in brackets are those of the runs before the
 repairs of the RTL (``rbb_top``: ``signoff --only`` runs with dr02_phase at
 the double report). The draws changed with the RTL, so a mutant's number is
 that of its own draw.
@@ -232,7 +233,7 @@ that of its own draw.
      - ``rbb_rx``
    * - twelve runs of the top-level testbench
      - 39.2 s, beside the project's own checks (24.2 s and 17.8 s)
-     - 40 s as the bench of antenna 0, beside the top's build
+     - 43 s as the bench of antenna 0, beside the top's build
    * - lines, branches
      - 96.8%, 94.5% (96.9%, 94.5%)
      - 99.5%, 99.7% (both benches)
@@ -385,7 +386,7 @@ partition inputs that the top never produces.
        last window position stuck at 0 for block 4, so a window lane of
        block 4 whose chip 126 a forward slip skips does not end its window
      - Caught by ``slip_edges`` (block 4 at lags 0 and 8). No top-level run
-       caught it in the sign-off draw of rx-17; which window positions the
+       caught it in the sign-off draws of rx-17 and rx-18; which window positions the
        top's runs put at lags 0 to 8 across a forward slip was not read out.
    * - 1, 100
      - ``rbb_accumulator_sets.sv:115``, a bank enabled in every cycle.
@@ -414,7 +415,7 @@ partition inputs that the top never produces.
      - The set lookup serves only the ``PHASE`` request, and the top sends
        every ``PHASE`` with 0 (Top operation, Acquisition), whose sine is 0.
    * - 30
-     - ``rbb_rx_control.sv:311``, the search overrun flag inverted
+     - ``rbb_rx_control.sv:326``, the search overrun flag inverted
      - The flag shows only in bit 2 of the status item, and the top reads
        bits 1 and 3 alone.
    * - 106
