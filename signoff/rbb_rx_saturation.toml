@@ -1,4 +1,4 @@
-# Saturation change of the preamble accumulate, on the signed-off partition (rx-17)
+# Saturation change of the preamble accumulate, on the signed-off partition (rx-18)
 include = "signoff/rbb_rx.limits.toml"
 design = "designs/rbb_rx_saturation.json"
 name = "rbb_rx_saturation"
