@@ -102,6 +102,9 @@ Own checks on rx-18
    SLVT share of cells                  16.2% of 65941 at most 35%            ok
    floorplan_check: 0 misses
 
+   SCAN PASS: 7 chains, 9709 scan flops, all shifted through          (scripts/scan_shift_check.py, 7.5 minutes)
+
 The VDD drop at default activity rose from 0.69% to 0.94%, within the 1%
-share but closer to it. Its worst node was not read. The scan flush and the
-flat checks need the top's new layout and were not run on rx-18.
+share but closer to it. Its worst node was not read. The flat checks and the
+scan flush through both levels need the top's new layout and were not run on
+rx-18.

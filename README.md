@@ -12,58 +12,59 @@ at 1.1232 GHz as two levels: eight placements of the hardened receive partition
 
 ![rbb_top routed, run top-32: five partitions across the upper band, three right of the notch in the lower band, the central channel between them, the ADC repeat registers in the south margin, the chain hop buffers in the gaps and the top region at the east end](doc/images/rbb_top_final.png)
 
-**Both levels pass `signoff` on the final RTL.** The partition was laid out
-again as rx-17, on the RTL with the forward-slip lane repair (ef38671) and a
-denser M5 grid (M5 pairs every 2.7 um), and passes a complete run with the
-locked limits (SIGNOFF PASS, setup +6.64 ps at SS, hold +3.37 ps at FF;
-[runs/rx-17.rst](runs/rx-17.rst)). The top was laid out on rx-17's files as
-top-32, with its supply grid within M7 and fed by the chip's M8 straps at
-every crossing (`scripts/feed_points.tcl`), and passes a complete run with
-the locked limits (SIGNOFF PASS, setup +10.01 ps at SS, hold +7.71 ps at FF,
-static IR drop 0.91% VDD and 0.90% VSS against the 2% share, no net above
-M7; [runs/top-32.rst](runs/top-32.rst)), with `levels` reading rx-17's run.
-Flat timing across both levels meets setup and hold at SS, TT and FF in both
-modes. Open: the port-register clock check, the project's own limit on the
-skew across a partition boundary, misses once at SS and twice at FF; the
-saturation change, built on rx-17's database and not yet signed off
-([runs/rx-17s.rst](runs/rx-17s.rst)); the first-path threshold change, not
-started; and the points listed below.
+**The partition passes `signoff` on the final RTL, and the top does not yet.**
+The partition was laid out again as rx-18, on the RTL in which a result or
+window block cut by a cancel raises no ready flag (6856aae), and passes a
+complete run with the locked limits (SIGNOFF PASS, setup +8.29 ps at SS, hold
++4.48 ps at FF; [runs/rx-18.rst](runs/rx-18.rst)). The top's last layout,
+top-32, passed a complete run on rx-17's files, with its supply grid within M7
+and fed by the chip's M8 straps at every crossing (SIGNOFF PASS, setup
++10.01 ps at SS, hold +7.71 ps at FF, static IR drop 0.91% VDD and 0.90% VSS
+against the 2% share, no net above M7; [runs/top-32.rst](runs/top-32.rst)).
+rx-17 predates the repair, so top-32 is not on the final RTL. The top's
+layout on rx-18's files, top-33, is being built by `make top-handoff` and is
+not signed off. Also open: the port-register clock check, the project's own
+limit on the skew across a partition boundary, which misses on top-32 once at
+SS and twice at FF; the saturation change, being made again on rx-18's database
+(run rx-18s, not yet routed clean); the first-path threshold change, whose RTL and test patches
+exist but which is not built on a database; and the points listed below.
 
-Figures come from the runs named beside them. rx-17 ran the stage scripts of
-commit 8055ab2 for the partition (unchanged since e00f051) on the RTL of
-ef38671, and its complete sign-off run used the bench of 6326ccb. top-32 ran
-the stage scripts of a2cbf96 on rx-17's files, and its complete sign-off run
-was made on commit 5141447. The records are in [runs/](runs/), and
-`runs/signoff.csv` holds the figures of the last recorded sign-off run of
-each level (rx-17; top-32).
+Figures come from the runs named beside them. rx-18 ran the stage scripts of
+commit 83a225e on the RTL of 6856aae, and its complete sign-off run was made
+on 83a225e. top-32 ran the stage scripts of a2cbf96 on rx-17's files (rx-17:
+stage scripts of 8055ab2, RTL of ef38671), and its complete sign-off run was
+made on commit 5141447. Figures of the top, and flat figures across both
+levels, are top-32's on rx-17 until top-33 is signed off. The records are in
+[runs/](runs/), and `runs/signoff.csv` holds the figures of the last recorded
+sign-off run of each level (rx-18; top-32).
 
 ## Targets against measured results
 
 | target (requirements) | required | measured | source |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.1232 GHz (0.8903 ns), 5% OCV, 25 ps uncertainty | met at both levels on routed and extracted wires: `rbb_rx` +6.64 ps (rx-17), `rbb_top` +10.01 ps (top-32); flat, see below | rx-17 and top-32 sign-off |
-| hold at SS and FF | 8 ps uncertainty | met: `rbb_rx` +3.37 ps at FF (rx-17); `rbb_top` +7.75 ps at FF in func and +7.71 ps in shift, +24.2 ps at SS (top-32) | rx-17 and top-32 sign-off |
+| core clock, setup at SS 0.63 V 100 C | 1.1232 GHz (0.8903 ns), 5% OCV, 25 ps uncertainty | met at both levels on routed and extracted wires: `rbb_rx` +8.29 ps (rx-18), `rbb_top` +10.01 ps (top-32, on rx-17); flat, see below | rx-18 and top-32 sign-off |
+| hold at SS and FF | 8 ps uncertainty | met: `rbb_rx` +4.48 ps at FF (rx-18); `rbb_top` +7.75 ps at FF in func and +7.71 ps in shift, +24.2 ps at SS (top-32, on rx-17) | rx-18 and top-32 sign-off |
 | flat timing of the hierarchy | setup and hold met across the boundary | top-32 with rx-17, final netlists and SPEF: met in func and shift at SS, TT and FF; func SS setup +6.64 ps, hold +13.31 ps; func FF hold +3.37 ps | `scripts/flat_timing.tcl` on top-32 and rx-17 |
-| ADC clock, asynchronous | 499.2 MHz, 60 ps setup uncertainty | met in every corner at both levels (the `slack` check times both clocks; rx-17, top-32) | rx-17 and top-32 sign-off |
-| port-register skew and insertion | port registers at the mean arrival | `rbb_rx`: port skew 10.9 ps, mean insertion 238.9 ps at SS and clock-pin slew 31.9 ps at TT (`clocks` passes; rx-17). `rbb_top`: `clocks` passes, port skew 7.7 ps on `core_clk` and 66.2 ps on `adc_clk` at SS against 44.5 and 100.2 ps, clock slew 46.8 ps at TT (top-32). Flat, routed, against the project's own limit of 44.5 ps across a partition boundary: at SS one miss (antenna 4's core inputs, 49.1 ps), at FF two (antenna 0, 70.7 ps; antenna 7, 56.5 ps); see `signoff/pending` | rx-17 and top-32 sign-off; `scripts/clock_check.tcl` on top-32 |
-| scan shift | 100 MHz, every chain flushes | `rbb_rx` final netlist: 7 chains, 9,708 scan flops, every bit out (rx-17); the top's final netlist with the partition's: 60 chains, 83,263 scan flops, every bit out, the ADC chain's 450 included (top-32 with rx-17, `scripts/scan_shift_check.py`, about 70 minutes in Icarus for both levels); shift mode met at sign-off of rx-17 and top-32 | `scripts/scan_shift_check.py` on rx-17 and top-32; sign-off |
-| modes | functional and scan shift, full scan, clock gating | `rbb_rx`: 9,708 scan flops in 6 core chains and one ADC chain, 18 clock gates on `scan_en` (rx-14's count: one per group of four lanes, per group of four STS lags, the STS control, the window register and each set's tap capture); `rbb_top`: 5,599 scan flops of its own in 60 chains with the partitions' | `scripts/scan_shift_check.py` on rx-17 and top-32; top-32 sign-off (`size`) |
+| ADC clock, asynchronous | 499.2 MHz, 60 ps setup uncertainty | met in every corner at both levels (the `slack` check times both clocks; rx-18, top-32) | rx-18 and top-32 sign-off |
+| port-register skew and insertion | port registers at the mean arrival | `rbb_rx`: port skew 10.5 ps, mean insertion 239.9 ps at SS and clock-pin slew 28.4 ps (`clocks` passes; rx-18). `rbb_top`: `clocks` passes, port skew 7.7 ps on `core_clk` and 66.2 ps on `adc_clk` at SS against 44.5 and 100.2 ps, clock slew 46.8 ps at TT (top-32). Flat, routed, against the project's own limit of 44.5 ps across a partition boundary: at SS one miss (antenna 4's core inputs, 49.1 ps), at FF two (antenna 0, 70.7 ps; antenna 7, 56.5 ps); see `signoff/pending` | rx-17 and top-32 sign-off; `scripts/clock_check.tcl` on top-32 |
+| scan shift | 100 MHz, every chain flushes | `rbb_rx` final netlist: 7 chains, 9,709 scan flops, every bit out (rx-18); the top's final netlist with the partition's: 60 chains, 83,263 scan flops, every bit out, the ADC chain's 450 included (top-32 with rx-17, `scripts/scan_shift_check.py`, about 70 minutes in Icarus for both levels); shift mode met at sign-off of rx-18 and top-32 | `scripts/scan_shift_check.py` on rx-18 and top-32 (with rx-17); sign-off |
+| modes | functional and scan shift, full scan, clock gating | `rbb_rx`: 9,709 scan flops in 6 core chains and one ADC chain, 18 clock gates on `scan_en` (rx-14's count: one per group of four lanes, per group of four STS lags, the STS control, the window register and each set's tap capture); `rbb_top`: 5,599 scan flops of its own in 60 chains with the partitions' | rx-18's scan stage; top-32 sign-off (`size`) |
 | top outline | 2:1 less a lower-left notch of W/3 by W/4 | 748.44 x 374.22 um less 249.48 x 187.11 um, from rx-17's partition (129.114 x 166.860 um) | top-32 sign-off (`placement`) and floorplan stage |
 | channels, central channel cut demand | at most 12 um; demand under 60% of M4 and M6 tracks | channels 11.96 and 12.00 um; routed cut demand on top-32: 33.8% at worst (antennas 2-3), every cut met | `scripts/channel_cuts.tcl` on the final database of top-32 |
-| partition utilization | 46% at the start on the standard-cell basis | 45.97% at the start, 48.30% placed, 53.13% routed | rx-17 (`scripts/floorplan_check.tcl` on the placed and final databases) |
+| partition utilization | 46% at the start on the standard-cell basis | 46.02% at the start, 48.47% placed, 53.29% routed | rx-18 (`scripts/floorplan_check.tcl` on the placed and final databases) |
 | top region utilization | the top's own logic in its region | 61.6 x 166.9 um at the east end of the lower band, 42.02% at the start and 44.14% placed (top-32) | `scripts/floorplan_check.tcl` on top-32 |
-| layers | partition M2-M6, top M2-M7, supply straps included | met. `rbb_rx`: signals and grid end at M6 (M1/M2 rails, M5 and M6 straps, supply pins on M6; rx-17). `rbb_top`: signals and grid end at M7 (M1/M2 rails, M5, M6 and M7 straps, supply pins on M7), fed by the chip's M8 straps at every crossing; `routing` passes with `top_layer` and `top_supply_layer` M7, no wire on M8 or M9 (top-32) | rx-17 and top-32 sign-off |
-| SLVT share | at most 35% of cells | 17.0% of the routed `rbb_rx`'s 66,330 cells (rx-17); 13.1% of the top's 38,068 cells, routed (top-32) | `scripts/floorplan_check.tcl` on rx-17 and top-32 |
-| static IR drop | 3% per rail: 1% partition, 2% top | met. `rbb_rx`: 0.31% VDD and 0.29% VSS at 72.5 mW of workload activity in the sign-off `ir` check, and 0.69% VDD and 0.70% VSS at default activity by `scripts/ir_split.tcl` (rx-17). `rbb_top` with the grid within M7: 0.91% VDD and 0.90% VSS in the sign-off `ir` check (604.6 mW, each partition at its own 72.5 mW), and 1.89% VDD and 1.70% VSS at default activity by `scripts/ir_split.tcl`, 1.97% to 2.43% at the partition pins with each partition's own drop, within 3% (top-32) | rx-17 and top-32 sign-off; `scripts/ir_split.tcl` on rx-17 and top-32 |
-| partition cells | about 24,000 (`LANES` 24..48) | `LANES` = 24; 55,288 at synthesis, 66,330 placed and routed: about 2.3 times the estimate at synthesis (rx-7: 49,233; the step enables of the shared lane gates add about 4,100, and the repairs since rx-14 about 1,900) | rx-17 sign-off and flow |
+| layers | partition M2-M6, top M2-M7, supply straps included | met. `rbb_rx`: signals and grid end at M6 (M1/M2 rails, M5 and M6 straps, supply pins on M6; rx-18). `rbb_top`: signals and grid end at M7 (M1/M2 rails, M5, M6 and M7 straps, supply pins on M7), fed by the chip's M8 straps at every crossing; `routing` passes with `top_layer` and `top_supply_layer` M7, no wire on M8 or M9 (top-32) | rx-17 and top-32 sign-off |
+| SLVT share | at most 35% of cells | 16.2% of the routed `rbb_rx`'s 65,941 cells (rx-18); 13.1% of the top's 38,068 cells, routed (top-32) | `scripts/floorplan_check.tcl` on rx-18 and top-32 |
+| static IR drop | 3% per rail: 1% partition, 2% top | met. `rbb_rx`: 0.24% VDD and 0.24% VSS at 72.5 mW of workload activity in the sign-off `ir` check, and 0.94% VDD and 0.67% VSS at default activity by `scripts/ir_split.tcl` (rx-18). `rbb_top` with the grid within M7: 0.91% VDD and 0.90% VSS in the sign-off `ir` check (604.6 mW, each partition at its own 72.5 mW), and 1.89% VDD and 1.70% VSS at default activity by `scripts/ir_split.tcl`, 1.97% to 2.43% at the partition pins with each partition's own drop, within 3% (top-32, with rx-17's own drop) | rx-18 and top-32 sign-off; `scripts/ir_split.tcl` on rx-18 and top-32 |
+| partition cells | about 24,000 (`LANES` 24..48) | `LANES` = 24; 54,987 at synthesis, 65,941 placed and routed: about 2.3 times the estimate at synthesis (rx-7: 49,233; the step enables of the shared lane gates add about 4,100, and the repairs since rx-14 about 1,900) | rx-18 sign-off and flow |
 | top cells | about 15,000 | 27,514 of the top's own at synthesis (1.8 times), 24,892 without buffers and ties (`size`); routed 38,068 with the clock tree, repeaters and hold buffers (top-32) | top-32 sign-off |
-| whole block | about 207,000 cells, 65 SRAMs | 429,860 cells over all levels in the top's sign-off run (`all_levels_cells`, top-32 on rx-17), 65 SRAMs; about 469,800 at synthesis (8 x 55,288 + 27,514) | top-32 sign-off |
+| whole block | about 207,000 cells, 65 SRAMs | 429,860 cells over all levels in the top's sign-off run (`all_levels_cells`, top-32 on rx-17), 65 SRAMs; about 467,400 at synthesis (8 x 54,987 of rx-18 + 27,514 of top-32) | top-32 sign-off |
 | full CIR search | at most 271,000 lane-cycles (locked goal) | 11,024 cycles x 24 lanes = 264,576 (`goals` passes) | testbench workload run (rx-14 sign-off) |
-| testbench | at most twelve runs, under 40 s together | twelve runs pass word for word at both levels, and on the synthesized and final netlists at both levels (`gatesim`). 39.2 s together in the top's complete sign-off run beside the project's own checks, and 40 s in the partition's beside the top's build; 24.2 s and 17.8 s in two runs of the top's bench check before the repairs | rx-17 and top-32 sign-off |
-| coverage | 90% of lines and branches | `rbb_rx` 99.52% of lines and 99.70% of branches with both testbenches, 98.1% and 97.6% by the top-level testbench alone; `rbb_top` 96.79% and 94.45% | rx-17 and top-32 sign-off |
-| mutants | 26 of 30 and 14 of 20 caught | `rbb_top` 28/30 and 14/20 (top-32's draw); `rbb_rx` (rx-17's draw): 30/30, with one more mutant proved equivalent by the command, and 18/20 with the partition testbench as an extra bench; 25/30 (83.3%) and 14/20 (70.0%) by the top-level testbench alone, one short of the first bar that a release applies. Every survivor has its reason in `doc/verification.rst` | rx-17 and top-32 sign-off |
-| sign-off at every level | SIGNOFF PASS | met on the final RTL: `rbb_rx` on rx-17 (run on commit 6326ccb), `rbb_top` on top-32 with `levels` reading rx-17's run (run on commit 5141447) | rx-17 and top-32 sign-off |
-| late changes | saturation ECO, first-path threshold ECO | saturation: built as rx-17s on rx-17's database, 224 cells added and no cell moved, routed with 0 violations; on extracted wires setup misses by 8.79 ps at SS (TNS -12.9 ps) at `u_control.collision` and preamble bank 3's `ce_in` (-4.12 ps), outside the new cells (worst through them +66.16 ps), hold +4.11 ps at FF; bench (with the partition run `saturation`), coverage, mutants, `equiv` and `rtl` pass in its own configuration; its complete sign-off run has not been made. First-path threshold: not started, the status bit is reserved | rx-17s (`signoff/rbb_rx_saturation.toml`, runs named in its record) |
+| testbench | at most twelve runs, under 40 s together | twelve runs pass word for word on the final RTL, and on the synthesized and final netlists of `rbb_rx` (`gatesim`, rx-18); the top's netlists were last simulated on top-32. 43 s together in rx-18's complete sign-off run beside the top's build, 46 s in a bench check beside layout work; sof_late and dr03_outside now run through an aborted tracking first, about 50,000 core cycles more | rx-18 sign-off; top bench check |
+| coverage | 90% of lines and branches | `rbb_rx` 99.52% of lines and 99.70% of branches with both testbenches, 98.2% and 97.6% by the top-level testbench alone (rx-18); `rbb_top` 96.79% and 94.45% (top-32) | rx-18 and top-32 sign-off |
+| mutants | 26 of 30 and 14 of 20 caught | `rbb_top` 28/30 and 14/20 (top-32's draw); `rbb_rx` (rx-18's draw): 30/30, with one more mutant proved equivalent by the command, and 18/20 with the partition testbench as an extra bench; 25/30 (83.3%) and 14/20 (70.0%) by the top-level testbench alone, one short of the first bar that a release applies. Every survivor has its reason in `doc/verification.rst` | rx-18 and top-32 sign-off |
+| sign-off at every level | SIGNOFF PASS | `rbb_rx` met on the final RTL: rx-18 (run on commit 83a225e). `rbb_top` not met on the final RTL: top-32 passed with `levels` reading rx-17's run (run on commit 5141447), and top-33 on rx-18 is not yet signed off | rx-18 and top-32 sign-off |
+| late changes | saturation ECO, first-path threshold ECO | saturation: made on rx-17's database as rx-17s (224 cells added, none moved, routed with 0 violations; setup at SS -8.79 ps on extracted wires outside the new cells, met after 36 threshold swaps to SLVT, hold +5.21 ps at FF); made again on rx-18's database as rx-18s, whose detailed route was still running; bench (with the partition run `saturation`), coverage and mutants of the patched RTL pass in its own configuration; no complete sign-off run yet. First-path threshold: RTL and test patches in `eco/first_path`, the ECO revision's twelve top-level runs pass on the patched RTL; not built on a database | rx-17s and rx-18s records; `signoff/rbb_rx_saturation.toml` |
 
 ## RTL freeze
 
@@ -73,8 +74,9 @@ the reasons: 0a9faa6, ff6cf05 and e9b23b7 (upper report chain head repeaters),
 418ad6b (one clock gate per group of four lanes), 0fa7333 (a late lane's
 double report), 6f06f8f, 3f71b7c and a16157e (the top's STS word count, FRAME
 wait and tracking start), d9de48f, 95cb8fc and 4c0577d (item 5 and the STS
-chips in the partition), and ef38671 (lanes whose chip 0 or chip 126 a forward
-slip skips). `git log 3ee57cc.. -- rtl` lists them, together with
+chips in the partition), ef38671 (lanes whose chip 0 or chip 126 a forward
+slip skips), and 6856aae (no ready flag from work cut by a cancel).
+`git log 3ee57cc.. -- rtl` lists them, together with
 a `(* keep *)` on the band repeaters that fdf6d1d added and 8cdfa5c removed.
 The specification and the interface specification describe the RTL as it now
 is.
@@ -89,36 +91,39 @@ Closed, on this commit:
 
 - The specification (`doc/plan.rst`), the interface specification, the design review table with DR-01 to DR-12 and four more cases, each shown by a test, the integration notes and the verification document.
 - Full-size RTL of both levels, the reference model and its twelve test cases, the self-checking testbench (twelve runs, word for word at both levels and on both levels' netlists), a partition testbench of ten runs for what the top never sends, the four-state check, coverage and mutant draws at both levels, with a written reason for every surviving mutant.
-- `rbb_rx` signed off on the final RTL: run rx-17 through every stage to GDS, extraction and views, and a complete `signoff` run on it that says SIGNOFF PASS.
+- `rbb_rx` signed off on the final RTL: run rx-18 through every stage to GDS, extraction and views, and a complete `signoff` run on it that says SIGNOFF PASS.
+- A result or window block cut by a cancel (6856aae): it raises no ready flag, so the next frame counts only its own results and blocks. sof_late and dr03_outside abort their first tracking where a result and a block are being finished, and their FRAMEs fail on the RTL before the repair and pass on it.
 - Forward slips at a lane's chip 0 or chip 126 (ef38671): every stream and window lane ends or starts its window at the slip, without the skipped chip, and reports at its usual time. The partition testbench's `slip_edges` fails on the RTL before the repair and passes on it.
-- The partition's static IR drop at default activity: 0.69% VDD and 0.70% VSS on rx-17 against its 1% share (rx-16: 2.84% and 2.83%), with M5 pairs every 2.7 um spread evenly over the core and a pair over each SRAM pin channel.
-- `rbb_top` signed off on the final RTL with its grid within M7: run top-32, built by `make top-handoff` from synthesis on rx-17's files, and a complete `signoff` run on it that says SIGNOFF PASS, with `levels` reading rx-17's run. Its static IR drop is 0.91% VDD and 0.90% VSS in the sign-off check and 1.89% and 1.70% at default activity by `scripts/ir_split.tcl`, both within the 2% share, and no wire or strap lies above M7.
+- The partition's static IR drop at default activity: 0.94% VDD and 0.67% VSS on rx-18 against its 1% share (rx-17: 0.69% and 0.70%; rx-16: 2.84% and 2.83%), with M5 pairs every 2.7 um spread evenly over the core and a pair over each SRAM pin channel.
+- `rbb_top` signed off on rx-17's files, before the repair of flags from cancelled work, with its grid within M7: run top-32, built by `make top-handoff` from synthesis on rx-17's files, and a complete `signoff` run on it that says SIGNOFF PASS, with `levels` reading rx-17's run. Its static IR drop is 0.91% VDD and 0.90% VSS in the sign-off check and 1.89% and 1.70% at default activity by `scripts/ir_split.tcl`, both within the 2% share, and no wire or strap lies above M7.
 - A late lane's double report after a backward slip: the interface specification makes it one result from the second report's items, the engine waits for it, the model follows, and dr02_phase runs through it on every antenna (the top's mutant 11 in top-32's draw and the partition's 12 are caught by the top-level testbench).
-- The reserve for the saturation change: +388.13 ps of setup at SS in the bank write stage against 150 ps (`scripts/write_stage_slack.tcl` on rx-17).
+- The reserve for the saturation change: +424.80 ps of setup at SS in the bank write stage against 150 ps (`scripts/write_stage_slack.tcl` on rx-18).
 - The clock stage hangs a tree builder's clone of a group buffer below its group buffer, so that the balance reaches it (top-22 had lost 400 ps of clock on one).
-- The routed repair of the top by threshold swaps (`route_eco`, in the chain to the final database): it moves no pin or wire, so the slacks it reads on the extracted wires are sign-off's.
-- The scan chains flush: 7 chains and 9,708 scan flops in the partition, and 60 chains and 83,263 scan flops through the final netlists of top-32 and rx-17, the top's ADC chain of 450 flops included (`scripts/scan_shift_check.py`).
+- The routed repair of both levels by threshold swaps (`route_eco`, in the chain to each final database): it moves no pin or wire, so the slacks it reads on the extracted wires are sign-off's. On rx-18 it swapped 17 cells to SLVT and 8 to RVT and routed nothing.
+- The scan chains flush: 7 chains and 9,709 scan flops in the partition (rx-18), and 60 chains and 83,263 scan flops through the final netlists of top-32 and rx-17, the top's ADC chain of 450 flops included (`scripts/scan_shift_check.py`).
 - ADC depth: every antenna has 2 registers at the top and 1 in the partition, in the synthesized and the final netlists (`scripts/adc_depth_check.py`, which no longer counts a scan output as an endpoint).
 - The top's clock distributed along the channels: a spine per clock with a tap at each partition pin and three register groups, balanced at SS on placement estimates in the clock stage and again on global-route estimates.
 - The resizer's repeater chains across the lower band: rebuilt on free ground by `flow/rbb_top/channels.tcl`.
 - The project's own checks beyond `signoff`: floorplan and scan targets, SLVT share and region utilization (`scripts/floorplan_check.tcl`), flat timing (`scripts/flat_timing.tcl`), port-register arrival (`scripts/clock_check.tcl`), IR drop per level (`scripts/ir_split.tcl`), central channel cuts (`scripts/channel_cuts.tcl`), ADC depth per antenna (`scripts/adc_depth_check.py`) and the scan flush (`scripts/scan_shift_check.py`), and the bank write stage's slack (`scripts/write_stage_slack.tcl`), each seen to fail on a bad input kept in `tests/cases/checks_bad/`.
 - The central channel's cut demand: 33.8% at worst on the routed top-32 against 60%. The ADC pins sit on both notch edges by antenna, the ADC registers are held by antenna in the notch strips and the south margin, and the report chain hops are buffered in the gaps between partitions. The top region takes a cell into its fence only when the cell stands wholly inside, which cured the placement failure of top-26.
 - Flat timing of both levels: met in func and shift at SS, TT and FF on top-32 with rx-17 (func SS setup +6.64 ps, hold +13.31 ps; func FF hold +3.37 ps).
-- CI time: `.ci/run` passed in 1,034 s on the commit of the last landing, against the 20 minutes aimed at.
+- CI time: `.ci/run` passed in 1,174 s on the commit of the last landing, against the 20 minutes aimed at, before the two aborted trackings lengthened the bench.
 - The top's clock balance inserts its delay cells in batches (8055ab2); top-32's clock stage took 39 minutes. The routed slew stage frees the nets at each router marker and routes again up to three times (a2cbf96); on top-32 the router cleared its markers in its own iterations, so those rounds did not run.
 
 Open (each stands in `signoff/pending` or below):
 
 - Forward slips at a lane's chip 0 or chip 126 are checked by the partition testbench (`slip_edges`) and not by any top-level case. `make top-handoff` builds no LEF or Liberty of `rbb_top`. These and the other weaknesses are listed in `doc/verification.rst` (Known weaknesses).
-- The twelve runs took 39.2 s together in top-32's sign-off run beside the project's own checks and 40 s in rx-17's beside the top's build, at the 40 s aimed at, and 46 to 49 s in earlier bench checks beside layout work (the sign-off command only notes it). They were 24.2 s on a quiet machine before the repairs added about 52,000 core cycles.
+- The twelve runs took 43 s together in rx-18's sign-off run beside the top's build, over the 40 s aimed at (the sign-off command only notes it). sof_late and dr03_outside each run through an aborted tracking and a second acquisition before their FRAMEs, about 25,000 core cycles each. The runs were 24.2 s on a quiet machine before the earlier repairs added about 52,000 core cycles.
 - The band repeaters' clock group leads the other groups on purpose, so that flat timing meets setup on the paths into antenna 0 at SS. The lead grows at FF, and `scripts/clock_check.tcl` misses on top-32 once at SS (antenna 4's core inputs, 49.1 ps) and twice at FF (antenna 0, 70.7 ps; antenna 7, 56.5 ps) against the project's own 44.5 ps. At FF the band repeaters clock at about 392 ps and the partitions' registers at 444 to 473 ps, and antenna 0's clock pin is 10 to 27 ps later than the other seven. Hold across those inputs is met flat (+3.37 ps at FF).
 - The partition is about 2.3 times its cell estimate and the top about 1.8 times, with `LANES` at its smallest accepted value. This is reported, not padded or cut.
-- Surviving mutants: eight in top-32's draw (7, 24, 90, 93, 97, 99, 102, 107), so the top meets the control bar of 14 of 20 exactly, and two in rx-17's (92, 93), each with its reason in `doc/verification.rst` and no test that catches it. The top's 90 acts only at a forward slip over a window position's chip 126 and its 102 only where chips come after the stream has passed an STS window; no top-level case drives either, and the partition testbench drives both. The partition's 92 and 93 are proved equivalent at their modules by `make mutant-proofs` (93 under the accumulator's own assertions). The same harness finds a counterexample for the top's 97 at the ports of `rbb_search`, so that mutant needs a test. malformed_cfg catches the top's 19 and 106 and the partition's 13, and dr02_phase, now at the late lane's double report, the top's 11 and the partition's 12.
-- The rbb_rx mutant figures reach the bar only with the partition testbench, which counts as an extra bench and not at a release: in rx-17's draw the top-level testbench alone catches 25 of 30, one short of the first bar, and 14 of 20, at the second. `doc/verification.rst` gives, for each mutant that only the partition testbench catches, the reason the top does not reach it.
+- Surviving mutants: eight in top-32's draw (7, 24, 90, 93, 97, 99, 102, 107), so the top meets the control bar of 14 of 20 exactly, and two in rx-18's (92, 93), each with its reason in `doc/verification.rst` and no test that catches it. The top's 90 acts only at a forward slip over a window position's chip 126 and its 102 only where chips come after the stream has passed an STS window; no top-level case drives either, and the partition testbench drives both. The partition's 92 and 93 are proved equivalent at their modules by `make mutant-proofs` (93 under the accumulator's own assertions). The same harness finds a counterexample for the top's 97 at the ports of `rbb_search`, so that mutant needs a test. malformed_cfg catches the top's 19 and 106 and the partition's 13, and dr02_phase, now at the late lane's double report, the top's 11 and the partition's 12. A draw of the top on the ECO revision's RTL left a new survivor 17, the core reset of the cancelled-work flop stuck high; at the top a partition's ingress reset is asserted whenever its core reset is, so no top-level input reaches it.
+- The rbb_rx mutant figures reach the bar only with the partition testbench, which counts as an extra bench and not at a release: in rx-18's draw the top-level testbench alone catches 25 of 30, one short of the first bar, and 14 of 20, at the second. `doc/verification.rst` gives, for each mutant that only the partition testbench catches, the reason the top does not reach it.
 - `adc_rst_n` asserted alone at a partition while either set (preamble or acquisition) accumulates overflows the accumulator's write queue. The top never does this, and the interface specification forbids it; the RTL is unchanged. A probe delaying every FIFO pointer change of one antenna by a core cycle fires the same assertion.
-- The saturation change (first late change): `eco/saturation` holds its RTL and test patches, `make eco-saturation` builds it on rx-17's final database (`flow/rbb_rx/eco_saturation.tcl`), and `signoff/rbb_rx_saturation.toml` signs it off with the locked limits, a `[frozen]` table and a goal of at most 300 added or moved cells. Its complete sign-off run, the top on its views, and its hand-off views are still to do. The partition run `saturation` takes about 9 s alone, since 1,058 symbols are needed to reach the limit through the ports.
-- The first-path threshold change (second late change) is not started. The reserve for the first change was +388.13 ps of setup slack at SS in the bank write stage on rx-17 (`scripts/write_stage_slack.tcl`), against 150 ps.
-- The partition's routed repair stage (`make rx-route-eco`, `flow/rbb_rx/route_eco.tcl`) is not in its chain, because the partition's routed database meets timing without it; it stays in the tree outside the build and CI, and last ran at commit d1adbd7 (rx-12), before its procedures moved to `flow/common/eco.tcl`. The top's stage adds buffers and a detailed route only where the swaps leave a miss; on top-16's database that path left 1,292 routing violations among the channel's ADC registers after 56 minutes, and on top-25 it left 409.
+- The saturation change (first late change): `eco/saturation` holds its RTL and test patches, `make eco-saturation` builds it on the partition's final database (`flow/rbb_rx/eco_saturation.tcl`, then threshold swaps on its extracted wires by `flow/rbb_rx/eco_saturation_swap.tcl`), and `signoff/rbb_rx_saturation.toml` signs it off with the locked limits, a `[frozen]` table and a goal of at most 300 added or moved cells. On rx-17's database (rx-17s) the threshold swaps closed its setup misses (36 cells to SLVT, 2 to RVT, no net changed). On rx-18's database (rx-18s) the change adds the same 224 cells, and its detailed route had not converged when these figures were written; its complete sign-off run has not been made. bench, coverage and mutants of the patched RTL passed in that configuration on rx-17s. The partition run `saturation` takes about 9 s alone, since 1,058 symbols are needed to reach the limit through the ports.
+- The first-path threshold change (second late change): `eco/first_path` holds its RTL and test patches, which `make eco-first-path-src` applies after the saturation patches to form the whole ECO revision in `build/eco_first_path/src`. The ECO revision's twelve top-level runs pass word for word on the patched RTL (five FRAMEs move to the peak under the ratio, three keep their first path under a programmed ratio), and six fail on the RTL without the change. It is not built on a database, and a synthesis of the first-path unit alone grows it by about 360 cells, over the goal of 300 added or moved cells. No case tells a candidate's original from its residual.
+- The top's routed repair adds buffers and a detailed route only where the swaps leave a miss; on top-16's database that path left 1,292 routing violations among the channel's ADC registers after 56 minutes, and on top-25 it left 409. The partition's stage has the same fallback, last routed at commit d1adbd7 (rx-12).
+- The top is laid out again on rx-18's files as top-33 (`make top-handoff`, started in the session of rx-18); its complete sign-off run, the flat checks across both levels, the port-register clock check and the scan flush through both levels are to be run on it.
+- The cancelled-work repair is tested only at the ABORT points found in simulation (a window 14 samples wide for a result and 2 for a block), and no run cuts work with `SEARCH` or the ingress reset at such a point.
 
 ## Using the repository
 
@@ -135,12 +140,13 @@ with numpy.
 | `make xcheck` | four-state Icarus run: no one-bit output unknown after reset |
 | `make mutant-proofs` | SymbiYosys miter proofs that the partition's surviving mutants 92 and 93 change no output of their modules |
 | `make rx-place`, `make rx-route`, `make rx-gds`, `make rx-views` | `rbb_rx` to placement, routing, GDS, and its abstract and timing views from the routed database |
-| `make rx-route-eco`, `make top-route-eco` | repair on a routed database against its extracted wires: at the top, threshold swaps for setup and hold first, in the chain to the final database; the partition's stage is not in its chain |
+| `make rx-route-eco`, `make top-route-eco` | repair on a routed database against its extracted wires: threshold swaps for setup and hold first, in the chain to each level's final database |
 | `make top-place`, `make top-route`, `make top-gds` | `rbb_top` on the partition's views |
 | `make rx-handoff`, `make top-handoff` | hand-off views in `build/*/handoff/`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
-| `make eco-saturation-src`, `make eco-saturation` | the saturation change: the patched copy of the sources in `build/eco_saturation/src`, then its synthesis for the equivalence check, the change on rx-17's final database, GDS and parasitics in `build/rbb_rx_saturation` |
+| `make eco-saturation-src`, `make eco-saturation` | the saturation change: the patched copy of the sources in `build/eco_saturation/src`, then its synthesis for the equivalence check, the change on the partition's final database, threshold swaps on its extracted wires, GDS and parasitics in `build/rbb_rx_saturation` |
+| `make eco-first-path-src`, `make eco-first-path-selftest` | the whole ECO revision (saturation and first-path patches) in `build/eco_first_path/src`, and its model self-tests in both revisions |
 | `make own-checks` | the project's own checks on the final files of both levels |
-| `make signoff` | from a clean checkout: both levels to GDS, `signoff` at each level, then the own checks |
+| `make signoff` | from a clean checkout: both levels to GDS, `signoff` at each level, the own checks, then the saturation change and its `signoff` run |
 
 `build/` holds every generated database and report and is not committed.
 Each flow stage depends on the content of its scripts and inputs, so a fresh
