@@ -8,7 +8,7 @@ scrambled timestamp sequence and reports a receive timestamp. It is built in ASA
 at 1.1232 GHz as two levels: eight placements of the hardened receive partition
 `rbb_rx` inside the top `rbb_top`.
 
-![rbb_rx routed, run rx-17: the logic above the row of eight SRAMs along the south edge, pins on the north edge](doc/images/rbb_rx_final.png)
+![rbb_rx routed, run rx-18: the logic above the row of eight SRAMs along the south edge, pins on the north edge](doc/images/rbb_rx_final.png)
 
 ![rbb_top routed, run top-32: five partitions across the upper band, three right of the notch in the lower band, the central channel between them, the ADC repeat registers in the south margin, the chain hop buffers in the gaps and the top region at the east end](doc/images/rbb_top_final.png)
 
