@@ -651,3 +651,15 @@ level.
      - 54,987 (synthesis), 65,941 routed
      - 21,429 die
      - `rx-18 <rx-18.rst>`_
+   * - rx-18s
+     - rbb_rx
+     - 6856aae with eco/saturation
+     - saturation change on rx-18's final database, 224 cells added; detailed route stopped twice on DRT-1231 at scan-enable leaf nets freed beside the new cells; third attempt unfinished at this record
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - 21,429 die
+     - `rx-18s <rx-18s.rst>`_

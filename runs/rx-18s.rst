@@ -24,3 +24,20 @@ Routed run
    eco_saturation: 383 nets changed and routed again
    eco: 2458 cells beside the new and resized ones, 2959 more nets lose their wires
    eco: DRT-1231 on u_ingress.u_unpack.sample_index\[12\]$_DFFE_PN_/SE, net net3193 loses its wires and keeps its guides
+   [INFO DRT-0199]   Number of violations = 6881.                       (second attempt, first iteration)
+   [INFO DRT-0199]   Number of violations = 3353.
+   [ERROR DRT-1231] Pin u_sts.g_group\[7\].lanes\[11\]$_DFF_P_/SE does not have access point
+   eco: DRT-1231 on u_sts.g_group\[7\].lanes\[11\]$_DFF_P_/SE, net net3044 loses its wires and keeps its guides
+   [INFO DRT-0199]   Number of violations = 7195.                       (third attempt, first iteration)
+
+Unlike on rx-17's database, the detailed route stopped twice on a pin
+without an access point, each time in its second pass. Both pins lie on
+scan-enable leaf nets (net3193 with 14 pins, net3044 with 13) that the
+script frees because one of their cells stands within 1 um of a new cell.
+Freed, such a net needs new access points at every one of its pins, also at
+cells far from the change, and the router found none for one of them. The
+third attempt started from 7,195 violations and had not finished when this
+record was written, so the change's threshold swaps, GDS, parasitics and
+sign-off run are still to come. A change of ``eco_free_neighbours`` that
+frees only the nets whose pins all lie near the change would avoid this; it
+was not tried.
