@@ -268,7 +268,7 @@ proofs. "No port difference" means that no sequence of inputs was found under
 which an output changes, "outside the top" that the change acts only on
 partition inputs that the top never produces.
 
-.. list-table:: ``rbb_top`` draw (top-32's complete sign-off run)
+.. list-table:: ``rbb_top`` draw (``signoff run --only mutants`` on the RTL of 6856aae; top-32's draw differs only in 17, caught there, and 24)
    :header-rows: 1
    :widths: 6 34 60
 
@@ -289,12 +289,17 @@ partition inputs that the top never produces.
        but at the top the writer's restart flag is still seen at every release
        of the reader (checked in simulation of workload and both DR-10 runs),
        so the reader starts from entry 0.
-   * - 24
-     - ``rbb_rx_control.sv:341``, antenna 7 ``complete_flag`` set instead of
-       cleared at a start
-     - The top reads antenna 7's ready flag 6 only together with antennas 6
-       and 5, after the upper chain has already found antenna 0 complete, and
-       the partitions search in lock step.
+   * - 17
+     - ``rbb_rx_control.sv:317``, antenna 5 ``work_cancelled`` not set by the
+       core reset
+     - At the top a partition's ingress reset is asserted whenever its core
+       reset is, through registers of the same depth (``rbb_top.sv``), and the ingress
+       reset sets the flop too. A core reset alone reaches a partition only
+       from its own testbench, which has no such run. In top-32's draw this
+       slot held mutant 24, antenna 7's ``complete_flag`` set instead of
+       cleared at a start, which survived there because the top reads antenna
+       7's ready flag 6 only after the upper chain has found antenna 0
+       complete, and the partitions search in lock step.
    * - 90
      - ``rbb_stream_control.sv:444``, antenna 1, window lane 0's compare with
        the lane of a forward slip's skipped last position stuck at 1, so lane
@@ -307,7 +312,7 @@ partition inputs that the top never produces.
        simulation with a probe on every partition). ``slip_edges`` in the
        partition testbench runs such slips (Known weaknesses).
    * - 93
-     - ``rbb_rx_control.sv:206``, antenna 7 ``track_running`` stuck at 1
+     - ``rbb_rx_control.sv:207``, antenna 7 ``track_running`` stuck at 1
      - Outside the top. It changes only a ``WINDOW`` sent after
        ``TRACK_START``, and the engine always sends ``WINDOW`` first.
    * - 97
@@ -324,7 +329,7 @@ partition inputs that the top never produces.
        ``TAPREQ`` on antenna 7's bank 3 while a pass drains, with that
        search's results checked exactly.
    * - 99
-     - ``rbb_rx_control.sv:207``, antenna 6 reset state ``FINAL`` instead of
+     - ``rbb_rx_control.sv:208``, antenna 6 reset state ``FINAL`` instead of
        ``IDLE``
      - It sets only the partition's abandon flag on an ADC reset while idle,
        and the top does not read that flag.
