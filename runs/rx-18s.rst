@@ -36,8 +36,18 @@ scan-enable leaf nets (net3193 with 14 pins, net3044 with 13) that the
 script frees because one of their cells stands within 1 um of a new cell.
 Freed, such a net needs new access points at every one of its pins, also at
 cells far from the change, and the router found none for one of them. The
-third attempt started from 7,195 violations and had not finished when this
-record was written, so the change's threshold swaps, GDS, parasitics and
-sign-off run are still to come. A change of ``eco_free_neighbours`` that
-frees only the nets whose pins all lie near the change would avoid this; it
-was not tried.
+third attempt started from 7,195 violations, and was stopped in its second
+pass.
+
+The change script now frees, of the nets of the cells beside the new ones,
+only those whose every pin stands beside the new cells
+(``free_local_neighbours`` in ``flow/rbb_rx/eco_saturation.tcl``), and the
+chain was run again from the change:
+
+.. code-block:: text
+
+   eco: 2458 cells beside the new ones, 1226 local nets lose their wires, 1733 longer nets keep theirs
+
+Its detailed route was in its first pass when this record was written, so
+the change's threshold swaps, GDS, parasitics and sign-off run are still to
+come.

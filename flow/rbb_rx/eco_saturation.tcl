@@ -456,13 +456,67 @@ foreach flop $flops out $flop_out {
 
 puts "eco_saturation: [llength $added] cells added"
 
+# Nets of the cells beside the new ones lose their wires, as eco_free_neighbours does, but
+# only where every pin of the net stands beside the new cells. On rx-18's database two
+# scan-enable leaf nets freed for one cell each stopped the router (DRT-1231) at pins far
+# from the change, which then needed new access points among routed cells (run rx-18s).
+proc free_local_neighbours {moved} {
+  set margin [ord::microns_to_dbu 1.0]
+  set near {}
+  foreach cell $moved {
+    set box [$cell getBBox]
+    lappend near [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  set beside [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach area $near {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        dict set beside [$inst getName] 1
+        break
+      }
+    }
+  }
+  set freed 0
+  set kept 0
+  set seen [dict create]
+  foreach name [dict keys $beside] {
+    set inst [[ord::get_db_block] findInst $name]
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      set wire [$net getWire]
+      if {$wire eq "NULL"} continue
+      set local 1
+      foreach other [$net getITerms] {
+        if {![dict exists $beside [[$other getInst] getName]]} {
+          set local 0
+          break
+        }
+      }
+      if {$local} {
+        odb::dbWire_destroy $wire
+        incr freed
+      } else {
+        incr kept
+      }
+    }
+  }
+  puts "eco: [dict size $beside] cells beside the new ones, $freed local nets lose their wires, $kept longer nets keep theirs"
+}
+
 # Place the new cells beside their nets, then route the changed nets
 set moved [eco_place_changed $masters]
 puts "eco_saturation: [llength $moved] new cells placed"
 set changed [eco_free_changed $before]
 puts "eco_saturation: [llength $changed] nets changed and routed again"
 global_route -end_incremental
-eco_free_neighbours $moved
+free_local_neighbours $moved
 eco_detailed_route $eco_dir/reports/route_drc.rpt $eco_dir/logs/eco_saturation.log
 set left [eco_violations $eco_dir/reports/route_drc.rpt]
 eco_unlock $locked
