@@ -663,3 +663,15 @@ level.
      -
      - 21,429 die
      - `rx-18s <rx-18s.rst>`_
+   * - top-33
+     - rbb_top
+     - 6856aae
+     - on rx-18's files (outline 745.20 x 372.60 um); detailed route 0 violations; route_eco swaps met setup and hold on the extracted wires; route_slew and later stages unfinished at this record
+     - +0.00 (SS, extracted, route_eco)
+     - 0
+     - +5.99 (FF, extracted)
+     - 0
+     - 0 (router)
+     - 38,109 (global route)
+     - 277,662 die
+     - `top-33 <top-33.rst>`_

@@ -122,7 +122,7 @@ Open (each stands in `signoff/pending` or below):
 - The saturation change (first late change): `eco/saturation` holds its RTL and test patches, `make eco-saturation` builds it on the partition's final database (`flow/rbb_rx/eco_saturation.tcl`, then threshold swaps on its extracted wires by `flow/rbb_rx/eco_saturation_swap.tcl`), and `signoff/rbb_rx_saturation.toml` signs it off with the locked limits, a `[frozen]` table and a goal of at most 300 added or moved cells. On rx-17's database (rx-17s) the threshold swaps closed its setup misses (36 cells to SLVT, 2 to RVT, no net changed). On rx-18's database (rx-18s) the change adds the same 224 cells, and its detailed route stopped twice on a pin without an access point, on scan-enable leaf nets that the script freed beside the new cells. The script now frees only the nets local to the change, and that run was routing when these figures were written; the change's complete sign-off run has not been made. bench, coverage and mutants of the patched RTL passed in that configuration on rx-17s. The partition run `saturation` takes about 9 s alone, since 1,058 symbols are needed to reach the limit through the ports.
 - The first-path threshold change (second late change): `eco/first_path` holds its RTL and test patches, which `make eco-first-path-src` applies after the saturation patches to form the whole ECO revision in `build/eco_first_path/src`. The ECO revision's twelve top-level runs pass word for word on the patched RTL (five FRAMEs move to the peak under the ratio, three keep their first path under a programmed ratio), and six fail on the RTL without the change. It is not built on a database, and a synthesis of the first-path unit alone grows it by about 360 cells, over the goal of 300 added or moved cells. No case tells a candidate's original from its residual.
 - The top's routed repair adds buffers and a detailed route only where the swaps leave a miss; on top-16's database that path left 1,292 routing violations among the channel's ADC registers after 56 minutes, and on top-25 it left 409. The partition's stage has the same fallback, last routed at commit d1adbd7 (rx-12).
-- The top is laid out again on rx-18's files as top-33 (`make top-handoff`, started in the session of rx-18); its complete sign-off run, the flat checks across both levels, the port-register clock check and the scan flush through both levels are to be run on it.
+- The top is laid out again on rx-18's files as top-33 (`make top-handoff`, [runs/top-33.rst](runs/top-33.rst)). Its detailed route ended with 0 violations, and the threshold swaps of `route_eco` met setup and hold on its extracted wires (hold +5.99 ps at FF). The routed slew stage, final database, GDS, parasitics, complete sign-off run, flat checks across both levels, port-register clock check and scan flush through both levels are still to run.
 - The cancelled-work repair is tested only at the ABORT points found in simulation (a window 14 samples wide for a result and 2 for a block), and no run cuts work with `SEARCH` or the ingress reset at such a point.
 
 ## Using the repository
