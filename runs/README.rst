@@ -654,7 +654,7 @@ level.
    * - rx-18s
      - rbb_rx
      - 6856aae with eco/saturation
-     - saturation change on rx-18's final database, 224 cells added; detailed route stopped twice on DRT-1231 at scan-enable leaf nets freed beside the new cells; run again freeing only nets local to the change, unfinished at this record
+     - saturation change on rx-18's final database, 224 cells added; detailed route stopped twice on DRT-1231 at scan-enable leaf nets freed beside the new cells; run again freeing only nets local to the change: the same two pins stop it, third attempt at 2,241 violations when recorded
      -
      -
      -

@@ -48,6 +48,24 @@ chain was run again from the change:
 
    eco: 2458 cells beside the new ones, 1226 local nets lose their wires, 1733 longer nets keep theirs
 
-Its detailed route was in its first pass when this record was written, so
-the change's threshold swaps, GDS, parasitics and sign-off run are still to
-come.
+It freed fewer nets, but the router still stopped on the same two pins, in
+the same order, although neither pin's net was freed by the script:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_ingress.u_unpack.sample_index\[12\]$_DFFE_PN_/SE does not have access point
+   [INFO DRT-0199]   Number of violations = 3452.                       (second attempt)
+   [INFO DRT-0199]   Number of violations = 1928.
+   [ERROR DRT-1231] Pin u_sts.g_group\[7\].lanes\[11\]$_DFF_P_/SE does not have access point
+   [INFO DRT-0199]   Number of violations = 3844.                       (third attempt)
+   [INFO DRT-0199]   Number of violations = 2314.
+   [INFO DRT-0199]   Number of violations = 2241.
+
+Both cells stand far from the change (at y = 155.8 um and 124.5 um, the
+accumulator's queue at 52.9 um), and neither they nor their neighbours within
+1.5 um changed master between rx-18's route and final databases (only fill
+and the renamed scan-enable tile buffers differ). The cause of the lost
+access points is therefore not known; on rx-17's database the same change
+routed in one attempt. The third attempt was in its third pass, with 2,241
+violations left, when this record was written, so the change's threshold
+swaps, GDS, parasitics and sign-off run are still to come.

@@ -119,7 +119,7 @@ Open (each stands in `signoff/pending` or below):
 - Surviving mutants: eight in the top's draw on the current RTL (7, 17, 90, 93, 97, 99, 102, 107; top-32's had 24 in place of 17), so the top meets the control bar of 14 of 20 exactly, and two in rx-18's (92, 93), each with its reason in `doc/verification.rst` and no test that catches it. The top's 90 acts only at a forward slip over a window position's chip 126 and its 102 only where chips come after the stream has passed an STS window; no top-level case drives either, and the partition testbench drives both. The partition's 92 and 93 are proved equivalent at their modules by `make mutant-proofs` (93 under the accumulator's own assertions). The same harness finds a counterexample for the top's 97 at the ports of `rbb_search`, so that mutant needs a test. malformed_cfg catches the top's 19 and 106 and the partition's 13, and dr02_phase, now at the late lane's double report, the top's 11 and the partition's 12. The top's new survivor 17 leaves the cancelled-work flop unset by the core reset; at the top a partition's ingress reset is asserted whenever its core reset is, so no top-level input reaches it, and the same draw on the ECO revision leaves it too.
 - The rbb_rx mutant figures reach the bar only with the partition testbench, which counts as an extra bench and not at a release: in rx-18's draw the top-level testbench alone catches 25 of 30, one short of the first bar, and 14 of 20, at the second. `doc/verification.rst` gives, for each mutant that only the partition testbench catches, the reason the top does not reach it.
 - `adc_rst_n` asserted alone at a partition while either set (preamble or acquisition) accumulates overflows the accumulator's write queue. The top never does this, and the interface specification forbids it; the RTL is unchanged. A probe delaying every FIFO pointer change of one antenna by a core cycle fires the same assertion.
-- The saturation change (first late change): `eco/saturation` holds its RTL and test patches, `make eco-saturation` builds it on the partition's final database (`flow/rbb_rx/eco_saturation.tcl`, then threshold swaps on its extracted wires by `flow/rbb_rx/eco_saturation_swap.tcl`), and `signoff/rbb_rx_saturation.toml` signs it off with the locked limits, a `[frozen]` table and a goal of at most 300 added or moved cells. On rx-17's database (rx-17s) the threshold swaps closed its setup misses (36 cells to SLVT, 2 to RVT, no net changed). On rx-18's database (rx-18s) the change adds the same 224 cells, and its detailed route stopped twice on a pin without an access point, on scan-enable leaf nets that the script freed beside the new cells. The script now frees only the nets local to the change, and that run was routing when these figures were written; the change's complete sign-off run has not been made. bench, coverage and mutants of the patched RTL passed in that configuration on rx-17s. The partition run `saturation` takes about 9 s alone, since 1,058 symbols are needed to reach the limit through the ports.
+- The saturation change (first late change): `eco/saturation` holds its RTL and test patches, `make eco-saturation` builds it on the partition's final database (`flow/rbb_rx/eco_saturation.tcl`, then threshold swaps on its extracted wires by `flow/rbb_rx/eco_saturation_swap.tcl`), and `signoff/rbb_rx_saturation.toml` signs it off with the locked limits, a `[frozen]` table and a goal of at most 300 added or moved cells. On rx-17's database (rx-17s) the threshold swaps closed its setup misses (36 cells to SLVT, 2 to RVT, no net changed). On rx-18's database (rx-18s) the change adds the same 224 cells, and its detailed route stopped twice on a pin without an access point, on scan-enable leaf nets that the script freed beside the new cells. The script now frees only the nets local to the change, but the same two pins, on cells far from the change, stopped that run too, and its third attempt still had 2,241 violations in its third pass when these figures were written. The cause is not known, and the change's complete sign-off run has not been made. bench, coverage and mutants of the patched RTL passed in that configuration on rx-17s. The partition run `saturation` takes about 9 s alone, since 1,058 symbols are needed to reach the limit through the ports.
 - The first-path threshold change (second late change): `eco/first_path` holds its RTL and test patches, which `make eco-first-path-src` applies after the saturation patches to form the whole ECO revision in `build/eco_first_path/src`. The ECO revision's twelve top-level runs pass word for word on the patched RTL (five FRAMEs move to the peak under the ratio, three keep their first path under a programmed ratio), and six fail on the RTL without the change. It is not built on a database, and a synthesis of the first-path unit alone grows it by about 360 cells, over the goal of 300 added or moved cells. No case tells a candidate's original from its residual.
 - The top's routed repair adds buffers and a detailed route only where the swaps leave a miss; on top-16's database that path left 1,292 routing violations among the channel's ADC registers after 56 minutes, and on top-25 it left 409. The partition's stage has the same fallback, last routed at commit d1adbd7 (rx-12).
 - The top is laid out again on rx-18's files as top-33 (`make top-handoff`, [runs/top-33.rst](runs/top-33.rst)). Its detailed route ended with 0 violations, and the threshold swaps of `route_eco` met setup and hold on its extracted wires (hold +5.99 ps at FF). The routed slew stage, final database, GDS, parasitics, complete sign-off run, flat checks across both levels, port-register clock check and scan flush through both levels are still to run.
