@@ -1044,11 +1044,25 @@ Bank access
 -----------
 
 Every bank has at most one access per cycle. A pull read (``SUM_LAG``,
-``TAPREQ``) has priority on its bank. An internal result write (a search
-pass, a window lane or the final CIR) that meets a pull on one bank waits in
-a small queue and is never lost. A read-modify-write access of an
-accumulating set is never delayed. ``SUM_LAG`` goes before a pending
-``TAPREQ`` on the same bank, which waits for a free cycle.
+``TAPREQ``) has priority on its bank, except over a window-lane result that
+has been queued for 12 cycles. An internal result write (a search pass, a
+window lane or the final CIR) that meets a pull on one bank waits and is
+never lost. A read-modify-write access of an accumulating set is never
+delayed. ``SUM_LAG`` goes before a pending ``TAPREQ`` on the same bank,
+which waits for a free cycle.
+
+Window-lane results wait in a queue of 13 entries, in the order in which
+their lanes finish, and the queue writes its oldest entry first. A result
+that has been queued for 12 cycles takes its bank ahead of any pull, so the
+queue never overflows and every result is written while its lane still
+holds the sum (a lane starts its next window at least 28 cycles after its
+last chip). A ``SUM_LAG`` that meets such a write returns 0 and sets the
+report collision flag, and a ``TAPREQ`` waits. For example, pulls of one
+bank on every cycle while the window lanes finish hold that bank's next
+result, and 12 cycles later it is written and one pull returns 0. Pulls of
+the acquisition set in tracking return their data unless they hold one
+bank for that long. The top pulls a window block about a symbol before the
+next block's first write, so its own pulls never meet one.
 
 A search pass takes 254 cycles (255 when ``LANES``/4 is odd) and the passes
 of one search run back to back. Each lane holds its pass result in a result
@@ -1307,6 +1321,10 @@ Requests that meet
      - The pull goes first and the drain waits. If the drain is still
        pending at the next pass's last chip step, the search holds there
        until the drain is done.
+   * - a pull read and a window-lane result on one bank
+     - The pull goes first and the result waits in its queue. A result
+       queued for 12 cycles goes first, and then a ``SUM_LAG`` returns 0
+       with the report collision flag and a ``TAPREQ`` waits.
    * - ``SUM_LAG`` and a pending ``TAPREQ`` on one bank
      - ``SUM_LAG`` goes first.
    * - a pull read at an accumulating set

@@ -27,12 +27,12 @@ Runs
        DR-04, DR-10 for each reset alone, the earliest and latest strobe,
        back-pressure and malformed configuration
    * - partition
-     - 13
+     - 14
      - rotation, search_hold, final_cir, cir_hold, late_twice, dc_step,
        window_slip, symbol_power, sts, sts_chips, preamble_pulls,
-       reset_boundary, slip_edges
+       reset_boundary, slip_edges, window_pulls
 
-The saturation change (``eco/saturation``) adds a fourteenth partition run,
+The saturation change (``eco/saturation``) adds a fifteenth partition run,
 ``saturation``, in its patched copy of the testbench, and a model switch
 (``RBB_REVISION=eco``) whose self-test checks the clamp. With DC removal off
 and PHASE 0 the run streams alternating samples of +31 and -32 for 1,059
@@ -78,6 +78,32 @@ themselves:
   six items, each rise of ready flag 0 and 1 within 200 samples of its
   window's end (25 to 46 seen), the window results at the slip and all 128
   positions after an ``ABORT``.
+
+``window_pulls`` sends ``SUM_LAG`` pulls of the acquisition set, one per
+cycle, while the window lanes of a block finish and write their results
+(Interface specification, Bank access). It tracks on noise with P = 882 and
+W0 = 0 at 24 lanes, clears each ready flag as it rises, and sends two bursts
+in the second sweep of the blocks, when every pulled position already holds
+a result:
+
+- 16 samples after the end of block 4's first window by the bench's count,
+  positions 105, 107, 24, 23, 64, 51, 77, 40, 22, 59, 42, 3 and 9, then block
+  3 in position order (34 pulls). Several meet a result on their bank, and
+  up to 4 results wait at once (seen in simulation). Every pull must return
+  its data and the collision flag must stay clear.
+- 16 samples after the end of block 5's first window, 40 pulls of bank 1
+  (positions 1, 5, 9 and on). They hold bank 1's results until each has
+  been queued for 12 cycles, so some writes take the bank. Each pull must
+  return its data or 0, and the collision flag must be set exactly when one
+  returned 0 (6 did in simulation).
+
+It then checks that every block raised flag 1 within 200 samples of its last
+window and that all 128 positions hold their newest window after an
+``ABORT``. On the RTL with the two-entry queue it failed: the first burst lost
+the write of position 89 and set the collision flag, blocks 4 to 6 raised no
+flag 1 in step, and 13 positions held an older result after the second. The
+bench's noise gives small window sums (a few units after the shift by 7), so
+a lost write shows as a difference of one or two in a position's value.
 
 The three partition runs added before those answer surviving mutants of the
 partition draw:

@@ -42,6 +42,7 @@ module rbb_accumulator_sets (
   input  logic         result_set,
   input  logic [31:0]  result_address,
   input  logic [127:0] result_data,
+  input  logic         result_force,
   output logic [3:0]   result_grant,
 
   output logic [127:0] acquisition_data,
@@ -87,6 +88,7 @@ module rbb_accumulator_sets (
       logic pull_hit;
       logic tap_hit;
       logic result_hit;
+      logic force_hit;
 
       // Requests on this bank. The stream decode is formed from registered state and gated
       // by early_valid last, because early_valid arrives late through its buffer tree.
@@ -100,16 +102,18 @@ module rbb_accumulator_sets (
       assign pull_hit = pull_valid && (pull_set == 1'(set)) && (pull_tap[1:0] == 2'(bank));
       assign tap_hit = tap_valid && (tap_set == 1'(set)) && (tap_position[1:0] == 2'(bank));
       assign result_hit = result_valid[bank] && (result_set == 1'(set));
+      assign force_hit = result_hit && result_force;
 
-      // Priority: stream and search, then pulls, then result writes. A result always goes to a
-      // set that the read-modify-write stream is not using at the time (window results to the
+      // Priority: stream and search, then pulls, then result writes, except that a window
+      // result that has waited its limit goes before pulls. A result always goes to a set that
+      // the read-modify-write stream is not using at the time (window results to the
       // acquisition set while the preamble set accumulates, search results only after the
       // stream has drained), so the result grant leaves the stream's late tap decode out. The
       // access assertion below covers it.
-      assign pull_grants[N] = pull_hit && !busy;
-      assign tap_grants[N] = tap_hit && !busy && !pull_hit;
+      assign pull_grants[N] = pull_hit && !busy && !force_hit;
+      assign tap_grants[N] = tap_hit && !busy && !pull_hit && !force_hit;
       assign tap_rejects[N] = tap_hit && busy;
-      assign result_grants[N] = result_hit && !search_busy && !pull_hit && !tap_hit;
+      assign result_grants[N] = result_hit && !search_busy && (force_hit || (!pull_hit && !tap_hit));
 
       assign bank_read[N] = rmw_read || search_access || pull_grants[N] || tap_grants[N];
       assign bank_enable[N] = bank_read[N] || rmw_write || result_grants[N];
@@ -122,9 +126,9 @@ module rbb_accumulator_sets (
           bank_address[N] = write_tap[9:2];
         else if (search_access)
           bank_address[N] = search_address;
-        else if (pull_hit)
+        else if (pull_hit && !force_hit)
           bank_address[N] = pull_tap[9:2];
-        else if (tap_hit)
+        else if (tap_hit && !force_hit)
           bank_address[N] = tap_position[9:2];
         else
           bank_address[N] = result_address[8*bank +: 8];

@@ -203,6 +203,8 @@ module rbb_rx #(
   logic [6:0]   window_result_position;
   logic [$clog2(LANES)-1:0] window_result_lane;
   logic         window_result_grant;
+  logic         window_result_force;
+  logic         result_force;
   logic         block_ready;
   logic         result_lost;
   logic         disc_capture;
@@ -450,6 +452,7 @@ module rbb_rx #(
   end
 
   assign window_result_grant = result_stream && (|result_grant);
+  assign result_force = result_stream && window_result_force;
 
   rbb_accumulator_sets u_sets (
     .clk              (core_clk),
@@ -481,6 +484,7 @@ module rbb_rx #(
     .result_set       (result_set),
     .result_address   (result_address),
     .result_data      (result_data),
+    .result_force     (result_force),
     .result_grant     (result_grant),
     .acquisition_data (acquisition_data),
     .preamble_data    (preamble_data)
@@ -560,6 +564,7 @@ module rbb_rx #(
     .result_valid          (window_result_valid),
     .result_position       (window_result_position),
     .result_lane           (window_result_lane),
+    .result_force          (window_result_force),
     .result_grant          (window_result_grant),
     .block_ready           (block_ready),
     .result_lost           (result_lost),

@@ -47,6 +47,7 @@ module rbb_stream_control #(
   output logic                  result_valid,
   output logic [6:0]            result_position,
   output logic [$clog2(LANES)-1:0] result_lane,
+  output logic                  result_force,
   input  logic                  result_grant,
   output logic                  block_ready,
   output logic                  result_lost,
@@ -122,11 +123,23 @@ module rbb_stream_control #(
   logic [LANES-1:0] started;
   logic        track_start;
 
-  // Result queue
-  logic [1:0]  queue_count;
-  logic [LANE_WIDTH-1:0] queue_lane [2];
-  logic [6:0]  queue_position [2];
-  logic [2:0]  queue_block [2];
+  // Result queue. A result that has waited QUEUE_WAIT cycles for pulls takes its bank, so the
+  // queue never holds more than QUEUE_WAIT + 1 and a lane's sum is written long before its next
+  // first chip, at least 28 cycles after its last.
+  localparam int unsigned QUEUE_WAIT = 12;
+  localparam int unsigned QUEUE_DEPTH = QUEUE_WAIT + 1;
+  localparam int unsigned COUNT_WIDTH = $clog2(QUEUE_DEPTH + 1);
+
+  logic [COUNT_WIDTH-1:0] queue_count;
+  logic [COUNT_WIDTH-1:0] queue_count_next;
+  logic [LANE_WIDTH-1:0] queue_lane [QUEUE_DEPTH];
+  logic [6:0]  queue_position [QUEUE_DEPTH];
+  logic [2:0]  queue_block [QUEUE_DEPTH];
+  logic [COUNT_WIDTH-1:0] write_slot;
+  logic        queue_full;
+  logic [QUEUE_WAIT-1:0] push_history;
+  logic [COUNT_WIDTH-1:0] recent_count;
+  logic [COUNT_WIDTH-1:0] recent_count_next;
   logic        push;
   logic [2:0]  push_delayed;
   logic        push_next;
@@ -566,40 +579,53 @@ module rbb_stream_control #(
   assign late_following = |late_end[2:0];
   assign discriminator_capture = late_end[3];
 
-  assign result_valid = queue_count != 2'd0;
+  assign result_valid = queue_count != '0;
   assign result_lane = queue_lane[0];
   assign result_position = queue_position[0];
   assign busy = result_valid || held_valid || (|push_delayed) || push_next || (|tag_valid) || record_count != 2'd0
                 || issued || (|issued_delayed);
 
+  // Occupancy. The queue holds the newest pushes, so its head has waited QUEUE_WAIT cycles
+  // exactly when it holds more entries than were pushed in the last QUEUE_WAIT cycles.
+  assign queue_full = queue_count == COUNT_WIDTH'(QUEUE_DEPTH);
+  assign write_slot = queue_count - COUNT_WIDTH'(result_grant);
+
+  always_comb begin
+    queue_count_next = queue_count - COUNT_WIDTH'(result_grant);
+    if (push_next && !(queue_full && !result_grant))
+      queue_count_next = queue_count_next + COUNT_WIDTH'(1);
+    recent_count_next = recent_count + COUNT_WIDTH'(push_next) - COUNT_WIDTH'(push_history[QUEUE_WAIT-1]);
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_count <= 2'd0;
+      queue_count <= '0;
+      push_history <= '0;
+      recent_count <= '0;
+      result_force <= 1'b0;
       result_lost <= 1'b0;
     end else begin
-      result_lost <= push_next && !result_grant && queue_count == 2'd2;
-      if (push_next && !(queue_count == 2'd2 && !result_grant))
-        queue_count <= queue_count + 2'd1 - {1'b0, result_grant};
-      else
-        queue_count <= queue_count - {1'b0, result_grant};
+      queue_count <= queue_count_next;
+      push_history <= {push_history[QUEUE_WAIT-2:0], push_next};
+      recent_count <= recent_count_next;
+      result_force <= queue_count_next > recent_count_next;
+      result_lost <= push_next && !result_grant && queue_full;
     end
   end
 
   always_ff @(posedge clk) begin
     if (result_grant) begin
-      queue_lane[0] <= queue_lane[1];
-      queue_position[0] <= queue_position[1];
-      queue_block[0] <= queue_block[1];
+      for (int i = 0; i + 1 < QUEUE_DEPTH; i++) begin
+        queue_lane[i] <= queue_lane[i+1];
+        queue_position[i] <= queue_position[i+1];
+        queue_block[i] <= queue_block[i+1];
+      end
     end
-    if (push_next) begin
-      if (queue_count == 2'd0 || (queue_count == 2'd1 && result_grant)) begin
-        queue_lane[0] <= push_lane_next;
-        queue_position[0] <= push_position_next;
-        queue_block[0] <= push_block_next;
-      end else begin
-        queue_lane[1] <= push_lane_next;
-        queue_position[1] <= push_position_next;
-        queue_block[1] <= push_block_next;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (push_next && write_slot == COUNT_WIDTH'(i)) begin
+        queue_lane[i] <= push_lane_next;
+        queue_position[i] <= push_position_next;
+        queue_block[i] <= push_block_next;
       end
     end
   end

@@ -75,7 +75,8 @@ top = "rbb_rx_tb"
 files = ["build/eco_saturation/src/tb/rbb_rx_checks.sv", "build/eco_saturation/src/tb/rbb_rx_tb.sv"]
 plusargs = ["+test=rotation", "+test=search_hold", "+test=final_cir", "+test=late_twice", "+test=dc_step",
             "+test=window_slip", "+test=symbol_power", "+test=sts", "+test=sts_chips", "+test=cir_hold",
-            "+test=preamble_pulls", "+test=reset_boundary", "+test=slip_edges", "+test=saturation"]
+            "+test=preamble_pulls", "+test=reset_boundary", "+test=slip_edges", "+test=window_pulls",
+            "+test=saturation"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

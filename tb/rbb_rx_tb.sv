@@ -1203,7 +1203,7 @@ module rbb_rx_tb;
   // ahead of a grid start, CLEARs and pulls items 0 to 5 after every rise of ready flag 0, and
   // notes every rise of ready flag 1. The results are then compared with the windows of each
   // symbol without the skipped chip, one per symbol and reported where the window ends.
-  localparam int EDGE_SYMBOLS = 12;
+  localparam int EDGE_SYMBOLS = 16;
   localparam int WINDOW_LANES = LANES - 3;
   localparam int BLOCKS = (128 + WINDOW_LANES - 1) / WINDOW_LANES;
   localparam int PLANT_STEP = 15;
@@ -1762,6 +1762,215 @@ module rbb_rx_tb;
                  1014 - block * WINDOW_LANES, block + 1, 2, 1'b1, 1'b0, 1'b1);
   endtask
 
+  // Run: SUM_LAG pulls at the acquisition set, one per cycle, while a block's window lanes
+  // finish in the second sweep, so that pulls meet result writes on their bank. During block 4
+  // a short mixed burst meets them a few times, and every write waits and every pull returns
+  // its data. During block 5 a long burst on one bank holds the writes of that bank, so some
+  // writes take the bank and the pulls they meet return 0 with the collision flag. Every
+  // window position must still hold its newest window and every block must be ready in turn.
+  int          burst_block [2];
+  int          burst_seen [2];
+  int          burst_position [2][$];
+  logic [35:0] burst_word [2][$];
+  logic [35:0] burst_status [2];
+
+  task automatic pull_burst(int b);
+    burst_seen[b] = sample_estimate();
+    recorded.delete();
+    recording = 1'b1;
+    foreach (burst_position[b][p]) begin
+      @(posedge core_clk);
+      rpt_in_valid <= 1'b1;
+      rpt_in_kind <= KIND_SUM_LAG;
+      rpt_in_tag <= {2'b00, 10'(burst_position[b][p])};
+      rpt_in_data <= '0;
+    end
+    @(posedge core_clk);
+    rpt_in_valid <= 1'b0;
+    cycles(HOP + 2);
+    recording = 1'b0;
+    burst_word[b] = recorded;
+    slot(4'd2, burst_status[b]);
+  endtask
+
+  // Each pull returns the power of its position's newest window before the burst, or 0
+  // where it may, and the collision flag tells whether any returned 0
+  task automatic check_burst(string what, int b, ref window_t windows [$], ref int written_i [], ref int written_q [],
+                             input int origin, input bit zero_allowed);
+    int wrong;
+    int zeros;
+    if (burst_word[b].size() != burst_position[b].size())
+      fail($sformatf("%s: %0d pulls sent, %0d words returned", what, burst_position[b].size(), burst_word[b].size()));
+    wrong = 0;
+    zeros = 0;
+    foreach (burst_word[b][p]) begin
+      int          newest;
+      longint      sum_i;
+      longint      sum_q;
+      logic [15:0] value_i;
+      logic [15:0] value_q;
+      logic [35:0] expected;
+      newest = -1;
+      foreach (windows[w]) begin
+        if (windows[w].position == burst_position[b][p]) begin
+          if (windows[w].last > burst_seen[b] - 150 && windows[w].last < burst_seen[b] + 40)
+            fail($sformatf("%s: pulled position %0d has a window ending at %s, too close to the pulls", what,
+                           burst_position[b][p], grid_place(windows[w].last)));
+          else if (windows[w].last <= burst_seen[b] - 150)
+            newest = w;
+        end
+      end
+      if (newest < 0) begin
+        fail($sformatf("%s: pulled position %0d has no window before the pulls", what, burst_position[b][p]));
+        continue;
+      end
+      despread(windows[newest], written_i, written_q, origin, sum_i, sum_q);
+      value_i = 16'(sum_i >>> 7);
+      value_q = 16'(sum_q >>> 7);
+      expected = 36'(32'(int'($signed(value_i)) * int'($signed(value_i)) + int'($signed(value_q)) * int'($signed(value_q))));
+      if (zero_allowed && burst_word[b][p] == 36'd0 && expected != 36'd0) begin
+        zeros++;
+      end else if (burst_word[b][p] !== expected) begin
+        wrong++;
+        if (wrong <= 5)
+          fail($sformatf("%s: pull %0d of position %0d returned %09h, expected %09h", what, p, burst_position[b][p],
+                         burst_word[b][p], expected));
+      end
+    end
+    if (burst_status[b][1] != (zeros > 0))
+      fail($sformatf("%s: status item %09h after %0d pulls that returned 0", what, burst_status[b], zeros));
+    $display("[%s] %s: %0d pulls from %s, %0d returned 0, %0d a wrong word", test_name, what, burst_position[b].size(),
+             grid_place(burst_seen[b]), zeros, wrong);
+  endtask
+
+  int PULL_OFFSET = 16;
+
+  task automatic run_window_pulls();
+    localparam int PROMPT = 882;
+    localparam int BASE = 0;
+    int          origin;
+    int          watch_end;
+    int          abort_seen;
+    int          recorded_end;
+    int          values_i [];
+    int          values_q [];
+    int          written_i [];
+    int          written_q [];
+    int          taps_i [SYMBOL];
+    int          taps_q [SYMBOL];
+    int          block_seen [$];
+    int          next;
+    window_t     windows [$];
+
+    adc_random = 1'b1;
+    adc_narrow = 1'b1;
+    adc_record.delete();
+    adc_recording = 1'b1;
+    reset_partition();
+    cycles(40);
+    for (int word = 0; word < 8; word++)
+      request(OP_WRITE, 16'(16'h10 + word), CODE[word]);
+    request(OP_WRITE, 16'h0000, 32'd0);
+    cycles(40);
+
+    // Block 4: a mixed order, then block 3 in position order
+    burst_block[0] = 4;
+    burst_position[0].delete();
+    burst_position[1].delete();
+    burst_position[0] = '{105, 107, 24, 23, 64, 51, 77, 40, 22, 59, 42, 3, 9};
+    for (int position = 3 * WINDOW_LANES; position < 4 * WINDOW_LANES; position++)
+      burst_position[0].push_back(position);
+
+    // Block 5: bank 1 alone, for longer than a write may wait
+    burst_block[1] = 5;
+    for (int pull = 0; pull < 40; pull++)
+      burst_position[1].push_back(1 + 4 * (pull % 26));
+
+    origin = (sample_estimate() + 400) & ~1;
+    set_grid(origin, EDGE_SYMBOLS + 1, 0);
+    window_lane_windows(BASE, origin + 16 * SYMBOL, windows);
+    for (int b = 0; b < 2; b++) begin
+      int at;
+      at = -1;
+      foreach (windows[w])
+        if (windows[w].sweep == 1 && windows[w].position == burst_block[b] * WINDOW_LANES)
+          at = windows[w].last;
+      if (at < 0) begin
+        fail($sformatf("no window of block %0d in the second sweep", burst_block[b]));
+        return;
+      end
+      burst_seen[b] = at + PULL_OFFSET;
+    end
+    watch_end = 0;
+    foreach (windows[w])
+      if (windows[w].sweep == 1 && windows[w].block == BLOCKS - 1 && windows[w].position < 128
+          && windows[w].last + 250 > watch_end)
+        watch_end = windows[w].last + 250;
+    if (watch_end == 0) begin
+      fail("no window of the last block in the second sweep");
+      return;
+    end
+
+    request(OP_TRACK_START, 16'(PROMPT), 32'(origin));
+    request(OP_WINDOW, 16'(BASE), '0);
+    request(OP_FREQ, '0, 32'(origin));
+    request(OP_PHASE, '0, 32'(origin));
+    request(OP_CLEAR, 16'h000F, '0);
+
+    // Poll and CLEAR, and send each burst at its sample
+    next = 0;
+    while (sample_estimate() < watch_end) begin
+      logic [6:0] flags;
+      if (next < 2 && sample_estimate() >= burst_seen[next] - 40) begin
+        while (sample_estimate() < burst_seen[next])
+          cycles(1);
+        pull_burst(next);
+        next++;
+      end
+      poll(flags);
+      if (flags[0] || flags[1]) begin
+        request(OP_CLEAR, {14'd0, flags[1], flags[0]}, '0);
+        if (flags[1])
+          block_seen.push_back(sample_estimate());
+      end
+      cycles(4);
+    end
+    request(OP_ABORT, '0, '0);
+    abort_seen = sample_estimate();
+    if (next != 2)
+      fail($sformatf("%0d of 2 bursts sent before the end of the tracking", next));
+
+    // Preamble taps as written, from the recorded stream
+    recorded_end = abort_seen + 100;
+    while (2 * adc_record.size() <= recorded_end)
+      cycles(10);
+    values_i = new[recorded_end - origin + 1];
+    values_q = new[recorded_end - origin + 1];
+    written_i = new[recorded_end - origin + 1];
+    written_q = new[recorded_end - origin + 1];
+    for (int index = origin; index <= recorded_end; index++) begin
+      int tap;
+      rotate(0, recorded_rail(index, 1'b0), recorded_rail(index, 1'b1), values_i[index - origin],
+             values_q[index - origin]);
+      tap = sample_tap(index);
+      if (index - origin < SYMBOL) begin
+        taps_i[tap] = values_i[index - origin];
+        taps_q[tap] = values_q[index - origin];
+      end else begin
+        taps_i[tap] = int'($signed(16'(taps_i[tap] + values_i[index - origin])));
+        taps_q[tap] = int'($signed(16'(taps_q[tap] + values_q[index - origin])));
+      end
+      written_i[index - origin] = taps_i[tap];
+      written_q[index - origin] = taps_q[tap];
+    end
+
+    window_lane_windows(BASE, watch_end, windows);
+    check_burst("mixed pulls during block 4", 0, windows, written_i, written_q, origin, 1'b0);
+    check_burst("bank 1 pulls during block 5", 1, windows, written_i, written_q, origin, 1'b1);
+    check_blocks("pulls during blocks 4 and 5", BASE, watch_end, block_seen);
+    check_positions("pulls during blocks 4 and 5", BASE, abort_seen, windows, written_i, written_q, origin);
+  endtask
+
   // Words that the partition only forwards: slots for a later hop or already taken, an item
   // that does not exist, and a discriminator item above 5
   task automatic forwarding();
@@ -1964,6 +2173,7 @@ module rbb_rx_tb;
       fail("no +test= given");
       finish_run();
     end
+    void'($value$plusargs("pull_offset=%d", PULL_OFFSET));
     case (test_name)
       "rotation":       run_rotation();
       "search_hold":    run_search_hold();
@@ -1978,6 +2188,7 @@ module rbb_rx_tb;
       "preamble_pulls": run_preamble_pulls();
       "reset_boundary": run_reset_boundary();
       "slip_edges":     run_slip_edges();
+      "window_pulls":   run_window_pulls();
       default: begin
         fail({"unknown test ", test_name});
         finish_run();

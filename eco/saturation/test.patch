@@ -1,7 +1,7 @@
 Model switch and partition testbench run for the saturating preamble accumulate, written with diff -ruN
 diff -ruN a/model/README.rst b/model/README.rst
---- a/model/README.rst
-+++ b/model/README.rst
+--- a/model/README.rst	2026-12-25 22:25:38.463412533 +0000
++++ b/model/README.rst	2026-12-25 22:25:38.465358445 +0000
 @@ -32,9 +32,17 @@
     python3 -m model.generate --out tests/cases     # every case, deterministic
     python3 -m model.generate --out tests/cases --only workload
@@ -21,8 +21,8 @@ diff -ruN a/model/README.rst b/model/README.rst
  partition's default of 24. The search passes (43, the last holding lags 1,008
  to 1,015), the final CIR passes (6), the tracking window lanes (21) and their
 diff -ruN a/model/rx.py b/model/rx.py
---- a/model/rx.py
-+++ b/model/rx.py
+--- a/model/rx.py	2026-12-25 22:25:38.472955586 +0000
++++ b/model/rx.py	2026-12-25 22:25:38.475200214 +0000
 @@ -1,4 +1,6 @@
  # Receive partition datapath pieces that act on whole arrays
 +import os
@@ -65,8 +65,8 @@ diff -ruN a/model/rx.py b/model/rx.py
      return new
  
 diff -ruN a/model/selftest.py b/model/selftest.py
---- a/model/selftest.py
-+++ b/model/selftest.py
+--- a/model/selftest.py	2026-12-25 22:25:38.482998966 +0000
++++ b/model/selftest.py	2026-12-25 22:25:38.485202582 +0000
 @@ -118,6 +118,64 @@
  
  
@@ -141,9 +141,9 @@ diff -ruN a/model/selftest.py b/model/selftest.py
      return 1 if failures else 0
  
 diff -ruN a/model/system.py b/model/system.py
---- a/model/system.py
-+++ b/model/system.py
-@@ -515,7 +515,7 @@
+--- a/model/system.py	2026-12-25 22:25:38.493141934 +0000
++++ b/model/system.py	2026-12-25 22:25:38.495380172 +0000
+@@ -520,7 +520,7 @@
          self.check_slip_lanes(d)
          if self.slip_at.get(d, 0) > 0 and t == 1:
              self.forward_slip_lanes(d)
@@ -153,8 +153,8 @@ diff -ruN a/model/system.py b/model/system.py
          for lane in self.lanes:
              offset = (t - lane.lag) % SYMBOL
 diff -ruN a/tb/rbb_rx_tb.sv b/tb/rbb_rx_tb.sv
---- a/tb/rbb_rx_tb.sv
-+++ b/tb/rbb_rx_tb.sv
+--- a/tb/rbb_rx_tb.sv	2026-12-25 22:25:38.503667222 +0000
++++ b/tb/rbb_rx_tb.sv	2026-12-25 22:25:38.505895445 +0000
 @@ -94,6 +94,7 @@
    string  test_name = "";
    int     failures = 0;
@@ -442,10 +442,10 @@ diff -ruN a/tb/rbb_rx_tb.sv b/tb/rbb_rx_tb.sv
    // Run: adc_rst_n alone just after the boundary. The reset falls once the bench has driven
    // stop_word words, and the reader's last sample before it is 2 stop_word - 3, so the boundary
    // sample and three after it leave the FIFO. The writes of the two samples before the boundary then
-@@ -1978,6 +2242,7 @@
-       "preamble_pulls": run_preamble_pulls();
+@@ -2189,6 +2453,7 @@
        "reset_boundary": run_reset_boundary();
        "slip_edges":     run_slip_edges();
+       "window_pulls":   run_window_pulls();
 +      "saturation":     run_saturation();
        default: begin
          fail({"unknown test ", test_name});
