@@ -294,14 +294,24 @@ proofs. "No port difference" means that no sequence of inputs was found under
 which an output changes, "outside the top" that the change acts only on
 partition inputs that the top never produces.
 
-.. list-table:: ``rbb_top`` draw (``signoff run --only mutants`` on the RTL of 6856aae; top-32's draw differs only in 17, caught there, and 24)
+.. list-table:: ``rbb_top`` draw (``signoff run --only mutants`` on the RTL of 5093dbd; the draw on 6856aae had the same survivors but 0 and 92, one number lower from 8 on, and top-32's differed from that in 17, caught there, and 24)
    :header-rows: 1
    :widths: 6 34 60
 
    * - Number
      - Change
      - Why no run catches it
-   * - 7
+   * - 0
+     - ``rbb_stream_control.sv:600``, antenna 6, the window result queue's
+       force to the bank stuck at 1, so every window result goes before a
+       pull on its bank
+     - Outside the top. It changes only a pull that meets a window result
+       on its bank, and the top pulls a window block about a symbol before
+       the next block's first write, so its pulls never meet one. The
+       partition testbench's ``window_pulls`` would catch it (its mixed
+       burst must return every pulled word), but that bench is not a bench
+       of ``rbb_top``.
+   * - 8
      - ``rbb_ingress_fifo.sv:90``, antenna 7 FIFO ``write_pointer_seen[1]``
        stuck at 0
      - Antenna 7's reader sees the Gray pointer late, so some words leave its
@@ -327,7 +337,7 @@ partition inputs that the top never produces.
        7's ready flag 6 only after the upper chain has found antenna 0
        complete, and the partitions search in lock step.
    * - 90
-     - ``rbb_stream_control.sv:444``, antenna 1, window lane 0's compare with
+     - ``rbb_stream_control.sv:457``, antenna 1, window lane 0's compare with
        the lane of a forward slip's skipped last position stuck at 1, so lane
        0 also ends its window when a slip skips chip 126 of another lane of
        its block
@@ -337,11 +347,24 @@ partition inputs that the top never produces.
        any antenna (the skip flags at the lanes' issue never rose, seen in
        simulation with a probe on every partition). ``slip_edges`` in the
        partition testbench runs such slips (Known weaknesses).
-   * - 93
+   * - 92
+     - ``rbb_accumulator_sets.sv:105``, antenna 6, preamble bank 2, the
+       force to the bank taken from any result, so a search's drain write
+       there goes before a pull
+     - Reasoned from the RTL and not simulated. The top's pulls meet a drain
+       write only in the back-to-back groups of a search's last pass, and
+       it keeps only the group that follows the ``POLL`` that returns flag
+       6, after the last drain write, so a 0 from an earlier group is never
+       used. The report collision flag that such a pull sets holds only
+       until the next ``CLEAR``, and the engine sends a ``CLEAR`` for the
+       tracking results and another for the final CIR before it reads the
+       status at the end of the frame. A ``TAPREQ`` that meets the drain
+       waits a cycle longer, which no word shows.
+   * - 94
      - ``rbb_rx_control.sv:207``, antenna 7 ``track_running`` stuck at 1
      - Outside the top. It changes only a ``WINDOW`` sent after
        ``TRACK_START``, and the engine always sends ``WINDOW`` first.
-   * - 97
+   * - 98
      - ``rbb_search.sv:251``, antenna 7, the enable of bank 3's
        ``drain_pointer`` clear at ``last_chip`` stuck at 1, so the pointer is
        cleared in every cycle in which it does not step
@@ -354,12 +377,12 @@ partition inputs that the top never produces.
        No run brings such a refusal to a port. A test needs a pull or
        ``TAPREQ`` on antenna 7's bank 3 while a pass drains, with that
        search's results checked exactly.
-   * - 99
+   * - 100
      - ``rbb_rx_control.sv:208``, antenna 6 reset state ``FINAL`` instead of
        ``IDLE``
      - It sets only the partition's abandon flag on an ADC reset while idle,
        and the top does not read that flag.
-   * - 102
+   * - 103
      - ``rbb_sts_correlator.sv:102``, antenna 3, ``b_beyond`` stuck at 0, so
        the count of chips used is not set to the STS length when the stream
        passes the window
@@ -371,7 +394,7 @@ partition inputs that the top never produces.
        simulation with a probe on every partition). The count matters where
        the window ends or was passed before all chips arrive, which only the
        partition testbench drives.
-   * - 107
+   * - 108
      - ``rbb_top_engine.sv:1871``, TAPREAD ``POLL`` burst tag load inverted
      - No port difference. The tag is cleared in the settle cycles after each
        ``TAPREQ``, and the partitions ignore a ``POLL`` tag. Not proved.
@@ -413,14 +436,14 @@ partition inputs that the top never produces.
      - Change
      - Why the top-level testbench does not catch it
    * - 0
-     - ``rbb_stream_control.sv:224``, the block decode of a slip's skipped
+     - ``rbb_stream_control.sv:237``, the block decode of a slip's skipped
        last window position stuck at 0 for block 4, so a window lane of
        block 4 whose chip 126 a forward slip skips does not end its window
      - Caught by ``slip_edges`` (block 4 at lags 0 and 8). No top-level run
-       caught it in the sign-off draws of rx-17 and rx-18; which window positions the
+       caught it in the sign-off draws of rx-17, rx-18 and rx-19; which window positions the
        top's runs put at lags 0 to 8 across a forward slip was not read out.
    * - 1, 100
-     - ``rbb_accumulator_sets.sv:115``, a bank enabled in every cycle.
+     - ``rbb_accumulator_sets.sv:119``, a bank enabled in every cycle.
        ``rbb_search.sv:143``, ``pass[3]`` stuck at 0 where a pass issues
      - Each acts only while a search holds (``cir_hold``, ``search_hold``). A
        hold needs a pass's result drain to wait until the next pass's last
@@ -445,10 +468,15 @@ partition inputs that the top never produces.
        lost in its negative value
      - The set lookup serves only the ``PHASE`` request, and the top sends
        every ``PHASE`` with 0 (Top operation, Acquisition), whose sine is 0.
-   * - 30
-     - ``rbb_rx_control.sv:326``, the search overrun flag inverted
-     - The flag shows only in bit 2 of the status item, and the top reads
-       bits 1 and 3 alone.
+   * - 27
+     - ``rbb_stream_control.sv:619``, bit 0 of the index inverted where the
+       window result queue moves up, so that entry 0 takes itself, entry 1
+       takes entry 3 and so on
+     - It changes only a queue that holds two or more results when its head
+       is written. A result waits behind another only when a pull holds the
+       head's bank, and the top pulls a window block about a symbol before
+       the next block's first write, so at the top every result is written
+       in the cycle after it is queued.
    * - 106
      - ``rbb_discriminator.sv:81``, the capture of the held sums stuck at 1,
        so they load in every cycle
@@ -469,7 +497,7 @@ partition inputs that the top never produces.
        The lower late power moves the timing loop away from the backward
        threshold that it stands on.
    * - 90
-     - ``rbb_accumulator_sets.sv:95``, preamble bank 1 read by the
+     - ``rbb_accumulator_sets.sv:97``, preamble bank 1 read by the
        read-modify-write stream in a cycle without a sample
      - It changes only another access to that bank while the preamble set
        accumulates. At the top, tracking pulls and window results go to the
@@ -485,6 +513,17 @@ partition inputs that the top never produces.
        CIR waits for the stream control in any case (seen in simulation).
        Samples stop only at an ADC reset, and at the top that also resets
        the partition's ingress and abandons the frame.
+   * - 98
+     - ``rbb_stream_control.sv:625``, the slot select of the queue's block
+       numbers inverted, so that a new result's block goes to every entry
+       but its own
+     - Read in the RTL, not simulated. With one result queued at a time, as
+       at the top, the head then carries the block of the result before it.
+       Each block's count is completed by the next block's first write, one
+       sample after its own last, and the last block's (positions 126 and
+       127 at 24 lanes) only by the next sweep's first write. A flag one
+       sample late moves no FRAME word. Why the last block's late flag moved
+       none in the twelve runs was not read out.
 
 Equivalence proofs
 ==================

@@ -654,7 +654,7 @@ level.
    * - rx-18s
      - rbb_rx
      - 6856aae with eco/saturation
-     - saturation change on rx-18's final database, 224 cells added; detailed route stopped twice on DRT-1231 at scan-enable leaf nets freed beside the new cells; run again freeing only nets local to the change: the same two pins stop it, third attempt at 2,241 violations when recorded
+     - saturation change on rx-18's final database, 224 cells added; detailed route stopped twice on DRT-1231 at scan-enable leaf nets freed beside the new cells; run again freeing only nets local to the change: the same two pins stop it, third attempt at 2,241 violations when the session ended; not finished, build lost with the machine
      -
      -
      -
@@ -666,7 +666,7 @@ level.
    * - top-33
      - rbb_top
      - 6856aae
-     - on rx-18's files (outline 745.20 x 372.60 um); detailed route 0 violations; route_eco swaps met setup and hold on the extracted wires; route_slew and later stages unfinished at this record
+     - on rx-18's files (outline 745.20 x 372.60 um); detailed route 0 violations; route_eco swaps met setup and hold on the extracted wires; not finished: the session ended in route_slew and the build folder was lost with the machine
      - +0.00 (SS, extracted, route_eco)
      - 0
      - +5.99 (FF, extracted)

@@ -67,5 +67,8 @@ accumulator's queue at 52.9 um), and neither they nor their neighbours within
 and the renamed scan-enable tile buffers differ). The cause of the lost
 access points is therefore not known; on rx-17's database the same change
 routed in one attempt. The third attempt was in its third pass, with 2,241
-violations left, when this record was written, so the change's threshold
-swaps, GDS, parasitics and sign-off run are still to come.
+violations left, when the session ended. The machine was replaced before
+the next session and the build folder was lost with it, so rx-18s has no
+final database, and its threshold swaps, GDS, parasitics and sign-off run
+were never made. The partition was then laid out again as rx-19 on new RTL,
+and the change has to be made on that database.

@@ -1,5 +1,5 @@
 =========================================================
-top-33: the top on rx-18's files (in progress)
+top-33: the top on rx-18's files (not finished)
 =========================================================
 
 ``make top-handoff`` builds ``rbb_top`` from synthesis on the views of rx-18,
@@ -32,7 +32,9 @@ outline did, so the top's outline, grid and feed points follow it.
 
 ``signoff/rbb_top.sources.toml`` was written again by
 ``scripts/feed_sources.tcl`` from this run's pdn database (7,952 VDD and
-7,769 VSS feed points). The routed slew stage was running when this record
-was written. The final database, GDS, parasitics, the complete sign-off run,
-the flat checks, the clock check and the scan flush through both levels are
-still to come.
+7,769 VSS feed points). The routed slew stage was running when the session
+ended, and the machine was replaced before the next session, so the build
+folder with this run's databases was lost. top-33 has no final database,
+GDS, parasitics or sign-off run. The partition's RTL then changed again (the
+window result queue, 5093dbd), so the top is laid out next on the new
+partition's files rather than on rx-18's.
