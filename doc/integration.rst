@@ -104,12 +104,13 @@ written by ``scripts/feed_sources.tcl``). Of
 the 3% static IR-drop limit per rail, 2% belongs to the top and 1% to each
 partition. The SRAMs account for 163 mW (64 macros at 2.5 mW and one at 3
 mW). At the activity of the sustained workload run, the sign-off power check
-on the final netlist and its parasitics reads 72.5 mW for one partition (run
-rx-18) and 604.6 mW for the whole block (run top-32). With ideal supplies at
+on the final netlist and its parasitics reads 73.1 mW for one partition (run
+rx-19) and 604.6 mW for the whole block (run top-32). With ideal supplies at
 the feed points, the sign-off IR check reads 0.91% on VDD and 0.90% on VSS
-for the top (top-32) and 0.24% and 0.24% for the partition (rx-18). At
+for the top (top-32) and 0.24% and 0.29% for the partition (rx-19). At
 default activity ``scripts/ir_split.tcl`` reads 1.89% and 1.70% for the top
-(top-32) and 0.94% and 0.67% for the partition (rx-18). The chip grid above the block must
+(top-32) and 1.02% and 0.93% for the partition (rx-19), whose VDD figure is
+over its 1% share. The chip grid above the block must
 keep its own drop outside this 3%.
 
 Hand-off views
@@ -126,12 +127,14 @@ or Liberty of ``rbb_top`` itself is built yet. The SDC has one file per mode
 (``func`` and ``shift``), with clocks named after their ports. The routed
 databases of both levels (``build/*/final.odb``) go with the views.
 
-The partition's views come from run rx-18, which passes a complete sign-off
-run on the final RTL. The top's last signed-off views come from run top-32,
-built on rx-17's views, which predate the repair of ready flags from
-cancelled work. The top's layout on rx-18's views (top-33) is not yet signed
-off. The ECO revision has no hand-off views yet. The saturation change is
-being made again on rx-18's database (run rx-18s, ``make eco-saturation``)
-and has not passed a complete sign-off run. The first-path threshold change has its RTL and test
+The partition's views come from run rx-19, which passes a complete sign-off
+run on the final RTL. Its outline is 130.086 x 167.940 um. The top's last
+signed-off views come from run top-32, built on rx-17's views, which predate
+both repairs of the partition (ready flags from cancelled work, and the
+window result queue) and its present outline. The top's layout on rx-19's
+views (top-34) is being built and is not signed off. The ECO revision has no
+hand-off views yet. The saturation change has not yet been made on rx-19's
+database (``make eco-saturation``) and has not passed a complete sign-off
+run. The first-path threshold change has its RTL and test
 patches in ``eco/first_path`` and is not built on a database. The README
 lists what is still open.

@@ -1386,19 +1386,19 @@ carries the current of all eight partitions from the feed points to their M6
 pins, while a partition only spreads its own current from M6 to its cells.
 The SRAMs are modeled at 2.5 mW per 256x32 macro and 3 mW for the 128x64
 macro, which is 20 mW per partition and 163 mW for the block in macros
-alone. The sign-off power check reads 72.5 mW for a partition (run rx-18)
+alone. The sign-off power check reads 73.1 mW for a partition (run rx-19)
 and 604.6 mW for the block (run top-32). The sustained workload run gives the
 activity for it. At that activity the sign-off IR check reads 0.24% VDD and
-0.24% VSS inside the partition (rx-18) and 0.91% and 0.90% at the top
-(top-32); at default activity ``scripts/ir_split.tcl`` reads 0.94% and 0.67%
-(rx-18) and 1.89% and 1.70% (top-32).
+0.29% VSS inside the partition (rx-19) and 0.91% and 0.90% at the top
+(top-32). At default activity ``scripts/ir_split.tcl`` reads 1.02% and 0.93%
+(rx-19), over the partition's 1% on VDD, and 1.89% and 1.70% (top-32).
 
 
 Timing status
 =============
 
-The routed partition (run rx-18) meets setup at SS (+8.29 ps) and hold at
-FF (+4.48 ps) with extracted parasitics at sign-off, after threshold swaps on
+The routed partition (run rx-19) meets setup at SS (+2.02 ps) and hold at
+FF (+4.65 ps) with extracted parasitics at sign-off, after threshold swaps on
 its extracted wires, and no pin exceeds the 120 ps transition limit. In run rx-11, 21 pins had exceeded
 it, because the setup repair at global route took buffers out after the slew
 repair. The global route stage now repairs setup without taking buffers

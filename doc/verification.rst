@@ -242,10 +242,11 @@ Results
 From the complete sign-off runs of each level on the final RTL. ``rbb_top``:
 ``signoff run signoff/rbb_top.toml -j 12 --record`` on top-32 (commit 5141447),
 beside the project's own checks.
-``rbb_rx``: ``signoff run signoff/rbb_rx.toml -j 6 --record`` on rx-18
-(commit 83a225e), whose draw also holds one mutant that the command proved
-equivalent. The ``rbb_top`` column is top-32's, on the RTL before the repair
-of flags from cancelled work. The figures in brackets are those of the runs before the
+``rbb_rx``: ``signoff run signoff/rbb_rx.toml -j 6 --record`` on rx-19
+(commit 00d61a2). The ``rbb_top`` column is top-32's, on the RTL before both
+repairs of the partition. On the final RTL the top's draw (``signoff run
+--only mutants`` on 5093dbd) catches 27 of 30 and 13 of 20, one short of the
+control bar. The figures in brackets are those of the runs before the
 repairs of the RTL (``rbb_top``: ``signoff --only`` runs with dr02_phase at
 the double report). The draws changed with the RTL, so a mutant's number is
 that of its own draw.
@@ -259,28 +260,31 @@ that of its own draw.
      - ``rbb_rx``
    * - twelve runs of the top-level testbench
      - 39.2 s, beside the project's own checks (24.2 s and 17.8 s)
-     - 43 s as the bench of antenna 0, beside the top's build
+     - 13.3 s of Verilator's own time as the bench of antenna 0, with no
+       note from the command
    * - lines, branches
      - 96.8%, 94.5% (96.9%, 94.5%)
-     - 99.5%, 99.7% (both benches)
+     - 99.8%, 99.9% (both benches)
    * - mutants, all modules
      - 28 of 30 (28)
      - 30 of 30, 25 by the top-level testbench alone
    * - mutants, control logic
      - 14 of 20 (16)
-     - 18 of 20, 14 by the top-level testbench alone
+     - 18 of 20, 13 by the top-level testbench alone
 
 dr02_phase now catches top mutant 11 and partition mutant 12. The times move
 with the load of the machine, so the totals do not compare directly.
 malformed_cfg still meets its pulls at the two ABORT points, since the engine's
 tracking loop keeps its cycle timing whenever no double report is due.
 
-The bars are 26 of 30 and 14 of 20. The top meets the second exactly: its
-new survivors 90 and 102 act only at a forward slip over a window position's
-chip 126 and after the stream has passed an STS window, which only the
-partition testbench drives (below). On the top-level testbench alone the
-partition level misses the first bar by one and meets the second exactly, so
-at a release it would fail. The mutants
+The bars are 26 of 30 and 14 of 20. On top-32's RTL the top met the second
+exactly. On the final RTL it misses it by one: the window result queue's
+repair brought survivor 92, and the others (90, 94, 98, 100, 103, 108) were
+survivors before, 90 and 103 acting only at a forward slip over a window
+position's chip 126 and after the stream has passed an STS window, which only
+the partition testbench drives (below). On the top-level testbench alone the
+partition level misses both bars by one, so at a release it would fail. The
+mutants
 that only the partition testbench catches are listed below, with the reason why
 the top does not reach them.
 
@@ -690,6 +694,14 @@ Known weaknesses
 - The first report of a late lane's double report cannot be read at the
   ports before the second replaces it, so no run checks that its item 5 is
   the symbol before.
+- ``window_pulls`` places its bursts by the bench's sample count, which runs
+  about 12 samples ahead of the stream control. Its first burst met the
+  result writes as intended (up to 4 results waiting at once), but a change
+  in the partition's latency could move it off them, and the run would then
+  still pass without testing the wait. Its window sums are small, so a lost
+  write shows only as a difference of one or two in a position's value, and
+  the flag checks carry most of its weight. No run drives pulls at a bank
+  while a window result waits across a ``TAPREQ``.
 - sts_chips accepts any first chip from 5 to 9 for its partly passed window,
   because the testbench does not know the partition's exact latency, and the
   power it compares is the coarse one of the slot item.

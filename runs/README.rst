@@ -663,6 +663,18 @@ level.
      -
      - 21,429 die
      - `rx-18s <rx-18s.rst>`_
+   * - rx-19
+     - rbb_rx
+     - 5093dbd
+     - window result queue of 13 with a forced write after 12 cycles; route_eco swaps (41 to SLVT, 32 to RVT, no net changed); complete sign-off SIGNOFF PASS on 00d61a2; ir_split VDD 1.02% against the 1% share (miss), VSS 0.93%
+     - +2.02 (SS, sign-off)
+     - 0
+     - +4.65 (FF, sign-off)
+     - 0
+     - 0 (router)
+     - 56,213 (synthesis), 67,450 routed
+     - 21,847 die
+     - `rx-19 <rx-19.rst>`_
    * - top-33
      - rbb_top
      - 6856aae
@@ -675,3 +687,15 @@ level.
      - 38,109 (global route)
      - 277,662 die
      - `top-33 <top-33.rst>`_
+   * - top-34
+     - rbb_top
+     - 5093dbd
+     - on rx-19's files (outline 751.68 x 375.84 um); clock tree and post-CTS repair met setup and hold on estimates; global route and later stages running at this record
+     - +0.00 (SS, estimate, post_cts)
+     - 0
+     - +9.50 (FF, estimate)
+     -
+     -
+     - 36,196 (post_cts)
+     - 282,511 die
+     - `top-34 <top-34.rst>`_

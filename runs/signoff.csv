@@ -2,20 +2,20 @@ name,figure,value
 rbb_rx,bench_cir_cycles,11024
 rbb_rx,bench_cycles,50209
 rbb_rx,bench_lanes,24
-rbb_rx,cell_area_um2,9134.91
+rbb_rx,cell_area_um2,9324.03
 rbb_rx,cir_lane_cycles,264576
-rbb_rx,core_area_um2,20172.9
-rbb_rx,die_area_um2,21429.3
+rbb_rx,core_area_um2,20577.8
+rbb_rx,die_area_um2,21846.6
 rbb_rx,excepted_endpoints,240
 rbb_rx,exceptions,4
-rbb_rx,hold_slack_ns,0.004477
+rbb_rx,hold_slack_ns,0.004652
 rbb_rx,max_delays_ns,0.89
 rbb_rx,period_ns,0.8903
-rbb_rx,power_mw,72.5039
-rbb_rx,setup_slack_ns,0.008287
-rbb_rx,synth_cells,54987
-rbb_rx,timed_endpoints,39660
-rbb_rx,wire_length_um,351019
+rbb_rx,power_mw,73.1244
+rbb_rx,setup_slack_ns,0.002015
+rbb_rx,synth_cells,56213
+rbb_rx,timed_endpoints,40396
+rbb_rx,wire_length_um,354834
 rbb_top,bench_cir_cycles,11024
 rbb_top,bench_cycles,50209
 rbb_top,bench_lanes,24
