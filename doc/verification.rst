@@ -99,11 +99,10 @@ a result:
 
 It then checks that every block raised flag 1 within 200 samples of its last
 window and that all 128 positions hold their newest window after an
-``ABORT``. On the RTL with the two-entry queue it failed: the first burst lost
-the write of position 89 and set the collision flag, blocks 4 to 6 raised no
-flag 1 in step, and 13 positions held an older result after the second. The
-bench's noise gives small window sums (a few units after the shift by 7), so
-a lost write shows as a difference of one or two in a position's value.
+``ABORT``. It fails on a partition whose queue holds two results, where the
+first burst loses a write. The bench's noise gives small window sums (a few
+units after the shift by 7), so a lost write shows as a difference of one or
+two in a position's value.
 
 The three partition runs added before those answer surviving mutants of the
 partition draw:
