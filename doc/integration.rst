@@ -4,9 +4,9 @@ Integration notes
 
 ``rbb_top`` is one hard block of W by W/2 less a notch of W/3 by W/4 at its
 lower left, which the RF front end fills. W is about 567 um at the planned
-sizes; the signed-off top (run top-32) is 748.44 by 374.22 um less a notch of
-249.48 by 187.11 um, with the partition and the top's own logic both well
-above their planned sizes. W
+sizes; the top on the final RTL (run top-34) is 751.68 by 375.84 um less a
+notch of 250.56 by 187.92 um, with the partition and the top's own logic both
+well above their planned sizes. W
 is fixed once the partition size settles (Mahanadi-RBB specification, Top
 outline). Everything it exchanges with the rest of the chip is listed in the
 Interface specification. These notes cover what the chip team has to arrange
@@ -105,11 +105,11 @@ the 3% static IR-drop limit per rail, 2% belongs to the top and 1% to each
 partition. The SRAMs account for 163 mW (64 macros at 2.5 mW and one at 3
 mW). At the activity of the sustained workload run, the sign-off power check
 on the final netlist and its parasitics reads 73.1 mW for one partition (run
-rx-19) and 604.6 mW for the whole block (run top-32). With ideal supplies at
-the feed points, the sign-off IR check reads 0.91% on VDD and 0.90% on VSS
-for the top (top-32) and 0.24% and 0.29% for the partition (rx-19). At
-default activity ``scripts/ir_split.tcl`` reads 1.89% and 1.70% for the top
-(top-32) and 1.02% and 0.93% for the partition (rx-19), whose VDD figure is
+rx-19) and 609.4 mW for the whole block (run top-34). With ideal supplies at
+the feed points, the sign-off IR check reads 0.93% on VDD and 0.93% on VSS
+for the top (top-34) and 0.24% and 0.29% for the partition (rx-19). At
+default activity ``scripts/ir_split.tcl`` reads 1.79% and 1.79% for the top
+(top-34) and 1.02% and 0.93% for the partition (rx-19), whose VDD figure is
 over its 1% share. The chip grid above the block must
 keep its own drop outside this 3%.
 
@@ -128,11 +128,11 @@ or Liberty of ``rbb_top`` itself is built yet. The SDC has one file per mode
 databases of both levels (``build/*/final.odb``) go with the views.
 
 The partition's views come from run rx-19, which passes a complete sign-off
-run on the final RTL. Its outline is 130.086 x 167.940 um. The top's last
-signed-off views come from run top-32, built on rx-17's views, which predate
-both repairs of the partition (ready flags from cancelled work, and the
-window result queue) and its present outline. The top's layout on rx-19's
-views (top-34) is being built and is not signed off. The ECO revision has no
+run on the final RTL. Its outline is 130.086 x 167.940 um. The top's views
+come from run top-34, built on rx-19's views, whose complete sign-off run
+passes every check but the control mutant draw, so the top is not signed
+off. The last top that passed, top-32, was built on rx-17's views, which
+predate both repairs of the partition and its present outline. The ECO revision has no
 hand-off views yet. The saturation change has not yet been made on rx-19's
 database (``make eco-saturation``) and has not passed a complete sign-off
 run. The first-path threshold change has its RTL and test

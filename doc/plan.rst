@@ -1374,7 +1374,7 @@ The block now ends at M7, so the chip feeds it from its own grid on M8: a
 VDD and a VSS strap in every 10.8 um, running east to west across the block,
 with a via array onto every M7 strap of their rail where they cross. The
 chip's M8 straps must be at least that dense over the block. A feed point
-is such a crossing, 7,987 for VDD and 7,803 for VSS on run top-32, and
+is such a crossing, 8,022 for VDD and 7,854 for VSS on run top-34, and
 ``scripts/feed_sources.tcl`` writes them into the sign-off configuration
 from the top's database. An M7 strap then carries current no farther than
 5.4 um to a feed.
@@ -1387,11 +1387,11 @@ pins, while a partition only spreads its own current from M6 to its cells.
 The SRAMs are modeled at 2.5 mW per 256x32 macro and 3 mW for the 128x64
 macro, which is 20 mW per partition and 163 mW for the block in macros
 alone. The sign-off power check reads 73.1 mW for a partition (run rx-19)
-and 604.6 mW for the block (run top-32). The sustained workload run gives the
+and 609.4 mW for the block (run top-34). The sustained workload run gives the
 activity for it. At that activity the sign-off IR check reads 0.24% VDD and
-0.29% VSS inside the partition (rx-19) and 0.91% and 0.90% at the top
-(top-32). At default activity ``scripts/ir_split.tcl`` reads 1.02% and 0.93%
-(rx-19), over the partition's 1% on VDD, and 1.89% and 1.70% (top-32).
+0.29% VSS inside the partition (rx-19) and 0.93% and 0.93% at the top
+(top-34). At default activity ``scripts/ir_split.tcl`` reads 1.02% and 0.93%
+(rx-19), over the partition's 1% on VDD, and 1.79% and 1.79% (top-34).
 
 
 Timing status
@@ -1404,9 +1404,9 @@ it, because the setup repair at global route took buffers out after the slew
 repair. The global route stage now repairs setup without taking buffers
 out and repairs slew again after hold.
 
-The routed top of run top-32, on rx-17's views, meets setup at SS (+10.01 ps)
-and hold at FF (+7.71 ps) at sign-off, and flat timing of top-32 with rx-17 meets setup
-and hold at SS, TT and FF in both modes (func SS setup +6.64 ps). Hold at FF
+The routed top of run top-34, on rx-19's views, meets setup at SS (+11.73 ps)
+and hold at FF (+6.89 ps) at sign-off, and flat timing of top-34 with rx-19 meets setup
+and hold at SS, TT and FF in both modes (func SS setup +2.01 ps). Hold at FF
 had been the top's last miss (top-16 -8.8 ps,
 top-18 -13.7 ps), between two groups of ADC registers whose clocks are
 balanced at SS and about 67 ps apart at FF. From run top-19 global route

@@ -239,15 +239,11 @@ Results
 =======
 
 From the complete sign-off runs of each level on the final RTL. ``rbb_top``:
-``signoff run signoff/rbb_top.toml -j 12 --record`` on top-32 (commit 5141447),
+``signoff run signoff/rbb_top.toml -j 8 --record`` on top-34 (commit 536088e),
 beside the project's own checks.
 ``rbb_rx``: ``signoff run signoff/rbb_rx.toml -j 6 --record`` on rx-19
-(commit 00d61a2). The ``rbb_top`` column is top-32's, on the RTL before both
-repairs of the partition. On the final RTL the top's draw (``signoff run
---only mutants`` on 5093dbd) catches 27 of 30 and 13 of 20, one short of the
-control bar. The figures in brackets are those of the runs before the
-repairs of the RTL (``rbb_top``: ``signoff --only`` runs with dr02_phase at
-the double report). The draws changed with the RTL, so a mutant's number is
+(commit 00d61a2). The figures in brackets are top-32's, on the RTL before
+both repairs of the partition. The draws changed with the RTL, so a mutant's number is
 that of its own draw.
 
 .. list-table::
@@ -258,17 +254,17 @@ that of its own draw.
      - ``rbb_top``
      - ``rbb_rx``
    * - twelve runs of the top-level testbench
-     - 39.2 s, beside the project's own checks (24.2 s and 17.8 s)
+     - 15.7 s of RTL simulation, beside the project's own checks (39.2 s)
      - 13.3 s of Verilator's own time as the bench of antenna 0, with no
        note from the command
    * - lines, branches
-     - 96.8%, 94.5% (96.9%, 94.5%)
+     - 97.0%, 94.6% (96.8%, 94.5%)
      - 99.8%, 99.9% (both benches)
    * - mutants, all modules
-     - 28 of 30 (28)
+     - 27 of 30 (28)
      - 30 of 30, 25 by the top-level testbench alone
    * - mutants, control logic
-     - 14 of 20 (16)
+     - 13 of 20, one more proved equivalent by the command (14)
      - 18 of 20, 13 by the top-level testbench alone
 
 dr02_phase now catches top mutant 11 and partition mutant 12. The times move

@@ -690,12 +690,12 @@ level.
    * - top-34
      - rbb_top
      - 5093dbd
-     - on rx-19's files (outline 751.68 x 375.84 um); clock tree and post-CTS repair met setup and hold on estimates; global route and later stages running at this record
-     - +0.00 (SS, estimate, post_cts)
+     - on rx-19's files (outline 751.68 x 375.84 um); detailed route 0 violations; route_eco swaps (14 + 612 to SLVT) met setup; route_slew resized 15 drivers; complete sign-off SIGNOFF OPEN, every check passing but the control mutant bar (13 of 20); flat timing met; clock check one miss at FF (antenna 0, 56.3 ps)
+     - +11.73 (SS, sign-off)
      - 0
-     - +9.50 (FF, estimate)
-     -
-     -
-     - 36,196 (post_cts)
+     - +6.89 (FF, sign-off)
+     - 0
+     - 0 (router)
+     - 27,514 (synthesis), 38,230 routed
      - 282,511 die
      - `top-34 <top-34.rst>`_

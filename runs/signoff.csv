@@ -19,17 +19,17 @@ rbb_rx,wire_length_um,354834
 rbb_top,bench_cir_cycles,11024
 rbb_top,bench_cycles,50209
 rbb_top,bench_lanes,24
-rbb_top,cell_area_um2,5426.69
+rbb_top,cell_area_um2,5439.33
 rbb_top,cir_lane_cycles,264576
-rbb_top,core_area_um2,275250
-rbb_top,die_area_um2,280081
+rbb_top,core_area_um2,277659
+rbb_top,die_area_um2,282511
 rbb_top,excepted_endpoints,260
 rbb_top,exceptions,8
-rbb_top,hold_slack_ns,0.007711
+rbb_top,hold_slack_ns,0.006888
 rbb_top,max_delays_ns,0.89
 rbb_top,period_ns,0.8903
-rbb_top,power_mw,604.621
-rbb_top,setup_slack_ns,0.010008
+rbb_top,power_mw,609.374
+rbb_top,setup_slack_ns,0.011734
 rbb_top,synth_cells,27514
 rbb_top,timed_endpoints,25334
-rbb_top,wire_length_um,492326
+rbb_top,wire_length_um,495513

@@ -435,9 +435,13 @@ if {$rbb_level eq "rbb_top"} {
   lassign [dict get $boxes 7] lower_x0 - - lower_y1
   set central [expr {$upper_y0 - $lower_y1}]
   set notch_gap [expr {$lower_x0 - $notch_width}]
-  figure "widest channel between partitions" [format %.2f $widest] "at most 12 um" [expr {$widest <= 12.0}]
-  figure "central channel" [format %.2f $central] "0 to 12 um" [expr {$central >= 0 && $central <= 12.0}]
-  figure "antenna 7 right of the notch" [format %.2f $notch_gap] "0 to 12 um" [expr {$notch_gap >= 0 && $notch_gap <= 12.0}]
+
+  # W/3 is not exact in floating point, so a channel of exactly 12 um can read a few 1e-14 over;
+  # the limits allow 1e-6 um, far below the database unit
+  set limit [expr {12.0 + 1e-6}]
+  figure "widest channel between partitions" [format %.2f $widest] "at most 12 um" [expr {$widest <= $limit}]
+  figure "central channel" [format %.2f $central] "0 to 12 um" [expr {$central >= 0 && $central <= $limit}]
+  figure "antenna 7 right of the notch" [format %.2f $notch_gap] "0 to 12 um" [expr {$notch_gap >= 0 && $notch_gap <= $limit}]
 
   # Top region: the window SRAM east of antenna 5 in the lower band
   lassign [dict get $boxes 5] - lower_y0 lower_x1 -
