@@ -112,6 +112,6 @@ The VDD drop at OpenSTA's default activity (119 mW) now misses the
 partition's 1% share by 0.02%. The worst nodes all lie in a 5 um box at x
 120 to 125 um and y 75 to 80 um, at the east core edge, among dense adder
 cells, and rx-18 read 0.94% on the same grid. It stands in
-``signoff/pending`` and was not repaired on this run. The flat checks and the
-scan flush through both levels need the top's layout on this partition
-(top-34) and were not run.
+``signoff/pending`` and was not repaired on this run. The flat checks, the
+clock check and the scan flush through both levels ran on top-34 with this
+partition (runs/top-34.rst).
