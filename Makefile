@@ -38,6 +38,24 @@ mutant-proof-%:
 	tclsh scripts/mutant_proofs/mutate.tcl $(or $(MUTANT_EDIT),scripts/mutant_proofs/$*.edit) build/mutant_proofs/$*/mutated
 	sby -f -d build/mutant_proofs/$*/proof scripts/mutant_proofs/$*.sby
 
+# The partition testbench at 48 lanes, the widest LANES that the specification accepts; the
+# sign-off runs are at the RTL's 24 (own check, scripts/bench_lanes.sh). window_pulls is written
+# for 24 lanes (its bursts are in blocks 4 and 5, and 48 lanes make 3 blocks), and window_slip's
+# position loop covers no position at 48, so neither runs here.
+BENCH_LANES := 48
+BENCH_LANES_RUNS := rotation search_hold final_cir late_twice dc_step window_wrap symbol_power sts \
+                    sts_chips cir_hold preamble_pulls reset_boundary slip_edges
+.PHONY: bench-lanes bench-lanes-bad
+
+bench-lanes:
+	scripts/bench_lanes.sh $(BENCH_LANES) $(BENCH_LANES_RUNS)
+
+# The same on the RTL copy of tests/cases/checks_bad/preload_shift.edit, which must fail
+bench-lanes-bad:
+	tclsh scripts/mutant_proofs/mutate.tcl tests/cases/checks_bad/preload_shift.edit build/own/bench_lanes_bad/rtl
+	BENCH_LANES_WORK=$(CURDIR)/build/own/bench_lanes_bad/$(BENCH_LANES) scripts/bench_lanes.sh $(BENCH_LANES) \
+	  $(BENCH_LANES_RUNS) FILE=build/own/bench_lanes_bad/rtl/rbb_stream_control.sv
+
 # No one-bit output unknown after reset (four-state Icarus)
 xcheck:
 	scripts/xcheck.sh
@@ -76,7 +94,7 @@ check-mutants-rx:
 	$(MAKE) SIGNOFF_JOBS=3 mutants-rbb_rx
 
 check-sim:
-	$(MAKE) SIGNOFF_JOBS=3 selftest xcheck bench coverage mutant-proofs
+	$(MAKE) SIGNOFF_JOBS=3 selftest xcheck bench coverage mutant-proofs bench-lanes
 
 check-flow:
 	$(MAKE) rx-place rx-check early-rbb_rx ci-rx-views

@@ -27,12 +27,12 @@ Runs
        DR-04, DR-10 for each reset alone, the earliest and latest strobe,
        back-pressure and malformed configuration
    * - partition
-     - 14
+     - 15
      - rotation, search_hold, final_cir, cir_hold, late_twice, dc_step,
-       window_slip, symbol_power, sts, sts_chips, preamble_pulls,
-       reset_boundary, slip_edges, window_pulls
+       window_slip, window_wrap, symbol_power, sts, sts_chips,
+       preamble_pulls, reset_boundary, slip_edges, window_pulls
 
-The saturation change (``eco/saturation``) adds a fifteenth partition run,
+The saturation change (``eco/saturation``) adds a sixteenth partition run,
 ``saturation``, in its patched copy of the testbench, and a model switch
 (``RBB_REVISION=eco``) whose self-test checks the clamp. With DC removal off
 and PHASE 0 the run streams alternating samples of +31 and -32 for 1,059
@@ -103,6 +103,31 @@ window and that all 128 positions hold their newest window after an
 first burst loses a write. The bench's noise gives small window sums (a few
 units after the shift by 7), so a lost write shows as a difference of one or
 two in a position's value.
+
+``window_wrap`` tracks on noise with the code planted (P = 300) with block 0
+of the window running across tap 1,015 from the start of the track. Before
+the first sample the chip window is preloaded with one chip per entry, entry
+e holding the chip that positions 8e to 8e + 7 meet first. With W0 = 1,016 -
+8e, the positions of entry e at lags 0 to 7 meet their chip 0 in the track's
+first chip, before the window shifts, so they start only if the preload wrote
+that entry. The first track takes the deepest entry that block 0 uses, e =
+(``LANES`` - 4) / 8 rounded down (W0 = 1,000 and positions 16 to 20 at 24
+lanes; W0 = 976 and positions 40 to 44 at 48 lanes), right after a reset; the
+second takes entry 1 (W0 = 1,008, positions 8 to 15) without a reset, so the
+chip window still holds the first track's chips. Each track runs five
+symbols and checks every report and each rise of ready flags 0 and 1 as
+``slip_edges`` does, and after an ``ABORT`` every position against its
+newest window despread from the recorded samples. On an RTL copy whose
+preload writes entry 0 alone (the preload's ``chip_window[i] <=
+chip_window[i-1]`` removed from ``rbb_stream_control``,
+``tests/cases/checks_bad/preload_shift.edit``) it fails at 24 lanes (14 of 89
+positions differ after the first track and 28 of 97 after the second) and at
+48 lanes (4 and 36 of 128; ``make bench-lanes-bad``), and it is the only
+partition run that fails there. In the other runs no position of block 0
+lies beyond tap 1,015 (read from their W0), so each block-0 lane meets its
+chip 0 after the chip window has shifted past the preloaded entries. The
+ready flags come in step on that copy, so the values after the ``ABORT`` are
+what shows the fault.
 
 The three partition runs added before those answer surviving mutants of the
 partition draw:
@@ -671,10 +696,15 @@ Known weaknesses
   A result one symbol late fails. Item 5 of the first result of its P = 1
   track is not compared, because that symbol begins before the tracking
   start. The run stops at 20 errors.
-- The partition testbench runs at ``LANES`` 24, as the RTL is configured.
-  At 48 lanes ``slip_edges`` and the other runs were built and run once
-  outside the repository, and window_slip's position loop there covers no
-  position, so it checks nothing at that width.
+- The sign-off runs of the partition testbench are at ``LANES`` 24, as the
+  RTL is configured. ``make bench-lanes`` (``scripts/bench_lanes.sh``, part
+  of ``make check``) builds the testbench and a copy of the RTL whose
+  ``rbb_rx`` has ``LANES`` 48, the widest accepted, and makes 13 of the 15
+  runs there. ``window_pulls`` is written for 24 lanes: its bursts are placed
+  in blocks 4 and 5, and 48 lanes make 3 blocks. ``window_slip``'s position
+  loop covers no position at 48 lanes, so it would check nothing. Neither
+  runs at 48, and no run is made at 28 to 44 lanes. The top-level testbench
+  runs at 24 lanes only, since the top keeps its own copy of ``LANES``.
 - No top-level case slips forward at a lane's chip 0 or chip 126. The
   reference model follows such slips, but the twelve cases were generated
   while it still refused them, and none has one.

@@ -58,13 +58,14 @@ model = ["tb/macros/fakeram7_128x64.sv"]
 # that hold a search or the final CIR, pulls at a set that accumulates, a DC_SHIFT change in
 # mid-stream, slips next to a window or late lane's chip, forward slips at each lane's chip 0 or
 # chip 126, an ADC reset alone after the boundary, item 5 of every result, STS chips in a burst,
-# STS windows already passed, and pulls that meet window result writes on their bank
+# STS windows already passed, pulls that meet window result writes on their bank, and a window
+# whose first block runs across tap 1,015 from the start of the track
 [[extra_bench]]
 top = "rbb_rx_tb"
 files = ["tb/rbb_rx_checks.sv", "tb/rbb_rx_tb.sv"]
 plusargs = ["+test=rotation", "+test=search_hold", "+test=final_cir", "+test=late_twice", "+test=dc_step",
-            "+test=window_slip", "+test=symbol_power", "+test=sts", "+test=sts_chips", "+test=cir_hold",
-            "+test=preamble_pulls", "+test=reset_boundary", "+test=slip_edges",
+            "+test=window_slip", "+test=window_wrap", "+test=symbol_power", "+test=sts", "+test=sts_chips",
+            "+test=cir_hold", "+test=preamble_pulls", "+test=reset_boundary", "+test=slip_edges",
             "+test=window_pulls"]
 
 [[inserted]]

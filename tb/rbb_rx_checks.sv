@@ -14,6 +14,8 @@ module rbb_rx_port_check (
   input logic [1:0]  rpt_out_kind,
   input logic [11:0] rpt_out_tag,
   input logic [35:0] rpt_out_data,
+  // shortest whole search: ceil(1,016 / LANES) passes of at least 254 core cycles each
+  input int          search_cycles,
   output int         errors
 );
 
@@ -22,7 +24,6 @@ module rbb_rx_port_check (
   localparam int HOP = 9;
   localparam int SETTLE = 3;
   localparam int DEPTH = 16;
-  localparam int SEARCH_CYCLES = 43 * 254;
 
   localparam logic [1:0] SUM_LAG = 2'd0;
   localparam logic [1:0] SUM_DISC = 2'd1;
@@ -102,7 +103,7 @@ module rbb_rx_port_check (
           overrun_zero_from = -1;
           complete_zero_from = -1;
           complete_zero_start = cycle + SETTLE;
-          complete_zero_until = cycle + SEARCH_CYCLES;
+          complete_zero_until = cycle + search_cycles;
         end
         OP_TRACK_START, OP_ABORT: begin
           search_may_run = 1'b0;

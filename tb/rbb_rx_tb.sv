@@ -1,10 +1,12 @@
-// Directed testbench of one rbb_rx partition at its own ports
-module rbb_rx_tb;
+// Directed testbench of one rbb_rx partition at its own ports. LANES is the partition's: the
+// sign-off runs keep 24, the RTL's default, and scripts/bench_lanes.sh sets both to another width.
+module rbb_rx_tb #(
+  parameter int LANES = 24
+);
   timeunit 1ns;
   timeprecision 1ps;
 
   localparam int SYMBOL = 1016;
-  localparam int LANES = 24;
   localparam int PASSES = (SYMBOL + LANES - 1) / LANES;
   localparam int PASS_CYCLES = 255;
   localparam int SEARCH_OVERHEAD = 18;
@@ -171,6 +173,7 @@ module rbb_rx_tb;
     .rpt_out_kind       (rpt_out_kind),
     .rpt_out_tag        (rpt_out_tag),
     .rpt_out_data       (rpt_out_data),
+    .search_cycles      (PASSES * 254),
     .errors             (check_errors)
   );
 
@@ -1762,6 +1765,31 @@ module rbb_rx_tb;
                  1014 - block * WINDOW_LANES, block + 1, 2, 1'b1, 1'b0, 1'b1);
   endtask
 
+  // Run: block 0 of the window runs across tap 1,015 from the start of the track. The chip window
+  // is preloaded before the first sample, its entry e holding the chip that the positions 8e to
+  // 8e + 7 meet first, so with W0 = 1,016 - 8e the positions of entry e that lie at lags 0 to 7
+  // meet their chip 0 in the first chip of the track, before any shift. One track takes the
+  // deepest entry that block 0 uses, e = (WINDOW_LANES - 1) / 8, right after a reset; a second,
+  // without a reset, takes entry 1 (W0 = 1,008). Every block must be ready in turn and every
+  // position must hold its newest window after the ABORT.
+  task automatic run_window_wrap();
+    localparam int DEEPEST = (WINDOW_LANES - 1) / 8;
+    adc_random = 1'b1;
+    adc_narrow = 1'b1;
+    adc_record.delete();
+    adc_recording = 1'b1;
+    reset_partition();
+    cycles(40);
+    for (int word = 0; word < 8; word++)
+      request(OP_WRITE, 16'(16'h10 + word), CODE[word]);
+    request(OP_WRITE, 16'h0000, 32'd0);
+    cycles(40);
+
+    slip_track($sformatf("block 0 across tap 1015, chip 0 in entry %0d", DEEPEST), 300, SYMBOL - 8 * DEEPEST,
+               2, 0, 1'b1, 1'b0, 1'b0);
+    slip_track("block 0 across tap 1015, chip 0 in entry 1", 300, SYMBOL - 8, 2, 0, 1'b1, 1'b0, 1'b0);
+  endtask
+
   // Run: SUM_LAG pulls at the acquisition set, one per cycle, while a block's window lanes
   // finish in the second sweep, so that pulls meet result writes on their bank. During block 4
   // a short mixed burst meets them a few times, and every write waits and every pull returns
@@ -2182,6 +2210,7 @@ module rbb_rx_tb;
       "late_twice":     run_late_twice();
       "dc_step":        run_dc_step();
       "window_slip":    run_window_slip();
+      "window_wrap":    run_window_wrap();
       "symbol_power":   run_symbol_power();
       "sts":            run_sts();
       "sts_chips":      run_sts_chips();

@@ -1,7 +1,7 @@
 Model switch and partition testbench run for the saturating preamble accumulate, written with diff -ruN
 diff -ruN a/model/README.rst b/model/README.rst
---- a/model/README.rst	2026-12-25 22:25:38.463412533 +0000
-+++ b/model/README.rst	2026-12-25 22:25:38.465358445 +0000
+--- a/model/README.rst	2026-12-27 01:18:41.436081851 +0000
++++ b/model/README.rst	2026-12-27 01:18:41.439360124 +0000
 @@ -32,9 +32,17 @@
     python3 -m model.generate --out tests/cases     # every case, deterministic
     python3 -m model.generate --out tests/cases --only workload
@@ -21,8 +21,8 @@ diff -ruN a/model/README.rst b/model/README.rst
  partition's default of 24. The search passes (43, the last holding lags 1,008
  to 1,015), the final CIR passes (6), the tracking window lanes (21) and their
 diff -ruN a/model/rx.py b/model/rx.py
---- a/model/rx.py	2026-12-25 22:25:38.472955586 +0000
-+++ b/model/rx.py	2026-12-25 22:25:38.475200214 +0000
+--- a/model/rx.py	2026-12-27 01:18:41.442908383 +0000
++++ b/model/rx.py	2026-12-27 01:18:41.446405740 +0000
 @@ -1,4 +1,6 @@
  # Receive partition datapath pieces that act on whole arrays
 +import os
@@ -65,8 +65,8 @@ diff -ruN a/model/rx.py b/model/rx.py
      return new
  
 diff -ruN a/model/selftest.py b/model/selftest.py
---- a/model/selftest.py	2026-12-25 22:25:38.482998966 +0000
-+++ b/model/selftest.py	2026-12-25 22:25:38.485202582 +0000
+--- a/model/selftest.py	2026-12-27 01:18:41.449931796 +0000
++++ b/model/selftest.py	2026-12-27 01:18:41.453278397 +0000
 @@ -118,6 +118,64 @@
  
  
@@ -141,8 +141,8 @@ diff -ruN a/model/selftest.py b/model/selftest.py
      return 1 if failures else 0
  
 diff -ruN a/model/system.py b/model/system.py
---- a/model/system.py	2026-12-25 22:25:38.493141934 +0000
-+++ b/model/system.py	2026-12-25 22:25:38.495380172 +0000
+--- a/model/system.py	2026-12-27 01:18:41.456840689 +0000
++++ b/model/system.py	2026-12-27 01:18:41.460161921 +0000
 @@ -520,7 +520,7 @@
          self.check_slip_lanes(d)
          if self.slip_at.get(d, 0) > 0 and t == 1:
@@ -153,9 +153,9 @@ diff -ruN a/model/system.py b/model/system.py
          for lane in self.lanes:
              offset = (t - lane.lag) % SYMBOL
 diff -ruN a/tb/rbb_rx_tb.sv b/tb/rbb_rx_tb.sv
---- a/tb/rbb_rx_tb.sv	2026-12-25 22:25:38.503667222 +0000
-+++ b/tb/rbb_rx_tb.sv	2026-12-25 22:25:38.505895445 +0000
-@@ -94,6 +94,7 @@
+--- a/tb/rbb_rx_tb.sv	2026-12-27 01:18:41.463802694 +0000
++++ b/tb/rbb_rx_tb.sv	2026-12-27 01:18:41.467172855 +0000
+@@ -96,6 +96,7 @@
    string  test_name = "";
    int     failures = 0;
    longint core_cycle = 0;
@@ -163,7 +163,7 @@ diff -ruN a/tb/rbb_rx_tb.sv b/tb/rbb_rx_tb.sv
    int     adc_words = 0;
    bit     adc_running = 1'b0;
    bit     adc_random = 1'b0;
-@@ -137,7 +138,7 @@
+@@ -139,7 +140,7 @@
  
    always @(posedge core_clk) begin
      core_cycle++;
@@ -172,7 +172,7 @@ diff -ruN a/tb/rbb_rx_tb.sv b/tb/rbb_rx_tb.sv
        fail("watchdog");
        finish_run();
      end
-@@ -868,6 +869,269 @@
+@@ -871,6 +872,269 @@
      check_boundary(origin, origin - 1, origin + 2 * SYMBOL + 300, sample_i, sample_q);
    endtask
  
@@ -442,7 +442,7 @@ diff -ruN a/tb/rbb_rx_tb.sv b/tb/rbb_rx_tb.sv
    // Run: adc_rst_n alone just after the boundary. The reset falls once the bench has driven
    // stop_word words, and the reader's last sample before it is 2 stop_word - 3, so the boundary
    // sample and three after it leave the FIFO. The writes of the two samples before the boundary then
-@@ -2189,6 +2453,7 @@
+@@ -2218,6 +2482,7 @@
        "reset_boundary": run_reset_boundary();
        "slip_edges":     run_slip_edges();
        "window_pulls":   run_window_pulls();

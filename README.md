@@ -93,10 +93,11 @@ report, a review finding or a failing test.
 Closed, on this commit:
 
 - The specification (`doc/plan.rst`), the interface specification, the design review table with DR-01 to DR-12 and four more cases, each shown by a test, the integration notes and the verification document.
-- Full-size RTL of both levels, the reference model and its twelve test cases, the self-checking testbench (twelve runs, word for word at both levels and on both levels' netlists), a partition testbench of fourteen runs for what the top never sends, the four-state check, coverage and mutant draws at both levels, with a written reason for every surviving mutant.
+- Full-size RTL of both levels, the reference model and its twelve test cases, the self-checking testbench (twelve runs, word for word at both levels and on both levels' netlists), a partition testbench of fifteen runs for what the top never sends (thirteen of them also at 48 lanes, `make bench-lanes`), the four-state check, coverage and mutant draws at both levels, with a written reason for every surviving mutant.
 - `rbb_rx` signed off on the final RTL: run rx-19 through every stage to GDS, extraction and views, and a complete `signoff` run on it that says SIGNOFF PASS.
 - A window result that meets pulls on its bank (5093dbd): the window result queue holds 13 results, and a result queued for 12 cycles takes its bank ahead of a pull, which then returns 0 with the collision flag (Interface specification, Bank access). No result is lost and every block raises ready flag 1 in step. The partition testbench's `window_pulls` fails on the RTL before the repair and passes on it.
 - A result or window block cut by a cancel (6856aae): it raises no ready flag, so the next frame counts only its own results and blocks. sof_late and dr03_outside abort their first tracking where a result and a block are being finished, and their FRAMEs fail on the RTL before the repair and pass on it.
+- A window whose block 0 runs across tap 1,015 from the start of the track: the partition testbench's `window_wrap` puts chip 0 of block-0 positions in the chip window's preloaded entries (the deepest that block 0 uses, then entry 1) and checks every block's ready flag and every position after an `ABORT`. It is the only partition run that fails on an RTL copy whose preload writes entry 0 alone (`tests/cases/checks_bad/preload_shift.edit`), at 24 lanes and at 48. `make bench-lanes` (in `make check`) runs the partition testbench on a copy of the RTL with `LANES` 48, the widest accepted: 13 of the 15 runs pass there, and `window_pulls` (written for 24 lanes) and `window_slip` (which checks no position at 48) are not made; see `doc/verification.rst` (Known weaknesses).
 - Forward slips at a lane's chip 0 or chip 126 (ef38671): every stream and window lane ends or starts its window at the slip, without the skipped chip, and reports at its usual time. The partition testbench's `slip_edges` fails on the RTL before the repair and passes on it.
 - `rbb_top` laid out on the final RTL: run top-34, built by `make top-handoff` from synthesis on rx-19's files, whose complete `signoff` run passes every check, `levels` reading rx-19's run, but the control mutant draw (SIGNOFF OPEN, below). Its static IR drop is 0.93% VDD and 0.93% VSS in the sign-off check and 1.79% and 1.79% at default activity by `scripts/ir_split.tcl`, both within the 2% share, and no wire or strap lies above M7. The top's last SIGNOFF PASS, top-32, was on rx-17's files, before both repairs of the partition.
 - A late lane's double report after a backward slip: the interface specification makes it one result from the second report's items, the engine waits for it, the model follows, and dr02_phase runs through it on every antenna (the top's mutant 11 in top-32's draw and the partition's 12 are caught by the top-level testbench).
@@ -107,7 +108,7 @@ Closed, on this commit:
 - ADC depth: every antenna has 2 registers at the top and 1 in the partition, in the synthesized and the final netlists (`scripts/adc_depth_check.py`, which no longer counts a scan output as an endpoint).
 - The top's clock distributed along the channels: a spine per clock with a tap at each partition pin and three register groups, balanced at SS on placement estimates in the clock stage and again on global-route estimates.
 - The resizer's repeater chains across the lower band: rebuilt on free ground by `flow/rbb_top/channels.tcl`.
-- The project's own checks beyond `signoff`: floorplan and scan targets, SLVT share and region utilization (`scripts/floorplan_check.tcl`), flat timing (`scripts/flat_timing.tcl`), port-register arrival (`scripts/clock_check.tcl`), IR drop per level (`scripts/ir_split.tcl`), central channel cuts (`scripts/channel_cuts.tcl`), ADC depth per antenna (`scripts/adc_depth_check.py`) and the scan flush (`scripts/scan_shift_check.py`), and the bank write stage's slack (`scripts/write_stage_slack.tcl`), each seen to fail on a bad input kept in `tests/cases/checks_bad/`.
+- The project's own checks beyond `signoff`: floorplan and scan targets, SLVT share and region utilization (`scripts/floorplan_check.tcl`), flat timing (`scripts/flat_timing.tcl`), port-register arrival (`scripts/clock_check.tcl`), IR drop per level (`scripts/ir_split.tcl`), central channel cuts (`scripts/channel_cuts.tcl`), ADC depth per antenna (`scripts/adc_depth_check.py`) and the scan flush (`scripts/scan_shift_check.py`), the bank write stage's slack (`scripts/write_stage_slack.tcl`) and the partition testbench at 48 lanes (`scripts/bench_lanes.sh`), each seen to fail on a bad input kept in `tests/cases/checks_bad/`.
 - The central channel's cut demand: 33.4% at worst on the routed top-34 against 60%. The ADC pins sit on both notch edges by antenna, the ADC registers are held by antenna in the notch strips and the south margin, and the report chain hops are buffered in the gaps between partitions. The top region takes a cell into its fence only when the cell stands wholly inside, which cured the placement failure of top-26.
 - Flat timing of both levels: met in func and shift at SS, TT and FF on top-34 with rx-19 (func SS setup +2.01 ps, hold +14.67 ps; func FF hold +6.89 ps).
 - CI time: `.ci/run` passed in 1,362 s on the commit of the previous landing (74db476), and in 923 s in a fresh clone of 506d137 on this machine, against the 20 minutes aimed at.
@@ -137,9 +138,10 @@ with numpy.
 
 | command | what it does |
 |---|---|
-| `make check` | what CI runs, in four lanes: the mutant check of each level; the model self-test, four-state check, testbench and coverage at both levels through `signoff`, and the mutant proofs; and `rbb_rx` through placement with its floorplan check and early sign-off of both levels |
+| `make check` | what CI runs, in four lanes: the mutant check of each level; the model self-test, four-state check, testbench and coverage at both levels through `signoff`, the mutant proofs and the partition testbench at 48 lanes; and `rbb_rx` through placement with its floorplan check and early sign-off of both levels |
 | `make model` | model self-test, then regenerates every case in `tests/cases/` |
 | `make bench-rbb_top`, `make bench-rbb_rx` | the testbench runs through `signoff run --only lock,design,bench` |
+| `make bench-lanes`, `make bench-lanes-bad` | the partition testbench on a copy of the RTL with `LANES` 48 (`scripts/bench_lanes.sh`), and the same on its bad input, which must fail |
 | `make xcheck` | four-state Icarus run: no one-bit output unknown after reset |
 | `make mutant-proofs` | SymbiYosys miter proofs that the partition's surviving mutants 92 and 93 change no output of their modules |
 | `make rx-place`, `make rx-route`, `make rx-gds`, `make rx-views` | `rbb_rx` to placement, routing, GDS, and its abstract and timing views from the routed database |
