@@ -115,3 +115,29 @@ cells, and rx-18 read 0.94% on the same grid. It stands in
 ``signoff/pending`` and was not repaired on this run. The flat checks, the
 clock check and the scan flush through both levels ran on top-34 with this
 partition (runs/top-34.rst).
+
+The same inputs built again, with window_wrap in the bench
+==========================================================
+
+In the session of 2026-12-26 the machine was new and the build folder
+empty. ``make rx-handoff`` built the partition again from synthesis on 8
+threads, with the RTL and stage scripts of rx-19. Up to the clock tree the
+figures were rx-19's (post_cts hold 18.24 ps at SS and 8.86 ps at FF). The
+detailed route differed from the first iteration on (18,901 violations
+against 18,624), so this database is not rx-19's. The cause was not looked
+for. Its complete sign-off run was made on commit 8584e49, whose partition
+testbench has ``window_wrap``. It was run with ``--out`` and without
+``--record``, so ``runs/signoff.csv`` still holds rx-19's figures, and top-34
+was built on rx-19's files, not on these.
+
+.. code-block:: text
+
+   signoff run signoff/rbb_rx.toml -j 8 --out build/signoff/rbb_rx.check      (44 minutes)
+   PASS  slack        36 of 36 items passed        (setup +0.46 ps at SS, hold +5.33 ps at FF)
+   PASS  coverage     3 of 3 items passed          (99.80% lines, 99.85% branches; own bench 98.4%, 97.8%)
+   PASS  ir           2 of 2 items passed          (0.287% worst, at 73.1 mW)
+   PASS  mutants      2 of 2 items passed          (survivors 92 and 93, as in rx-19)
+   eco: setup round 1, 1 endpoints under 5 ps at ss, 0 cells swapped to SLVT
+   eco: hold, 28 endpoints under 8 ps, 27 cells swapped to RVT, 3 still under
+   placed cells 67,452
+   SIGNOFF PASS rbb_rx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
