@@ -20,7 +20,10 @@ partition: a result or window block cut by a cancel raises no ready flag
 of 13 and takes the bank after 12 cycles, so that none is lost (5093dbd).
 The partition, rx-19, passes a complete run with the locked limits (SIGNOFF
 PASS, setup +2.02 ps at SS, hold +4.65 ps at FF;
-[runs/rx-19.rst](runs/rx-19.rst)). The top on rx-19's files, top-34, gives
+[runs/rx-19.rst](runs/rx-19.rst)); the same inputs built again on a new
+machine gave a slightly different route and passed a complete run on
+8584e49, whose partition testbench adds `window_wrap` (SIGNOFF PASS, setup
++0.46 ps at SS, hold +5.33 ps at FF, not recorded). The top on rx-19's files, top-34, gives
 SIGNOFF OPEN: 28 checks pass, among them `levels` reading rx-19's run
 (setup +11.73 ps at SS, hold +6.89 ps at FF, IR 0.93%), and the control
 mutant draw catches 13 of 20 against 14, which stands in `signoff/pending`
