@@ -114,7 +114,7 @@ Closed, on this commit:
 - The project's own checks beyond `signoff`: floorplan and scan targets, SLVT share and region utilization (`scripts/floorplan_check.tcl`), flat timing (`scripts/flat_timing.tcl`), port-register arrival (`scripts/clock_check.tcl`), IR drop per level (`scripts/ir_split.tcl`), central channel cuts (`scripts/channel_cuts.tcl`), ADC depth per antenna (`scripts/adc_depth_check.py`) and the scan flush (`scripts/scan_shift_check.py`), the bank write stage's slack (`scripts/write_stage_slack.tcl`) and the partition testbench at 48 lanes (`scripts/bench_lanes.sh`), each seen to fail on a bad input kept in `tests/cases/checks_bad/`.
 - The central channel's cut demand: 33.4% at worst on the routed top-34 against 60%. The ADC pins sit on both notch edges by antenna, the ADC registers are held by antenna in the notch strips and the south margin, and the report chain hops are buffered in the gaps between partitions. The top region takes a cell into its fence only when the cell stands wholly inside, which cured the placement failure of top-26.
 - Flat timing of both levels: met in func and shift at SS, TT and FF on top-34 with rx-19 (func SS setup +2.01 ps, hold +14.67 ps; func FF hold +6.89 ps).
-- CI time: `.ci/run` passed in 923 s in a fresh clone of 506d137 on this machine, and in 1,819 s in a fresh clone of 5536074, which adds the partition testbench at 48 lanes (about 5 minutes in the simulation lane), while an eight-thread detailed route of the partition ran beside it; against the 20 minutes aimed at.
+- CI time: `.ci/run` passed in 1,372 s in a fresh clone of b2098b2 on this machine with nothing else running, against the 20 minutes aimed at (923 s on 506d137, before the partition testbench at 48 lanes was added). The longest lanes were the mutant checks, 1,287 s for the top and 1,041 s for the partition, the latter now with `window_wrap`; the 48-lane build and runs took about 5 minutes in the simulation lane.
 - The top's clock balance inserts its delay cells in batches (8055ab2); top-34's clock stage took 17 minutes, and its whole build 1 hour 55 minutes. The routed slew stage frees the nets at each router marker and routes again up to three times (a2cbf96); on top-34 its detailed route cleared in one attempt.
 
 Open (each stands in `signoff/pending` or below):
