@@ -1060,9 +1060,10 @@ last chip). A ``SUM_LAG`` that meets such a write returns 0 and sets the
 report collision flag, and a ``TAPREQ`` waits. For example, pulls of one
 bank on every cycle while the window lanes finish hold that bank's next
 result, and 12 cycles later it is written and one pull returns 0. Pulls of
-the acquisition set in tracking return their data unless they hold one
-bank for that long. The top pulls a window block about a symbol before the
-next block's first write, so its own pulls never meet one.
+the acquisition set in tracking that meet a block's window-lane writes may
+return 0 with the report collision flag. The top pulls a window block about
+a symbol before the next block's first write, so its own pulls never meet
+one.
 
 A search pass takes 254 cycles (255 when ``LANES``/4 is odd) and the passes
 of one search run back to back. Each lane holds its pass result in a result

@@ -18,8 +18,8 @@ window result queue until the next ``TRACK_START`` opened the stream, where
 flag 1 rose three cycles later. The top counted either as the first result
 or block of the next tracking. The repair adds one flop and two gates in the
 control, so the partition took a new run from synthesis rather than an ECO,
-and the saturation change was then made again on the new database (run
-rx-18s).
+and the saturation change was then tried again on the new database (run
+rx-18s, whose detailed route did not finish).
 
 Flow
 ====

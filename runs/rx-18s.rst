@@ -2,8 +2,9 @@
 rx-18s: the saturation change on rx-18's routed partition
 =====================================================================
 
-The saturation change was made again, unchanged, on the final database of
+The saturation change was tried again, unchanged, on the final database of
 rx-18, the partition laid out for the repair of flags from cancelled work.
+Its detailed route did not finish, and the run has no final database.
 The patches (``eco/saturation``), the change script
 (``flow/rbb_rx/eco_saturation.tcl``) and the sign-off configuration
 (``signoff/rbb_rx_saturation.toml``) are those of rx-17s (see

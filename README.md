@@ -69,7 +69,7 @@ sign-off run of each level (rx-19; top-34).
 | coverage | 90% of lines and branches | `rbb_rx` 99.80% of lines and 99.85% of branches with both testbenches, 98.4% and 97.8% by the top-level testbench alone (rx-19); `rbb_top` 96.97% and 94.59% (top-34) | rx-19 and top-34 sign-off |
 | mutants | 26 of 30 and 14 of 20 caught | `rbb_top` on the final RTL (top-34's sign-off): 27/30 and 13/20 with one more proved equivalent by the command, a miss of the control bar (top-32's draw: 28/30 and 14/20); `rbb_rx` (rx-19's draw): 30/30 and 18/20 with the partition testbench as an extra bench; 25/30 (83.3%) and 13/20 (65.0%) by the top-level testbench alone, short of both bars that a release applies. Every survivor has its reason in `doc/verification.rst` | rx-19 and top-34 sign-off |
 | sign-off at every level | SIGNOFF PASS | `rbb_rx` met on the final RTL: rx-19 (run on commit 00d61a2). `rbb_top` not met on the final RTL: top-34 gives SIGNOFF OPEN (run on commit 536088e), every check passing, `levels` reading rx-19's run, but the control mutant bar; the last SIGNOFF PASS of the top, top-32, was on rx-17's files | rx-19 and top-34 sign-off |
-| late changes | saturation ECO, first-path threshold ECO | saturation: made on rx-17's database as rx-17s (224 cells added, none moved, routed with 0 violations; setup at SS -8.79 ps on extracted wires outside the new cells, met after 36 threshold swaps to SLVT, hold +5.21 ps at FF); made again on rx-18's database as rx-18s, whose detailed route stopped on DRT-1231 three times and which was lost with the machine unfinished; not yet made on rx-19's database; bench (with the partition run `saturation`), coverage and mutants of the patched RTL passed in its own configuration on rx-17s; no complete sign-off run yet. First-path threshold: RTL and test patches in `eco/first_path`, the ECO revision's twelve top-level runs pass on the patched RTL; not built on a database | rx-17s and rx-18s records; `signoff/rbb_rx_saturation.toml` |
+| late changes | saturation ECO, first-path threshold ECO | saturation: made on rx-17's database as rx-17s (224 cells added, none moved, routed with 0 violations; setup at SS -8.79 ps on extracted wires outside the new cells, met after 36 threshold swaps to SLVT, hold +5.21 ps at FF); not yet made on rx-19's database (the attempt on rx-18's database, rx-18s, did not finish); bench (with the partition run `saturation`), coverage and mutants of the patched RTL passed in its own configuration on rx-17s; no complete sign-off run yet. First-path threshold: RTL and test patches in `eco/first_path`, the ECO revision's twelve top-level runs pass on the patched RTL; not built on a database | rx-17s and rx-18s records; `signoff/rbb_rx_saturation.toml` |
 
 ## RTL freeze
 
@@ -125,7 +125,7 @@ Open (each stands in `signoff/pending` or below):
 - The top's control mutant bar on the final RTL: `signoff run --only mutants` on 5093dbd catches 13 of 20 against 14 (all modules 27 of 30). The draw moved with the window result queue's new expressions: the new survivor 92 forces a search drain ahead of a pull at antenna 6's preamble bank 2, which the top meets only in the discarded pull groups of a search's last pass, and the other control survivors (90, 94, 98, 100, 103, 108) are those of the earlier draw, renumbered. A better top-level test must catch one of the seven. Survivors in all modules: 0 (antenna 6's queue force stuck at 1, which only pulls that meet window results show), 8 and 17. The partition's draw (rx-19) leaves 92 and 93. Each has its reason in `doc/verification.rst` and no test that catches it. The top's 90 acts only at a forward slip over a window position's chip 126 and its 103 only where chips come after the stream has passed an STS window; no top-level case drives either, and the partition testbench drives both. The partition's 92 and 93 are proved equivalent at their modules by `make mutant-proofs` (93 under the accumulator's own assertions). The same harness finds a counterexample for the top's 98 at the ports of `rbb_search` (the proof's name keeps the earlier draw's number, 97), so that mutant needs a test. malformed_cfg catches the top's 19 and 106 and the partition's 13, and dr02_phase, now at the late lane's double report, the top's 11 and the partition's 12. The top's survivor 17 leaves the cancelled-work flop unset by the core reset; at the top a partition's ingress reset is asserted whenever its core reset is, so no top-level input reaches it, and the same draw on the ECO revision leaves it too.
 - The rbb_rx mutant figures reach the bars only with the partition testbench, which counts as an extra bench and not at a release: in rx-19's draw the top-level testbench alone catches 25 of 30, one short of the first bar, and 13 of 20, one short of the second (the queue's new mutants 27 and 98 need pulls that meet window results). `doc/verification.rst` gives, for each mutant that only the partition testbench catches, the reason the top does not reach it.
 - `adc_rst_n` asserted alone at a partition while either set (preamble or acquisition) accumulates overflows the accumulator's write queue. The top never does this, and the interface specification forbids it; the RTL is unchanged. A probe delaying every FIFO pointer change of one antenna by a core cycle fires the same assertion.
-- The saturation change (first late change): `eco/saturation` holds its RTL and test patches, `make eco-saturation` builds it on the partition's final database (`flow/rbb_rx/eco_saturation.tcl`, then threshold swaps on its extracted wires by `flow/rbb_rx/eco_saturation_swap.tcl`), and `signoff/rbb_rx_saturation.toml` signs it off with the locked limits, a `[frozen]` table and a goal of at most 300 added or moved cells. On rx-17's database (rx-17s) the threshold swaps closed its setup misses (36 cells to SLVT, 2 to RVT, no net changed). On rx-18's database (rx-18s) the change adds the same 224 cells, and its detailed route stopped on a pin without an access point, at two scan-enable pins far from the change, in each of three attempts (cause not known); the run was lost with the machine unfinished, at commit 74db476. The change has not been made on rx-19's database, and its complete sign-off run has not been made. The scripts of rx-17s and rx-18s are those in the tree, which `make eco-saturation` runs on whatever final database `build/rbb_rx` holds. bench, coverage and mutants of the patched RTL passed in that configuration on rx-17s. The partition run `saturation` takes about 9 s alone, since 1,058 symbols are needed to reach the limit through the ports.
+- The saturation change (first late change): `eco/saturation` holds its RTL and test patches, `make eco-saturation` builds it on the partition's final database (`flow/rbb_rx/eco_saturation.tcl`, then threshold swaps on its extracted wires by `flow/rbb_rx/eco_saturation_swap.tcl`), and `signoff/rbb_rx_saturation.toml` signs it off with the locked limits, a `[frozen]` table and a goal of at most 300 added or moved cells. On rx-17's database (rx-17s) the threshold swaps closed its setup misses (36 cells to SLVT, 2 to RVT, no net changed). The change has not been made on rx-19's database (the attempt on rx-18's database, rx-18s, did not finish; its record gives why), and its complete sign-off run has not been made. The scripts of rx-17s and rx-18s are those in the tree, which `make eco-saturation` runs on whatever final database `build/rbb_rx` holds. bench, coverage and mutants of the patched RTL passed in that configuration on rx-17s. The partition run `saturation` takes about 9 s alone, since 1,058 symbols are needed to reach the limit through the ports.
 - The first-path threshold change (second late change): `eco/first_path` holds its RTL and test patches, which `make eco-first-path-src` applies after the saturation patches to form the whole ECO revision in `build/eco_first_path/src`. The ECO revision's twelve top-level runs pass word for word on the patched RTL (five FRAMEs move to the peak under the ratio, three keep their first path under a programmed ratio), and six fail on the RTL without the change. It is not built on a database, and a synthesis of the first-path unit alone grows it by about 360 cells, over the goal of 300 added or moved cells. No case tells a candidate's original from its residual.
 - The top's routed repair adds buffers and a detailed route only where the swaps leave a miss; on top-16's database that path left 1,292 routing violations among the channel's ADC registers after 56 minutes, and on top-25 it left 409. The partition's stage has the same fallback, last routed at commit d1adbd7 (rx-12).
 - The top is not signed off on the final RTL: top-34's complete run gives SIGNOFF OPEN for the control mutant bar alone. The last SIGNOFF PASS of the top is top-32 (stage scripts of a2cbf96, sign-off on 5141447), on rx-17's files, which lack both repairs of the partition. top-33 on rx-18's files was not finished ([runs/top-33.rst](runs/top-33.rst)).
